@@ -1,0 +1,42 @@
+# sce_lane: one lane partition of the string construction engine
+# Targets from the specification (ASAP7, SS 0.63 V 100 C, 5% OCV, hold also at FF)
+
+kind = "block"
+kit  = "asap7"
+
+# planned size: a ceiling of twice the lane estimate of 24,000 cells
+cells = 48000
+
+[limits]
+# the 3% static drop per rail is shared as 1.5% in the lane and 1.5% at the top
+ir_drop_pct = 1.5
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[power]
+# each SRAM macro is assumed at 2 mW
+macro_mw = { fakeram_256x64 = 2.0 }
+
+[[timing.clock]]
+name           = "clk_core"
+modes          = ["func"]
+period_ns      = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# sustained workload without bank conflicts: 16-byte words on the egress port per 1,000 cycles
+[[goal]]
+figure = "bench_words_per_kcycle"
+min    = 1000
+
+# cycles from a descriptor accepted on the dispatch port to its first byte on the egress port
+[[goal]]
+figure = "bench_first_byte_cycles"
+max    = 14
