@@ -165,25 +165,27 @@ until that lane is idle.
 Every malformed packet has the outcome below. An error notice is a dispatch
 beat of kind 3 that sets the lane's fill error flag (section 4.3).
 
-============================================  =================================
-Case                                          Outcome
-============================================  =================================
-Descriptors, ``tlast`` before ``count`` rows  The rows received form the
-                                              column, which ends with error
-Descriptors, no ``tlast`` after ``count``     The column ends with error after
-rows                                          ``count`` rows. Beats up to
-                                              ``tlast`` are discarded
-Fill, ``tlast`` before ``count`` rows         Rows received are written. Error
-                                              notice
-Fill, no ``tlast`` after ``count`` rows       ``count`` rows are written, the
-                                              rest discarded. Error notice
-Fill with ``count`` = 0 or                    Rejected at the header, nothing
-``row + count`` > 256                         written, packet discarded.
-                                              Error notice
-Configuration with payload beats              The write is made, the payload
-                                              discarded. Error notice
-Kind 3                                        Packet discarded. Error notice
-============================================  =================================
+=================================================  =============================
+Case                                               Outcome
+=================================================  =============================
+Descriptors, ``tlast`` before ``count`` rows       The rows received form the
+                                                   column, which ends with error
+Descriptors, no ``tlast`` after ``count`` rows     The column ends with error
+                                                   after ``count`` rows. Beats
+                                                   up to ``tlast`` are discarded
+Fill, ``tlast`` before ``count`` rows              Rows received are written.
+                                                   Error notice
+Fill, no ``tlast`` after ``count`` rows            ``count`` rows are written,
+                                                   the rest discarded. Error
+                                                   notice
+Fill with ``count`` = 0 or ``row + count`` > 256   Rejected at the header,
+                                                   nothing written, packet
+                                                   discarded. Error notice
+Configuration with payload beats                   The write is made, the
+                                                   payload discarded. Error
+                                                   notice
+Kind 3                                             Packet discarded. Error notice
+=================================================  =============================
 
 3.3 Egress beats
 ----------------
@@ -288,24 +290,24 @@ within a column.
 
 The outcomes where two requests meet on one resource are listed below.
 
-===============================================  ==============================
-Case                                             Outcome
-===============================================  ==============================
-Fill beat while reads of earlier descriptors     The fill waits until every
-are still to be issued                           read of descriptors accepted
-                                                 before it has issued. The
-                                                 reads see the old bytes
-Descriptors beat behind a fill                   Its reads see the new bytes
-Two reads on one bank in one cycle               The later read in row order
-                                                 moves to the next cycle. Byte
-                                                 order is kept
-Configuration write and queued descriptors       Cannot meet (section 4.2)
-Error notice                                     Sets the fill error flag. The
-                                                 next column to end carries
-                                                 error, and the flag clears
-Reset and a transfer in flight                   The transfer is lost. No port
-                                                 accepts a beat in reset
-===============================================  ==============================
+==================================================  ============================
+Case                                                Outcome
+==================================================  ============================
+Fill beat while earlier reads are still to issue    The fill waits until every
+                                                    read of descriptors accepted
+                                                    before it has issued. The
+                                                    reads see the old bytes
+Descriptors beat behind a fill                      Its reads see the new bytes
+Two reads on one bank in one cycle                  The later read in row order
+                                                    moves to the next cycle. Byte
+                                                    order is kept
+Configuration write and queued descriptors          Cannot meet (section 4.2)
+Error notice                                        Sets the fill error flag. The
+                                                    next column to end carries
+                                                    error, and the flag clears
+Reset and a transfer in flight                      The transfer is lost. No port
+                                                    accepts a beat in reset
+==================================================  ============================
 
 5 Lane registers
 ================
@@ -327,13 +329,17 @@ Address  Name              Reset  Description
 The figures below hold with ``BANKS`` = 8, no bank conflict and egress
 ready.
 
-===========================================  ==================================
-Quantity                                     Value
-===========================================  ==================================
-Egress words per lane                        1 per ``clk_core`` cycle, data and
-                                             offsets words together
-Data words for rows of L bytes, L a          L / (L + 4) of the egress words
-multiple of 16
-First byte of a descriptor accepted on       14 cycles at most
-``in_*`` in cycle 0, lane idle
-===========================================  ==================================
+=======================================================  ======================
+Quantity                                                 Value
+=======================================================  ======================
+Egress words per lane                                    1 per ``clk_core``
+                                                         cycle, data and
+                                                         offsets words together
+Data words for rows of L bytes, L a multiple of 16       L / (L + 4) of the
+                                                         egress words
+First byte of a descriptor, idle lane                    14 cycles at most,
+                                                         from the cycle in which
+                                                         the descriptor moves on
+                                                         ``in_*`` to its first
+                                                         byte on ``out_*``
+=======================================================  ======================

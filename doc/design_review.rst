@@ -1,0 +1,183 @@
+===========================================
+String Construction Engine Design Review
+===========================================
+
+1 Review of the plan
+====================
+
+Before any design work, the String Construction Engine Implementation Plan
+was reviewed by reviewers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it and
+recomputed its budgets. The faults they could show are listed below with the
+fix and the test or run that covers each. Lane and top testbench runs are
+named as in the testbenches, and runs/ holds the records of the flow runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Spine credits through two register stages each way, with one merge
+       slot per lane, return after 7 to 8 cycles, so a lane sends one word
+       every 8 cycles. Dispatch has the same limit.
+     - No register stage along the spine. Every spine link is a valid and
+       ready pair with a registered ready, and its receiver keeps room for
+       the transfer in flight. For egress that receiver is the egress FIFO,
+       which lowers ``out_ready`` with two entries free (change 4).
+     - Top run workload. The slowest lane moves at least 1,000 words per
+       1,000 cycles with all eight lanes busy.
+   * - R2
+     - high
+     - Four 3-byte rows wait in the packer for the next descriptor beat,
+       which can come 8 to 256 cycles later behind other lanes' packets, so
+       the first byte leaves at cycle 17 or later against 14.
+     - The packer sends a partial word when no gathered bytes follow in the
+       next cycle.
+     - Lane run short_rows, with idle gaps. Every row's first byte leaves
+       within 14 cycles.
+   * - R3
+     - high
+     - A configuration write reaches the lane within 3 cycles while most of
+       a column's rows are still queued, so the rest of the column is built
+       with the new setting. With the aligned-row bit, offsets and data then
+       disagree.
+     - The lane reports ``idle``, and the top writes configuration only to an
+       idle lane (tightened by S1). The ECO carries each row's pad count
+       with its last read.
+     - Top run config_after_last, which writes configuration right after a
+       column's last descriptor. An assertion fires on a write to a lane
+       that is not idle.
+   * - R4
+     - medium
+     - With ``BANKS`` = 6, a 64-byte fill beat maps two words each onto banks
+       0 and 1 in one cycle, and span addresses from 12,288 wrap onto low
+       rows.
+     - A fill beat is one bank row of 8 x ``BANKS`` bytes, the buffer holds
+       2,048 x ``BANKS`` bytes, and a span past it is an error. With 6 or 7
+       banks the span split takes one more stage inside the latency margin.
+     - The lane testbench built with ``BANKS`` = 6 (``make
+       bench-lane-banks6``), outside sign-off.
+   * - R5
+     - medium
+     - Offsets words share the lane's one-word egress port, so 16-byte rows
+       give 0.8 data words per cycle and 8-byte rows 0.67.
+     - None. The requirement's word rate counts both kinds of word, and the
+       interface specification states the data rate L / (L + 4) for rows of
+       L bytes.
+     - Top run workload, which reports data words, offsets words and their
+       sum.
+   * - R6
+     - high
+     - A core reset alone with ``m_axis_tready`` low drops ``m_axis_tvalid``
+       without a handshake, keeps ``s_axis_tready`` high for beats that are
+       then lost, and lets the parser read a fill data beat as a header.
+     - The egress FIFO and a presented beat are kept. ``s_axis_tready`` falls
+       through a synchronizer (S2). A packet tracker reset only by
+       ``rst_noc_n`` discards the rest of a cut packet.
+     - Top run core_reset, in mid-packet with egress stalled, with
+       AXI4-Stream assertions on both ports and a transfer in the first
+       cycle after the reset.
+   * - R7
+     - high
+     - A NoC reset alone empties the FIFOs in the middle of a descriptor
+       packet, the lane never sees ``in_last``, and the next column is
+       joined to the cut one without error.
+     - A NoC reset resets the whole engine, lanes included.
+     - Top run noc_reset, in mid-traffic and with a packet in the first
+       cycle after it.
+   * - R8
+     - medium
+     - A descriptor packet whose header announces 8 beats but ends at beat 3
+       has already sent rows to the lane and cannot be dropped whole, and a
+       fill at row 250 for 10 beats wraps onto rows 0 to 3.
+     - Every malformed case has a stated outcome. A short packet is closed
+       at ``tlast`` with error, a long one is cut at its header's count, and
+       a fill past the last bank row is rejected at its header.
+     - Top run malformed, with short, long and out-of-range packets.
+   * - R9
+     - high
+     - With 2,500 um2 of cells in a 10,300 um2 lane and 12 um channels that
+       hold only 402 um2 of registers, the north band starts at 79% density.
+       The stated side of 104 to 112 um also gave 48% to 50.5% utilization.
+     - The side follows from the 53% rule (102 to 111 um, planned at 108 um).
+       The channels hold the bank registers, the fill write path and the
+       first crossbar stage, and area is budgeted by region at no more than
+       about 60%.
+     - Density map and per-region density report of the first lane
+       placement, recorded in runs/.
+   * - R10
+     - medium
+     - The far lanes' clock pins are 664 um from the corner along the trunk,
+       not 500, so the trunk takes 345 to 385 ps against a 350 ps share.
+     - Trunk budget of 385 ps on double-width, double-spacing M7 and M6,
+       with the tree builder's wire model set to them, and 190 ps in a lane
+       with its clock gates, which leaves 20 ps.
+     - Flat insertion delay and skew check on the routed top and lanes
+       (``scripts/clock_tree_check``, not yet written).
+   * - R11
+     - medium
+     - The top's estimate left out the FIFO read selection (about 6,400
+       cells on 1,600 bits) and the spine repeaters, so the top is about
+       30,000 cells, not 21,000.
+     - Estimate raised to about 30,000 cells, then brought near 24,000 by
+       S4. The measured count replaces it in the specification, with its
+       difference from the requirements' 12,000 and 204,000.
+     - First synthesis of both levels, recorded in runs/.
+
+2 Review of the changes
+=======================
+
+The changes that followed the first review were reviewed in the same way.
+Each case below led to one of the changes listed in section 14 of the String
+Construction Engine Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The top's registered copy of ``idle`` is still high for two cycles
+       after a dispatch beat moves, so a configuration packet right behind a
+       descriptor packet overtakes its descriptors.
+     - Change 3. The top writes configuration only when ``idle`` is high and
+       at least 4 cycles have passed since the lane's last dispatch beat.
+     - Top run config_after_last, with the packets back to back.
+   * - S2
+     - high
+     - The core reset, asserted asynchronously into running ``clk_noc``
+       registers, can reach some of them a cycle before others, so a beat
+       can be taken by some flops and not by others.
+     - Change 1. Both FIFOs are reset only by the NoC reset, the ingress
+       FIFO's core side discards its entries during a core reset, and the
+       NoC side sees that reset only through synchronizers.
+     - Top run core_reset.
+   * - S3
+     - high
+     - After a core reset, the words of a cut column are followed by the
+       next column of the same lane, and the receiver cannot tell where the
+       cut column ends.
+     - Change 2. The merge keeps an open-column flag per lane, reset only by
+       the NoC reset, and writes a closing beat (no bytes, kind offsets, last
+       and error) in every open slot before any new word.
+     - Top run core_reset.
+   * - S4
+     - medium
+     - The planned top of about 30,000 cells exceeds its locked planned size
+       of 24,000 cells.
+     - Change 4 removes the per-lane skid registers and the FIFO output
+       register (about 4,000 cells), and the FIFO storage is clock-gated by
+       entry without enable multiplexers.
+     - First synthesis, recorded in runs/. The measured count is to be
+       entered from that run.

@@ -1,0 +1,593 @@
+==========================================
+String Construction Engine Specification
+==========================================
+
+1 Design
+========
+
+The string construction engine (SCE) builds string columns for the query
+offload accelerator, which carries four such engines. One engine has eight
+identical lane partitions (``sce_lane``) in two rows of four around a
+horizontal spine, and a top (``sce_top``) that parses the NoC ingress stream,
+dispatches work to the lanes along the spine and merges their words onto the
+NoC egress stream. The ports, packet formats, registers and outcomes are
+given in the String Construction Engine Interface.
+
+Each lane holds ``BANKS`` word-interleaved instances of the kit's 256x64 SRAM
+(``fakeram_256x64``, 16.72 x 42.0 um, pins on its west edge on M4). The
+delivered value is 8, so the engine holds 64 macros, and a lane is accepted
+with 6 to 8 banks. The SRAM has a typical timing view only, which is derated
+by 10% at every corner, and every figure that rests on its timing is an
+estimate.
+
+The engine is built in ASAP7 for the targets below. Throughput and latency
+are given in section 6 of the interface specification.
+
+===============================  ==============================================
+Target                           Value
+===============================  ==============================================
+Setup corner                     SS, 0.63 V, 100 C, with 5% OCV
+Hold corners                     SS and FF
+``clk_core``                     1.176 ns (850 MHz), 35 ps setup uncertainty
+``clk_noc``                      1.000 ns (1.0 GHz), 30 ps setup uncertainty
+Hold uncertainty                 8 ps on both clocks
+Scan shift                       10.0 ns (100 MHz) on both clock pins
+``clk_core`` insertion delay     595 ps at most, pin to any register, flat
+``clk_core`` skew                100 ps at most, flat
+Lane starting utilization        53%
+Routing layers                   M1 to M6 in a lane, M1 to M7 at the top
+SLVT cells                       32% at most
+Static IR drop                   3% per rail (1.5% lane, 1.5% top)
+Planned size                     48,000 cells per lane, 24,000 at the top
+===============================  ==============================================
+
+2 Clocks, resets and modes
+==========================
+
+The core clock runs the lanes, the parser, dispatch, the merge and the core
+side of both FIFOs. The NoC clock runs only the NoC side of the two FIFOs and
+the ingress packet tracker. The two clocks are asynchronous. In the ``func``
+mode ``scan_en`` and ``test_mode`` are 0. In the ``shift`` mode both are held
+at 1 and the tester drives both clock pins at 10 ns.
+
+Every register resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Each reset pin reaches each clock domain through a
+``sce_reset_sync``, which asserts its output at once and releases it on the
+second clock edge after the pin rises. ``test_mode`` bypasses the
+synchronizers, so the tester drives the resets directly. The core reset
+reaches the lanes through one register stage at the top and enters each lane
+on its ``rst_core_n`` port as a synchronous input.
+
+The logic is reset as listed below.
+
+==============================================  ===============================
+Logic                                           Reset by
+==============================================  ===============================
+Lanes, parser, dispatch, merge control          ``rst_core_n`` or ``rst_noc_n``
+Both FIFOs, both sides                          ``rst_noc_n`` only
+Open-column flags of the merge                  ``rst_noc_n`` only
+Packet tracker, ``core_active`` synchronizer    ``rst_noc_n`` only
+==============================================  ===============================
+
+Only the crossings below carry signals between the clock domains. Each uses
+the two-flop ``sce_sync`` wrapper.
+
+==========================================  ===================================
+Crossing                                    Form
+==========================================  ===================================
+Ingress and egress FIFO pointers            Gray code, one synchronizer each
+                                            way
+``core_active`` into ``clk_noc``            One bit, set a cycle after the
+                                            core reset ends
+``rst_core_n`` pin into ``clk_noc``         One bit, so that ``s_axis_tready``
+                                            falls before ``core_active`` can
+                                            report the reset
+==========================================  ===================================
+
+The timing exceptions are listed below with their reasons. There are no
+others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Paths
+     - Constraint
+     - Reason
+   * - Between ``clk_core`` and ``clk_noc``
+     - Asynchronous clock groups
+     - Only the crossings above carry signals between the domains
+   * - Gray pointer bits to the first synchronizer flop
+     - 1.0 ns maximum, data path only
+     - The bits of one pointer must arrive within one cycle of each other
+   * - FIFO storage to the read side (parser register, ``m_axis_*`` ports)
+     - 1.0 ns maximum, data path only
+     - An entry is written at least two read-side edges before its pointer
+       makes it visible
+   * - Reset pins and ``core_active`` to the first synchronizer flop
+     - False path
+     - Assertion is asynchronous by definition, and release is retimed by
+       the synchronizer
+
+3 Top
+=====
+
+3.1 Ingress
+-----------
+
+The ingress FIFO (``sce_async_fifo``, 8 entries of 513 bits, ``s_axis_tdata``
+and ``s_axis_tlast``) takes beats on ``clk_noc`` and delivers them on
+``clk_core``, and sustains one beat per core cycle. The packet parser reads one beat per cycle, decodes the header, rejects a
+fill whose rows would pass the last bank row before any of its beats is
+dispatched, and closes short and long packets as the interface specification
+states. Dispatch is cut-through, so a packet cannot be dropped whole once its
+beats reach a lane.
+
+3.2 Dispatch and configuration
+------------------------------
+
+The dispatch bus is one 512-bit broadcast (``in_data``, ``in_kind``,
+``in_row``, ``in_last``) with a valid and a ready for each lane. It has one
+register stage at the west end and none along the spine. Every lane port is
+registered inside the lane, and every ready comes from a register, so every
+spine wire runs from a flop to a flop. Each receiver keeps room for the one
+transfer that can arrive after it lowers ready, so each link sustains one
+transfer per cycle. The farthest lane pins are about 440 um from the west
+end, which a buffered M6 link covers in about 230 ps at SS (plan estimate),
+against the 764 ps that a lane leaves outside itself.
+
+A configuration write is sent to a lane only when the lane's ``idle`` is high
+and at least 4 cycles have passed since the last dispatch beat moved to that
+lane (change 3). ``idle`` falls in the cycle after a beat moves and is
+registered at the top a cycle later, so the top's copy can be high for two
+cycles after a beat has moved. Four cycles cover those two with two to spare.
+A configuration packet waits at the parser until this holds, and the packets
+behind it wait too, so configuration is constant within a column.
+
+3.3 Egress merge
+----------------
+
+The lanes' registered words go straight into the egress FIFO, with no skid
+register at the merge (change 4). All lanes share one registered
+``out_ready``, which is high while the FIFO will have two free entries. The
+FIFO is therefore the receiver that keeps
+room for the word in flight. An entry written on ``clk_core`` is seen as free
+again at most five ``clk_core`` edges later (two ``clk_noc`` synchronizer
+edges, the read, and two ``clk_core`` synchronizer edges), so with two entries
+kept free, eight entries sustain one beat per core cycle while
+``m_axis_tready`` is high. Every cycle in which at least one lane's word
+moves writes one entry, with slot i holding lane i's word and a slot without
+a word written as zeros.
+
+An egress FIFO entry holds 1,088 bits, which are 1,024 data bits and 8 bits
+per slot (byte count, kind, last and error). ``m_axis_*`` is presented from
+the FIFO's read multiplexer without an output register. ``m_axis_tkeep`` is
+decoded from the byte counts, ``m_axis_tuser`` is taken from the kind, last
+and error bits, and ``m_axis_tlast`` is the OR of the last bits. The read
+select is a one-hot register on ``clk_noc``.
+
+4 Lane
+======
+
+4.1 Units
+---------
+
+A lane contains the units below, one module per file. The SRAM, the clock
+gate and the synchronizers sit behind the wrappers ``sce_bank_ram``,
+``sce_clock_gate``, ``sce_sync`` and ``sce_reset_sync``.
+
+=======================  ======================================================
+Unit                     Function
+=======================  ======================================================
+``lane_ingress``         Port registers, fill writes of one bank row a cycle,
+                         descriptor split
+``lane_config``          Configuration registers on the ``cfg_*`` port
+``lane_desc_queue``      Row descriptors awaiting decode
+``lane_arg_decoder``     Up to four spans a row, row length as the sum of span
+                         lengths, two rows a cycle
+``lane_prefix_sum``      Two offsets a cycle and the running offset loop
+``lane_span_queue``      Splits spans into 8-byte reads with bank, row and
+                         byte range
+``lane_bank_scheduler``  At most one read per bank per cycle, splits a word's
+                         reads around conflicts
+``lane_bank_array``      ``BANKS`` instances of ``sce_bank_ram``, word w in
+                         bank w mod ``BANKS``, row w div ``BANKS``
+``lane_byte_crossbar``   Gathers up to 16 bytes from the 8 x 64 read bits into
+                         one word, in two stages
+``lane_packer``          Packs gathered bytes into data words, sends a partial
+                         word when no gathered bytes follow in the next cycle
+``lane_egress``          Four offsets a word, interleaves offsets and data
+                         words on ``out_*``
+=======================  ======================================================
+
+4.2 Byte buffer
+---------------
+
+The buffer holds 2,048 x ``BANKS`` bytes in 256 bank rows of 8 x ``BANKS``
+bytes (change 6). A fill beat is one bank row and writes every bank in one
+cycle, so no read runs in that cycle. A fill beat waits in the lane until
+every read of the descriptors accepted before it has issued, to avoid
+overwriting bytes that a queued descriptor still needs. With 8 banks the
+split of a byte address into bank, row and byte is bit slicing. With 6 or 7
+banks the span split divides by a constant in one more stage.
+
+4.3 Latency
+-----------
+
+The data path and the offsets path split after the descriptor queue, so the
+first data byte does not wait for its offset. The table gives the stage of
+each step for a descriptor accepted on ``in_*`` in cycle 0 by an idle lane
+with no bank conflict and ``out_ready`` high.
+
+=====  ========================================================================
+Cycle  Data path step
+=====  ========================================================================
+1      Port register, descriptor split
+2      Descriptor queue (bypassed when empty)
+3      Span split into reads
+4      Scheduler issue
+5      Bank address register beside each macro
+6      SRAM read (about 0.24 ns clock to output with the 10% derate)
+7      Byte crossbar to a registered output
+8      Packer
+9      Egress register, first word on ``out_*``
+=====  ========================================================================
+
+The requirement is 14 cycles. The margin is derived below.
+
+=============================================================  ==========
+Item                                                           Cycles
+=============================================================  ==========
+Stages above                                                   9
+Division stage of the span split with 6 or 7 banks             1
+An offsets word taking the egress port ahead of the data word  1
+Planned worst case                                             11
+Margin to the requirement                                      3
+Measured first-byte latency                                    to be measured
+=============================================================  ==========
+
+The measured figure comes from the lane testbench run workload
+(``FIGURE bench_first_byte_cycles``), and the run short_rows checks every
+row's first byte against 14 cycles.
+
+5 Offset loop
+=============
+
+The running offset is the only one-cycle loop in the lane. Each cycle it adds
+the two row lengths of a pair to the running offset, and it holds when the
+offsets path cannot advance under egress backpressure. The first RTL writes
+it in its direct form, a three-input 32-bit add whose hold enable is formed
+from the egress ready state in the same cycle. That module is kept unchanged
+as the reference.
+
+The delivered RTL restructures the loop cycle-exactly. The pair sum is formed
+one stage earlier, so the loop contains a two-input add, and the hold enable
+comes from a register whose next value is computed a cycle ahead. The
+prefix-sum unit is placed beside ``lane_egress`` so that the enable stays
+local. The loop is closed when it has positive slack at SS and ``make
+loop-trace`` finds the lane's output trace on the sustained workload
+identical, cycle for cycle, to that of the reference.
+
+6 Sizes
+=======
+
+The estimates below come from the implementation plan and set the first
+floorplan. The first synthesis replaces them, and ``BANKS`` is then set
+within 6 to 8 to come nearest the lane estimate.
+
+=========  ==================  ===================  ====================  ===========
+Level      Cells               Flops                Standard-cell area    Macros
+=========  ==================  ===================  ====================  ===========
+Lane       18,000 to 24,000    about 3,600          2,500 to 3,500 um2    8 x 702 um2
+Top        near 24,000         12,808 in the FIFOs  not estimated         none
+Engine     168,000 to 216,000  over 41,600          not estimated         64
+=========  ==================  ===================  ====================  ===========
+
+The top holds two 8-entry FIFOs of 1,088 and 513 bits, which are 12,808
+storage flops, and their read ports select 8:1 on 1,601 bits (about 6,400
+cells). The plan estimated the top at about 30,000 cells, above its planned
+size of 24,000. Change 4 removes the per-lane skid registers and the FIFO's
+output register (about 4,000 cells), and the storage is clock-gated by entry,
+so it needs no enable multiplexer. The estimate is therefore near 24,000
+cells, twice the 12,000 of the requirements, because the FIFOs alone exceed
+that figure. The engine is then 168,000 to 216,000 cells against the 204,000
+of the requirements. The counts of both levels, and their difference from
+12,000 and 204,000, are to be measured by the first synthesis, recorded in
+runs/. Sign-off fails a level whose synthesized count exceeds 1.5 times
+its planned size.
+
+7 Floorplan
+===========
+
+7.1 Lane
+--------
+
+The lane side follows from the 53% rule. Utilization is the synthesized
+standard-cell area, scan flops included, over the core area less the macro
+footprints. Eight macros cover 5,618 um2, so 2,500 to 3,500 um2 of cells need
+a core of 10,335 to 12,222 um2, which is 102 to 111 um square. The lane core
+is planned at 108 x 108 um (400 rows), where 53% holds 3,204 um2 of cells.
+The side is derived again from the first synthesis, and the top outline
+follows it.
+
+In the lower-row orientation (R0) the macros stand in two tiers of four
+along the south edge, 84 um high. Each tier is two face-to-face pairs (MY on
+the west, R0 on the east), so every macro's pins open into one of two pin
+channels. Banks 0 to 3 face the west channel and banks 4 to 7 the east
+channel. The outer macros sit on the west and east edges and the middle two
+stand back to back, so each channel is (108 - 4 x 16.72) / 2 = 20.56 um
+wide. A channel must be at least 17 um wide, because row segments shorter
+than 14 um beside a macro get no tap cells and the macros keep a 1.5 um
+halo. A band 24 um high runs along the north edge above the macros. Read and
+fill data cross the macros on M5 and M6, which the macros leave free.
+
+Area is budgeted by region, and no region may start above about 60% density,
+because a 53% average with lightly filled channels would leave the band near
+80%. The regions are listed below for the R0 orientation.
+
+=============  ======================  ==========  ==========  ==========================================
+Region         Extent (um)             Area (um2)  At 60%      Contents
+=============  ======================  ==========  ==========  ==========================================
+Band           x 0 to 108,             2,592       1,555       Port registers, control units, second
+               y 84 to 108                                     crossbar stage, ``lane_packer``,
+                                                               ``lane_egress`` with ``lane_prefix_sum``
+                                                               beside it
+West channel   x 16.72 to 37.28,       1,727       1,036       Address and write registers of banks
+               y 0 to 84                                       0 to 3, fill write path, first crossbar
+                                                               stage
+East channel   x 70.72 to 91.28,       1,727       1,036       The same for banks 4 to 7
+               y 0 to 84
+=============  ======================  ==========  ==========  ==========================================
+
+The regions hold 3,627 um2 at 60%, against the 3,204 um2 that 53% places in
+the lane. The band can therefore take at most 1,555 um2 (49%) of the lane's
+cells, and the channels must take 1,649 to 2,072 um2 (51% to 65%). Each
+channel's first crossbar stage selects from its own four banks, so 256 read
+bits leave the channels instead of 512. If the first synthesis shows the channel units below 51% of
+the cell area, the span queue and bank scheduler move to the north ends of
+the channels, then the second crossbar stage and the packer, until the band
+is at or below 60%. The first lane placement's per-region density report,
+recorded in runs/, checks the budget.
+
+Every lane signal pin is on the spine-facing edge, on M3 and M5 in turn, in
+data-flow order from west to east. The clock pin is at the middle of that
+edge. The lane has 714 pins (571 inputs and 143 outputs, the clock
+included) on a 108 um edge, which is about 0.15 um per pin. The supply pins
+are the lane's M6 straps.
+
+7.2 Top outline and regions
+---------------------------
+
+The top's height is two lanes and the spine, 2 x 108 + 60 = 276 um. The
+requirements ask for a rectangle near 2:1, which gives about 550 um. Four
+lanes and three 10 um channels take 462 um, so the west region is 88 um
+wide. The outline is 550 x 276 um, and the regions are listed below.
+
+==================  ==========================  ==========  ==========================================
+Region              x (um)                      y (um)      Contents
+==================  ==========================  ==========  ==========================================
+West region         0 to 88                     0 to 276    FIFOs, parser, dispatch register, merge
+Lanes 0 to 3        88 + 118i to 196 + 118i     0 to 108    Orientation R0, pins facing north
+Spine               88 to 550                   108 to 168  Dispatch and egress wires, repeaters, clock
+                                                            trunk
+Lanes 4 to 7        as lanes 0 to 3             168 to 276  Orientation MX, pins facing south
+Lane channels       196 + 118i to 206 + 118i    both rows   No cells (i = 0 to 2)
+==================  ==========================  ==========  ==========================================
+
+The channels between lanes are plain and 10 um wide, within the 12 um limit.
+They hold no cells, because rows that short beside a macro get no taps. Lane
+i of the upper row sits above lane i - 4, so the two share the x position of
+every pin and one spine wire can serve both. The west region's height is set
+by the lanes, so its cells start well below the lanes' density.
+
+The NoC pins, 515 for ingress and 1,180 for egress, are spread along the west
+edge on M4 and M6, ingress to the south and egress to the north, with the
+test, reset and ``clk_noc`` pins between them beside the spine. ``clk_core``
+enters at the southwest corner, where the chip's clock generator sits.
+
+7.3 Spine
+---------
+
+The top can cross a lane only on M7, because the lanes use M1 to M6. Every
+east-west signal therefore runs in the spine, whose height is set by the
+signals that cross its west end.
+
+======================================================================  =======
+Group                                                                   Signals
+======================================================================  =======
+Dispatch, shared (``in_data``, ``in_kind``, ``in_row``, ``in_last``)    523
+Dispatch valid and ready, 8 lanes                                       16
+Configuration, shared (``cfg_addr``, ``cfg_data``)                      36
+Configuration valid and ``idle``, 8 lanes                               16
+Egress words (``out_valid`` to ``out_data``), 8 lanes                   1,096
+Egress ready, shared                                                    1
+Scan chains, 8 lanes                                                    64
+``scan_en``, ``test_mode``, lane reset                                  3
+Total                                                                   1,755
+======================================================================  =======
+
+The horizontal layers M2, M4 and M6 offer 25.9, 20.8 and 15.6 tracks per um
+of height. Half of them are taken for signals, because the repeaters, the
+supply straps and the clock trunk need the rest, so 1,755 signals need 56 um.
+The spine is 60 um high.
+
+8 Clock tree
+============
+
+``clk_core`` enters at the southwest corner and runs as a buffered trunk on
+M7 north through the west region to the spine's centre line, then on M6 east
+along the spine, with a branch on M7 to each lane's clock pin. The trunk
+uses double-width, double-spacing wires, and the tree builder's wire model is
+set to those layers. The table derives the budget for the far lanes (3 and
+7).
+
+=========================================  ==========  ==========
+Segment                                    Length      Budget
+=========================================  ==========  ==========
+Corner north to the spine's centre line    138 um
+East along the spine to lane 3's pin line  496 um
+Branch to the lane's clock pin             30 um
+Trunk, at 45 ps per 100 um at SS           664 um      299 ps
+Root buffer and branch drivers                         86 ps
+Trunk total                                            385 ps
+Lane tree with its clock gates                         190 ps
+Reserve                                                20 ps
+Insertion delay limit                                  595 ps
+=========================================  ==========  ==========
+
+The far lanes' clock pins are about 500 um from the corner in a straight
+line. Branches to nearer lanes, and the top's own ``clk_core`` registers in
+the west region, are padded to land within the 100 ps skew limit. Insertion
+delay and skew are measured flat across the levels.
+
+``clk_noc`` enters on the west edge and clocks only the FIFO sides in the
+west region. Its tree is kept short, because the ``s_axis_*`` inputs have a
+minimum input delay of 0 ps, and every picosecond of insertion at the
+capturing registers must be repaired as hold delay on 514 inputs at FF.
+
+9 Power grid and IR drop
+========================
+
+The lanes use M1 to M6 and carry their supplies on M6 straps. The top adds M7
+straps across the whole outline and connects them to every lane's M6 straps.
+The top's supplies are fed where the chip's M8 straps would cross its M7
+straps, and those points are given to sign-off as sources. The drops of the
+two levels add, so the 3% static limit per rail is shared as 1.5% (9.5 mV)
+inside a lane and 1.5% at the top. Each macro is taken at 2 mW, which is
+16 mW per lane.
+
+10 Scan and clock gating
+========================
+
+All functional flops are scan flops, except the reset synchronizer flops.
+The chains are listed below. The top routes each lane's chains to its own
+top pins without joining them, and the top's own flops form chains for each
+clock domain, so no chain crosses domains and no lockup latch is needed.
+
+===========  =============  ===================================================
+Chains       Clock          Flops per chain
+===========  =============  ===================================================
+4i to 4i+3   ``clk_core``   Lane i, about 900 (3,600 / 4, plan estimate)
+32 to 35     ``clk_core``   Top, at least 2,176 (egress FIFO storage alone)
+36 to 37     ``clk_noc``    Top, at least 2,052 (ingress FIFO storage alone)
+===========  =============  ===================================================
+
+The top's chains are more than twice as long as the lanes', so they set the
+shift time of a pattern, at least 22 us at 100 MHz. The chain count is fixed
+by the 38 pin pairs ``scan_in[37:0]`` and ``scan_out[37:0]`` (change 5).
+
+Clock gates are ``ICGx1`` cells behind ``sce_clock_gate``. The FIFO storage
+is gated by entry, and a lane gates its queues and wide registers. ``scan_en``
+opens every gate in shift mode, and it is buffered as a tree because it
+reaches every scan flop and gate. The lane's gates count inside its 190 ps
+tree budget.
+
+11 Reset of one domain
+======================
+
+A NoC reset resets the whole engine, lanes included, because a NoC reset in
+the middle of a descriptor packet would otherwise leave a lane with a column
+that never sees ``in_last``.
+
+A core reset alone resets the lanes and the core-side logic, and leaves both
+FIFOs to the NoC reset (change 1). While the core domain is in reset, the
+ingress FIFO's core side pops and discards one entry a cycle, so the FIFO
+empties without moving a pointer out of turn. The NoC side sees the core
+reset only through synchronized signals. The ``rst_core_n`` pin, synchronized
+into ``clk_noc``, lowers ``s_axis_tready`` at the second or third ``clk_noc``
+edge, and ``core_active``, synchronized the same way, keeps it low until the
+core side has left reset. A packet tracker in the NoC domain, reset only by
+``rst_noc_n``, discards the rest of a packet that the reset cut, so the parser
+restarts at a header. The egress FIFO is untouched and keeps delivering its
+words, and a beat presented on ``m_axis_*`` is held until it is taken.
+
+The merge keeps one open-column flag per lane, reset only by the NoC reset
+(change 2). A flag is set when a word of a column enters the egress FIFO and
+cleared with the column's last word. After a core reset, ``out_ready`` stays
+low until the merge has written one closing beat, which carries a word with
+no bytes, kind offsets, last and error in every slot whose flag is set. The
+receiver can then separate the cut column from the next one.
+
+The minimum reset pulse of 16 ``clk_core`` cycles (interface specification,
+section 2) covers the pin synchronizer, the fall of ``s_axis_tready`` and the
+core side's emptying of a full ingress FIFO.
+
+12 Aligned-row revision
+=======================
+
+The base revision ships without the aligned-row option, which awaits the
+customer's approval. It is planned as an ECO on the routed base databases of
+the lane and the top, with the clock tree and the macros frozen.
+
+The option is bit 0 of ``CONTROL`` (address 0x1), named ``ALIGN_ROWS``, which
+is reserved in the base revision. When it is set, each row length is rounded
+up to a multiple of 4 ahead of the offset sum, and the packer writes zero
+bytes after each row up to that length. The bit is constant within a column
+(section 3.2). The row's 2-bit pad count travels with the row's last read to
+the packer, so offsets and data agree. The top forwards configuration words
+unchanged, so its part of the ECO is the new lane views and any repair they
+cause.
+
+The ECO may add or move at most 250 cells in a lane and 60 at the top. New
+flops join existing clock leaves and scan chains. The placement of
+``lane_arg_decoder``, ``lane_prefix_sum`` and ``lane_packer`` keeps free rows
+nearby for it. The RTL change is a patch applied to a copy of the base RTL,
+the ECO netlist is proved equivalent to the patched RTL, and the revision has
+its own sign-off configuration with the same limits. The lane and top
+testbench runs unaligned_rows use row lengths that are not multiples of 4.
+
+13 Verification status
+======================
+
+No synthesis, placement or simulation had been run when this specification
+was written. Every figure in it is either derived from the plan's estimates
+or marked as an estimate. The figures below are to be measured by the runs
+named.
+
+=======================================  ==========================================
+Figure                                   Run
+=======================================  ==========================================
+Cells of each level and of the engine    First synthesis, recorded in runs/
+Words per 1,000 cycles                   Lane and top testbench runs workload
+                                         (``FIGURE bench_words_per_kcycle``)
+First-byte latency                       Lane testbench runs workload and short_rows
+Region densities of the lane             First lane placement, recorded in runs/
+Flat insertion delay and skew            ``scripts/clock_tree_check`` (not yet
+                                         written) on the routed top and lanes
+Static IR drop                           Sign-off of each level
+Loop trace                               ``make loop-trace``
+=======================================  ==========================================
+
+Sign-off runs for ``sce_lane`` and ``sce_top``, each in a base and an eco
+variant. The review of the plan, and the test or run that covers each of its
+findings, is kept in the String Construction Engine Design Review.
+
+14 Changes from the plan
+========================
+
+The changes below were made to the String Construction Engine Implementation
+Plan after its design review. Each is described where it applies.
+
+===  ==============================================  ================================================
+No.  Change                                          Reason
+===  ==============================================  ================================================
+1    Both FIFOs are reset only by the NoC reset.     Asserting the core reset asynchronously into
+     The ingress FIFO's core side discards its       running ``clk_noc`` registers could take a beat
+     entries during a core reset, and the NoC side   in some flops and not in others. ``s_axis_tready``
+     sees that reset only through synchronizers      now falls at the second or third ``clk_noc``
+     (section 11).                                   edge, not the first.
+2    Open-column flags and a closing beat after a    After a core reset the receiver could not tell
+     core reset (section 11).                        a cut column from the next one.
+3    A configuration write also waits 4 cycles       ``idle`` falls a cycle after a beat moves and
+     after the lane's last dispatch beat             reaches the top a cycle later, so a write could
+     (section 3.2).                                  overtake descriptors.
+4    No skid registers at the merge, a shared        The planned top exceeded its planned size of
+     ``out_ready`` with two free entries, 1,088-bit  24,000 cells. This saves about 4,000 cells.
+     egress entries and no output register
+     (section 3.3).
+5    Top scan ports ``scan_in[37:0]`` and            The plan left the count to the scan plan
+     ``scan_out[37:0]`` (section 10).                (four chains per lane and six at the top).
+6    Byte buffer of 2,048 x ``BANKS`` bytes, bank    With 6 banks a fixed 64-byte beat would write
+     row of 8 x ``BANKS`` bytes, one bank row per    two words into one bank in a cycle.
+     fill beat (section 4.2).
+===  ==============================================  ================================================
