@@ -1,0 +1,76 @@
+{
+  "top": "sce_lane",
+  "files": [
+    "rtl/sce_clock_gate.sv",
+    "rtl/sce_bank_ram.sv",
+    "rtl/lane_config.sv",
+    "rtl/lane_ingress.sv",
+    "rtl/lane_desc_queue.sv",
+    "rtl/lane_arg_decoder.sv",
+    "rtl/lane_prefix_sum.sv",
+    "rtl/lane_span_queue.sv",
+    "rtl/lane_bank_scheduler.sv",
+    "rtl/lane_bank_array.sv",
+    "rtl/lane_byte_crossbar.sv",
+    "rtl/lane_packer.sv",
+    "rtl/lane_egress.sv",
+    "rtl/sce_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "sce_lane_tb",
+    "files": [
+      "tb/sce_lane_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=conflicts",
+      "+test=backpressure",
+      "+test=short_rows",
+      "+test=config",
+      "+test=reset",
+      "+test=errors",
+      "+test=odd_lengths",
+      "+test=fill_order",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/sce_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sce_lane/config.mk",
+    "sdc": [
+      "constraints/sce_lane_func.sdc",
+      "constraints/sce_lane_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_words_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

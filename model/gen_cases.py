@@ -1,0 +1,804 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------
+# gen_cases.py  Writes the lane and top test cases
+# ---------------------------------------------------------------------
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from sce_model import (  # noqa: E402
+    BANK_ROWS, KIND_DESCRIPTORS, KIND_DESCRIPTORS_ERROR, KIND_FILL, KIND_NOTICE, LANES,
+    PACKET_CONFIG, PACKET_DESCRIPTORS, PACKET_FILL, REGISTER_COLUMN_BASE, REGISTER_CONTROL,
+    Lane, Top, beat_word, bytes_word, descriptor_word, expect_text, header_word)
+
+ROOT = Path(__file__).resolve().parent.parent
+
+OP_BEAT = 0
+OP_CONFIG = 1
+OP_WAIT_IDLE = 2
+OP_WAIT = 3
+OP_END = 7
+
+# table sizes of the lane testbench
+BENCH_MAX_OPS = 16384
+BENCH_MAX_EXPECT = 262144
+BENCH_MAX_ROWS = 32768
+BENCH_MAX_COLUMNS = 8192
+
+
+def check_limits(name, ops, expected, rows, columns):
+    for what, count, limit in (("operations", ops, BENCH_MAX_OPS), ("expected lines", expected, BENCH_MAX_EXPECT),
+                               ("rows", rows, BENCH_MAX_ROWS), ("columns", columns, BENCH_MAX_COLUMNS - 1)):
+        if count >= limit:
+            raise SystemExit(f"{name}: {count} {what}, the lane testbench holds {limit}")
+
+
+# ---------------------------------------------------------------------
+# Lane stimulus
+# ---------------------------------------------------------------------
+
+class LaneCase:
+    """Dispatch list of one lane case, played on the model as it is built."""
+
+    def __init__(self, banks, seed):
+        self.model = Lane(banks)
+        self.banks = banks
+        self.row_bytes = 8 * banks
+        self.size = self.model.size
+        self.random = random.Random(seed)
+        self.lines = []
+        self.idle = True
+
+    # raw operations
+    def line(self, op, data=0, row=0, kind=0, last=False):
+        word = data | (row << 512) | (kind << 520) | (int(last) << 522) | (op << 524)
+        self.lines.append(f"{word:0132x}")
+
+    def beat(self, kind, row, data, last):
+        self.model.beat(kind, row, data, last)
+        self.line(OP_BEAT, data, row, kind, last)
+        self.idle = False
+
+    def config(self, address, data, wait=True):
+        if wait and not self.idle:
+            self.wait_idle()
+        self.model.config(address, data)
+        self.line(OP_CONFIG, (address << 32) | (data << 64))
+
+    def wait_idle(self):
+        self.line(OP_WAIT_IDLE)
+        self.idle = True
+
+    def wait(self, cycles):
+        if cycles > 0:
+            self.line(OP_WAIT, cycles)
+
+    def notice(self, garbage=False):
+        data = self.random.getrandbits(512) if garbage else 0
+        row = self.random.getrandbits(8) if garbage else 0
+        self.beat(KIND_NOTICE, row, data, garbage or self.random.random() < 0.5)
+
+    # fills
+    def fill(self, row):
+        self.beat(KIND_FILL, row, bytes_word(self.random.randbytes(64)), True)
+
+    def fill_rows(self, first, count, pace=0.0):
+        for row in range(first, first + count):
+            self.beat(KIND_FILL, row, bytes_word(self.random.randbytes(64)), row == first + count - 1)
+            if pace and self.random.random() < pace:
+                self.wait(self.random.randint(1, 4))
+
+    # descriptors
+    def column(self, rows, error=False, pace=0.0, empty_close=False, garbage=True, ragged=False):
+        """Rows are lists of (address, length) spans, four rows a beat unless ragged."""
+        beats = []
+        position = 0
+        while position < len(rows):
+            size = self.random.randint(1, 4) if ragged else 4
+            beats.append(rows[position:position + size])
+            position += size
+        if empty_close or not beats:
+            beats.append([])
+        for index, chunk in enumerate(beats):
+            last = index == len(beats) - 1
+            descriptors = [descriptor_word(spans) for spans in chunk]
+            if garbage:
+                descriptors += [self.random.getrandbits(128) for _ in range(4 - len(chunk))]
+            kind = KIND_DESCRIPTORS_ERROR if error and last else KIND_DESCRIPTORS
+            self.beat(kind, (1 << len(chunk)) - 1, beat_word(descriptors), last)
+            if last:
+                break
+            if pace and self.random.random() < pace:
+                self.wait(self.random.randint(1, 6))
+
+    def rows_beat(self, rows, kind=KIND_DESCRIPTORS, last=False):
+        descriptors = [descriptor_word(spans) for spans in rows]
+        self.beat(kind, (1 << len(rows)) - 1, beat_word(descriptors), last)
+
+    # span helpers
+    def random_span(self, length, limit=None):
+        address = self.random.randrange(0, (limit or self.size) - length + 1)
+        return (address, length)
+
+    def random_row(self, low, high):
+        """One to four spans, at times spread over the four slots with unused ones between."""
+        count = self.random.randint(1, 4)
+        row = []
+        for _ in range(count):
+            row.append(self.random_span(self.random.randint(low, high)))
+        slots = [(0, 0)] * 4
+        positions = sorted(self.random.sample(range(4), count))
+        for position, span in zip(positions, row):
+            slots[position] = span
+        return slots if self.random.random() < 0.3 else row
+
+    def write(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        self.line(OP_END)
+        expected = self.model.expected()
+        rows = sum(len(column.lengths) for column in self.model.columns)
+        check_limits(folder.name, len(self.lines), len(expected), rows, len(self.model.columns))
+        (folder / "dispatch.hex").write_text("\n".join(self.lines) + "\n")
+        (folder / "expect.hex").write_text(expect_text(expected))
+
+
+# ---------------------------------------------------------------------
+# Lane cases
+# ---------------------------------------------------------------------
+
+def linear_rows(case, count, lengths, start):
+    """Rows that read the buffer in one sweep, in 8-byte pieces, never across its end."""
+    rows = []
+    address = start
+    for _ in range(count):
+        length = case.random.choice(lengths)
+        pieces = min(case.random.randint(1, 4), length // 8)
+        cuts = sorted(case.random.sample(range(1, length // 8), pieces - 1)) if pieces > 1 else []
+        bounds = [0] + [cut * 8 for cut in cuts] + [length]
+        row = []
+        for low, high in zip(bounds, bounds[1:]):
+            size = high - low
+            if address + size > case.size:
+                address = 0
+            row.append((address, size))
+            address += size
+        rows.append(row)
+    return rows, address
+
+
+def lane_workload(case):
+    case.fill_rows(0, BANK_ROWS)
+
+    # columns from idle for the first-byte figure
+    address = 0
+    for _ in range(6):
+        case.wait_idle()
+        case.wait(case.random.randint(4, 20))
+        rows, address = linear_rows(case, case.random.randint(1, 8), [16, 32], address)
+        case.column(rows, garbage=False)
+
+    # sustained sweep
+    case.config(REGISTER_COLUMN_BASE, 0x00100000)
+    rows, address = linear_rows(case, 2200, [16, 32, 48, 64], address)
+    case.column(rows, garbage=False)
+    rows, address = linear_rows(case, 60, [16, 32], address)
+    case.column(rows, garbage=False)
+
+
+def lane_conflicts(case):
+    case.fill_rows(0, BANK_ROWS)
+    stride = case.row_bytes
+
+    for _ in range(40):
+        rows = []
+        for _ in range(case.random.randint(1, 12)):
+            style = case.random.randrange(4)
+            bank_offset = case.random.randrange(case.banks) * 8
+            if style == 0:
+                # every span of the row on one bank
+                spans = []
+                for _ in range(case.random.randint(2, 4)):
+                    row = case.random.randrange(BANK_ROWS)
+                    spans.append((row * stride + bank_offset + case.random.randrange(4), case.random.randint(1, 4)))
+                rows.append(spans)
+            elif style == 1:
+                # long unaligned span whose words wrap round the banks
+                rows.append([case.random_span(case.random.randint(stride, 3 * stride))])
+            elif style == 2:
+                # the same bank row read twice
+                span = case.random_span(case.random.randint(8, 40))
+                rows.append([span, span])
+            else:
+                rows.append(case.random_row(1, 24))
+        case.column(rows)
+        if case.random.random() < 0.3:
+            case.wait(case.random.randint(1, 30))
+
+
+def lane_backpressure(case):
+    case.fill_rows(0, BANK_ROWS, pace=0.05)
+    for index in range(30):
+        rows = [case.random_row(0, case.random.choice([8, 40, 200])) for _ in range(case.random.randint(0, 14))]
+        case.column(rows, pace=0.3, empty_close=case.random.random() < 0.1, ragged=index % 3 == 0)
+        if index % 7 == 6:
+            case.config(REGISTER_COLUMN_BASE, case.random.getrandbits(32))
+
+
+def short_row_beat(case, count):
+    """Short rows whose spans each sit inside one word of a distinct bank, so no read conflicts."""
+    banks = case.random.sample(range(case.banks), case.banks)
+    rows = []
+    for _ in range(count):
+        spans = []
+        for _ in range(case.random.choice([0, 1, 1, 1, 2])):
+            if not banks:
+                break
+            bank = banks.pop()
+            length = case.random.randint(1, 7)
+            row = case.random.randrange(BANK_ROWS)
+            offset = case.random.randint(0, 8 - length)
+            spans.append((row * case.row_bytes + bank * 8 + offset, length))
+        rows.append(spans)
+    return rows
+
+
+def lane_short_rows(case):
+    case.fill_rows(0, BANK_ROWS)
+    for _ in range(80):
+        case.wait_idle()
+        case.wait(case.random.randint(0, 20))
+        beats = case.random.randint(1, 3)
+        for index in range(beats):
+            last = index == beats - 1
+            case.rows_beat(short_row_beat(case, case.random.randint(1, 4) if last else 4), last=last)
+            if not last:
+                case.wait(case.random.randint(8, 60))
+
+
+def lane_config(case):
+    case.fill_rows(0, 64)
+    limit = 64 * case.row_bytes
+
+    def small():
+        return [[case.random_span(case.random.randint(1, 30), limit)] for _ in range(case.random.randint(1, 9))]
+
+    # reset value, then a write right after each column
+    case.column(small())
+    for base in (0x00000040, 0xFFFFFFF0, 0x7FFFFFFF, 0x00000000, 0xA5A5A5A5):
+        case.config(REGISTER_COLUMN_BASE, base)
+        case.column(small())
+
+    # writes that leave COLUMN_BASE alone
+    for address in (0x8, 0x2, 0xF, 0x4, 0x9, 0x1):
+        data = 0 if address == REGISTER_CONTROL else case.random.getrandbits(32) | 1
+        case.config(address, data)
+        case.column(small())
+
+    # back-to-back writes, the later one wins
+    case.config(REGISTER_COLUMN_BASE, 0x12345678)
+    case.config(REGISTER_COLUMN_BASE, 0x00ABCDEF, wait=False)
+    case.column(small())
+    case.column([])
+
+    # wrap of the offsets past 2^32
+    case.config(REGISTER_COLUMN_BASE, 0xFFFFFF00)
+    rows = [[case.random_span(100, limit)] for _ in range(6)]
+    case.column(rows)
+
+    # base set while a column is still draining on the egress side
+    case.column([[(0, 64 * case.row_bytes // 2)]])
+    case.config(REGISTER_COLUMN_BASE, 0x00000100)
+    case.column(small())
+    case.column(small())
+
+
+def lane_reset(case, prelude):
+    # base, pending notice and open column, all cut by the reset
+    limit = 32 * prelude.row_bytes
+    prelude.fill_rows(0, 32)
+    prelude.config(REGISTER_COLUMN_BASE, 0x55AA55AA)
+    prelude.column([[prelude.random_span(20, limit)]])
+    prelude.notice()
+    for _ in range(6):
+        prelude.rows_beat([[prelude.random_span(prelude.random.randint(30, 120), limit)] for _ in range(4)])
+
+    # case after the reset expects reset values
+    limit = 16 * case.row_bytes
+    case.fill_rows(0, 16)
+    for _ in range(6):
+        count = case.random.randint(1, 7)
+        case.column([[case.random_span(case.random.randint(1, 40), limit)] for _ in range(count)])
+    case.config(REGISTER_COLUMN_BASE, 0x00000010)
+    case.column([[case.random_span(33, limit)]])
+
+
+def lane_errors(case):
+    case.fill_rows(0, BANK_ROWS)
+
+    def plain(count):
+        return [case.random_row(1, 20) for _ in range(count)]
+
+    # kind 2 on the last beat
+    case.column(plain(5), error=True)
+    case.column(plain(2))
+
+    # notice while idle
+    case.wait_idle()
+    case.notice()
+    case.column(plain(6))
+    case.column(plain(2))
+
+    # notice inside a column, between its beats
+    case.wait_idle()
+    case.rows_beat(plain(4))
+    case.notice(garbage=True)
+    case.rows_beat(plain(4), last=True)
+
+    # column left open while the lane drains
+    case.wait_idle()
+    case.rows_beat(plain(3))
+    case.wait(60)
+    case.rows_beat(plain(2), last=True)
+    case.rows_beat(plain(4))
+    case.wait(60)
+    case.notice()
+    case.wait(20)
+    case.rows_beat([], last=True)
+
+    # notice right behind the last beat of a column goes to the next column
+    case.column(plain(4))
+    case.notice()
+    case.column(plain(1))
+    case.column(plain(1))
+
+    # two notices, one column ends with error
+    case.notice()
+    case.notice(garbage=True)
+    case.column(plain(3))
+    case.column(plain(3))
+
+    # notice, then an empty column
+    case.notice()
+    case.column([])
+    case.column([])
+    case.column([], error=True)
+    case.column(plain(4), empty_close=True)
+    case.column(plain(4), empty_close=True, error=True)
+
+    # spans at and past the end of the buffer
+    size = case.size
+    edges = [
+        [(size - 5, 5)],
+        [(size - 5, 6)],
+        [(size - 64, 64), (0, 3)],
+        [(size, 1)],
+        [(0xFFFF, 0xFFFF), (10, 4)],
+        [(0xFFFF, 0), (20, 2)],
+        [(0, size)],
+    ]
+    for spans in edges:
+        case.column([case.random_row(1, 10), spans, case.random_row(1, 10)])
+
+    # outside span in an early beat, closing beat clean
+    rows = plain(9)
+    rows[1] = [(size - 2, 40)]
+    case.column(rows)
+    case.column(plain(2))
+
+    # outside span and notice together
+    case.notice()
+    case.column([[(size + 100, 8)]])
+    case.column(plain(2))
+
+
+def lane_odd_lengths(case):
+    case.fill_rows(0, BANK_ROWS)
+    for _ in range(24):
+        rows = []
+        for _ in range(case.random.randint(1, 14)):
+            row = case.random_row(0, 23)
+            if sum(length for _, length in row) % 4 == 0:
+                row.append(case.random_span(case.random.choice([1, 2, 3, 5, 7])))
+                row = row[-4:]
+            rows.append(row)
+        if case.random.random() < 0.2:
+            rows.append([case.random_span(case.random.randint(300, 700)) for _ in range(2)])
+        case.column(rows, pace=0.2)
+    case.column([[(0, case.size)] * 4])
+
+
+def lane_fill_order(case):
+    case.fill_rows(0, BANK_ROWS)
+    stride = case.row_bytes
+    for _ in range(12):
+        first = case.random.randrange(0, BANK_ROWS - 8)
+
+        def region(length):
+            return (first * stride + case.random.randrange(0, 8 * stride - length), length)
+
+        # fill behind queued reads, then reads behind the fill
+        rows = [[region(case.random.randint(20, 120)) for _ in range(case.random.randint(1, 3))] for _ in range(8)]
+        case.column(rows)
+        for row in range(first, first + 8):
+            case.fill(row)
+        rows = [[region(case.random.randint(8, 120))] for _ in range(8)]
+        case.column(rows)
+
+        # fill between two beats of one column
+        case.rows_beat([[region(case.random.randint(4, 64))] for _ in range(4)])
+        case.fill(first + case.random.randrange(8))
+        case.rows_beat([[region(case.random.randint(4, 64))] for _ in range(4)], last=True)
+
+        # single bank row rewritten under a long read
+        case.column([[(first * stride, 8 * stride)]])
+        case.fill(first + 3)
+        case.column([[(first * stride, 8 * stride)]])
+
+        if case.random.random() < 0.4:
+            case.wait(case.random.randint(1, 40))
+
+
+def lane_random(case):
+    case.fill_rows(0, BANK_ROWS, pace=0.1)
+    for _ in range(90):
+        choice = case.random.random()
+        if choice < 0.55:
+            rows = [case.random_row(0, case.random.choice([6, 20, 64])) for _ in range(case.random.randint(0, 10))]
+            if case.random.random() < 0.05:
+                rows.insert(0, [(case.random.randrange(case.size), 0xFFFF)])
+            case.column(rows, pace=0.3, error=case.random.random() < 0.1,
+                        empty_close=case.random.random() < 0.1, ragged=case.random.random() < 0.3)
+        elif choice < 0.75:
+            first = case.random.randrange(BANK_ROWS - 4)
+            for row in range(first, first + case.random.randint(1, 4)):
+                case.fill(row)
+        elif choice < 0.85:
+            case.config(REGISTER_COLUMN_BASE, case.random.getrandbits(32))
+        elif choice < 0.92:
+            case.notice(garbage=case.random.random() < 0.5)
+        else:
+            case.wait(case.random.randint(1, 50))
+
+
+LANE_CASES = {
+    "workload": lane_workload,
+    "conflicts": lane_conflicts,
+    "backpressure": lane_backpressure,
+    "short_rows": lane_short_rows,
+    "config": lane_config,
+    "errors": lane_errors,
+    "odd_lengths": lane_odd_lengths,
+    "fill_order": lane_fill_order,
+    "random": lane_random,
+}
+
+
+def write_lane_cases(out, banks):
+    for number, (name, build) in enumerate(LANE_CASES.items()):
+        case = LaneCase(banks, seed=1000 + number)
+        build(case)
+        case.write(out / f"lane_{name}")
+
+    case = LaneCase(banks, seed=2000)
+    prelude = LaneCase(banks, seed=2001)
+    lane_reset(case, prelude)
+    case.write(out / "lane_reset")
+    prelude.line(OP_END)
+    (out / "lane_reset" / "prelude.hex").write_text("\n".join(prelude.lines) + "\n")
+
+
+# ---------------------------------------------------------------------
+# Top stimulus
+# ---------------------------------------------------------------------
+
+class TopCase:
+    """Ingress list of one top case, played on the model as it is built."""
+
+    def __init__(self, seed):
+        self.model = Top()
+        self.random = random.Random(seed)
+        self.beats = []
+        self.size = self.model.lanes[0].size
+        self.row_bytes = self.model.lanes[0].row_bytes
+
+    def packet(self, header, payload):
+        beats = [header] + list(payload)
+        pairs = [(data, index == len(beats) - 1) for index, data in enumerate(beats)]
+        self.model.ingress(pairs)
+        self.beats += pairs
+
+    def raw(self, beats):
+        """Beats as given, tlast where the list says. Used for malformed packets."""
+        self.model.ingress(beats)
+        self.beats += beats
+
+    def fill(self, lane, row, count):
+        payload = [self.random.getrandbits(512) for _ in range(count)]
+        self.packet(header_word(PACKET_FILL, lane, row=row, count=count), payload)
+
+    def config(self, lane, address, data):
+        self.packet(header_word(PACKET_CONFIG, lane, address=address, data=data), [])
+
+    def descriptors(self, lane, rows, count=None):
+        count = len(rows) if count is None else count
+        payload = []
+        for index in range(0, len(rows), 4):
+            chunk = [descriptor_word(spans) for spans in rows[index:index + 4]]
+            chunk += [self.random.getrandbits(128) for _ in range(4 - len(chunk))]
+            payload.append(beat_word(chunk))
+        return header_word(PACKET_DESCRIPTORS, lane, count=count), payload
+
+    def column(self, lane, rows):
+        header, payload = self.descriptors(lane, rows)
+        self.packet(header, payload)
+
+    def random_row(self, low, high):
+        row = []
+        for _ in range(self.random.randint(1, 4)):
+            length = self.random.randint(low, high)
+            row.append((self.random.randrange(0, self.size - length + 1), length))
+        return row
+
+    def write(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        lines = [f"{(int(last) << 512) | data:0130x}" for data, last in self.beats]
+        lines.append(f"{1 << 516:0130x}")
+        (folder / "ingress.hex").write_text("\n".join(lines) + "\n")
+        for index, lane in enumerate(self.model.lanes):
+            (folder / f"expect_lane{index}.hex").write_text(expect_text(lane.expected()))
+
+
+# ---------------------------------------------------------------------
+# Top cases
+# ---------------------------------------------------------------------
+
+def top_workload(case):
+    for lane in range(LANES):
+        case.fill(lane, 0, BANK_ROWS)
+
+    # columns of 16 rows of 64 to 128 bytes, round robin, each lane sweeping its buffer
+    addresses = [0] * LANES
+    for _ in range(40):
+        for lane in range(LANES):
+            rows = []
+            for _ in range(16):
+                length = case.random.choice([64, 96, 128])
+                if addresses[lane] + length > case.size:
+                    addresses[lane] = 0
+                pieces = case.random.choice([1, 2, 4])
+                size = length // pieces
+                rows.append([(addresses[lane] + piece * size, size) for piece in range(pieces)])
+                addresses[lane] += length
+            case.column(lane, rows)
+
+
+def top_mixed(case):
+    for lane in range(LANES):
+        case.fill(lane, 0, 64)
+    limit = 64 * case.row_bytes
+    for _ in range(120):
+        lane = case.random.randrange(LANES)
+        choice = case.random.random()
+        if choice < 0.6:
+            rows = []
+            for _ in range(case.random.randint(0, 12)):
+                length = case.random.randint(0, 50)
+                rows.append([(case.random.randrange(0, limit - length + 1), length)])
+            case.column(lane, rows)
+        elif choice < 0.8:
+            first = case.random.randrange(0, 60)
+            case.fill(lane, first, case.random.randint(1, 4))
+        else:
+            case.config(lane, REGISTER_COLUMN_BASE, case.random.getrandbits(32))
+
+
+def top_malformed(case):
+    for lane in range(LANES):
+        case.fill(lane, 0, 32)
+    limit = 32 * case.row_bytes
+
+    def rows(count):
+        return [[(case.random.randrange(0, limit - 16), case.random.randint(1, 16))] for _ in range(count)]
+
+    def noise():
+        return case.random.getrandbits(512)
+
+    for lane in range(LANES):
+        # descriptors with tlast before count rows, header alone, and one beat of three
+        header, payload = case.descriptors(lane, rows(8), count=12)
+        case.raw([(header, False)] + [(data, index == len(payload) - 1) for index, data in enumerate(payload)])
+        case.column(lane, rows(2))
+        header, _ = case.descriptors(lane, [], count=5)
+        case.raw([(header, True)])
+
+        # descriptors with beats past count rows, also for count 0
+        header, payload = case.descriptors(lane, rows(6))
+        case.raw([(header, False)] + [(data, False) for data in payload] + [(noise(), False), (noise(), True)])
+        header, _ = case.descriptors(lane, [], count=0)
+        case.raw([(header, False), (noise(), True)])
+        case.column(lane, rows(3))
+
+        # short and long fills
+        fill = header_word(PACKET_FILL, lane, row=40, count=4)
+        case.raw([(fill, False), (noise(), False), (noise(), True)])
+        fill = header_word(PACKET_FILL, lane, row=44, count=2)
+        case.raw([(fill, False), (noise(), False), (noise(), False), (noise(), True)])
+        case.raw([(header_word(PACKET_FILL, lane, row=48, count=3), True)])
+        case.column(lane, [[(40 * case.row_bytes, 64)], [(44 * case.row_bytes + 3, 100)]])
+
+        # fills rejected at the header
+        case.raw([(header_word(PACKET_FILL, lane, row=10, count=0), True)])
+        case.raw([(header_word(PACKET_FILL, lane, row=250, count=10), False), (noise(), False), (noise(), True)])
+        case.raw([(header_word(PACKET_FILL, lane, row=255, count=1), False), (noise(), True)])
+        case.column(lane, [[(255 * case.row_bytes, 64)]])
+        case.column(lane, rows(1))
+
+        # configuration with payload, reserved kind
+        config = header_word(PACKET_CONFIG, lane, address=REGISTER_COLUMN_BASE, data=0x1000 * (lane + 1))
+        case.raw([(config, False), (noise(), True)])
+        case.column(lane, rows(2))
+        case.raw([(header_word(3, lane) | (noise() & ~0xF3), False), (noise(), True)])
+        case.column(lane, rows(2))
+
+        # spans outside the buffer
+        case.column(lane, [[(case.size - 4, 8)], [(0, 4)]])
+
+
+def top_config(case):
+    for lane in range(LANES):
+        case.fill(lane, 0, 16)
+    limit = 16 * case.row_bytes
+    for round_number in range(6):
+        for lane in range(LANES):
+            rows = [[(case.random.randrange(0, limit - 40), case.random.randint(1, 40))] for _ in range(case.random.randint(4, 40))]
+            case.column(lane, rows)
+            case.config(lane, REGISTER_COLUMN_BASE, case.random.getrandbits(32))
+            if round_number % 2:
+                case.config(lane, REGISTER_CONTROL, 0)
+                case.config(lane, 0x8, case.random.getrandbits(32))
+
+
+def top_reset(case):
+    for lane in range(LANES):
+        case.fill(lane, 0, 8)
+    limit = 8 * case.row_bytes
+    for _ in range(3):
+        for lane in range(LANES):
+            rows = [[(case.random.randrange(0, limit - 30), case.random.randint(1, 30))] for _ in range(case.random.randint(1, 9))]
+            case.column(lane, rows)
+
+
+TOP_CASES = {
+    "workload": top_workload,
+    "mixed": top_mixed,
+    "malformed": top_malformed,
+    "config": top_config,
+    "reset": top_reset,
+}
+
+
+# ---------------------------------------------------------------------
+# Top testbench cases
+# ---------------------------------------------------------------------
+
+def top_cases():
+    """Cases that only the top testbench runs use, keyed by folder suffix."""
+
+    def sustained(case):
+        # long conflict-free columns on every lane, round robin
+        for lane in range(LANES):
+            case.fill(lane, 0, 64)
+        limit = 64 * case.row_bytes
+        addresses = [0] * LANES
+        for _ in range(46):
+            for lane in range(LANES):
+                rows = []
+                for _ in range(16):
+                    length = case.random.choice([64, 96, 128])
+                    if addresses[lane] + length > limit:
+                        addresses[lane] = 0
+                    pieces = case.random.choice([1, 2, 4])
+                    size = length // pieces
+                    rows.append([(addresses[lane] + piece * size, size) for piece in range(pieces)])
+                    addresses[lane] += length
+                case.column(lane, rows)
+
+    def config_after_last(case):
+        # a long column, COLUMN_BASE right behind it, then a short column
+        for lane in range(LANES):
+            case.fill(lane, 0, 16)
+        limit = 16 * case.row_bytes
+
+        def rows(low, high):
+            count = case.random.randint(low, high)
+            return [[(case.random.randrange(0, limit - 48), case.random.randint(1, 48))] for _ in range(count)]
+
+        for round_number in range(3):
+            for lane in range(LANES):
+                case.column(lane, rows(40, 64))
+                case.config(lane, REGISTER_COLUMN_BASE, case.random.getrandbits(32))
+                case.column(lane, rows(0, 0) if (lane + round_number) % 4 == 0 else rows(1, 12))
+
+    def reset_traffic(case):
+        # columns of 28 rows, COLUMN_BASE written after the first round
+        for lane in range(LANES):
+            case.fill(lane, 0, 8)
+        limit = 8 * case.row_bytes
+        for round_number in range(4):
+            if round_number == 1:
+                for lane in range(LANES):
+                    case.config(lane, REGISTER_COLUMN_BASE, 0x100 * (lane + 1))
+            for lane in range(LANES):
+                rows = []
+                for _ in range(28):
+                    spans = []
+                    for _ in range(case.random.randint(1, 2)):
+                        length = case.random.randint(8, 40)
+                        spans.append((case.random.randrange(0, limit - length + 1), length))
+                    rows.append(spans)
+                case.column(lane, rows)
+
+    def unaligned_rows(case):
+        # Spans of a row start within 8 bytes of one bank word, 0 to 3 bank rows
+        # apart, so they meet on one bank. Row lengths are never a multiple of 4,
+        # and COLUMN_BASE sits just below 2^32 so that offsets wrap.
+        for lane in range(LANES):
+            case.fill(lane, 0, 32)
+        limit = 32 * case.row_bytes
+        stride = case.row_bytes
+        for lane in range(LANES):
+            case.config(lane, REGISTER_COLUMN_BASE, 0xFFFFFFFF - case.random.randrange(0, 600))
+        for _ in range(3):
+            for lane in range(LANES):
+                rows = []
+                for _ in range(case.random.randint(4, 24)):
+                    first = case.random.randrange(0, limit - 5 * stride)
+                    spans = []
+                    for _ in range(case.random.randint(1, 4)):
+                        address = first + case.random.randint(0, 3) * stride + case.random.randint(0, 7)
+                        spans.append((address, case.random.randint(1, 21)))
+                    if sum(length for _, length in spans) % 4 == 0:
+                        spans[0] = (spans[0][0], spans[0][1] + 1)
+                    rows.append(spans)
+                case.column(lane, rows)
+
+    return {
+        "sustained": sustained,
+        "config_after_last": config_after_last,
+        "reset_traffic": reset_traffic,
+        "unaligned_rows": unaligned_rows,
+    }
+
+
+TOP_CASES.update(top_cases())
+
+
+def write_top_cases(out):
+    for number, (name, build) in enumerate(TOP_CASES.items()):
+        case = TopCase(seed=3000 + number)
+        build(case)
+        case.write(out / f"top_{name}")
+
+
+# ---------------------------------------------------------------------
+# Entry
+# ---------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the lane and top test cases.")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--banks", type=int, default=8, choices=(6, 7, 8))
+    parser.add_argument("--lane-only", action="store_true")
+    arguments = parser.parse_args()
+
+    write_lane_cases(arguments.out, arguments.banks)
+    if not arguments.lane_only:
+        write_top_cases(arguments.out)
+
+
+if __name__ == "__main__":
+    main()
