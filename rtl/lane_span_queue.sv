@@ -1,0 +1,367 @@
+// ---------------------------------------------------------------------
+// lane_span_queue.sv  Kept spans in order, prepared for the scheduler
+// ---------------------------------------------------------------------
+module lane_span_queue #(
+  parameter int BANKS = 8
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // Queued beat
+  input  logic              queue_valid,
+  input  logic [15:0][13:0] span_address,
+  input  logic [15:0][15:0] span_length,
+  input  logic [15:0]       span_keep,
+  input  logic              column_last,
+  input  logic              queue_pop,
+  output logic              spans_done,
+
+  // First two entries
+  output logic [1:0]        head_valid,
+  output logic [1:0]        head_marker,
+  output logic [1:0][2:0]   head_low,
+  output logic [1:0][3:0]   head_end_low,
+  output logic [1:0][9:0]   head_windows,
+  output logic [1:0][2:0]   head_lead_bank,
+  output logic [1:0][7:0]   head_lead_row,
+  output logic [1:0][2:0]   head_trail_bank,
+  output logic [1:0][7:0]   head_trail_row,
+  output logic [1:0]        head_single,
+  output logic [1:0]        head_two,
+  output logic [1:0][4:0]   head_first_bytes,
+  output logic [1:0][3:0]   head_lead_bytes,
+  output logic [1:0]        head_first_trail,
+  input  logic [1:0]        pop_count,
+
+  // Span handed straight to the idle scheduler
+  output logic              direct_valid,
+  output logic [2:0]        direct_low,
+  output logic [3:0]        direct_end_low,
+  output logic [9:0]        direct_windows,
+  output logic [2:0]        direct_lead_bank,
+  output logic [7:0]        direct_lead_row,
+  output logic [2:0]        direct_trail_bank,
+  output logic [7:0]        direct_trail_row,
+  output logic              direct_single,
+  output logic [4:0]        direct_first_bytes,
+  output logic              direct_first_trail,
+  input  logic              direct_take,
+
+  output logic              busy
+);
+
+  localparam int DEPTH = 6;
+
+  // Entry layout
+  localparam int F_MARKER      = 0;
+  localparam int F_LOW         = 1;
+  localparam int F_END_LOW     = 4;
+  localparam int F_WINDOWS     = 8;
+  localparam int F_LEAD_BANK   = 18;
+  localparam int F_LEAD_ROW    = 21;
+  localparam int F_TRAIL_BANK  = 29;
+  localparam int F_TRAIL_ROW   = 32;
+  localparam int F_SINGLE      = 40;
+  localparam int F_TWO         = 41;
+  localparam int F_FIRST_BYTES = 42;
+  localparam int F_LEAD_BYTES  = 47;
+  localparam int F_FIRST_TRAIL = 51;
+  localparam int ENTRY_WIDTH   = 52;
+
+  logic advance;
+
+  // Span walk
+  // Two kept spans leave the beat each cycle, then a column-end marker
+  // when the beat is the last of its column.
+  logic        loaded;
+  logic [15:0] remaining;
+  logic        marker_pending;
+  logic [15:0] walk_remaining;
+  logic        walk_marker;
+  logic [15:0] first_one;
+  logic [15:0] second_one;
+  logic        has_first;
+  logic        has_second;
+  logic        emit;
+  logic [1:0]  item_valid;
+  logic [1:0]  item_marker;
+  logic [15:0] remaining_after;
+  logic        marker_after;
+
+  assign walk_remaining = loaded ? remaining : span_keep;
+  assign walk_marker    = loaded ? marker_pending : column_last;
+
+  always_comb begin
+    logic seen_one;
+    logic seen_two;
+    seen_one = 1'b0;
+    seen_two = 1'b0;
+    for (int span = 0; span < 16; span++) begin
+      first_one[span]  = walk_remaining[span] && !seen_one;
+      second_one[span] = walk_remaining[span] && seen_one && !seen_two;
+      seen_two         = seen_two || (seen_one && walk_remaining[span]);
+      seen_one         = seen_one || walk_remaining[span];
+    end
+  end
+
+  assign has_first  = |first_one;
+  assign has_second = |second_one;
+  assign emit       = advance && queue_valid && (has_first || walk_marker);
+
+  assign item_valid[0]  = emit;
+  assign item_marker[0] = !has_first;
+  assign item_valid[1]  = emit && (has_second || (has_first && walk_marker));
+  assign item_marker[1] = !has_second;
+
+  assign remaining_after = emit ? (walk_remaining & ~first_one & ~second_one) : walk_remaining;
+  assign marker_after    = walk_marker && !(emit && (!has_first || !has_second));
+  assign spans_done      = queue_valid && remaining_after == 16'd0 && !marker_after;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded <= 1'b0;
+    end else begin
+      loaded <= queue_valid && !queue_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    remaining      <= remaining_after;
+    marker_pending <= marker_after;
+  end
+
+  // Selected spans
+  logic [1:0]       select_valid;
+  logic [1:0]       select_marker;
+  logic [1:0][13:0] select_address;
+  logic [1:0][15:0] select_length;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 2'b00;
+    end else if (advance) begin
+      select_valid <= item_valid;
+    end
+  end
+
+  logic [1:0][13:0] pick_address;
+  logic [1:0][15:0] pick_length;
+
+  always_comb begin
+    pick_address = '0;
+    pick_length  = '0;
+    for (int span = 0; span < 16; span++) begin
+      pick_address[0] = pick_address[0] | ({14{first_one[span]}} & span_address[span]);
+      pick_length[0]  = pick_length[0] | ({16{first_one[span]}} & span_length[span]);
+      pick_address[1] = pick_address[1] | ({14{second_one[span]}} & span_address[span]);
+      pick_length[1]  = pick_length[1] | ({16{second_one[span]}} & span_length[span]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      select_marker  <= item_marker;
+      select_address <= pick_address;
+      select_length  <= pick_length;
+    end
+  end
+
+  // Bank placement of the first window
+  // A span is read in 16-byte windows that start at its first word. With
+  // 8 banks the placement is bit slicing. Other bank counts divide by a
+  // constant, which takes a pipeline stage of its own.
+  logic [1:0]       place_valid;
+  logic [1:0]       place_marker;
+  logic [1:0][13:0] place_address;
+  logic [1:0][15:0] place_length;
+  logic [1:0][2:0]  place_lead_bank;
+  logic [1:0][7:0]  place_lead_row;
+  logic [1:0][2:0]  place_trail_bank;
+  logic [1:0][7:0]  place_trail_row;
+  logic [1:0][2:0]  divide_lead_bank;
+  logic [1:0][7:0]  divide_lead_row;
+  logic [1:0][2:0]  divide_trail_bank;
+  logic [1:0][7:0]  divide_trail_row;
+
+  always_comb begin
+    for (int item = 0; item < 2; item++) begin
+      logic [10:0] lead_word;
+      logic [10:0] trail_word;
+      lead_word  = select_address[item][13:3];
+      trail_word = lead_word + 11'd1;
+      divide_lead_bank[item]  = 3'(lead_word % 11'(BANKS));
+      divide_lead_row[item]   = 8'(lead_word / 11'(BANKS));
+      divide_trail_bank[item] = 3'(trail_word % 11'(BANKS));
+      divide_trail_row[item]  = 8'(trail_word / 11'(BANKS));
+    end
+  end
+
+  if (BANKS == 8) begin : g_slice
+    assign place_valid      = select_valid;
+    assign place_marker     = select_marker;
+    assign place_address    = select_address;
+    assign place_length     = select_length;
+    assign place_lead_bank  = divide_lead_bank;
+    assign place_lead_row   = divide_lead_row;
+    assign place_trail_bank = divide_trail_bank;
+    assign place_trail_row  = divide_trail_row;
+  end else begin : g_divide
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        place_valid <= 2'b00;
+      end else if (advance) begin
+        place_valid <= select_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        place_marker     <= select_marker;
+        place_address    <= select_address;
+        place_length     <= select_length;
+        place_lead_bank  <= divide_lead_bank;
+        place_lead_row   <= divide_lead_row;
+        place_trail_bank <= divide_trail_bank;
+        place_trail_row  <= divide_trail_row;
+      end
+    end
+  end
+
+  // Entries
+  logic [1:0][ENTRY_WIDTH-1:0] item_entry;
+
+  always_comb begin
+    for (int item = 0; item < 2; item++) begin
+      logic [2:0]  low;
+      logic [13:0] last;
+      logic [3:0]  end_low;
+      logic [9:0]  windows;
+      logic        single;
+      low     = place_address[item][2:0];
+      last    = 14'({13'd0, low} + place_length[item] - 16'd1);
+      end_low = last[3:0];
+      windows = last[13:4];
+      single  = windows == 10'd0;
+      item_entry[item] = '0;
+      item_entry[item][F_MARKER]           = place_marker[item];
+      item_entry[item][F_LOW +: 3]         = low;
+      item_entry[item][F_END_LOW +: 4]     = end_low;
+      item_entry[item][F_WINDOWS +: 10]    = windows;
+      item_entry[item][F_LEAD_BANK +: 3]   = place_lead_bank[item];
+      item_entry[item][F_LEAD_ROW +: 8]    = place_lead_row[item];
+      item_entry[item][F_TRAIL_BANK +: 3]  = place_trail_bank[item];
+      item_entry[item][F_TRAIL_ROW +: 8]   = place_trail_row[item];
+      item_entry[item][F_SINGLE]           = single;
+      item_entry[item][F_TWO]              = windows == 10'd1;
+      item_entry[item][F_FIRST_BYTES +: 5] = single ? 5'({1'b0, end_low} - {2'b0, low} + 5'd1) : 5'(5'd16 - {2'b0, low});
+      item_entry[item][F_LEAD_BYTES +: 4]  = 4'(4'd8 - {1'b0, low});
+      item_entry[item][F_FIRST_TRAIL]      = !single || end_low[3];
+    end
+  end
+
+  // Entry storage
+  // When the scheduler is idle and the queue empty, the first span goes
+  // straight to the scheduler and skips a cycle in the queue.
+  logic [DEPTH-1:0][ENTRY_WIDTH-1:0] entry;
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic [2:0]       count;
+  logic [1:0] push;
+  logic [1:0] write;
+
+  assign advance      = place_valid == 2'b00 || count <= 3'(DEPTH - 2);
+  assign push         = advance ? place_valid : 2'b00;
+  assign direct_valid = push[0] && !place_marker[0];
+  assign write[0]     = push[0] && !direct_take;
+  assign write[1]     = push[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
+      count        <= 3'd0;
+    end else begin
+      case (2'(write[0]) + 2'(write[1]))
+        2'd1:    write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+        2'd2:    write_select <= {write_select[DEPTH-3:0], write_select[DEPTH-1:DEPTH-2]};
+        default: write_select <= write_select;
+      endcase
+      case (pop_count)
+        2'd1:    read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        2'd2:    read_select <= {read_select[DEPTH-3:0], read_select[DEPTH-1:DEPTH-2]};
+        default: read_select <= read_select;
+      endcase
+      count <= count + 3'(write[0]) + 3'(write[1]) - 3'(pop_count);
+    end
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic write_first;
+    logic write_second;
+    logic entry_clock;
+
+    assign write_first  = write[0] && write_select[index];
+    assign write_second = write[1] && (write[0] ? write_select[(index + DEPTH - 1) % DEPTH] : write_select[index]);
+
+    sce_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write_first || write_second),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [ENTRY_WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clock) begin
+      stored <= write_first ? item_entry[0] : item_entry[1];
+    end
+
+    assign entry[index] = stored;
+  end
+
+  assign direct_low         = item_entry[0][F_LOW +: 3];
+  assign direct_end_low     = item_entry[0][F_END_LOW +: 4];
+  assign direct_windows     = item_entry[0][F_WINDOWS +: 10];
+  assign direct_lead_bank   = item_entry[0][F_LEAD_BANK +: 3];
+  assign direct_lead_row    = item_entry[0][F_LEAD_ROW +: 8];
+  assign direct_trail_bank  = item_entry[0][F_TRAIL_BANK +: 3];
+  assign direct_trail_row   = item_entry[0][F_TRAIL_ROW +: 8];
+  assign direct_single      = item_entry[0][F_SINGLE];
+  assign direct_first_bytes = item_entry[0][F_FIRST_BYTES +: 5];
+  assign direct_first_trail = item_entry[0][F_FIRST_TRAIL];
+
+  // Head entries
+  // The read pointer is one-hot, so the head is a plain AND-OR of the
+  // entries on the scheduler loop.
+  always_comb begin
+    for (int item = 0; item < 2; item++) begin
+      logic [ENTRY_WIDTH-1:0] head;
+      logic [DEPTH-1:0]       select;
+      select = item == 0 ? read_select : {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      head   = '0;
+      for (int index = 0; index < DEPTH; index++) begin
+        head = head | ({ENTRY_WIDTH{select[index]}} & entry[index]);
+      end
+      head_marker[item]      = head[F_MARKER];
+      head_low[item]         = head[F_LOW +: 3];
+      head_end_low[item]     = head[F_END_LOW +: 4];
+      head_windows[item]     = head[F_WINDOWS +: 10];
+      head_lead_bank[item]   = head[F_LEAD_BANK +: 3];
+      head_lead_row[item]    = head[F_LEAD_ROW +: 8];
+      head_trail_bank[item]  = head[F_TRAIL_BANK +: 3];
+      head_trail_row[item]   = head[F_TRAIL_ROW +: 8];
+      head_single[item]      = head[F_SINGLE];
+      head_two[item]         = head[F_TWO];
+      head_first_bytes[item] = head[F_FIRST_BYTES +: 5];
+      head_lead_bytes[item]  = head[F_LEAD_BYTES +: 4];
+      head_first_trail[item] = head[F_FIRST_TRAIL];
+    end
+  end
+
+  assign head_valid[0] = count >= 3'd1;
+  assign head_valid[1] = count >= 3'd2;
+
+  assign busy = |select_valid || |place_valid || count != 3'd0;
+
+endmodule
