@@ -1,0 +1,7 @@
+# ---------------------------------------------------------------------
+# export_layout.tcl  Write a saved stage as DEF and netlist
+# ---------------------------------------------------------------------
+
+read_db $::env(LAYOUT_ODB)
+write_def $::env(LAYOUT_DEF)
+write_verilog $::env(LAYOUT_NETLIST)
