@@ -39,8 +39,9 @@ named as in the testbenches, and runs/ holds the records of the flow runs.
        the first byte leaves at cycle 17 or later against 14.
      - The packer sends a partial word when no gathered bytes follow in the
        next cycle.
-     - Lane run short_rows, with idle gaps. Every row's first byte leaves
-       within 14 cycles.
+     - Lane run short_rows, with idle gaps and with beats of four rows of
+       four 1- to 3-byte spans. Every row's first byte leaves within 14
+       cycles.
    * - R3
      - high
      - A configuration write reaches the lane within 3 cycles while most of

@@ -533,8 +533,9 @@ flops join existing clock leaves and scan chains. The placement of
 ``lane_arg_decoder``, ``lane_prefix_sum`` and ``lane_packer`` keeps free rows
 nearby for it. The RTL change is a patch applied to a copy of the base RTL,
 the ECO netlist is proved equivalent to the patched RTL, and the revision has
-its own sign-off configuration with the same limits. The lane and top
-testbench runs unaligned_rows use row lengths that are not multiples of 4.
+its own sign-off configuration with the same limits. The lane testbench run
+odd_lengths and the top testbench run unaligned_rows use row lengths that are
+not multiples of 4.
 
 13 Verification status
 ======================

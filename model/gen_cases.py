@@ -246,6 +246,23 @@ def short_row_beat(case, count):
     return rows
 
 
+def tiny_span_beat(case):
+    """Four rows of four 1- to 3-byte spans, each inside one word, on banks
+    taken in turn from a shuffled order."""
+    banks = case.random.sample(range(case.banks), case.banks)
+    rows = []
+    for row_index in range(4):
+        spans = []
+        for span_index in range(4):
+            bank = banks[(4 * row_index + span_index) % case.banks]
+            length = case.random.randint(1, 3)
+            row = case.random.randrange(BANK_ROWS)
+            offset = case.random.randint(0, 8 - length)
+            spans.append((row * case.row_bytes + bank * 8 + offset, length))
+        rows.append(spans)
+    return rows
+
+
 def lane_short_rows(case):
     case.fill_rows(0, BANK_ROWS)
     for _ in range(80):
@@ -255,6 +272,17 @@ def lane_short_rows(case):
         for index in range(beats):
             last = index == beats - 1
             case.rows_beat(short_row_beat(case, case.random.randint(1, 4) if last else 4), last=last)
+            if not last:
+                case.wait(case.random.randint(8, 60))
+
+    # full beats of tiny spans, the worst packing for the last row
+    for _ in range(24):
+        case.wait_idle()
+        case.wait(case.random.randint(4, 20))
+        beats = case.random.randint(1, 2)
+        for index in range(beats):
+            last = index == beats - 1
+            case.rows_beat(tiny_span_beat(case), last=last)
             if not last:
                 case.wait(case.random.randint(8, 60))
 

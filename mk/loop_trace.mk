@@ -1,0 +1,88 @@
+# ---------------------------------------------------------------------
+# loop_trace.mk  Offset loop trace against the reference form
+# ---------------------------------------------------------------------
+
+ROOT   ?= $(CURDIR)
+BUILD  ?= $(ROOT)/build
+PYTHON ?= python3
+
+LOOP_TRACE_DIR     := $(BUILD)/loop_trace
+LOOP_TRACE_TB      := $(ROOT)/tests/loop_trace/lane_trace_tb.sv
+LOOP_TRACE_COMPARE := $(ROOT)/tests/loop_trace/compare.py
+LOOP_TRACE_MODELS  := $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
+LOOP_TRACE_FLAGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module lane_trace_tb
+LOOP_TRACE_SOURCES := $(addprefix $(ROOT)/,$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(ROOT)/rtl/lane_files.f 2>/dev/null))
+
+# One entry per run: name, then the harness plusargs
+LOOP_TRACE_RUNS := \
+    "workload +case=tests/cases/lane_workload" \
+    "workload_stalls +case=tests/cases/lane_workload +stall=40 +seed=3" \
+    "backpressure +case=tests/cases/lane_backpressure +stall=70 +pace=30 +seed=5"
+
+.PHONY: loop-trace loop-trace-fails
+
+# =====================================================================
+# Builds
+# =====================================================================
+# The reference list is the lane list with the direct-form prefix sum in
+# place of the delivered one. Both modules have the same name.
+$(LOOP_TRACE_DIR)/reference.f: $(ROOT)/rtl/lane_files.f
+	mkdir -p $(LOOP_TRACE_DIR)
+	sed 's:^rtl/lane_prefix_sum.sv$$:rtl/reference/lane_prefix_sum.sv:' $< > $@
+	grep -qx 'rtl/reference/lane_prefix_sum.sv' $@ || { echo "no prefix sum in $<"; rm -f $@; exit 1; }
+
+# build_trace NAME FILE_LIST
+define build_trace
+	rm -rf $(LOOP_TRACE_DIR)/$(1) && mkdir -p $(LOOP_TRACE_DIR)/$(1)
+	cd $(ROOT) && verilator $(LOOP_TRACE_FLAGS) -Irtl -Mdir $(LOOP_TRACE_DIR)/$(1) -o Vlane_trace \
+	    -f $(2) $(LOOP_TRACE_MODELS) $(LOOP_TRACE_TB) > $(LOOP_TRACE_DIR)/$(1)/build.log 2>&1 \
+	    || { tail -n 30 $(LOOP_TRACE_DIR)/$(1)/build.log; exit 1; }
+endef
+
+$(LOOP_TRACE_DIR)/delivered/Vlane_trace: $(ROOT)/rtl/lane_files.f $(LOOP_TRACE_SOURCES) $(LOOP_TRACE_MODELS) $(LOOP_TRACE_TB)
+	$(call build_trace,delivered,$(ROOT)/rtl/lane_files.f)
+
+$(LOOP_TRACE_DIR)/reference/Vlane_trace: $(LOOP_TRACE_DIR)/reference.f $(LOOP_TRACE_SOURCES) \
+                                         $(ROOT)/rtl/reference/lane_prefix_sum.sv $(LOOP_TRACE_MODELS) $(LOOP_TRACE_TB)
+	$(call build_trace,reference,$(LOOP_TRACE_DIR)/reference.f)
+
+# =====================================================================
+# Runs and comparison
+# =====================================================================
+# A run that did not reach its end leaves no trace, so a crash or a hang
+# in one build cannot pass as a difference-free short trace.
+loop-trace: $(LOOP_TRACE_DIR)/delivered/Vlane_trace $(LOOP_TRACE_DIR)/reference/Vlane_trace
+	@cd $(ROOT) && failed=0; \
+	for entry in $(LOOP_TRACE_RUNS); do \
+	    set -- $$entry; name=$$1; shift; \
+	    for build in reference delivered; do \
+	        log=$(LOOP_TRACE_DIR)/$$name.$$build.log; \
+	        trace=$(LOOP_TRACE_DIR)/$$name.$$build.trace; \
+	        rm -f $$trace; \
+	        $(LOOP_TRACE_DIR)/$$build/Vlane_trace "$$@" > $$log 2>&1; \
+	        if grep -q '^DONE ' $$log && ! grep -q '^FAIL ' $$log; then \
+	            sed -n 's/^TRACE //p' $$log > $$trace; \
+	        else \
+	            echo "$$name $$build: run did not finish"; grep -m 1 -e '^FAIL ' -e '%Error' $$log; \
+	        fi; \
+	    done; \
+	    printf '%-18s ' $$name; \
+	    $(PYTHON) $(LOOP_TRACE_COMPARE) $(LOOP_TRACE_DIR)/$$name.reference.trace \
+	        $(LOOP_TRACE_DIR)/$$name.delivered.trace --min-cycles 2000 --min-words 1000 || failed=1; \
+	done; \
+	exit $$failed
+
+# The comparison must reject a delivered trace with one changed cycle, an
+# empty trace and one cut short.
+loop-trace-fails: loop-trace
+	@cd $(LOOP_TRACE_DIR) && \
+	awk 'NR == 1000 { $$7 = ($$7 + 1) % 17 } { print }' workload.delivered.trace > bad_changed.trace && \
+	: > bad_empty.trace && \
+	head -n 1500 workload.delivered.trace > bad_short.trace && \
+	for bad in bad_changed bad_empty bad_short; do \
+	    printf '%-18s ' $$bad; \
+	    if $(PYTHON) $(LOOP_TRACE_COMPARE) workload.reference.trace $$bad.trace --min-cycles 2000 --min-words 1000; then \
+	        echo "$$bad: comparison passed a bad trace"; exit 1; \
+	    fi; \
+	done; \
+	echo "every bad trace was rejected"
