@@ -61,8 +61,7 @@
   "flow": {
     "config": "flow/sce_lane/config.mk",
     "sdc": [
-      "constraints/sce_lane_func.sdc",
-      "constraints/sce_lane_shift.sdc"
+      "constraints/sce_lane_flow.sdc"
     ]
   },
   "goal": {

@@ -42,3 +42,15 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# =====================================================================
+# Port budgets
+# =====================================================================
+# The spine runs flop to flop, and the lane leaves 65% of the clk_core
+# period to the top on every input and output.
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 65]
+output_pct = [0, 65]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4
