@@ -11,12 +11,14 @@ module lane_arg_decoder #(
   // Span check on the beat entering the queue
   input  logic [511:0]     beat_data,
   input  logic [3:0]       beat_mask,
+  output logic [15:0]      beat_used,
+  output logic [15:0]      beat_outside,
   output logic [15:0]      beat_keep,
   output logic [3:0]       beat_range_error,
 
   // Queued beat
   input  logic             queue_valid,
-  input  logic [15:0][15:0] span_length,
+  input  logic [15:0][14:0] span_length,
   input  logic [15:0]      span_keep,
   input  logic [3:0]       row_mask,
   input  logic [3:0]       row_range_error,
@@ -43,7 +45,6 @@ module lane_arg_decoder #(
   // Span check
   // A span with a length and an end past the buffer counts as empty.
   logic [15:0] span_outside;
-  logic [15:0] span_used;
 
   always_comb begin
     for (int span = 0; span < 16; span++) begin
@@ -53,16 +54,17 @@ module lane_arg_decoder #(
       address            = beat_data[32*span +: 16];
       length             = beat_data[32*span + 16 +: 16];
       span_end           = {1'b0, address} + {1'b0, length};
-      span_used[span]    = beat_mask[span / 4] && length != 16'd0;
+      beat_used[span]    = beat_mask[span / 4] && length != 16'd0;
       span_outside[span] = span_end > 17'(BUFFER_BYTES);
     end
   end
 
-  assign beat_keep = span_used & ~span_outside;
+  assign beat_outside = beat_used & span_outside;
+  assign beat_keep    = beat_used & ~span_outside;
 
   always_comb begin
     for (int row = 0; row < 4; row++) begin
-      beat_range_error[row] = |(span_used[4*row +: 4] & span_outside[4*row +: 4]);
+      beat_range_error[row] = |(beat_used[4*row +: 4] & span_outside[4*row +: 4]);
     end
   end
 
@@ -106,20 +108,20 @@ module lane_arg_decoder #(
   logic        error;
 
   // Pair 1 is only ever taken after pair 0, so the row select comes from
-  // the taken flag and stays off the path from advance.
+  // the taken flag and stays off the path from advance. Each row is one
+  // four-operand sum of its kept lengths.
+  logic [3:0][17:0] term_a;
+  logic [3:0][17:0] term_b;
+
   always_comb begin
     int row_a;
-    row_a    = pair0_taken ? 2 : 0;
-    length_a = 18'd0;
-    length_b = 18'd0;
+    row_a = pair0_taken ? 2 : 0;
     for (int slot = 0; slot < 4; slot++) begin
-      if (span_keep[4*row_a + slot]) begin
-        length_a = length_a + 18'(span_length[4*row_a + slot]);
-      end
-      if (span_keep[4*row_a + 4 + slot]) begin
-        length_b = length_b + 18'(span_length[4*row_a + 4 + slot]);
-      end
+      term_a[slot] = {18{span_keep[4*row_a + slot]}} & 18'(span_length[4*row_a + slot]);
+      term_b[slot] = {18{span_keep[4*row_a + 4 + slot]}} & 18'(span_length[4*row_a + 4 + slot]);
     end
+    length_a = term_a[0] + term_a[1] + term_a[2] + term_a[3];
+    length_b = term_b[0] + term_b[1] + term_b[2] + term_b[3];
     if (row_mask[row_a + 1]) begin
       count = 2'd2;
     end else if (row_mask[row_a]) begin

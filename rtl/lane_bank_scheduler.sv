@@ -132,12 +132,14 @@ module lane_bank_scheduler #(
   logic [4:0] issue_bytes;
   logic [4:0] position_sum;
   logic       reserve;
+  logic       exact_end;
 
   // With one credit left, only a piece that ends within the word in
   // progress may go, so the flush that may follow still has its credit.
+  // A marker needs one credit at most.
   assign span_over = {1'b0, position} + span_bytes > 5'd16;
 
-  assign issue_marker = !span_valid && head_valid[0] && head_marker[0] && credit_two;
+  assign issue_marker = !span_valid && head_valid[0] && head_marker[0] && (credit_one || exact_end);
   assign issue_data   = span_valid && (credit_two || (credit_one && !span_over));
   assign issue        = issue_marker || issue_data;
   assign join_bytes   = join_whole ? head_first_bytes[0] : (join_lead ? {1'b0, head_lead_bytes[0]} : 5'd0);
@@ -146,12 +148,18 @@ module lane_bank_scheduler #(
 
   // A data word is reserved for each word the packer will send: one for a
   // chunk that completes a word, one for a marker, and one for the flush
-  // of a partial word in a cycle without a chunk.
-  assign reserve = issue_marker
+  // of a partial word in a cycle without a chunk. A marker right behind a
+  // chunk that ends exactly on a word needs none, because the packer
+  // sends the column end with that word.
+  assign reserve = (issue_marker && !exact_end)
                 || (issue_data && position_sum[4])
                 || (!issue && position != 4'd0);
 
   // Next span state
+  // The span behind a column-end marker loads as the marker issues. A span
+  // handed over from the queue input follows when nothing is queued: into
+  // an idle scheduler, after a marker, or after the span in hand ends with
+  // this issue, joined or not.
   logic load_direct;
   logic load_first;
   logic load_second;
@@ -159,14 +167,20 @@ module lane_bank_scheduler #(
   logic load_after;
   logic step;
   logic clear;
+  logic ends_alone;
+  logic ends_joined;
 
-  assign load_direct = !span_valid && !head_valid[0] && direct_valid;
-  assign load_first  = (!span_valid && next_span) || (issue_data && span_last && !join_whole && !join_lead && next_span);
+  assign ends_alone  = issue_data && span_last && !join_whole && !join_lead;
+  assign ends_joined = issue_data && join_whole && head_single[0];
+  assign load_direct = direct_valid && ((!span_valid && !head_valid[0])
+                                     || (ends_alone && !head_valid[0])
+                                     || ((ends_joined || issue_marker) && !head_valid[1]));
+  assign load_first  = (!span_valid && next_span) || (ends_alone && next_span);
   assign load_second = issue_data && join_whole && !head_single[0];
   assign load_shift  = issue_data && join_lead;
-  assign load_after  = issue_data && join_whole && head_single[0] && after_span;
+  assign load_after  = (ends_joined || issue_marker) && after_span;
   assign step        = issue_data && !span_last;
-  assign clear       = issue_data && span_last && !load_first && !load_second && !load_shift && !load_after;
+  assign clear       = issue_data && span_last && !load_first && !load_second && !load_shift && !load_after && !load_direct;
   assign direct_take = load_direct;
 
   always_comb begin
@@ -271,11 +285,13 @@ module lane_bank_scheduler #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position   <= 4'd0;
+      exact_end  <= 1'b0;
       credit     <= 4'(CREDITS);
       credit_one <= 1'b1;
       credit_two <= 1'b1;
     end else begin
       position   <= issue_data ? position_sum[3:0] : 4'd0;
+      exact_end  <= issue_data && position_sum == 5'd16;
       credit     <= credit_next;
       credit_one <= credit_next >= 4'd1;
       credit_two <= credit_next >= 4'd2;

@@ -24,6 +24,7 @@ module lane_byte_crossbar #(
   output logic [15:0]            gathered_below,
   output logic [4:0]             gathered_sum,
   output logic                   following,
+  output logic                   following_marker,
 
   output logic                   busy
 );
@@ -96,7 +97,8 @@ module lane_byte_crossbar #(
     end
   end
 
-  assign following = data_valid;
+  assign following        = data_valid;
+  assign following_marker = data_marker;
   assign busy      = gathered_valid;
 
 endmodule

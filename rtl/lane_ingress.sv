@@ -23,12 +23,12 @@ module lane_ingress (
 
   // Descriptor queue
   output logic         beat_push,
-  input  logic         queue_valid,
-  input  logic         queue_pop,
+  input  logic         queue_full,
+  input  logic         queue_room_next,
 
   // Fill writes
   input  logic         reads_pending,
-  output logic         fill_load,
+  output logic         fill_beat,
   output logic         fill_issue,
   output logic [7:0]   fill_row,
 
@@ -87,42 +87,17 @@ module lane_ingress (
   assign port_notice      = port_valid && port_kind == KIND_NOTICE;
   assign port_descriptors = port_valid && !port_fill && !port_notice;
 
-  // Fill path
-  // A fill that meets pending reads waits in the bank write registers.
-  // Everything behind it waits in the port register until it is written.
-  logic       fill_held;
-  logic [7:0] held_row;
-  logic       fill_moves;
-  logic       fill_held_next;
-
-  assign fill_moves     = port_fill && !fill_held;
-  assign fill_load      = fill_moves;
-  assign fill_issue     = !reads_pending && (fill_held || fill_moves);
-  assign fill_row       = fill_held ? held_row : port_row;
-  assign fill_held_next = (fill_held || fill_moves) && reads_pending;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_held <= 1'b0;
-    end else begin
-      fill_held <= fill_held_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fill_moves) begin
-      held_row <= port_row;
-    end
-  end
-
-  // Descriptor beats
-  logic queue_valid_next;
-
-  assign beat_mask        = port_row[3:0];
-  assign beat_last        = port_last;
-  assign beat_push        = port_descriptors && !fill_held && (!queue_valid || queue_pop);
-  assign queue_valid_next = (queue_valid && !queue_pop) || beat_push;
-  assign port_drain       = port_notice || fill_moves || beat_push;
+  // Fill and descriptor beats
+  // A fill waits in the port register until every read ahead of it has
+  // issued, and the banks write it straight from there. The row is zero
+  // without a beat, so that no bank address is ever unknown.
+  assign fill_beat  = port_fill;
+  assign fill_issue = port_fill && !reads_pending;
+  assign fill_row   = port_valid ? port_row : 8'd0;
+  assign beat_mask  = port_row[3:0];
+  assign beat_last  = port_last;
+  assign beat_push  = port_descriptors && !queue_full;
+  assign port_drain = port_notice || fill_issue || beat_push;
 
   // Error notice and open column
   logic fill_error;
@@ -147,10 +122,27 @@ module lane_ingress (
   end
 
   // Ready
-  // in_ready is raised only when the port register will be empty in the
-  // next cycle, or whatever beat lands in it is sure to leave it then.
-  // A beat may therefore wait in the port register behind a busy queue
-  // while in_ready is low.
+  // in_ready is raised only when the beat in the port register in the
+  // next cycle, if any, is sure to leave it then. That beat is the one
+  // held now or, while in_ready is high, the one offered now, whose kind
+  // is read from the port. The queue's room and the reads are taken as
+  // if nothing pops, which errs on the safe side.
+  logic port_stays;
+  logic fill_clear_next;
+
+  function automatic logic leaves_next(input logic [1:0] kind, input logic room, input logic clear);
+    if (kind == KIND_NOTICE) begin
+      return 1'b1;
+    end
+    if (kind == KIND_FILL) begin
+      return clear;
+    end
+    return room;
+  endfunction
+
+  assign port_stays      = port_valid && !port_drain;
+  assign fill_clear_next = !reads_pending && !beat_push;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started <= 1'b0;
@@ -162,11 +154,13 @@ module lane_ingress (
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       in_ready <= 1'b0;
+    end else if (in_ready) begin
+      in_ready <= !in_valid || leaves_next(in_kind, queue_room_next, fill_clear_next);
     end else begin
-      in_ready <= started && ((!in_ready && !(port_valid && !port_drain)) || (!fill_held_next && !queue_valid_next));
+      in_ready <= started && (!port_stays || leaves_next(port_kind, queue_room_next, fill_clear_next));
     end
   end
 
-  assign busy = port_valid || fill_held || column_open;
+  assign busy = port_valid || column_open;
 
 endmodule

@@ -14,6 +14,7 @@ module lane_packer (
   input  logic [15:0]  gathered_below,
   input  logic [4:0]   gathered_sum,
   input  logic         following,
+  input  logic         following_marker,
 
   // Data words
   output logic         push,
@@ -46,24 +47,34 @@ module lane_packer (
   end
 
   // Word out
-  // A partial word leaves as soon as no chunk follows in the next cycle.
-  // A chunk that completes a word and leaves a remainder sends the
-  // remainder one cycle later, in the gap the scheduler leaves.
+  // A partial word leaves as soon as no data chunk follows in the next
+  // cycle. A chunk that completes a word and leaves a remainder sends the
+  // remainder one cycle later, in the gap the scheduler leaves. When the
+  // column-end marker follows a chunk that leaves no remainder, the
+  // chunk's word carries the column end and the marker sends nothing, so
+  // that neither the word nor the offsets behind it wait for the marker.
+  logic ends_early;
+  logic ended;
+
+  assign ends_early = data_chunk && following && following_marker && (!complete || sum[3:0] == 4'd0);
+
   always_comb begin
     push            = 1'b0;
     push_data       = store;
     push_bytes      = {1'b0, fill};
     push_column_end = 1'b0;
     if (complete) begin
-      push       = 1'b1;
-      push_data  = completed;
-      push_bytes = 5'd16;
-    end else if (data_chunk) begin
-      push       = !following;
-      push_data  = merged;
-      push_bytes = sum;
-    end else if (gathered_valid) begin
       push            = 1'b1;
+      push_data       = completed;
+      push_bytes      = 5'd16;
+      push_column_end = ends_early;
+    end else if (data_chunk) begin
+      push            = !following || following_marker;
+      push_data       = merged;
+      push_bytes      = sum;
+      push_column_end = ends_early;
+    end else if (gathered_valid) begin
+      push            = !ended;
       push_column_end = 1'b1;
     end else begin
       push = fill != 4'd0;
@@ -72,11 +83,15 @@ module lane_packer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill <= 4'd0;
-    end else if (data_chunk && (complete || following)) begin
-      fill <= sum[3:0];
+      fill  <= 4'd0;
+      ended <= 1'b0;
     end else begin
-      fill <= 4'd0;
+      if (data_chunk && (complete || (following && !following_marker))) begin
+        fill <= sum[3:0];
+      end else begin
+        fill <= 4'd0;
+      end
+      ended <= ends_early;
     end
   end
 
@@ -94,6 +109,6 @@ module lane_packer (
     store <= merged;
   end
 
-  assign busy = fill != 4'd0;
+  assign busy = fill != 4'd0 || ended;
 
 endmodule

@@ -8,11 +8,14 @@ module lane_span_queue #(
   input  logic              rst_n,
   input  logic              scan_en,
 
-  // Queued beat
+  // Queued beat, or the beat entering the empty queue
   input  logic              queue_valid,
+  input  logic              queue_bypass,
+  input  logic [15:0]       beat_outside,
   input  logic [15:0][13:0] span_address,
-  input  logic [15:0][15:0] span_length,
+  input  logic [15:0][14:0] span_length,
   input  logic [15:0]       span_keep,
+  input  logic [15:0]       head_keep,
   input  logic              column_last,
   input  logic              queue_pop,
   output logic              spans_done,
@@ -34,7 +37,7 @@ module lane_span_queue #(
   output logic [1:0]        head_first_trail,
   input  logic [1:0]        pop_count,
 
-  // Span handed straight to the idle scheduler
+  // Span handed straight to the scheduler
   output logic              direct_valid,
   output logic [2:0]        direct_low,
   output logic [3:0]        direct_end_low,
@@ -73,11 +76,16 @@ module lane_span_queue #(
 
   // Span walk
   // Two kept spans leave the beat each cycle, then a column-end marker
-  // when the beat is the last of its column.
+  // when the beat is the last of its column. The walk starts on a beat in
+  // the cycle it enters the empty queue. Only its used bits are ready that
+  // early, so a span outside the buffer can be picked then and later from
+  // what remains. Such a span is flagged, and it is dropped at placement.
   logic        loaded;
   logic [15:0] remaining;
   logic        marker_pending;
+  logic        walk_valid;
   logic [15:0] walk_remaining;
+  logic [15:0] walk_outside;
   logic        walk_marker;
   logic [15:0] first_one;
   logic [15:0] second_one;
@@ -89,25 +97,37 @@ module lane_span_queue #(
   logic [15:0] remaining_after;
   logic        marker_after;
 
+  assign walk_valid     = queue_valid || queue_bypass;
   assign walk_remaining = loaded ? remaining : span_keep;
+  assign walk_outside   = queue_valid ? ~head_keep : beat_outside;
   assign walk_marker    = loaded ? marker_pending : column_last;
 
+  // Kept spans up to each slot, one or more and two or more, as a prefix
+  // of doubling reach
+  logic [15:0] any_up_to;
+  logic [15:0] two_up_to;
+
   always_comb begin
-    logic seen_one;
-    logic seen_two;
-    seen_one = 1'b0;
-    seen_two = 1'b0;
-    for (int span = 0; span < 16; span++) begin
-      first_one[span]  = walk_remaining[span] && !seen_one;
-      second_one[span] = walk_remaining[span] && seen_one && !seen_two;
-      seen_two         = seen_two || (seen_one && walk_remaining[span]);
-      seen_one         = seen_one || walk_remaining[span];
+    any_up_to = walk_remaining;
+    two_up_to = '0;
+    for (int reach = 1; reach < 16; reach = 2 * reach) begin
+      for (int span = 15; span >= reach; span--) begin
+        two_up_to[span] = two_up_to[span] || two_up_to[span - reach]
+                       || (any_up_to[span] && any_up_to[span - reach]);
+        any_up_to[span] = any_up_to[span] || any_up_to[span - reach];
+      end
+    end
+    first_one[0]  = walk_remaining[0];
+    second_one[0] = 1'b0;
+    for (int span = 1; span < 16; span++) begin
+      first_one[span]  = walk_remaining[span] && !any_up_to[span - 1];
+      second_one[span] = walk_remaining[span] && any_up_to[span - 1] && !two_up_to[span - 1];
     end
   end
 
-  assign has_first  = |first_one;
-  assign has_second = |second_one;
-  assign emit       = advance && queue_valid && (has_first || walk_marker);
+  assign has_first  = any_up_to[15];
+  assign has_second = two_up_to[15];
+  assign emit       = advance && walk_valid && (has_first || walk_marker);
 
   assign item_valid[0]  = emit;
   assign item_marker[0] = !has_first;
@@ -116,13 +136,52 @@ module lane_span_queue #(
 
   assign remaining_after = emit ? (walk_remaining & ~first_one & ~second_one) : walk_remaining;
   assign marker_after    = walk_marker && !(emit && (!has_first || !has_second));
-  assign spans_done      = queue_valid && remaining_after == 16'd0 && !marker_after;
+
+  // Queued beat done
+  // The test repeats the walk on the queued head alone. The beat entering
+  // the queue is never done in that cycle, and its data would otherwise
+  // reach the pop through the walk.
+  logic [15:0] done_remaining;
+  logic        done_emit;
+
+  assign done_remaining = loaded ? remaining : head_keep;
+
+  // Kept spans counted up to three, as flags for one, two and three or
+  // more, joined in a balanced tree
+  logic done_one;
+  logic done_two;
+  logic done_three;
+
+  always_comb begin
+    logic [15:0] one;
+    logic [15:0] two;
+    logic [15:0] three;
+    one   = done_remaining;
+    two   = '0;
+    three = '0;
+    for (int width = 1; width < 16; width = 2 * width) begin
+      for (int base = 0; base < 16; base = base + 2 * width) begin
+        three[base] = three[base] || three[base + width]
+                   || (two[base] && one[base + width]) || (one[base] && two[base + width]);
+        two[base]   = two[base] || two[base + width] || (one[base] && one[base + width]);
+        one[base]   = one[base] || one[base + width];
+      end
+    end
+    done_one   = one[0];
+    done_two   = two[0];
+    done_three = three[0];
+  end
+
+  assign done_emit  = advance && (done_one || walk_marker);
+  assign spans_done = queue_valid
+                   && (done_emit ? !done_three : !done_one)
+                   && !(walk_marker && !(done_emit && !done_two));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded <= 1'b0;
     end else begin
-      loaded <= queue_valid && !queue_pop;
+      loaded <= (queue_valid && !queue_pop) || (queue_bypass && advance);
     end
   end
 
@@ -134,8 +193,9 @@ module lane_span_queue #(
   // Selected spans
   logic [1:0]       select_valid;
   logic [1:0]       select_marker;
+  logic [1:0]       select_outside;
   logic [1:0][13:0] select_address;
-  logic [1:0][15:0] select_length;
+  logic [1:0][14:0] select_length;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -146,22 +206,27 @@ module lane_span_queue #(
   end
 
   logic [1:0][13:0] pick_address;
-  logic [1:0][15:0] pick_length;
+  logic [1:0][14:0] pick_length;
+  logic [1:0]       pick_outside;
+
+  assign pick_outside[0] = |(first_one & walk_outside);
+  assign pick_outside[1] = |(second_one & walk_outside);
 
   always_comb begin
     pick_address = '0;
     pick_length  = '0;
     for (int span = 0; span < 16; span++) begin
       pick_address[0] = pick_address[0] | ({14{first_one[span]}} & span_address[span]);
-      pick_length[0]  = pick_length[0] | ({16{first_one[span]}} & span_length[span]);
+      pick_length[0]  = pick_length[0] | ({15{first_one[span]}} & span_length[span]);
       pick_address[1] = pick_address[1] | ({14{second_one[span]}} & span_address[span]);
-      pick_length[1]  = pick_length[1] | ({16{second_one[span]}} & span_length[span]);
+      pick_length[1]  = pick_length[1] | ({15{second_one[span]}} & span_length[span]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       select_marker  <= item_marker;
+      select_outside <= pick_outside;
       select_address <= pick_address;
       select_length  <= pick_length;
     end
@@ -173,8 +238,9 @@ module lane_span_queue #(
   // constant, which takes a pipeline stage of its own.
   logic [1:0]       place_valid;
   logic [1:0]       place_marker;
+  logic [1:0]       place_outside;
   logic [1:0][13:0] place_address;
-  logic [1:0][15:0] place_length;
+  logic [1:0][14:0] place_length;
   logic [1:0][2:0]  place_lead_bank;
   logic [1:0][7:0]  place_lead_row;
   logic [1:0][2:0]  place_trail_bank;
@@ -200,6 +266,7 @@ module lane_span_queue #(
   if (BANKS == 8) begin : g_slice
     assign place_valid      = select_valid;
     assign place_marker     = select_marker;
+    assign place_outside    = select_outside;
     assign place_address    = select_address;
     assign place_length     = select_length;
     assign place_lead_bank  = divide_lead_bank;
@@ -218,6 +285,7 @@ module lane_span_queue #(
     always_ff @(posedge clk) begin
       if (advance) begin
         place_marker     <= select_marker;
+        place_outside    <= select_outside;
         place_address    <= select_address;
         place_length     <= select_length;
         place_lead_bank  <= divide_lead_bank;
@@ -231,18 +299,22 @@ module lane_span_queue #(
   // Entries
   logic [1:0][ENTRY_WIDTH-1:0] item_entry;
 
+  // The first window's fields come from short compares on the length,
+  // beside the full sum for the later windows.
   always_comb begin
     for (int item = 0; item < 2; item++) begin
       logic [2:0]  low;
       logic [13:0] last;
       logic [3:0]  end_low;
       logic [9:0]  windows;
+      logic [5:0]  short_end;
       logic        single;
-      low     = place_address[item][2:0];
-      last    = 14'({13'd0, low} + place_length[item] - 16'd1);
-      end_low = last[3:0];
-      windows = last[13:4];
-      single  = windows == 10'd0;
+      low       = place_address[item][2:0];
+      last      = 14'({12'd0, low} + place_length[item] - 15'd1);
+      end_low   = last[3:0];
+      windows   = last[13:4];
+      short_end = {1'b0, place_length[item][4:0]} + {3'd0, low};
+      single    = place_length[item][14:5] == 10'd0 && short_end <= 6'd16;
       item_entry[item] = '0;
       item_entry[item][F_MARKER]           = place_marker[item];
       item_entry[item][F_LOW +: 3]         = low;
@@ -254,27 +326,28 @@ module lane_span_queue #(
       item_entry[item][F_TRAIL_ROW +: 8]   = place_trail_row[item];
       item_entry[item][F_SINGLE]           = single;
       item_entry[item][F_TWO]              = windows == 10'd1;
-      item_entry[item][F_FIRST_BYTES +: 5] = single ? 5'({1'b0, end_low} - {2'b0, low} + 5'd1) : 5'(5'd16 - {2'b0, low});
+      item_entry[item][F_FIRST_BYTES +: 5] = single ? place_length[item][4:0] : 5'(5'd16 - {2'b0, low});
       item_entry[item][F_LEAD_BYTES +: 4]  = 4'(4'd8 - {1'b0, low});
-      item_entry[item][F_FIRST_TRAIL]      = !single || end_low[3];
+      item_entry[item][F_FIRST_TRAIL]      = !single || short_end > 6'd8;
     end
   end
 
   // Entry storage
-  // When the scheduler is idle and the queue empty, the first span goes
-  // straight to the scheduler and skips a cycle in the queue.
+  // When the queue is empty and the scheduler is idle or finishes its
+  // span, the first span also goes straight to the scheduler. It is
+  // written all the same and read past at once, so that the write
+  // enables do not wait for the scheduler.
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0] entry;
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
   logic [2:0]       count;
-  logic [1:0] push;
-  logic [1:0] write;
+  logic [1:0]       push;
+  logic [1:0]       read_count;
 
   assign advance      = place_valid == 2'b00 || count <= 3'(DEPTH - 2);
-  assign push         = advance ? place_valid : 2'b00;
+  assign push         = advance ? place_valid & ~place_outside : 2'b00;
   assign direct_valid = push[0] && !place_marker[0];
-  assign write[0]     = push[0] && !direct_take;
-  assign write[1]     = push[1];
+  assign read_count   = pop_count + 2'(direct_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -282,17 +355,17 @@ module lane_span_queue #(
       read_select  <= DEPTH'(1);
       count        <= 3'd0;
     end else begin
-      case (2'(write[0]) + 2'(write[1]))
+      case (2'(push[0]) + 2'(push[1]))
         2'd1:    write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
         2'd2:    write_select <= {write_select[DEPTH-3:0], write_select[DEPTH-1:DEPTH-2]};
         default: write_select <= write_select;
       endcase
-      case (pop_count)
+      case (read_count)
         2'd1:    read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
         2'd2:    read_select <= {read_select[DEPTH-3:0], read_select[DEPTH-1:DEPTH-2]};
         default: read_select <= read_select;
       endcase
-      count <= count + 3'(write[0]) + 3'(write[1]) - 3'(pop_count);
+      count <= count + 3'(push[0]) + 3'(push[1]) - 3'(read_count);
     end
   end
 
@@ -301,8 +374,8 @@ module lane_span_queue #(
     logic write_second;
     logic entry_clock;
 
-    assign write_first  = write[0] && write_select[index];
-    assign write_second = write[1] && (write[0] ? write_select[(index + DEPTH - 1) % DEPTH] : write_select[index]);
+    assign write_first  = push[0] && write_select[index];
+    assign write_second = push[1] && (push[0] ? write_select[(index + DEPTH - 1) % DEPTH] : write_select[index]);
 
     sce_clock_gate u_entry_gate (
       .clk         (clk),

@@ -40,7 +40,7 @@ module sce_lane #(
   output logic [3:0]   scan_out
 );
 
-  localparam int DATA_DEPTH = 6;
+  localparam int DATA_DEPTH = 5;
 
   // ===================================================================
   // Reset
@@ -84,10 +84,12 @@ module sce_lane #(
   logic         beat_last;
   logic         beat_error;
   logic         beat_push;
+  logic [15:0]  beat_used;
+  logic [15:0]  beat_outside;
   logic [15:0]  beat_keep;
   logic [3:0]   beat_range_error;
   logic         reads_pending;
-  logic         fill_load;
+  logic         fill_beat;
   logic         fill_issue;
   logic [7:0]   fill_row;
   logic         started;
@@ -95,40 +97,43 @@ module sce_lane #(
   logic         ingress_busy;
 
   logic              queue_valid;
+  logic              queue_full;
+  logic              queue_room_next;
   logic              queue_pop;
   logic [15:0][13:0] span_address;
-  logic [15:0][15:0] span_length;
+  logic [15:0][14:0] span_length;
   logic [15:0]       span_keep;
+  logic [15:0]       head_keep;
   logic [3:0]        row_mask;
   logic [3:0]        row_range_error;
   logic              column_last;
   logic              column_error;
 
   lane_ingress u_ingress (
-    .clk           (clk_core),
-    .rst_n         (rst_n),
-    .port_rst_n    (port_rst_n),
-    .scan_en       (scan_en),
-    .in_valid      (in_valid),
-    .in_ready      (in_ready),
-    .in_kind       (in_kind),
-    .in_row        (in_row),
-    .in_data       (in_data),
-    .in_last       (in_last),
-    .beat_data     (beat_data),
-    .beat_mask     (beat_mask),
-    .beat_last     (beat_last),
-    .beat_error    (beat_error),
-    .beat_push     (beat_push),
-    .queue_valid   (queue_valid),
-    .queue_pop     (queue_pop),
-    .reads_pending (reads_pending),
-    .fill_load     (fill_load),
-    .fill_issue    (fill_issue),
-    .fill_row      (fill_row),
-    .started       (started),
-    .beat_moves    (beat_moves),
-    .busy          (ingress_busy)
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .port_rst_n      (port_rst_n),
+    .scan_en         (scan_en),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .in_kind         (in_kind),
+    .in_row          (in_row),
+    .in_data         (in_data),
+    .in_last         (in_last),
+    .beat_data       (beat_data),
+    .beat_mask       (beat_mask),
+    .beat_last       (beat_last),
+    .beat_error      (beat_error),
+    .beat_push       (beat_push),
+    .queue_full      (queue_full),
+    .queue_room_next (queue_room_next),
+    .reads_pending   (reads_pending),
+    .fill_beat       (fill_beat),
+    .fill_issue      (fill_issue),
+    .fill_row        (fill_row),
+    .started         (started),
+    .beat_moves      (beat_moves),
+    .busy            (ingress_busy)
   );
 
   lane_desc_queue u_desc_queue (
@@ -138,15 +143,19 @@ module sce_lane #(
     .push             (beat_push),
     .push_data        (beat_data),
     .push_mask        (beat_mask),
+    .push_used        (beat_used),
     .push_keep        (beat_keep),
     .push_range_error (beat_range_error),
     .push_last        (beat_last),
     .push_error       (beat_error),
     .pop              (queue_pop),
     .valid            (queue_valid),
+    .full             (queue_full),
+    .room_next        (queue_room_next),
     .span_address     (span_address),
     .span_length      (span_length),
     .span_keep        (span_keep),
+    .head_keep        (head_keep),
     .row_mask         (row_mask),
     .row_range_error  (row_range_error),
     .column_last      (column_last),
@@ -184,6 +193,8 @@ module sce_lane #(
     .scan_en          (scan_en),
     .beat_data        (beat_data),
     .beat_mask        (beat_mask),
+    .beat_used        (beat_used),
+    .beat_outside     (beat_outside),
     .beat_keep        (beat_keep),
     .beat_range_error (beat_range_error),
     .queue_valid      (queue_valid),
@@ -289,6 +300,7 @@ module sce_lane #(
   logic [15:0]            gathered_below;
   logic [4:0]             gathered_sum;
   logic                   following;
+  logic                   following_marker;
   logic                   crossbar_busy;
 
   logic                   word_push;
@@ -297,7 +309,11 @@ module sce_lane #(
   logic                   word_column_end;
   logic                   packer_busy;
 
+  // The walk starts on a beat that enters the empty descriptor queue.
+  logic                   queue_bypass;
+
   assign queue_pop     = offsets_done && spans_done;
+  assign queue_bypass  = beat_push && !queue_valid;
   assign reads_pending = queue_valid || span_busy || scheduler_busy;
 
   lane_span_queue #(
@@ -307,9 +323,12 @@ module sce_lane #(
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .queue_valid        (queue_valid),
+    .queue_bypass       (queue_bypass),
+    .beat_outside       (beat_outside),
     .span_address       (span_address),
     .span_length        (span_length),
     .span_keep          (span_keep),
+    .head_keep          (head_keep),
     .column_last        (column_last),
     .queue_pop          (queue_pop),
     .spans_done         (spans_done),
@@ -395,9 +414,8 @@ module sce_lane #(
   ) u_bank_array (
     .clk            (clk_core),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .fill_load      (fill_load),
     .fill_data      (beat_data[64*BANKS-1:0]),
+    .fill_beat      (fill_beat),
     .fill_issue     (fill_issue),
     .fill_row       (fill_row),
     .read_valid     (read_valid),
@@ -422,41 +440,43 @@ module sce_lane #(
   lane_byte_crossbar #(
     .BANKS (BANKS)
   ) u_byte_crossbar (
-    .clk             (clk_core),
-    .rst_n           (rst_n),
-    .bank_data       (bank_data),
-    .bank_rotate     (bank_rotate),
-    .bank_mask       (bank_mask),
-    .data_valid      (data_valid),
-    .data_marker     (data_marker),
-    .data_position   (data_position),
-    .data_bytes      (data_bytes),
-    .gathered        (gathered),
-    .gathered_valid  (gathered_valid),
-    .gathered_marker (gathered_marker),
-    .gathered_cover  (gathered_cover),
-    .gathered_below  (gathered_below),
-    .gathered_sum    (gathered_sum),
-    .following       (following),
-    .busy            (crossbar_busy)
+    .clk              (clk_core),
+    .rst_n            (rst_n),
+    .bank_data        (bank_data),
+    .bank_rotate      (bank_rotate),
+    .bank_mask        (bank_mask),
+    .data_valid       (data_valid),
+    .data_marker      (data_marker),
+    .data_position    (data_position),
+    .data_bytes       (data_bytes),
+    .gathered         (gathered),
+    .gathered_valid   (gathered_valid),
+    .gathered_marker  (gathered_marker),
+    .gathered_cover   (gathered_cover),
+    .gathered_below   (gathered_below),
+    .gathered_sum     (gathered_sum),
+    .following        (following),
+    .following_marker (following_marker),
+    .busy             (crossbar_busy)
   );
 
   lane_packer u_packer (
-    .clk             (clk_core),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .gathered        (gathered),
-    .gathered_valid  (gathered_valid),
-    .gathered_marker (gathered_marker),
-    .gathered_cover  (gathered_cover),
-    .gathered_below  (gathered_below),
-    .gathered_sum    (gathered_sum),
-    .following       (following),
-    .push            (word_push),
-    .push_data       (word_data),
-    .push_bytes      (word_bytes),
-    .push_column_end (word_column_end),
-    .busy            (packer_busy)
+    .clk              (clk_core),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .gathered         (gathered),
+    .gathered_valid   (gathered_valid),
+    .gathered_marker  (gathered_marker),
+    .gathered_cover   (gathered_cover),
+    .gathered_below   (gathered_below),
+    .gathered_sum     (gathered_sum),
+    .following        (following),
+    .following_marker (following_marker),
+    .push             (word_push),
+    .push_data        (word_data),
+    .push_bytes       (word_bytes),
+    .push_column_end  (word_column_end),
+    .busy             (packer_busy)
   );
 
   // ===================================================================
