@@ -182,7 +182,7 @@ Unit                     Function
 ``lane_ingress``         Port registers, fill writes of one bank row a cycle,
                          descriptor split
 ``lane_config``          Configuration registers on the ``cfg_*`` port
-``lane_desc_queue``      Row descriptors awaiting decode
+``lane_desc_queue``      Eight descriptor beats awaiting decode (change 7)
 ``lane_arg_decoder``     Up to four spans a row, row length as the sum of span
                          lengths, two rows a cycle
 ``lane_prefix_sum``      Two offsets a cycle and the running offset loop
@@ -217,20 +217,23 @@ banks the span split divides by a constant in one more stage.
 The data path and the offsets path split after the descriptor queue, so the
 first data byte does not wait for its offset. The table gives the stage of
 each step for a descriptor accepted on ``in_*`` in cycle 0 by an idle lane
-with no bank conflict and ``out_ready`` high.
+with no bank conflict and ``out_ready`` high. The plan put a bank address
+register beside each macro and a descriptor queue stage ahead of the span
+split. The delivered lane starts the span walk as a beat enters the empty
+queue, and each macro takes its pins from the chunk decode, since the macro
+registers its own inputs. That saves two cycles.
 
 =====  ========================================================================
 Cycle  Data path step
 =====  ========================================================================
-1      Port register, descriptor split
-2      Descriptor queue (bypassed when empty)
-3      Span split into reads
-4      Scheduler issue
-5      Bank address register beside each macro
-6      SRAM read (about 0.24 ns clock to output with the 10% derate)
-7      Byte crossbar to a registered output
-8      Packer
-9      Egress register, first word on ``out_*``
+1      Port register, span walk starts
+2      Selected spans and their byte placement
+3      Scheduler issue
+4      Chunk register drives the macro pins
+5      SRAM read with byte lanes
+6      First crossbar stage, one per group of four banks
+7      Second crossbar stage, packer and egress register, first word on
+       ``out_*``
 =====  ========================================================================
 
 The requirement is 14 cycles. The margin is derived below.
@@ -238,17 +241,20 @@ The requirement is 14 cycles. The margin is derived below.
 =============================================================  ==========
 Item                                                           Cycles
 =============================================================  ==========
-Stages above                                                   9
+Stages above                                                   7
 Division stage of the span split with 6 or 7 banks             1
 An offsets word taking the egress port ahead of the data word  1
-Planned worst case                                             11
-Margin to the requirement                                      3
-Measured first-byte latency                                    to be measured
+Two spans joined per cycle, fourth row of a beat of sixteen    3
+one-byte spans
+Planned worst case                                             12
+Margin to the requirement                                      2
 =============================================================  ==========
 
-The measured figure comes from the lane testbench run workload
-(``FIGURE bench_first_byte_cycles``), and the run short_rows checks every
-row's first byte against 14 cycles.
+The lane testbench run workload measures 7 cycles from an idle lane, and the
+run short_rows measures 14 cycles at worst over beats of sixteen one- to
+three-byte spans (commit 2540aca). With 6 banks the same beats take 15
+cycles, which is outside sign-off and listed as a miss of the six-bank
+build.
 
 5 Offset loop
 =============
@@ -271,30 +277,29 @@ identical, cycle for cycle, to that of the reference.
 6 Sizes
 =======
 
-The estimates below come from the implementation plan and set the first
-floorplan. The first synthesis replaces them, and ``BANKS`` is then set
-within 6 to 8 to come nearest the lane estimate.
+The plan's estimates set the first floorplan. The first synthesis of each
+level replaced them, and the lane came out below 24,000 cells, so
+``BANKS`` stays at 8. The counts below are from synthesis at commit 2540aca,
+with the top's lanes as macros and not counted in its cells. Macro areas
+are the SRAM Liberty's.
 
-=========  ==================  ===================  ====================  ===========
-Level      Cells               Flops                Standard-cell area    Macros
-=========  ==================  ===================  ====================  ===========
-Lane       18,000 to 24,000    about 3,600          2,500 to 3,500 um2    8 x 702 um2
-Top        near 24,000         12,808 in the FIFOs  not estimated         none
-Engine     168,000 to 216,000  over 41,600          not estimated         64
-=========  ==================  ===================  ====================  ===========
+=========  ==================  ==========  ======================  ===========
+Level      Cells               Flops       Standard-cell area      Macros
+=========  ==================  ==========  ======================  ===========
+Lane       19,231              7,038       3,436 um2               8 x 688 um2
+Top        23,350              13,838      5,212 um2               8 lanes
+Engine     177,198             70,142      32,697 um2              64
+=========  ==================  ==========  ======================  ===========
 
-The top holds two 8-entry FIFOs of 1,088 and 513 bits, which are 12,808
-storage flops, and their read ports select 8:1 on 1,601 bits (about 6,400
-cells). The plan estimated the top at about 30,000 cells, above its planned
-size of 24,000. Change 4 removes the per-lane skid registers and the FIFO's
-output register (about 4,000 cells), and the storage is clock-gated by entry,
-so it needs no enable multiplexer. The estimate is therefore near 24,000
-cells, twice the 12,000 of the requirements, because the FIFOs alone exceed
-that figure. The engine is then 168,000 to 216,000 cells against the 204,000
-of the requirements. The counts of both levels, and their difference from
-12,000 and 204,000, are to be measured by the first synthesis, recorded in
-runs/. Sign-off fails a level whose synthesized count exceeds 1.5 times
-its planned size.
+The lane's first synthesis, before the descriptor queue grew to eight
+entries, gave 14,780 cells and 4,424 flops. The queue adds about 3,900
+flops (change 7). The engine is 13% below the 204,000 cells of the
+requirements at synthesis. Clock tree, hold and repair buffers add to that
+count in layout. The top holds two 8-entry FIFOs of 1,088 and 513 bits,
+which are 12,808 storage flops, so it is twice the 12,000 cells of the
+requirements but within its planned size of 24,000. Change 4 removed the
+per-lane skid registers and the FIFO's output register (about 4,000 cells),
+and the storage is clock-gated by entry, so it needs no enable multiplexer.
 
 7 Floorplan
 ===========
@@ -591,4 +596,9 @@ No.  Change                                          Reason
 6    Byte buffer of 2,048 x ``BANKS`` bytes, bank    With 6 banks a fixed 64-byte beat would write
      row of 8 x ``BANKS`` bytes, one bank row per    two words into one bank in a cycle.
      fill beat (section 4.2).
+7    Descriptor queue of eight beats in each lane    The dispatch bus is one stream in packet order,
+     (section 4.1).                                  so a lane with a full queue stalls every lane.
+                                                     With one queued beat the slowest lane of the
+                                                     top workload gave 378 words per 1,000 cycles,
+                                                     with four 982 and with eight 1,000.
 ===  ==============================================  ================================================
