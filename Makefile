@@ -47,12 +47,14 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
             -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
 
-# Synthesis
+# Synthesis. A run that fails leaves the last netlist in place, so the
+# layout stages stay usable while the RTL is being edited.
 $(LANE_NETLIST): $(LANE_FILES) $(LANE_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT)
 	@test -f $(LANE_FILES) || { echo "missing $(LANE_FILES)"; exit 1; }
-	rm -rf $(LANE_SYNTH) && mkdir -p $(LANE_SYNTH)
-	cd $(ROOT) && $(call synth_command,sce_lane,$(LANE_FILES),$(LANE_SDC),$(LANE_SYNTH),$(LANE_MACRO_LIBS)) \
-	    > $(LANE_SYNTH)/synth.log 2>&1 || { tail -20 $(LANE_SYNTH)/synth.log; exit 1; }
+	rm -rf $(LANE_SYNTH).new && mkdir -p $(LANE_SYNTH).new
+	cd $(ROOT) && $(call synth_command,sce_lane,$(LANE_FILES),$(LANE_SDC),$(LANE_SYNTH).new,$(LANE_MACRO_LIBS)) \
+	    > $(LANE_SYNTH).new/synth.log 2>&1 || { tail -20 $(LANE_SYNTH).new/synth.log; exit 1; }
+	rm -rf $(LANE_SYNTH) && mv $(LANE_SYNTH).new $(LANE_SYNTH)
 	@grep -E '^(cells|registers|area|worst slack)' $(LANE_SYNTH)/results.txt
 
 # The flow takes the netlist as its synthesis result. Earlier stages are
@@ -71,25 +73,108 @@ $(LANE_BUILD)/floorplan/floorplan.tcl: $(LANE_NETLIST) $(ROOT)/flow/floorplan.py
 
 LANE_INPUTS := $(LANE_RESULTS)/1_2_yosys.v $(LANE_BUILD)/floorplan/floorplan.tcl
 
-.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane gds-lane
+# Scripts and settings of each saved stage. The flow rebuilds a stage only
+# when the stage before it changed, so a stage older than one of its own
+# files is removed first, and the run restarts there.
+LANE_STAGE_FILES := \
+    2_1_floorplan.odb:$(ROOT)/flow/sce_lane/config.mk \
+    2_1_floorplan.odb:$(LANE_BUILD)/floorplan/floorplan.tcl \
+    2_1_floorplan.odb:$(ROOT)/flow/common/scan_swap.tcl \
+    2_4_floorplan_pdn.odb:$(ROOT)/flow/sce_lane/pdn.tcl \
+    3_3_place_gp.odb:$(ROOT)/flow/common/scan_stitch.tcl \
+    4_1_cts.odb:$(ROOT)/flow/common/pre_cts.tcl \
+    4_1_cts.odb:$(ROOT)/flow/common/post_cts.tcl \
+    4_1_cts.odb:$(ROOT)/flow/common/scan_reorder.tcl
+
+define lane_refresh
+	@for entry in $(LANE_STAGE_FILES); do \
+	    stage=$(LANE_RESULTS)/$${entry%%:*}; file=$${entry#*:}; \
+	    if [ -f $$stage ] && [ $$file -nt $$stage ]; then \
+	        echo "$$(basename $$stage) is older than $$(basename $$file), rebuilt from there"; rm -f $$stage; \
+	    fi; \
+	done
+endef
+
+.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane gds-lane final-lane
 synth-lane: $(LANE_NETLIST)
 
 floorplan-lane: $(LANE_INPUTS)
+	$(lane_refresh)
 	$(LANE_FLOW) floorplan
 
 place-lane: $(LANE_INPUTS)
+	$(lane_refresh)
 	$(LANE_FLOW) place
 	$(MAKE) --no-print-directory lane-placed-views
 
 cts-lane: $(LANE_INPUTS)
+	$(lane_refresh)
 	$(LANE_FLOW) cts
+	$(MAKE) --no-print-directory lane-clock-report LANE_CLOCK_STAGE=4_cts
 
 route-lane: $(LANE_INPUTS)
+	$(lane_refresh)
 	$(LANE_FLOW) route
 
-gds-lane: $(LANE_INPUTS)
-	$(LANE_FLOW) finish
+# =====================================================================
+# Final layout
+# =====================================================================
+# Sign-off reads the DEF, written from the final database, and the GDS
+# that the flow merges with the platform's layer map, cells kept as
+# instances. The netlist leaves out fill and tap cells.
+LANE_FINAL := $(LANE_BUILD)/final
 
+gds-lane: $(LANE_INPUTS)
+	$(lane_refresh)
+	$(LANE_FLOW) finish
+	$(MAKE) --no-print-directory $(LANE_FINAL)/sce_lane.gds
+
+final-lane: gds-lane
+
+# The flow merges the GDS again on every call and stamps it with the time,
+# so it is copied only from a new final database. A GDS that sign-off has
+# judged then keeps its bytes, which the top's level check compares.
+$(LANE_FINAL)/sce_lane.gds: $(LANE_RESULTS)/6_final.odb
+	rm -rf $(LANE_FINAL) && mkdir -p $(LANE_FINAL)
+	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/export_layout.tcl RUN_LOG_NAME_STEM=export_final \
+	    LAYOUT_ODB=$(LANE_RESULTS)/6_final.odb LAYOUT_DEF=$(LANE_FINAL)/sce_lane.def
+	cp $(LANE_RESULTS)/6_final.v    $(LANE_FINAL)/sce_lane.v
+	cp $(LANE_RESULTS)/6_final.sdc  $(LANE_FINAL)/sce_lane.sdc
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_FINAL)/sce_lane.spef
+	$(MAKE) --no-print-directory lane-placed-views
+	$(MAKE) --no-print-directory lane-clock-report LANE_CLOCK_STAGE=6_final
+	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/final_report.tcl RUN_LOG_NAME_STEM=lane_final_report \
+	    LAYOUT_ODB=$(LANE_RESULTS)/6_final.odb LAYOUT_SPEF=$(LANE_RESULTS)/6_final.spef REPORT=$(LANE_FINAL)/report.txt
+	QT_QPA_PLATFORM=offscreen $(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=final_picture \
+	    OPENROAD_EXE=$(VIEWER_EXE) LAYOUT_DEF=$(LANE_FINAL)/sce_lane.def PICTURE=$(LANE_FINAL)/sce_lane.png \
+	    PICTURE_RESOLUTION=0.3
+	cp $(LANE_RESULTS)/6_final.gds $@
+
+# =====================================================================
+# Views for the top
+# =====================================================================
+# Abstract LEF and one Liberty view a corner, each corner in a session
+# of its own. With several corners loaded, every view would take the slow
+# clock-to-output. The slow session comes last and writes the LEF.
+LANE_VIEWS        := $(LANE_BUILD)/views
+LANE_VIEW_CORNERS := fast typical slow
+
+.PHONY: views-lane
+views-lane: gds-lane
+	$(MAKE) --no-print-directory $(LANE_VIEWS)/sce_lane.lef
+
+$(LANE_VIEWS)/sce_lane.lef: $(LANE_RESULTS)/6_final.odb
+	rm -rf $(LANE_VIEWS) && mkdir -p $(LANE_VIEWS)
+	for corner in $(LANE_VIEW_CORNERS); do \
+	    $(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        CORNERS=$$corner LAYOUT_ODB=$(LANE_RESULTS)/6_final.odb LAYOUT_SPEF=$(LANE_RESULTS)/6_final.spef \
+	        VIEW_LIB=$(LANE_VIEWS)/sce_lane_$$corner.lib \
+	        $$([ $$corner = slow ] && echo VIEW_LEF=$@) || exit 1; \
+	done
+
+# =====================================================================
+# Reports on saved stages
+# =====================================================================
 # Placed views: DEF for sign-off, netlist for the equivalence check,
 # slack and density report, and picture
 LANE_PLACED_DEF     := $(LANE_BUILD)/sce_lane_placed.def
@@ -102,8 +187,30 @@ lane-placed-views:
 	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/placement_report.tcl RUN_LOG_NAME_STEM=placement_report \
 	    LAYOUT_ODB=$(LANE_RESULTS)/3_place.odb REGIONS=$(LANE_BUILD)/floorplan/regions.tcl \
 	    REPORT=$(LANE_BUILD)/placement_report.txt
-	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	QT_QPA_PLATFORM=offscreen $(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	    OPENROAD_EXE=$(VIEWER_EXE) LAYOUT_DEF=$(LANE_PLACED_DEF) PICTURE=$(LANE_BUILD)/sce_lane_placed.png
+
+# Clock arrivals on a saved stage, with the final extraction at the end
+LANE_CLOCK_STAGE ?= 4_cts
+
+.PHONY: lane-clock-report
+lane-clock-report:
+	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(LANE_CLOCK_STAGE) \
+	    LAYOUT_ODB=$(LANE_RESULTS)/$(LANE_CLOCK_STAGE).odb REPORT=$(LANE_BUILD)/clock_$(LANE_CLOCK_STAGE).txt \
+	    $(if $(filter 6_final,$(LANE_CLOCK_STAGE)),LAYOUT_SPEF=$(LANE_RESULTS)/6_final.spef)
+
+# =====================================================================
+# Sign-off
+# =====================================================================
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-lane signoff-lane-timing
+signoff-lane:
+	signoff run signoff/sce_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lane_full
+
+signoff-lane-timing:
+	signoff run signoff/sce_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lane_timing \
+	    --only slack,electrical,clocks,sdc,constrained,exceptions
 
 # =====================================================================
 # Continuous integration

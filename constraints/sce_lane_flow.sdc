@@ -37,8 +37,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set inputs [get_ports {rst_core_n in_valid in_kind[*] in_row[*] in_data[*] in_last cfg_* out_ready scan_en test_mode scan_in[*]}]
 set outputs [get_ports {in_ready idle out_valid out_kind out_last out_error out_bytes[*] out_data[*] scan_out[*]}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+# No drivers for the abstract views, whose timing model would count the
+# clock driver into every arc (lane_views is set by the views script).
+if {![info exists ::lane_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk_core]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+}
 set_load 4.0 $outputs
 
 # =====================================================================

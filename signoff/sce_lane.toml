@@ -8,14 +8,15 @@ name    = "sce_lane-$variant"
 
 [vars]
 variant = "base"
+build   = "build/sce_lane"
 
 # =====================================================================
 # Layout results
 # =====================================================================
 [files]
-synth = "build/sce_lane/synth/sce_lane.v"
-def   = "build/sce_lane/final/sce_lane.def"
-gds   = "build/sce_lane/final/sce_lane.gds"
+synth = "$build/synth/sce_lane.v"
+def   = "$build/final/sce_lane.def"
+gds   = "$build/final/sce_lane.gds"
 
 # =====================================================================
 # Modes
@@ -42,6 +43,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# =====================================================================
+# Structure
+# =====================================================================
+# The lane takes its reset already synchronized at the top, so it has no
+# synchronizer for test_mode to bypass.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the lane's reset is synchronous and comes from the top's synchronizer, which test_mode bypasses there; the lane keeps the pin so that its test interface matches the top's"
 
 # =====================================================================
 # Port budgets

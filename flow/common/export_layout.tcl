@@ -4,4 +4,6 @@
 
 read_db $::env(LAYOUT_ODB)
 write_def $::env(LAYOUT_DEF)
-write_verilog $::env(LAYOUT_NETLIST)
+if {[info exists ::env(LAYOUT_NETLIST)]} {
+    write_verilog $::env(LAYOUT_NETLIST)
+}

@@ -10,4 +10,9 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -resolution 0.1 $::env(PICTURE)
+# Microns per pixel
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)

@@ -26,6 +26,7 @@ export CORNER              = WC
 export CORNERS             = slow fast
 export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # =====================================================================
 # Floorplan
@@ -55,9 +56,11 @@ export SCAN_CHAINS         = 4
 # =====================================================================
 # Clock tree
 # =====================================================================
-# Strong buffers keep the tree shallow: the lane's share of the insertion
-# delay is 190 ps, clock gates included.
-export CTS_BUF_LIST        = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+# Strong buffers and clock gates keep the tree shallow, since the lane's share
+# of the insertion delay is 190 ps, clock gates included.
+export PRE_CTS_TCL         = $(ROOT)/flow/common/pre_cts.tcl
+export CLOCK_GATE_CELL     = ICGx4_ASAP7_75t_L
+export CTS_BUF_LIST        = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(ROOT)/flow/common/post_cts.tcl
 

@@ -1,0 +1,68 @@
+===========
+Layout runs
+===========
+
+1 Lane partition
+================
+
+The lane partition ``sce_lane`` is built from its RTL to GDS and to the
+views that the top reads by ``make views-lane``. Its latest build, from the
+RTL of 2540aca with the eight-beat descriptor queue, holds 19,218 cells and
+7,038 registers in a core of 114.372 x 114.48 um and passes sign-off. The
+picture ``sce_lane.png`` shows that layout, with the eight SRAMs in two
+tiers along the south edge and the pins on the north edge.
+
+1.1 Runs
+--------
+
+Every run of the lane that decided something is listed below, failed ones
+included. The slacks are the flow's own with the flow SDC: with placement
+parasitics in runs 1 and 2, and with the final extraction from run 4 on.
+WNS is at the slow corner and hold at the fast one. Overflow is the global
+router's total congestion after its last repair, DRC the detailed router's
+violations, and area the area of the logic cells without fill, taps and
+macros.
+
+===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
+Run  Date        Commit      Stage reached          WNS ps   TNS   Hold ps  Overflow  DRC  Area um2
+===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
+1    2026-12-21  28ee5d7     Placement              +101.2   0     -8.2     n/a       n/a  2,923.7
+2    2026-12-21  28ee5d7     Clock tree             +87.7    0     +10.1    n/a       n/a  3,134.5
+3    2026-12-21  several     Clock tree trials      n/a      n/a   n/a      n/a       n/a  n/a
+4    2026-12-21  416287d     GDS, views             +82.7    0     +6.5     34        0    3,525.2
+5    2026-12-21  416287d     Sign-off, failed       +66.9    0     +6.8     45        0    3,531.8
+6    2026-12-21  416287d     GDS, scan by leaf      +92.4    0     +15.3    11        0    3,517.4
+7    2026-12-21  2540aca     GDS, views             +95.2    0     +8.1     not kept  0    4,400.0
+8    2026-12-21  2540aca     Sign-off, passed       +104.2   0     +10.8    2         0    4,433.1
+===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
+
+Runs 4 to 6 used the RTL of 416287d with the descriptor queue being
+deepened in the working tree, so their netlists differ from that commit
+and from each other (4,487 registers in runs 1 and 2, 5,117 in run 4 and
+5,061 in runs 5 and 6). Run 3 built trees alone, in scratch sessions, on
+the placements of run 2, of a 5,116-register netlist of the same kind and
+of run 7. The hold slack of run 1 is with
+ideal clocks, before the tree. Runs 4 to 8 had no router violation, and
+the sign-off DRC of runs 5 and 8 judged no marker.
+
+1.2 Records
+-----------
+
+Each record gives the failing paths or report lines, the diagnosis, the
+fix and the figures before and after.
+
+==============================  =============  ====================================================
+Record                          Runs           Subject
+==============================  =============  ====================================================
+``lane_first_placement.rst``    1              Density by region of the first placement
+``lane_clock_tree.rst``         2, 3, 7, 8     Insertion delay within 190 ps with the clock gates
+``lane_scan_order.rst``         5, 6           Scan chains ordered by clock leaf, hold buffers
+``lane_signoff.rst``            4, 5, 8        Sign-off failures and the passing run
+==============================  =============  ====================================================
+
+1.3 Files
+---------
+
+``signoff.csv`` holds the figures that sign-off recorded on run 8, against
+which later runs are held to within 2%. ``sce_lane_signoff.txt`` is the
+line of every check of that run with its main figures.

@@ -1,0 +1,18 @@
+name,figure,value
+sce_lane-base,bench_cycles,6857
+sce_lane-base,bench_data_words_per_kcycle,911.6
+sce_lane-base,bench_first_byte_cycles,7
+sce_lane-base,bench_offsets_words_per_kcycle,88.4
+sce_lane-base,bench_words_per_kcycle,1000
+sce_lane-base,cell_area_um2,4433.09
+sce_lane-base,core_area_um2,13093.3
+sce_lane-base,die_area_um2,13216.8
+sce_lane-base,excepted_endpoints,0
+sce_lane-base,exceptions,4
+sce_lane-base,hold_slack_ns,0.012028
+sce_lane-base,period_ns,1.176
+sce_lane-base,power_mw,40.6491
+sce_lane-base,setup_slack_ns,0.097986
+sce_lane-base,synth_cells,19223
+sce_lane-base,timed_endpoints,29672
+sce_lane-base,wire_length_um,247963
