@@ -1,0 +1,210 @@
+# ---------------------------------------------------------------------
+# signoff_scripts.mk  Own checks of what sign-off leaves out
+# ---------------------------------------------------------------------
+
+ROOT         ?= $(CURDIR)
+BUILD        ?= $(ROOT)/build
+PYTHON       ?= python3
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include $(ROOT)/tools/signoff_scripts.mk
+
+OWN_SIGNOFF := $(BUILD)/own_signoff
+
+# =====================================================================
+# Inputs
+# =====================================================================
+# The lane's final folder holds its netlist and the flow's extraction.
+# ASAP7 has one set of extraction rules, so that extraction serves both
+# corners. LANE_SIGNOFF_RUN=build/signoff/NAME takes the netlist and the
+# parasitics of a sign-off run instead, and TOP_SIGNOFF_RUN likewise.
+ifneq ($(LANE_SIGNOFF_RUN),)
+CHECK_LANE_NETLIST   := $(LANE_SIGNOFF_RUN)/layout/final.v
+CHECK_LANE_SPEF_slow := $(LANE_SIGNOFF_RUN)/parasitics/SS.spef
+CHECK_LANE_SPEF_fast := $(LANE_SIGNOFF_RUN)/parasitics/FF.spef
+else
+CHECK_LANE_NETLIST   := $(BUILD)/sce_lane/final/sce_lane.v
+CHECK_LANE_SPEF_slow := $(BUILD)/sce_lane/final/sce_lane.spef
+CHECK_LANE_SPEF_fast := $(CHECK_LANE_SPEF_slow)
+endif
+
+# The chain list that the flow writes is replaced by each new run, so a
+# copy kept with the final results is read first.
+CHECK_LANE_CHAINS := $(firstword $(wildcard $(BUILD)/sce_lane/final/scan_chains.txt) \
+                       $(BUILD)/sce_lane/flow/results/asap7/sce_lane/base/scan_chains.txt)
+
+# The top's final folder once it holds an extraction, else the routed
+# views, whose report writes the extraction beside them.
+ifneq ($(TOP_SIGNOFF_RUN),)
+CHECK_TOP_NETLIST   := $(TOP_SIGNOFF_RUN)/layout/final.v
+CHECK_TOP_DEF       := $(TOP_SIGNOFF_RUN)/layout/final.def
+CHECK_TOP_SPEF_slow := $(TOP_SIGNOFF_RUN)/parasitics/SS.spef
+CHECK_TOP_SPEF_fast := $(TOP_SIGNOFF_RUN)/parasitics/FF.spef
+else ifneq ($(wildcard $(BUILD)/sce_top/final/sce_top.spef),)
+CHECK_TOP_NETLIST   := $(BUILD)/sce_top/final/sce_top.v
+CHECK_TOP_DEF       := $(BUILD)/sce_top/final/sce_top.def
+CHECK_TOP_SPEF_slow := $(BUILD)/sce_top/final/sce_top.spef
+CHECK_TOP_SPEF_fast := $(CHECK_TOP_SPEF_slow)
+else
+CHECK_TOP_NETLIST   := $(BUILD)/sce_top/sce_top_routed.v
+CHECK_TOP_DEF       := $(BUILD)/sce_top/sce_top_routed.def
+CHECK_TOP_SPEF_slow := $(BUILD)/sce_top/routed_report.spef
+CHECK_TOP_SPEF_fast := $(CHECK_TOP_SPEF_slow)
+endif
+CHECK_TOP_CHAINS := $(firstword $(wildcard $(BUILD)/sce_top/final/scan_chains.txt) \
+                      $(BUILD)/sce_top/flow/results/asap7/sce_top/base/scan_chains.txt)
+CHECK_LANE_LEF   := $(firstword $(wildcard $(BUILD)/sce_lane/views/sce_lane.lef) \
+                      $(BUILD)/sce_top/lane_abstract/sce_lane.lef)
+
+# =====================================================================
+# All checks
+# =====================================================================
+OWN_SIGNOFF_STEPS := scan-shift-lane scan-shift-top flat-timing clock-tree-check slvt-share floorplan-check-top
+
+.PHONY: own-signoff own-signoff-inputs scan-shift-lane scan-shift-top flat-session flat-timing \
+        clock-tree-check slvt-share floorplan-check-top
+
+# Every step runs, and the last line counts them
+own-signoff: own-signoff-inputs
+	@passed=0; failed=0; missed=""; \
+	for step in $(OWN_SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed steps:$$missed"; \
+	echo "own-signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+own-signoff-inputs:
+	@for file in $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF_slow) $(CHECK_LANE_SPEF_fast) $(CHECK_LANE_CHAINS) \
+	             $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF_slow) $(CHECK_TOP_SPEF_fast) $(CHECK_TOP_CHAINS) \
+	             $(CHECK_TOP_DEF) $(CHECK_LANE_LEF); do \
+	  if [ -f $$file ]; then echo "input    $$(date -r $$file '+%F %T')  $$file"; \
+	  else echo "MISSING  $$file"; fi; \
+	done
+
+# =====================================================================
+# Scan shift
+# =====================================================================
+scan-shift-lane:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(ROOT)/scripts/scan_shift.py --level lane --netlist $(CHECK_LANE_NETLIST) \
+	    --lane-chains $(CHECK_LANE_CHAINS) --out $(OWN_SIGNOFF)/scan_lane --simulator "$(SCAN_SIMULATOR)"
+
+scan-shift-top:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(ROOT)/scripts/scan_shift.py --level top --netlist $(CHECK_TOP_NETLIST) \
+	    --lane-netlist $(CHECK_LANE_NETLIST) --lane-chains $(CHECK_LANE_CHAINS) --top-chains $(CHECK_TOP_CHAINS) \
+	    --out $(OWN_SIGNOFF)/scan_top --simulator "$(SCAN_SIMULATOR)"
+
+# =====================================================================
+# Flat timing and clock tree
+# =====================================================================
+FLAT_MODES   := func shift
+FLAT_CORNERS := slow fast
+FLAT_DIR     := $(OWN_SIGNOFF)/flat_timing
+
+# run_flat MODE CORNER CHECKS FOLDER EXTRA_SDC
+# Runs one session, shows the script's report and leaves the exit status
+# in $status. The timer's own messages stay in the log.
+run_flat = mkdir -p $(4); rm -f $(4)/$(1)_$(2).txt $(4)/$(1)_$(2).row; \
+    PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS="$(3)" \
+    FLAT_SDC="$(ROOT)/constraints/sce_top_$(1).sdc $(5)" \
+    FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+    FLAT_TOP_SPEF=$(CHECK_TOP_SPEF_$(2)) FLAT_LANE_SPEF=$(CHECK_LANE_SPEF_$(2)) \
+    FLAT_OUT=$(4) $(call timer_command,$(ROOT)/scripts/flat_timing.tcl) > $(4)/$(1)_$(2).log 2>&1; \
+    status=$$?; \
+    cat $(4)/$(1)_$(2).txt 2>/dev/null; \
+    [ $$status -eq 0 ] || echo "$(1) $(2): exit status $$status, see $(4)/$(1)_$(2).log"
+
+# One session: make flat-session FLAT_MODE=shift FLAT_CORNER=fast
+flat-session:
+	@$(call run_flat,$(FLAT_MODE),$(FLAT_CORNER),slack,$(FLAT_DIR),); exit $$status
+
+flat-timing:
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call run_flat,$(mode),$(corner),slack,$(FLAT_DIR),); [ $$status -eq 0 ] || failed=1;)) \
+	echo "Flat timing (ps)"; \
+	printf "%-6s %-5s %9s %10s %6s %9s %10s %6s\n" mode corner "setup WNS" TNS ends "hold WNS" TNS ends; \
+	for row in $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner))); do \
+	  cat $(FLAT_DIR)/$$row.row 2>/dev/null || echo "$$row not timed"; \
+	done; \
+	exit $$failed
+
+clock-tree-check:
+	@$(call run_flat,func,slow,clock_tree,$(OWN_SIGNOFF)/clock_tree,); exit $$status
+
+# =====================================================================
+# SLVT share and floorplan
+# =====================================================================
+slvt-share:
+	$(PYTHON) $(ROOT)/scripts/slvt_share.py $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+
+floorplan-check-top:
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --level top --def $(CHECK_TOP_DEF) \
+	    --config $(ROOT)/flow/sce_top/config.mk --lef $(CHECK_LANE_LEF)
+
+# =====================================================================
+# Planted faults
+# =====================================================================
+# Each check runs once on an input with a planted fault, and must exit
+# 1 and report the fault itself, since the real inputs may fail too. The
+# faults are a scan flop with its scan input tied low, 1.5 ns more
+# clock-to-output on one lane register, 200 ps more on one lane's root
+# clock buffer, every RVT cell of the lane made SLVT, and one lane of
+# the top turned.
+FAULT_DIR   := $(OWN_SIGNOFF)/faults
+FAULT_STEPS := fault-scan-shift fault-flat-timing fault-clock-tree fault-slvt-share fault-floorplan-top
+
+.PHONY: own-signoff-faults $(FAULT_STEPS)
+
+# expect_failure STATUS LOG PATTERN
+expect_failure = if [ $(1) -eq 1 ] && grep -q -e '$(3)' $(2); then \
+                   echo "caught  $$(grep -m 1 -e '$(3)' $(2) | sed 's/^ *//')"; \
+                 else echo "missed  exit status $(1), see $(2)"; exit 1; fi
+
+own-signoff-faults:
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@passed=0; failed=0; \
+	for step in $(FAULT_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own-signoff-faults: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+fault-scan-shift:
+	@mkdir -p $(FAULT_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(ROOT)/scripts/scan_shift.py --level lane --netlist $(CHECK_LANE_NETLIST) \
+	    --lane-chains $(CHECK_LANE_CHAINS) --out $(FAULT_DIR)/scan_lane --simulator "$(SCAN_SIMULATOR)" \
+	    --cut-scan-input 3000 > $(FAULT_DIR)/scan_shift.log 2>&1; status=$$?; \
+	$(call expect_failure,$$status,$(FAULT_DIR)/scan_shift.log,never came out)
+
+fault-flat-timing:
+	@mkdir -p $(FAULT_DIR)
+	@printf '%s\n' '# Written by mk/signoff_scripts.mk: planted fault' \
+	    'set_assigned_delay -cell -from [get_pins {u_lane3/u_ingress.port_last$$_DFF_P_/CLK}] -to [get_pins {u_lane3/u_ingress.port_last$$_DFF_P_/QN}] 1500' \
+	    > $(FAULT_DIR)/late_register.sdc
+	@{ $(call run_flat,func,slow,slack,$(FAULT_DIR)/flat_timing,$(FAULT_DIR)/late_register.sdc); } > /dev/null; \
+	$(call expect_failure,$$status,$(FAULT_DIR)/flat_timing/func_slow.txt,^  setup .* u_lane3/)
+
+fault-clock-tree:
+	@mkdir -p $(FAULT_DIR)
+	@printf '%s\n' '# Written by mk/signoff_scripts.mk: planted fault' \
+	    'set_assigned_delay -cell -from [get_pins u_lane5/clkbuf_0_clk_core/A] -to [get_pins u_lane5/clkbuf_0_clk_core/Y] 200' \
+	    > $(FAULT_DIR)/late_lane_clock.sdc
+	@{ $(call run_flat,func,slow,clock_tree,$(FAULT_DIR)/clock_tree,$(FAULT_DIR)/late_lane_clock.sdc); } > /dev/null; \
+	$(call expect_failure,$$status,$(FAULT_DIR)/clock_tree/func_slow.txt,^  latest .* u_lane5/)
+
+fault-slvt-share:
+	@mkdir -p $(FAULT_DIR)
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_LANE_NETLIST) > $(FAULT_DIR)/sce_lane_slvt.v
+	@$(PYTHON) $(ROOT)/scripts/slvt_share.py $(FAULT_DIR)/sce_lane_slvt.v > $(FAULT_DIR)/slvt_share.log 2>&1; status=$$?; \
+	$(call expect_failure,$$status,$(FAULT_DIR)/slvt_share.log,FAIL)
+
+fault-floorplan-top:
+	@mkdir -p $(FAULT_DIR)
+	@sed 's/\(- u_lane0 sce_lane + [A-Z]* ( -*[0-9]* -*[0-9]* )\) N ;/\1 S ;/' $(CHECK_TOP_DEF) > $(FAULT_DIR)/sce_top_turned.def
+	@$(PYTHON) $(ROOT)/scripts/check_floorplan.py --level top --def $(FAULT_DIR)/sce_top_turned.def \
+	    --config $(ROOT)/flow/sce_top/config.mk --lef $(CHECK_LANE_LEF) > $(FAULT_DIR)/floorplan_top.log 2>&1; status=$$?; \
+	$(call expect_failure,$$status,$(FAULT_DIR)/floorplan_top.log,^FAIL  lane_orientation)
