@@ -131,9 +131,9 @@ gds-lane: $(LANE_INPUTS)
 
 final-lane: gds-lane
 
-# The flow merges the GDS again on every call and stamps it with the time,
-# so it is copied only from a new final database. A GDS that sign-off has
-# judged then keeps its bytes, which the top's level check compares.
+# The top's level check compares the lane's GDS by its bytes. The flow
+# merges the GDS again on every call and stamps it with the time, so the
+# copy is taken only from a new final database, with its dates cleared.
 $(LANE_FINAL)/sce_lane.gds: $(LANE_RESULTS)/6_final.odb
 	rm -rf $(LANE_FINAL) && mkdir -p $(LANE_FINAL)
 	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/export_layout.tcl RUN_LOG_NAME_STEM=export_final \
@@ -148,7 +148,7 @@ $(LANE_FINAL)/sce_lane.gds: $(LANE_RESULTS)/6_final.odb
 	QT_QPA_PLATFORM=offscreen $(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=final_picture \
 	    OPENROAD_EXE=$(VIEWER_EXE) LAYOUT_DEF=$(LANE_FINAL)/sce_lane.def PICTURE=$(LANE_FINAL)/sce_lane.png \
 	    PICTURE_RESOLUTION=0.3
-	cp $(LANE_RESULTS)/6_final.gds $@
+	$(PYTHON) $(ROOT)/flow/common/gds_clear_dates.py $(LANE_RESULTS)/6_final.gds $@
 
 # =====================================================================
 # Views for the top
@@ -202,12 +202,10 @@ lane-clock-report:
 # =====================================================================
 # Sign-off
 # =====================================================================
+# The timing groups alone, between layouts. The whole run is signoff-lane.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff-lane signoff-lane-timing
-signoff-lane:
-	signoff run signoff/sce_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lane_full
-
+.PHONY: signoff-lane-timing
 signoff-lane-timing:
 	signoff run signoff/sce_lane.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/lane_timing \
 	    --only slack,electrical,clocks,sdc,constrained,exceptions

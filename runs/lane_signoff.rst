@@ -42,23 +42,25 @@ with the synthesized netlist and every timing group passed on that run.
 ===========
 
 The final run read the lane built from 2540aca (7,038 registers) with the
-flow as committed with this record. Every check passed.
+flow described in the other records. Every check passed.
 
 .. code-block:: text
 
-    PASS  slack        36 of 36 items passed, 300 s
-    PASS  rtl          6 of 6 items passed, 426 s
-    PASS  routing      6 of 6 items passed, 651 s
-    PASS  clocks       10 of 10 items passed, 1070 s
-    PASS  drc          3 of 3 items passed, 1163 s
-    PASS  ir           2 of 2 items passed, 1197 s
+    PASS  slack        36 of 36 items passed, 221 s
+    PASS  routing      6 of 6 items passed, 288 s
+    PASS  rtl          6 of 6 items passed, 428 s
+    PASS  clocks       10 of 10 items passed, 864 s
+    PASS  ir           2 of 2 items passed, 872 s
+    PASS  drc          3 of 3 items passed, 952 s
     SIGNOFF PASS sce_lane-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The run was made twice on the same layout. Between the two, the views were
-written again, and the flow merged the GDS anew, with a new time stamp in
-its header. The top's level check compares the GDS by its bytes, so the
-copy in the final folder is now taken only from a new final database, and
-the second run, whose figures equal the first's, is the recorded one.
+The layout was signed off three times. Before the second run the flow had
+merged the GDS again, with a new time stamp in its header, and before the
+third a comment in the flow settings had rebuilt the layout, whose DEF came
+out the same to the byte. The top's level check compares the lane's GDS by
+its bytes, so the final GDS is now taken only from a new final database,
+with its dates cleared (``flow/common/gds_clear_dates.py``). The three runs
+gave the same figures, and the third is the recorded one.
 
 The main figures of the run are listed below, and the file
 ``sce_lane_signoff.txt`` beside this one holds every check's line.
