@@ -49,7 +49,8 @@
       "+test=errors",
       "+test=odd_lengths",
       "+test=fill_order",
-      "+test=random"
+      "+test=random",
+      "+test=joins"
     ]
   },
   "spec": "doc/specification.rst",

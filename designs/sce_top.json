@@ -69,7 +69,10 @@
       "+test=noc_reset",
       "+test=malformed",
       "+test=unaligned_rows",
-      "+test=config"
+      "+test=config",
+      "+test=dispatch_rate",
+      "+test=config_wait",
+      "+test=noc_reset +noc_period_ns=4"
     ]
   },
   "spec": "doc/specification.rst",

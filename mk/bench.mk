@@ -8,7 +8,7 @@ BENCH_JOBS      ?= 8
 CLOCK_PERIOD_NS ?= 1.176
 
 LANE_FILES  ?= rtl/lane_files.f
-LANE_RUNS   := workload conflicts backpressure short_rows config reset errors odd_lengths fill_order random
+LANE_RUNS   := workload conflicts backpressure short_rows config reset errors odd_lengths fill_order random joins
 LANE_MODELS := tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
 LANE_FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Irtl --top-module sce_lane_tb -j $(BENCH_JOBS)
 

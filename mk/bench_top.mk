@@ -25,7 +25,10 @@ BENCH_TOP_RUNS := \
     "+test=noc_reset" \
     "+test=malformed" \
     "+test=unaligned_rows" \
-    "+test=config"
+    "+test=config" \
+    "+test=dispatch_rate" \
+    "+test=config_wait" \
+    "+test=noc_reset +noc_period_ns=4"
 
 BENCH_TOP_SOURCES = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(BENCH_TOP_LISTS) 2>/dev/null)
 
@@ -60,7 +63,7 @@ bench-top: $(BENCH_TOP_BINARY)
 	    else \
 	        result=FAIL; failed=1; \
 	    fi; \
-	    printf '%-28s %s %6s s\n' "$$name" "$$result" "$$seconds"; \
+	    printf '%-32s %s %6s s\n' "$$name" "$$result" "$$seconds"; \
 	    grep '^FIGURE' $$log | sed 's/^/    /'; \
 	done; \
 	printf 'total %.1f s\n' $$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }"); \

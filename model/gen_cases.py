@@ -492,6 +492,35 @@ def lane_random(case):
             case.wait(case.random.randint(1, 50))
 
 
+def lane_joins(case):
+    """Long spans whose first window shares a cycle with a short span ahead."""
+    case.fill_rows(0, BANK_ROWS)
+    stride = case.row_bytes
+
+    def word_address(row, bank, offset):
+        return row * stride + bank * 8 + offset
+
+    # Row 1 sits on the short span's bank, so the short span starts afresh
+    # and the long span behind it joins it with a window count over 512.
+    rows = []
+    for _ in range(8):
+        low = case.random.randint(3, 7)
+        short_bank = case.random.randrange(case.banks)
+        lead_bank = (short_bank + case.random.randint(1, case.banks - 2)) % case.banks
+        short_length = case.random.randint(1, low)
+        length = case.random.randint(0x2080, min(0x3000, case.size - 4 * stride))
+        clash_length = case.random.randint(1, 8)
+        clash = (word_address(case.random.randrange(BANK_ROWS), short_bank, 8 - clash_length), clash_length)
+        short = (word_address(case.random.randrange(BANK_ROWS), short_bank, 8 - short_length), short_length)
+        long = (word_address(case.random.randrange((case.size - length) // stride - 1), lead_bank, low), length)
+        rows += [case.random_row(1, 12), [clash], [short, long], case.random_row(1, 12)]
+    case.column(rows)
+
+    # the same pairs, one a column
+    for index in range(0, len(rows), 4):
+        case.column([rows[index + 2]])
+
+
 LANE_CASES = {
     "workload": lane_workload,
     "conflicts": lane_conflicts,
@@ -502,6 +531,7 @@ LANE_CASES = {
     "odd_lengths": lane_odd_lengths,
     "fill_order": lane_fill_order,
     "random": lane_random,
+    "joins": lane_joins,
 }
 
 
@@ -675,6 +705,11 @@ def top_malformed(case):
         # spans outside the buffer
         case.column(lane, [[(case.size - 4, 8)], [(0, 4)]])
 
+    # reserved kind in a header alone
+    for lane in range(LANES):
+        case.raw([(header_word(3, lane) | (noise() & ~0xF3), True)])
+        case.column(lane, rows(2))
+
 
 def top_config(case):
     for lane in range(LANES):
@@ -794,11 +829,48 @@ def top_cases():
                     rows.append(spans)
                 case.column(lane, rows)
 
+    def dispatch_rate(case):
+        # Packets of three descriptor beats, round robin, so that each lane
+        # takes its beats back to back and the parser never waits
+        for lane in range(LANES):
+            case.fill(lane, 0, 8)
+        limit = 8 * case.row_bytes
+        for _ in range(100):
+            for lane in range(LANES):
+                rows = []
+                for _ in range(12):
+                    length = case.random.randint(0, 6)
+                    rows.append([(case.random.randrange(0, limit - length + 1), length)])
+                case.column(lane, rows)
+
+    def config_wait(case):
+        # Lane B takes a configuration write between one-row columns to
+        # lanes R (8 bytes) and M (12 bytes). In the first of the two pairs
+        # a fill to B moves just ahead of the write, and in the second the
+        # fill goes to lane D. A long column on lane A moves a word in every
+        # core cycle meanwhile, so egress beats count core cycles. A write
+        # to A at the end waits for every lane to drain.
+        for lane in range(LANES):
+            case.fill(lane, 0, 48)
+        for lane_b in range(LANES):
+            lane_r, lane_m, lane_d, lane_a = ((lane_b + step) % LANES for step in (1, 2, 3, 4))
+            case.column(lane_a, [[(256 * row, 256)] for row in range(12)])
+            case.fill(lane_d, 0, 12)
+            for fill_lane, filler_row in ((lane_b, 12), (lane_d, 13)):
+                case.column(lane_r, [[(0, 8)]])
+                case.fill(fill_lane, filler_row, 1)
+                case.config(lane_b, REGISTER_COLUMN_BASE, case.random.getrandbits(32))
+                case.column(lane_m, [[(64, 12)]])
+                case.fill(lane_d, 14, 20)
+            case.config(lane_a, REGISTER_CONTROL, 0)
+
     return {
         "sustained": sustained,
         "config_after_last": config_after_last,
         "reset_traffic": reset_traffic,
         "unaligned_rows": unaligned_rows,
+        "dispatch_rate": dispatch_rate,
+        "config_wait": config_wait,
     }
 
 

@@ -20,6 +20,7 @@ module sce_lane_tb;
   localparam int WINDOW_START   = 600;
   localparam int WINDOW_CYCLES  = 4096;
   localparam int CONFIG_GUARD   = 4;
+  localparam int BURST_BEATS    = 4;
 
   localparam logic [2:0] OP_BEAT      = 3'd0;
   localparam logic [2:0] OP_CONFIG    = 3'd1;
@@ -447,6 +448,35 @@ module sce_lane_tb;
   // Monitor
   // -------------------------------------------------------------------
 
+  // Dispatch port pace
+  // in_ready falls only on a beat that may still be held a cycle later,
+  // so it stays high over a cycle with nothing offered. An idle lane's
+  // descriptor queue has room for a burst of four beats, which move in
+  // four consecutive cycles.
+  bit   ready_kept;
+  bit   burst_open;
+  int   burst_beats;
+
+  task automatic dispatch_pace_checks(input bit in_moved);
+    bit descriptors;
+    descriptors = in_valid && (in_kind == 2'd1 || in_kind == 2'd2);
+
+    if (ready_kept && !seen_in_ready)
+      fail("in_ready fell after a cycle with no beat offered");
+    ready_kept = seen_in_ready && !in_valid;
+
+    if (seen_idle) begin
+      burst_open  = 1'b1;
+      burst_beats = 0;
+    end
+    if (burst_open && descriptors && burst_beats < BURST_BEATS && !seen_in_ready)
+      fail($sformatf("descriptor beat %0d of a burst into an idle lane held back", burst_beats + 1));
+    if (in_moved && descriptors)
+      burst_beats++;
+    else if (!seen_idle)
+      burst_open = 1'b0;
+  endtask
+
   logic reset_before;
   bit   last_in_moved;
   bit   last_idle;
@@ -467,6 +497,8 @@ module sce_lane_tb;
         fail($sformatf("in reset: in_ready %0d idle %0d out_valid %0d", seen_in_ready, seen_idle, seen_out_valid));
       clear_monitor();
       reset_before = 1'b1;
+      ready_kept   = 1'b0;
+      burst_open   = 1'b0;
     end else begin
       if (reset_before && (seen_in_ready || seen_idle || seen_out_valid))
         fail($sformatf("first cycle after reset: in_ready %0d idle %0d out_valid %0d",
@@ -478,6 +510,7 @@ module sce_lane_tb;
 
       in_moved  = in_valid && seen_in_ready;
       out_moved = seen_out_valid && out_ready;
+      dispatch_pace_checks(in_moved);
 
       // The first-byte figure takes the first row with bytes of each beat
       // accepted while idle. Later rows of the beat queue behind its bytes.
@@ -681,6 +714,9 @@ module sce_lane_tb;
     checking     = 1'b0;
     reset_edges  = 0;
     reset_before = 1'b0;
+    ready_kept   = 1'b0;
+    burst_open   = 1'b0;
+    burst_beats  = 0;
     quiet_cycles = 0;
     cycles_since_beat = 0;
     stall_phase  = 0;
@@ -714,6 +750,7 @@ module sce_lane_tb;
       "odd_lengths":  stall_percent = 10;
       "fill_order":   stall_percent = 25;
       "random":       begin stall_percent = 40; pace_percent = 25; end
+      "joins":        ;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -754,6 +791,9 @@ module sce_lane_tb;
         fail("workload too short for the measurement window");
       if (idle_rows_measured == 0)
         fail("no row was accepted while the lane was idle");
+      if (window_words != WINDOW_CYCLES)
+        fail($sformatf("%0d words in the %0d-cycle window, one a cycle expected without conflicts or backpressure",
+                       window_words, WINDOW_CYCLES));
       $display("FIGURE words_per_kcycle %0.1f", 1000.0 * window_words / WINDOW_CYCLES);
       $display("FIGURE data_words_per_kcycle %0.1f", 1000.0 * window_data_words / WINDOW_CYCLES);
       $display("FIGURE offsets_words_per_kcycle %0.1f", 1000.0 * window_offsets_words / WINDOW_CYCLES);

@@ -11,12 +11,17 @@ module sce_top_tb;
   localparam int  LANES             = 8;
   localparam int  MAX_BEATS         = 32768;
   localparam int  MAX_EXPECT        = 262144;
-  localparam real NOC_PERIOD        = 1.000;
   localparam int  RESET_CORE_CYCLES = 20;
   localparam int  WINDOW_MIN_CYCLES = 4000;
   localparam int  QUIET_LIMIT       = 20000;
   localparam int  ERROR_LIMIT       = 20;
   localparam int  DRAIN_CYCLES      = 400;
+  localparam int  RATE_MARGIN_BEATS = 100;
+  localparam real RATE_MIN_PER_CYCLE = 0.99;
+  localparam int  WAIT_PAIRS        = 8;
+  localparam int  WAIT_EXTRA_CYCLES = 3;
+  localparam int  WAIT_FIRST_BYTES  = 8;
+  localparam int  WAIT_SECOND_BYTES = 12;
 
   localparam logic [7:0] TAG_BYTE      = 8'h01;
   localparam logic [7:0] TAG_OFFSET    = 8'h02;
@@ -28,6 +33,7 @@ module sce_top_tb;
   // Clocks and resets
   // ===================================================================
   real  core_period = 1.176;
+  real  noc_period  = 1.000;
   logic clk_core    = 1'b0;
   logic clk_noc     = 1'b0;
   logic rst_core_n  = 1'b0;
@@ -41,10 +47,13 @@ module sce_top_tb;
   // The NoC clock starts 213 ps late. With even half periods (588 ps and
   // 500 ps) the edges of the two clocks then stay an odd number of
   // picoseconds apart, so they never coincide and no result depends on
-  // the order in which the simulator takes two edges.
+  // the order in which the simulator takes two edges. A slower NoC clock
+  // (+noc_period_ns) must keep its half period an even number of
+  // picoseconds for the same reason.
   initial begin
+    void'($value$plusargs("noc_period_ns=%f", noc_period));
     #0.213;
-    forever #(NOC_PERIOD / 2.0) clk_noc = ~clk_noc;
+    forever #(noc_period / 2.0) clk_noc = ~clk_noc;
   end
 
   // ===================================================================
@@ -113,6 +122,8 @@ module sce_top_tb;
   int          ready_percent  = 100;
   int          gap_percent    = 0;
   bit          measure_rate   = 1'b0;
+  bit          measure_ingress = 1'b0;
+  bit          measure_wait   = 1'b0;
   realtime     reset_end_time = 0.0;
   int unsigned ingress_state;
   int unsigned egress_state;
@@ -241,7 +252,7 @@ module sce_top_tb;
       // beat moved
       if (offer_valid && s_axis_tready) begin
         beats_accepted++;
-        if (measure_rate)
+        if (measure_rate || measure_ingress)
           accept_time.push_back($realtime);
         packet_open = !offer_last;
         beat_index++;
@@ -296,6 +307,10 @@ module sce_top_tb;
   realtime     word_time        [LANES][$];
   bit          word_is_data     [LANES][$];
   realtime     beat_time        [$];
+  logic [7:0]  beat_lanes       [$];
+  int          column_first_beat [LANES];
+  int          wait_starts      [$];
+  int          wait_gaps        [$];
 
   // A NoC reset resets the receiving end as well.
   assign m_axis_tready = receive_ready & rst_noc_n;
@@ -348,6 +363,12 @@ module sce_top_tb;
     beats_received++;
     if (measure_rate)
       beat_time.push_back($realtime);
+    if (measure_wait) begin
+      logic [7:0] lanes;
+      for (int lane = 0; lane < LANES; lane++)
+        lanes[lane] = m_axis_tkeep[16*lane +: 16] != 16'd0;
+      beat_lanes.push_back(lanes);
+    end
     any_closing = 1'b0;
     any_last    = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -425,6 +446,8 @@ module sce_top_tb;
         column_entries[lane].push_back(data[32*k +: 32]);
     end
 
+    if (column_words[lane] == 0)
+      column_first_beat[lane] = beats_received - 1;
     column_words[lane]++;
     last_word_time = $realtime;
     if (measure_rate) begin
@@ -494,6 +517,8 @@ module sce_top_tb;
         report_error($sformatf("%s: end tag %h, expected %h", where, seen_end, offsets_end));
     end
 
+    if (measure_wait)
+      note_wait_column(lane);
     columns_compared[lane]++;
     epoch_columns[lane]++;
     column_bytes[lane].delete();
@@ -570,6 +595,11 @@ module sce_top_tb;
     end
 
     // NoC reset
+    // The NoC side leaves reset at the second edge after the pin rises,
+    // and the core's state reaches s_axis_tready through two more flops,
+    // so ready is seen high at the fifth edge at the earliest. Only a NoC
+    // clock slower than the core side's own release makes that bound
+    // exact.
     if (!rst_noc_n) begin
       noc_low_edges++;
       noc_release_edges = 0;
@@ -580,8 +610,9 @@ module sce_top_tb;
     end else begin
       noc_low_edges = 0;
       noc_release_edges++;
-      if (noc_release_edges <= 2 && s_axis_tready)
-        report_error("s_axis_tready high before both domains could leave reset");
+      if (noc_release_edges <= 4 && s_axis_tready)
+        report_error($sformatf("s_axis_tready high at NoC edge %0d after the reset, before both domains could leave it",
+                               noc_release_edges));
     end
 
     // first cycle of s_axis_tready after a reset
@@ -828,7 +859,7 @@ module sce_top_tb;
       if (beat_time[k] > window_begin && beat_time[k] <= window_end)
         beats++;
     $display("INFO: %0d egress beats in the window, %0.1f per 1,000 NoC cycles",
-             beats, beats * 1000.0 * NOC_PERIOD / (window_end - window_begin));
+             beats, beats * 1000.0 * noc_period / (window_end - window_begin));
     beats = 0;
     foreach (accept_time[k])
       if (accept_time[k] > window_begin && accept_time[k] <= window_end)
@@ -842,6 +873,78 @@ module sce_top_tb;
              $rtoi(data_words[slowest_lane] * 1000.0 / window_cycles + 0.5));
     $display("FIGURE offsets_words_per_kcycle %0d",
              $rtoi((words[slowest_lane] - data_words[slowest_lane]) * 1000.0 / window_cycles + 0.5));
+  endtask
+
+  // ===================================================================
+  // Ingress rate
+  // ===================================================================
+  // While every lane takes its beats back to back, the parser pops one
+  // beat a core cycle and the ingress FIFO passes one a core cycle, so
+  // the NoC side accepts at that rate. The window leaves out the fills at
+  // the start and the drain at the end.
+  task automatic check_ingress_rate();
+    realtime first;
+    realtime last;
+    real     cycles;
+    int      beats;
+    if (accept_time.size() < 4 * RATE_MARGIN_BEATS)
+      bench_fail($sformatf("%0d ingress beats, too few for the rate window", accept_time.size()));
+    first  = accept_time[RATE_MARGIN_BEATS];
+    last   = accept_time[accept_time.size() - 1 - RATE_MARGIN_BEATS];
+    beats  = accept_time.size() - 1 - 2 * RATE_MARGIN_BEATS;
+    cycles = (last - first) / core_period;
+    $display("INFO: %0d ingress beats in %0.1f core cycles", beats, cycles);
+    if (beats < RATE_MIN_PER_CYCLE * cycles)
+      report_error($sformatf("ingress took %0.3f beats a core cycle, %0.2f expected",
+                             beats / cycles, RATE_MIN_PER_CYCLE));
+  endtask
+
+  // ===================================================================
+  // Configuration wait
+  // ===================================================================
+  // A column of one 8-byte row opens a pair and one of 12 bytes closes
+  // it. The gap between their first words is taken in egress beats, which
+  // count core cycles while some lane has a word in each of them.
+  task automatic note_wait_column(int lane);
+    int         first;
+    logic [7:0] streaming;
+    if (column_entries[lane].size() != 2)
+      return;
+    first = column_first_beat[lane];
+    case (column_entries[lane][1] - column_entries[lane][0])
+      WAIT_FIRST_BYTES: wait_starts.push_back(first);
+      WAIT_SECOND_BYTES: begin
+        if (wait_starts.size() == 0) begin
+          report_error($sformatf("lane %0d: pair closed with none open", lane));
+          return;
+        end
+        streaming = '1;
+        for (int k = wait_starts[0]; k <= first; k++)
+          streaming &= beat_lanes[k];
+        if (streaming == 8'd0)
+          report_error($sformatf("no lane has a word in every egress beat from %0d to %0d", wait_starts[0], first));
+        wait_gaps.push_back(first - wait_starts.pop_front());
+      end
+      default: ;
+    endcase
+  endtask
+
+  // A write to lane B waits four cycles after a beat has moved to B, and
+  // only for the dispatch register to empty after a beat to another lane.
+  // The pair with B's own fill ahead of the write must therefore open
+  // further than the pair with the fill to lane D.
+  task automatic check_config_wait();
+    if (wait_gaps.size() != 2 * WAIT_PAIRS) begin
+      report_error($sformatf("%0d timed pairs, %0d expected", wait_gaps.size(), 2 * WAIT_PAIRS));
+      return;
+    end
+    for (int k = 0; k < WAIT_PAIRS; k++) begin
+      $display("INFO: write %0d: %0d cycles behind a fill to its lane, %0d behind one to another lane",
+               k, wait_gaps[2*k], wait_gaps[2*k + 1]);
+      if (wait_gaps[2*k] - wait_gaps[2*k + 1] < WAIT_EXTRA_CYCLES)
+        report_error($sformatf("write %0d: the fill to its own lane held it %0d cycles longer, at least %0d expected",
+                               k, wait_gaps[2*k] - wait_gaps[2*k + 1], WAIT_EXTRA_CYCLES));
+    end
   endtask
 
   // ===================================================================
@@ -878,6 +981,12 @@ module sce_top_tb;
       "unaligned_rows": begin
         ready_percent = 85;
         gap_percent   = 10;
+      end
+      "dispatch_rate": begin
+        measure_ingress = 1'b1;
+      end
+      "config_wait": begin
+        measure_wait = 1'b1;
       end
       default: ;
     endcase
@@ -932,6 +1041,10 @@ module sce_top_tb;
     $display("FIGURE cycles %0d", $rtoi((last_word_time - reset_end_time) / core_period));
     if (measure_rate)
       report_rate();
+    if (measure_ingress)
+      check_ingress_rate();
+    if (measure_wait)
+      check_config_wait();
 
     if (errors == 0)
       $display("BENCH PASS");
