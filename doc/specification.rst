@@ -138,9 +138,11 @@ against the 764 ps that a lane leaves outside itself.
 
 A configuration write is sent to a lane only when the lane's ``idle`` is high
 and at least 4 cycles have passed since the last dispatch beat moved to that
-lane (change 3). ``idle`` falls in the cycle after a beat moves and is
-registered at the top a cycle later, so the top's copy can be high for two
-cycles after a beat has moved. Four cycles cover those two with two to spare.
+lane (change 3). ``idle`` falls in the cycle after a beat moves, so the
+top can still see it high in the cycle after a beat has moved, and a plan
+that registered ``idle`` at the top would see it high for one more. Four
+cycles cover both with two to spare. The delivered top reads the lane's
+``idle`` register directly.
 A configuration packet waits at the parser until this holds, and the packets
 behind it wait too, so configuration is constant within a column.
 
@@ -584,9 +586,9 @@ No.  Change                                          Reason
      (section 11).                                   edge, not the first.
 2    Open-column flags and a closing beat after a    After a core reset the receiver could not tell
      core reset (section 11).                        a cut column from the next one.
-3    A configuration write also waits 4 cycles       ``idle`` falls a cycle after a beat moves and
-     after the lane's last dispatch beat             reaches the top a cycle later, so a write could
-     (section 3.2).                                  overtake descriptors.
+3    A configuration write also waits 4 cycles       ``idle`` falls a cycle after a beat moves, so
+     after the lane's last dispatch beat             the top could see it high behind a beat and a
+     (section 3.2).                                  write could overtake descriptors.
 4    No skid registers at the merge, a shared        The planned top exceeded its planned size of
      ``out_ready`` with two free entries, 1,088-bit  24,000 cells. This saves about 4,000 cells.
      egress entries and no output register
