@@ -31,7 +31,8 @@ named as in the testbenches, and runs/ holds the records of the flow runs.
        the transfer in flight. For egress that receiver is the egress FIFO,
        which lowers ``out_ready`` with two entries free (change 4).
      - Top run workload. The slowest lane moves at least 1,000 words per
-       1,000 cycles with all eight lanes busy.
+       1,000 cycles with all eight lanes busy: 1,000 at 2540aca, once S5
+       was fixed (378 before).
    * - R2
      - high
      - Four 3-byte rows wait in the packer for the next descriptor beat,
@@ -52,8 +53,9 @@ named as in the testbenches, and runs/ holds the records of the flow runs.
        idle lane (tightened by S1). The ECO carries each row's pad count
        with its last read.
      - Top run config_after_last, which writes configuration right after a
-       column's last descriptor. An assertion fires on a write to a lane
-       that is not idle.
+       column's last descriptor. The lane testbench fails on a write while
+       ``idle`` is low; the top testbench cannot see a lane's ``idle`` and
+       checks the outcome.
    * - R4
      - medium
      - With ``BANKS`` = 6, a 64-byte fill beat maps two words each onto banks
@@ -63,7 +65,9 @@ named as in the testbenches, and runs/ holds the records of the flow runs.
        2,048 x ``BANKS`` bytes, and a span past it is an error. With 6 or 7
        banks the span split takes one more stage inside the latency margin.
      - The lane testbench built with ``BANKS`` = 6 (``make
-       bench-lane-banks6``), outside sign-off.
+       bench-lane-banks6``), outside sign-off. Every run passes but
+       short_rows, whose tiny-span beats take 15 cycles there: a listed miss
+       of the six-bank build.
    * - R5
      - medium
      - Offsets words share the lane's one-word egress port, so 16-byte rows
@@ -111,7 +115,10 @@ named as in the testbenches, and runs/ holds the records of the flow runs.
        first crossbar stage, and area is budgeted by region at no more than
        about 60%.
      - Density map and per-region density report of the first lane
-       placement, recorded in runs/.
+       placement, recorded in runs/: 65.0%, 65.1% and 65.0%, then 62% with
+       the final netlist. The channels hold the read decode and first
+       crossbar stage instead of address registers (see 4.3 of the
+       specification).
    * - R10
      - medium
      - The far lanes' clock pins are 664 um from the corner along the trunk,
@@ -120,7 +127,9 @@ named as in the testbenches, and runs/ holds the records of the flow runs.
        with the tree builder's wire model set to them, and 190 ps in a lane
        with its clock gates, which leaves 20 ps.
      - Flat insertion delay and skew check on the routed top and lanes
-       (``scripts/clock_tree_check``, not yet written).
+       (``make clock-tree-check``). Open: the top routed with a lane
+       abstract read 617.6 ps and 204.4 ps, and the top with the lane's
+       real views is not yet routed.
    * - R11
      - medium
      - The top's estimate left out the FIFO read selection (about 6,400
@@ -129,14 +138,16 @@ named as in the testbenches, and runs/ holds the records of the flow runs.
      - Estimate raised to about 30,000 cells, then brought near 24,000 by
        S4. The measured count replaces it in the specification, with its
        difference from the requirements' 12,000 and 204,000.
-     - First synthesis of both levels, recorded in runs/.
+     - First synthesis of both levels: top 23,350 cells without the lanes,
+       engine 177,198 at 2540aca (specification section 6).
 
 2 Review of the changes
 =======================
 
-The changes that followed the first review were reviewed in the same way.
-Each case below led to one of the changes listed in section 14 of the String
-Construction Engine Specification.
+Cases S1 to S4 came from a second reading of the plan and the
+requirements, and S5 from the top testbench's workload run. Each led to
+one of the changes listed in section 14 of the String Construction Engine
+Specification.
 
 .. list-table::
    :header-rows: 1
@@ -180,5 +191,14 @@ Construction Engine Specification.
      - Change 4 removes the per-lane skid registers and the FIFO output
        register (about 4,000 cells), and the FIFO storage is clock-gated by
        entry without enable multiplexers.
-     - First synthesis, recorded in runs/. The measured count is to be
-       entered from that run.
+     - First synthesis: 24,576 cells in the top's first trial, 23,350 at
+       2540aca, within the planned 24,000.
+   * - S5
+     - high
+     - The dispatch bus is one stream in packet order, and a lane held one
+       queued descriptor beat, so a lane with a full queue stalled every
+       lane. The top workload ran the slowest lane at 378 words per 1,000
+       cycles.
+     - Change 7. Each lane queues eight descriptor beats (four gave 982,
+       six 990).
+     - Top run workload, 1,000 at 2540aca.
