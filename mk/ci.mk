@@ -23,10 +23,10 @@ ci:
 # Sign-off groups that need only the sources
 # =====================================================================
 signoff-ci-lane:
-	signoff run signoff/sce_lane.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_lane
+	signoff run signoff/sce_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_lane
 
 signoff-ci-top:
-	signoff run signoff/sce_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top
+	signoff run signoff/sce_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
 
 # =====================================================================
 # Constraints and taps before routing
