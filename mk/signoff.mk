@@ -6,7 +6,7 @@
 
 # The lane first: the top reads its views, and the top's run needs the
 # lane's passing report on the same GDS and RTL.
-signoff: signoff-lane signoff-top own-signoff
+signoff: signoff-lane signoff-top own-signoff views-top
 
 signoff-lane: gds-lane views-lane
 	signoff run signoff/sce_lane.toml -j 8 --out build/signoff/sce_lane-base

@@ -20,6 +20,11 @@ read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# A level whose SDC always names a driving cell gets ideal drivers here
+if {[info exists ::env(VIEW_IDEAL_DRIVE)]} {
+    set_drive 0 [all_inputs]
+}
+
 # =====================================================================
 # Parasitics
 # =====================================================================
@@ -31,7 +36,11 @@ foreach scene [sta::scenes] {
 # =====================================================================
 # Views
 # =====================================================================
-write_timing_model -corner $::env(CORNERS) -library_name sce_lane_$::env(CORNERS) $::env(VIEW_LIB)
+set view_name sce_lane
+if {[info exists ::env(VIEW_NAME)]} {
+    set view_name $::env(VIEW_NAME)
+}
+write_timing_model -corner $::env(CORNERS) -library_name ${view_name}_$::env(CORNERS) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
