@@ -365,21 +365,29 @@ are the lane's M6 straps.
 7.2 Top outline and regions
 ---------------------------
 
-The top's height is two lanes and the spine, 2 x 108 + 60 = 276 um. The
-requirements ask for a rectangle near 2:1, which gives about 550 um. Four
-lanes and three 10 um channels take 462 um, so the west region is 88 um
-wide. The outline is 550 x 276 um, and the regions are listed below.
+The top's height is two lanes, the spine and a 2.7 um margin at each
+edge. With the hardened lane of 114.372 x 115.56 um and a 76 um spine this
+is 2 x 115.56 + 76.14 + 2 x 2.7 = 312.66 um. Four lanes on a 124.416 um
+pitch leave channels of 10.044 um, and with the 90 um west region and the
+east margin the width is 580.608 um. The outline is 580.608 x 312.66 um,
+which is 1.86:1, and the regions are listed below.
 
-==================  ==========================  ==========  ==========================================
-Region              x (um)                      y (um)      Contents
-==================  ==========================  ==========  ==========================================
-West region         0 to 88                     0 to 276    FIFOs, parser, dispatch register, merge
-Lanes 0 to 3        88 + 118i to 196 + 118i     0 to 108    Orientation R0, pins facing north
-Spine               88 to 550                   108 to 168  Dispatch and egress wires, repeaters, clock
-                                                            trunk
-Lanes 4 to 7        as lanes 0 to 3             168 to 276  Orientation MX, pins facing south
-Lane channels       196 + 118i to 206 + 118i    both rows   No cells (i = 0 to 2)
-==================  ==========================  ==========  ==========================================
+==================  ============================  ================  ==========================================
+Region              x (um)                        y (um)            Contents
+==================  ============================  ================  ==========================================
+West region         0 to 90                       0 to 312.66       FIFOs, parser, merge
+Lanes 0 to 3        90 + 124.416i, 114.372 wide   2.7 to 118.26     Orientation R0, pins facing north
+Spine               90 to 577.62                  118.26 to 194.4   Dispatch registers and wires, egress
+                                                                    wires, repeaters, clock trunk
+Lanes 4 to 7        as lanes 0 to 3               194.4 to 309.96   Orientation MX, pins facing south
+Lane channels       204.372 + 124.416i, 10.044    both rows         No cells (i = 0 to 2)
+==================  ============================  ================  ==========================================
+
+Global placement holds every cell of the netlist in the west region except
+the registers that drive the lanes' dispatch and configuration ports and
+their resets, which stand at the spine's west end. Each lane wire then
+leaves the west region once. The fence is released before repair, so that
+repeaters and port buffers go where their nets need them.
 
 The channels between lanes are plain and 10 um wide, within the 12 um limit.
 They hold no cells, because rows that short beside a macro get no taps. Lane
@@ -416,7 +424,14 @@ Total                                                                   1,755
 The horizontal layers M2, M4 and M6 offer 25.9, 20.8 and 15.6 tracks per um
 of height. Half of them are taken for signals, because the repeaters, the
 supply straps and the clock trunk need the rest, so 1,755 signals need 56 um.
-The spine is 60 um high.
+
+The spine is 76 um high, because global routing with the lane's own views
+showed 60 um too low. The horizontal demand peaks beside the dispatch pins
+of lanes 0 and 4, where the 523 shared dispatch wires turn into both rows
+while all the egress wires pass by. At 60 um the router counted 2,133 nets
+across 2,458 tracks at the west region's edge and did not finish. At 72 um,
+with the fence above, 20 gcell edges there were one track over, and at
+76 um 4 were, which detailed routing resolved.
 
 8 Clock tree
 ============

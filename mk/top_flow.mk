@@ -99,7 +99,7 @@ $(TOP_FLOORPLAN_MK): $(TOP_LANE_LEF) $(ROOT)/flow/sce_top/floorplan_size.py
 
 TOP_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_FLOORPLAN_MK) $(TOP_LANE_LEF) $(TOP_LANE_LIB_FAST)
 
-.PHONY: floorplan-top place-top cts-top route-top gds-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top gds-top
 floorplan-top: $(TOP_INPUTS)
 	$(TOP_FLOW) floorplan
 
@@ -110,6 +110,10 @@ place-top: $(TOP_INPUTS)
 cts-top: $(TOP_INPUTS)
 	$(TOP_FLOW) cts
 	$(MAKE) --no-print-directory top-cts-views
+
+# Global route alone, to judge congestion before detailed routing
+grt-top: $(TOP_INPUTS)
+	$(TOP_FLOW) grt
 
 route-top: $(TOP_INPUTS)
 	$(TOP_FLOW) route
@@ -123,6 +127,14 @@ gds-top: $(TOP_INPUTS)
 	    LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_BUILD)/final/sce_top.def \
 	    LAYOUT_NETLIST=$(TOP_BUILD)/final/sce_top.v
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/sce_top.gds
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_BUILD)/final/scan_chains.txt
+	$(MAKE) --no-print-directory top-final-report
+
+# Extraction of the final layout, written beside it as sce_top.spef
+.PHONY: top-final-report
+top-final-report:
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/report.tcl RUN_LOG_NAME_STEM=top_final_report \
+	    LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb REPORT=$(TOP_BUILD)/final/sce_top.txt CLOCKS_BUILT=1 PARASITICS=extracted
 
 # =====================================================================
 # Placed views and reports
@@ -173,9 +185,9 @@ top-routed-views:
 # macros, then against its floorplan and scan plan.
 .PHONY: check-top ci-flow-top
 check-top:
-	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_func \
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_func \
 	    LAYOUT_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(TOP_SDC)
-	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_shift \
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_shift \
 	    LAYOUT_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(TOP_SHIFT_SDC)
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    LAYOUT_ODB=$(TOP_RESULTS)/3_place.odb

@@ -66,3 +66,55 @@ Record                          Runs           Subject
 ``signoff.csv`` holds the figures that sign-off recorded on run 8, against
 which later runs are held to within 2%. ``sce_lane_signoff.txt`` is the
 line of every check of that run with its main figures.
+
+2 Top level
+===========
+
+The top ``sce_top`` is built with the lane's own views by ``make route-top``
+and ``make gds-top``, and judged at global route first by ``make grt-top``.
+Its final layout, from run T9, holds the eight lanes in a die of 580.6 x
+312.7 um, with a 76 um spine and the west region fenced for global
+placement. The picture ``sce_top.png`` shows that layout.
+
+2.1 Runs
+--------
+
+Every run of the top with the lane's views that decided something is
+listed below. WNS and TNS are the flow's own at the slow corner and hold
+at the fast one, with placement parasitics up to global route and the
+extraction once routed. Overflow is the global router's total congestion,
+and area the logic cells' area at placement. The top's flow scripts were
+uncommitted working-tree changes in runs T2 to T7.
+
+===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
+Run  Date        Commit      Stage reached          WNS ps   TNS   Hold ps  Overflow  DRC  Area um2
+===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
+T1   2026-12-21  1f233c7     Global route, failed   n/a      n/a   n/a      29,236    n/a  n/a
+T2   2026-12-21  1f233c7     Global route, failed   -282.5   n/a   +9.5     failed    n/a  7,908
+T3   2026-12-21  1f233c7     Global route, failed   -105.3   n/a   +9.3     failed    n/a  8,318
+T4   2026-12-21  d61b2a1     Global route, failed   -292.9   n/a   -7.6     failed    n/a  n/a
+T5   2026-12-21  8c90b2a     Global route           +62.3    0     +10.0    20        n/a  7,188
+T6   2026-12-21  8c90b2a     Routed, GDS            +73.2    0     +9.6     4         0    7,203
+T7   2026-12-21  8c90b2a     Global route           +37.8    0     +10.4    17        n/a  n/a
+T8   2026-12-21  8c90b2a     GDS, sign-off, failed  +33.0    0     +10.3    5         0    7,262
+T9   2026-12-21  8c90b2a     GDS, sign-off partial  +59.7    0     +16.3    4         0    7,426
+===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
+
+T1 is the previous flow with a 60 um spine. The WNS of T2 to T4 is that
+after the clock tree's repair, where those runs stopped being useful. T6
+reached GDS but left 154 ports without a buffer, which the sign-off's
+electrical check failed, so T8 repeats it with the ports buffered once the
+fence is released. Sign-off on T8 then read one hold miss of 0.3 ps and
+40 scan enable pins over the slew limit, so T9 repairs with a hold margin
+of 20 ps and a slew margin of 20%.
+
+2.2 Records
+-----------
+
+==============================  =============  ====================================================
+Record                          Runs           Subject
+==============================  =============  ====================================================
+``top_global_route.rst``        T1 to T9       Spine height and the west region fence
+``top_clock_balance.rst``       T2, T3, T6     Lane clock pins against the top's register tree
+``top_signoff.rst``             T6, T8, T9     Sign-off failures and the final run
+==============================  =============  ====================================================

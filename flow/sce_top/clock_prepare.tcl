@@ -5,6 +5,8 @@
 # clock them far ahead of the top's registers. Their clock pins move to
 # a holding net here, and the clock trunk drives them after the tree.
 
+source [file join [file dirname [file normalize [info script]]] .. common pre_cts.tcl]
+
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk_core] getNet]
 set holding [odb::dbNet_create $block lane_clock_pending]

@@ -4,8 +4,9 @@
 # The trunk runs north through the west region to the spine axis, east
 # along the spine to its centre, and splits there into a west and an
 # east branch, each of which feeds the four lanes around it. Every lane
-# pin thus sees the same wire length. Delay cells ahead of the split then
-# bring the lane pins level with the top's registers (clock_balance.tcl).
+# pin thus sees the same wire length. Delay cells ahead of the split or
+# ahead of the register tree then level the lane pins with the top's
+# registers (clock_balance.tcl).
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -35,7 +35,7 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(LANE_LIB_FAST)
 include $(TOP_FLOORPLAN_MK)
 
 export FOOTPRINT_TCL       = $(ROOT)/flow/sce_top/floorplan.tcl
-export POST_FLOORPLAN_TCL  = $(ROOT)/flow/sce_top/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(ROOT)/flow/sce_top/post_floorplan.tcl
 export MACRO_ROWS_HALO_X   = $(TOP_ROW_HALO)
 export MACRO_ROWS_HALO_Y   = $(TOP_ROW_HALO)
 export MACRO_PLACE_HALO    = $(TOP_ROW_HALO) $(TOP_ROW_HALO)
@@ -53,15 +53,24 @@ export MAX_ROUTING_LAYER   = M7
 # Placement
 # =====================================================================
 export PLACE_DENSITY         = 0.50
-export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/sce_top/scan_stitch.tcl
+
+# Port buffers would come ahead of global placement and join no group,
+# so the placer would push them out of the west region, away from their
+# ports. They are inserted once the fence is released.
+export DONT_BUFFER_PORTS     = 1
+export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/sce_top/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/sce_top/post_place.tcl
 export TOP_SCAN_CHAINS       = clk_core {32 33 34 35} clk_noc {36 37}
 
 # =====================================================================
 # Clock tree
 # =====================================================================
-# The lanes are held off the tree and fed by the trunk afterwards.
+# The lanes are held off the tree and fed by the trunk afterwards. The
+# FIFO entry gates drive over a thousand flops each, so they become the
+# lane's stronger gate, and the tree uses the lane's two strong buffers.
 export PRE_CTS_TCL            = $(ROOT)/flow/sce_top/clock_prepare.tcl
+export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export POST_CTS_TCL           = $(ROOT)/flow/sce_top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER  = M6
@@ -83,8 +92,12 @@ endif
 # Repair and routing
 # =====================================================================
 export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/sce_top/pre_global_route.tcl
-export HOLD_SLACK_MARGIN    = 10
+# Sign-off's extraction read one lane input 10.6 ps worse for hold and
+# the scan enable's slew at the dispatch registers 12% over the flow's,
+# so both repairs keep a margin beyond that.
+export HOLD_SLACK_MARGIN    = 20
 export SETUP_SLACK_MARGIN   = 0
+export SLEW_MARGIN          = 20
 
 # =====================================================================
 # Run

@@ -37,7 +37,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--lane-lef", required=True)
     parser.add_argument("--west", type=float, default=90.0, help="west region width, um")
-    parser.add_argument("--spine", type=float, default=60.0, help="spine height, um")
+    parser.add_argument("--spine", type=float, default=76.0, help="spine height, um")
     parser.add_argument("--channel", type=float, default=10.0, help="channel between lanes, um")
     parser.add_argument("--edge", type=float, default=2.7, help="margin round the lanes, um")
     parser.add_argument("--halo", type=float, default=1.08, help="rows kept off a lane's edge, um")
