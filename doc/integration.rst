@@ -6,7 +6,7 @@ String Construction Engine Integration Notes
 =======
 
 The string construction engine is delivered as one hard block, ``sce_top``,
-550 x 276 um in ASAP7, with its eight ``sce_lane`` partitions inside. It is
+580.6 x 312.7 um in ASAP7, with its eight ``sce_lane`` partitions inside. It is
 routed on M1 to M7 and leaves M8 and above to the chip. The NoC ports, the
 test ports and ``clk_noc`` are on the west edge, and ``clk_core`` enters at
 the southwest corner, where the chip's clock generator sits. The ports, the

@@ -106,7 +106,8 @@ reached GDS but left 154 ports without a buffer, which the sign-off's
 electrical check failed, so T8 repeats it with the ports buffered once the
 fence is released. Sign-off on T8 then read one hold miss of 0.3 ps and
 40 scan enable pins over the slew limit, so T9 repairs with a hold margin
-of 20 ps and a slew margin of 20%.
+of 20 ps and a slew margin of 20%. The flow of T9, run from the working
+tree on top of 8c90b2a, is committed unchanged as c8f4104.
 
 2.2 Records
 -----------

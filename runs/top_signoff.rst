@@ -59,9 +59,9 @@ dispatch registers over 97 um of wire. Repairing the design once more
 with the case analysis on ``scan_en`` and ``test_mode`` lifted, after the
 tree and after global route, should clear it. That was not run.
 
-The static drop passed at 1.28% on VDD and 1.35% on VSS (limit 1.5%),
-fed at the 810 and 756 points where M8 straps every 21.6 um would cross
-the top's M7 straps. DRC splits the top's GDS into 378 windows and had
-judged about 80 of them when the session ended, so drc, mutants and the
-verdict are not known for T9. ``runs/sce_top_signoff.txt`` holds the lines
-of the checks that finished.
+Mutants passed, and so did the static drop, at 1.28% on VDD and 1.35% on
+VSS against the 1.5% limit, fed at the 810 and 756 points where M8 straps
+every 21.6 um would cross the top's M7 straps. DRC splits the top's GDS
+into 378 windows and had judged about 100 of them when the session ended,
+so drc and the verdict are not known for T9. ``runs/sce_top_signoff.txt``
+holds the lines of the checks that finished.
