@@ -457,7 +457,15 @@ Reserve                                                20 ps
 Insertion delay limit                                  595 ps
 =========================================  ==========  ==========
 
-The far lanes' clock pins are about 500 um from the corner in a straight
+The table uses the planned outline. On the delivered outline of section
+7.2 the far lanes' trunk is about 714 um (156 um north, 520 um east and a
+38 um branch), which the same rate puts at 321 ps, 22 ps over the planned
+trunk. The routed top of run T9 measured less: the trunk reaches the lanes'
+clock pins after about 300 ps, and the flat insertion delay is 489.1 ps at
+most with a flat skew of 35.7 ps (``make clock-tree-check``), so the wire
+rate of the table is pessimistic for the trunk as built.
+
+The far lanes' clock pins are about 520 um from the corner in a straight
 line. Branches to nearer lanes, and the top's own ``clk_core`` registers in
 the west region, are padded to land within the 100 ps skew limit. Insertion
 delay and skew are measured flat across the levels.
@@ -562,28 +570,29 @@ not multiples of 4.
 13 Verification status
 ======================
 
-No synthesis, placement or simulation had been run when this specification
-was written. Every figure in it is either derived from the plan's estimates
-or marked as an estimate. The figures below are to be measured by the runs
-named.
+The figures below were measured by the runs named. The SRAM has a typical
+timing view only, so every slack through it rests on that view with its
+10% derate and is an estimate.
 
-=======================================  ==========================================
-Figure                                   Run
-=======================================  ==========================================
-Cells of each level and of the engine    First synthesis, recorded in runs/
-Words per 1,000 cycles                   Lane and top testbench runs workload
-                                         (``FIGURE bench_words_per_kcycle``)
-First-byte latency                       Lane testbench runs workload and short_rows
-Region densities of the lane             First lane placement, recorded in runs/
-Flat insertion delay and skew            ``scripts/clock_tree_check`` (not yet
-                                         written) on the routed top and lanes
-Static IR drop                           Sign-off of each level
-Loop trace                               ``make loop-trace``
-=======================================  ==========================================
+=======================================  ==========================================  =======================
+Figure                                   Run                                         Result
+=======================================  ==========================================  =======================
+Cells of each level and of the engine    Synthesis at 2540aca (section 6)            177,198 at synthesis
+Words per 1,000 cycles                   Lane and top testbench runs workload        1,000 and 1,000
+First-byte latency                       Lane testbench runs workload, short_rows    7, and 14 at worst
+Region densities of the lane             First lane placement, runs/                 65.0%, 65.1%, 65.0%
+Flat insertion delay and skew            ``make clock-tree-check``, top run T9       489.1 ps, 35.7 ps
+Flat setup and hold, func mode           ``make flat-timing``, top run T9            +60.7 ps, +12.6 ps
+Static IR drop                           Sign-off, lane run 8 and top run T9         0.56%, 1.35%
+Scan shift through every chain           ``make own-signoff``, top run T9            42 of 42 chains
+Loop trace                               ``make loop-trace``                         identical
+=======================================  ==========================================  =======================
 
-Sign-off runs for ``sce_lane`` and ``sce_top``, each in a base and an eco
-variant. The review of the plan, and the test or run that covers each of its
-findings, is kept in the String Construction Engine Design Review.
+Sign-off runs for ``sce_lane`` and ``sce_top``. The lane passes. The top's
+open items are listed in the README and in ``signoff/pending``. The eco
+variants of the aligned-row revision are not built yet. The review of the
+plan, and the test or run that covers each of its findings, is kept in the
+String Construction Engine Design Review.
 
 14 Changes from the plan
 ========================
