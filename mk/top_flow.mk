@@ -115,20 +115,40 @@ cts-top: $(TOP_INPUTS)
 grt-top: $(TOP_INPUTS)
 	$(TOP_FLOW) grt
 
+# The router's layout, then the electrical repair on its extracted wires
 route-top: $(TOP_INPUTS)
-	$(TOP_FLOW) route
+	$(TOP_FLOW) 5_3_fillcell
+	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory top-routed-views
 
 # The final layout where sign-off reads it
 gds-top: $(TOP_INPUTS)
+	$(TOP_FLOW) 5_3_fillcell
+	$(MAKE) --no-print-directory top-eco
 	$(TOP_FLOW) finish
 	mkdir -p $(TOP_BUILD)/final
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/export_layout.tcl RUN_LOG_NAME_STEM=export_final \
 	    LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_BUILD)/final/sce_top.def \
 	    LAYOUT_NETLIST=$(TOP_BUILD)/final/sce_top.v
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/sce_top.gds
+	$(PYTHON) $(ROOT)/flow/common/gds_clear_dates.py $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/sce_top.gds
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_BUILD)/final/scan_chains.txt
 	$(MAKE) --no-print-directory top-final-report
+
+# Last stage of the routed layout: the repair of slew and load limits
+# with scan_en free, which the flow's functional constraints hold (see
+# the script). It takes the place of the flow's plain copy of the
+# filled layout to 5_route.odb, from which the finishing steps go on.
+TOP_ECO_REPORT := $(TOP_BUILD)/eco_report.txt
+
+.PHONY: top-eco
+top-eco: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ROOT)/flow/sce_top/eco_route.tcl $(TOP_ECO_REPAIR)
+	rm -f $@ $(TOP_ECO_REPORT)
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_REPORT=$(TOP_ECO_REPORT)
+	@test -f $@ || { echo "top-eco: no $@"; exit 1; }
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 
 # Extraction of the final layout, written beside it as sce_top.spef
 .PHONY: top-final-report
