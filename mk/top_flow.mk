@@ -150,6 +150,24 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ROOT)/flow/sce_top
 	@test -f $@ || { echo "top-eco: no $@"; exit 1; }
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 
+# The stage's own check, seen to fail once: a planted load of 500 fF on
+# one NoC data output, which breaks the slew limit at its driver, a net
+# that the repair of the scan enable tree leaves alone. The stage must
+# stop with its own message and write no layout.
+TOP_ECO_FAULT := $(TOP_BUILD)/eco_fault
+FAULT_STEPS   += fault-top-eco
+
+.PHONY: fault-top-eco
+fault-top-eco:
+	@rm -rf $(TOP_ECO_FAULT) && mkdir -p $(TOP_ECO_FAULT)
+	@printf '%s\n' '# Written by mk/top_flow.mk: planted fault' 'set_load 500 [get_ports {m_axis_tdata[0]}]' \
+	    > $(TOP_ECO_FAULT)/heavy_port.sdc
+	@$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_fault \
+	    ECO_REPORT=$(TOP_ECO_FAULT)/eco_report.txt ECO_WORK=$(TOP_ECO_FAULT) ECO_OUT=$(TOP_ECO_FAULT)/5_route.odb \
+	    ECO_FAULT_SDC=$(TOP_ECO_FAULT)/heavy_port.sdc > $(TOP_ECO_FAULT)/eco.log 2>&1; \
+	if [ -f $(TOP_ECO_FAULT)/5_route.odb ]; then status=0; else status=1; fi; \
+	$(call expect_failure,$$status,$(TOP_ECO_FAULT)/eco.log,still over a limit after the repair)
+
 # Extraction of the final layout, written beside it as sce_top.spef
 .PHONY: top-final-report
 top-final-report:
@@ -197,6 +215,12 @@ top-routed-views:
 	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/picture.tcl \
 	    RUN_LOG_NAME_STEM=routed_picture OPENROAD_EXE=$(VIEWER_EXE) \
 	    LAYOUT_DEF=$(TOP_ROUTED_DEF) PICTURE=$(TOP_BUILD)/sce_top_routed.png
+
+# The picture of the routed top in runs/, made from the routed view at a
+# width of 1,400 pixels in 256 colours
+.PHONY: top-picture
+top-picture: top-routed-views
+	convert $(TOP_BUILD)/sce_top_routed.png -resize 1400x -colors 256 PNG8:$(ROOT)/runs/sce_top.png
 
 # =====================================================================
 # Checks

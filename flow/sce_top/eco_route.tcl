@@ -27,7 +27,12 @@
 # It reads 5_3_fillcell.odb and writes 5_route.odb, which the flow's
 # finishing steps take from there.
 #
-# ECO_REPORT  file for the counts before and after
+# ECO_REPORT     file for the counts before and after
+# ECO_WORK       folder for the stage's extractions and router report
+#                (default the flow's results and reports)
+# ECO_OUT        layout written when every check passes (default
+#                5_route.odb among the flow's results)
+# ECO_FAULT_SDC  constraints read last, for the planted-fault run only
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -37,6 +42,19 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 if {![env_var_exists_and_non_empty ECO_REPORT]} {
     error "eco_route: ECO_REPORT is not set"
+}
+set eco_results $::env(RESULTS_DIR)
+set eco_reports $::env(REPORTS_DIR)
+if {[env_var_exists_and_non_empty ECO_WORK]} {
+    set eco_results $::env(ECO_WORK)
+    set eco_reports $::env(ECO_WORK)
+}
+set eco_out $::env(RESULTS_DIR)/5_route.odb
+if {[env_var_exists_and_non_empty ECO_OUT]} {
+    set eco_out $::env(ECO_OUT)
+}
+if {[env_var_exists_and_non_empty ECO_FAULT_SDC]} {
+    read_sdc $::env(ECO_FAULT_SDC)
 }
 
 set block [ord::get_db_block]
@@ -51,7 +69,8 @@ puts $report ""
 # The timer sees extracted wires once they are read back as SPEF, for
 # each corner.
 proc eco_extract {stem} {
-    set spef $::env(RESULTS_DIR)/$stem.spef
+    global eco_results
+    set spef $eco_results/$stem.spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
     foreach scene [sta::scenes] {
@@ -189,7 +208,7 @@ foreach inst $held {
 check_placement -verbose
 global_route -end_incremental
 
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report $eco_reports/5_4_eco_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -258,4 +277,4 @@ if {$antennas > 0} {
     error "eco_route: $antennas antenna violations after the repair"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $eco_out
