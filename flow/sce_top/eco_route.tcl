@@ -14,15 +14,16 @@
 # held, routes the touched nets again, fills the rows and counts anew.
 # Every other net is kept from the repair by dont_touch for its length:
 # a first trial of this stage let repair_design see the whole design,
-# and its margins on extracted wires had it rebuffer some 600 other
-# nets, most of them long lane outputs, which took the worst setup slack
-# from +59.7 to +12.4 ps. Only repair_design runs with scan_en free: it
-# works on limits, not on paths. Timing repair does not run
-# here, since with scan_en free the functional constraints time it as a
-# clk_core input into every scan enable pin within one period and into
-# the clk_noc clock gates as a crossing, paths that neither sign-off
-# mode has because both hold scan_en constant (they miss by up to
-# 2.2 ns). The slack after the stage is the final report's.
+# and its margins on extracted wires had it repair 638 nets, where the
+# tree alone takes 504, which took the worst setup slack (a lane output
+# into the egress FIFO) from +59.7 to +12.4 ps. Only repair_design runs
+# with scan_en free: it works on limits, not on paths. Timing repair
+# does not run here, since with scan_en free the functional constraints
+# time it as a clk_core input into every scan enable pin within one
+# period and into the clk_noc clock gates as a crossing, paths that
+# neither sign-off mode has because both hold scan_en constant (they
+# miss by up to 2.2 ns). The slack after the stage is the final
+# report's.
 #
 # It reads 5_3_fillcell.odb and writes 5_route.odb, which the flow's
 # finishing steps take from there.
