@@ -168,6 +168,15 @@ pattern takes at least 2,176 shift cycles. In shift mode ``scan_en`` and
 ``test_mode`` are 1, every clock gate is open, and the reset synchronizers
 are bypassed. Reset synchronizer flops are not on any chain.
 
+At the top, ``scan_en`` reaches the top's scan flops, its clock gates and
+the lanes' ``scan_en`` pins through a buffer tree. On the routed top of run
+T10 its latest arrival at any of these, counted from the pin, is 1.40 ns at
+the SS corner (the repair stage's report, on the flow's extraction); each
+lane's own tree adds to that for the lane's flops, and was not measured
+this way. A tester that changes ``scan_en`` between shift and capture must
+therefore do so well ahead of the next clock edge. Neither sign-off mode
+times this, since both hold ``scan_en`` constant.
+
 8 Power
 =======
 

@@ -293,6 +293,9 @@ Top        23,350              13,838      5,212 um2               8 lanes
 Engine     177,198             70,142      32,697 um2              64
 =========  ==================  ==========  ======================  ===========
 
+The top's synthesis in the flow of run T10 gave 23,433 cells (23,425 by
+sign-off's count), with the same RTL.
+
 The lane's first synthesis, before the descriptor queue grew to eight
 entries, gave 14,780 cells and 4,424 flops. The queue adds about 3,900
 flops (change 7). The engine is 13% below the 204,000 cells of the
@@ -512,6 +515,18 @@ opens every gate in shift mode, and it is buffered as a tree because it
 reaches every scan flop and gate. The lane's gates count inside its 190 ps
 tree budget.
 
+The plan leaves the scan enable tree to the flow. At the top the flow's
+constraints hold ``scan_en`` at 0, as functional mode does, and under
+that case analysis the timer gives its tree no transitions, so placement,
+tree and routing repairs never buffer it: the routed top of run T9 had 91
+pins over the 0.32 ns slew limit on the flow's extraction, up to 376 ps.
+The top's flow therefore ends with a repair stage on the routed layout,
+with ``scan_en`` free and only the tree's nets open to change; on run T10
+it leaves no pin over a limit and the tree's latest arrival at 1.40 ns at
+SS (runs/top_signoff.rst). Both sign-off modes hold ``scan_en`` constant,
+so its delay is not timed; the integration notes give the tester's
+margin.
+
 11 Reset of one domain
 ======================
 
@@ -581,16 +596,17 @@ Cells of each level and of the engine    Synthesis at 2540aca (section 6)       
 Words per 1,000 cycles                   Lane and top testbench runs workload        1,000 and 1,000
 First-byte latency                       Lane testbench runs workload, short_rows    7, and 14 at worst
 Region densities of the lane             First lane placement, runs/                 65.0%, 65.1%, 65.0%
-Flat insertion delay and skew            ``make clock-tree-check``, top run T9       489.1 ps, 35.7 ps
-Flat setup and hold, func mode           ``make flat-timing``, top run T9            +60.7 ps, +12.6 ps
-Static IR drop                           Sign-off, lane run 8 and top run T9         0.56%, 1.35%
-Scan shift through every chain           ``make own-signoff``, top run T9            42 of 42 chains
+Flat insertion delay and skew            ``make clock-tree-check``, top run T10      489.1 ps, 35.7 ps
+Flat setup and hold, func mode           ``make flat-timing``, top run T10           +60.5 ps, +12.6 ps
+Static IR drop                           Sign-off, lane run 9 and top run T10        0.56%, 1.35%
+Scan shift through every chain           ``make own-signoff``, top run T10           42 of 42 chains
+Scan enable tree, latest arrival, SS     Repair stage report, top run T10            1.40 ns
 Loop trace                               ``make loop-trace``                         identical
 =======================================  ==========================================  =======================
 
-Sign-off runs for ``sce_lane`` and ``sce_top``. The lane passes. The top's
-open items are listed in the README and in ``signoff/pending``. The eco
-variants of the aligned-row revision are not built yet. The review of the
+Sign-off runs for ``sce_lane`` and ``sce_top``: both pass, the lane on
+lane runs 8 and 9 and the top on run T10, so ``signoff/pending`` holds no
+row. The eco variants of the aligned-row revision are not built yet. The review of the
 plan, and the test or run that covers each of its findings, is kept in the
 String Construction Engine Design Review.
 

@@ -34,8 +34,14 @@ Run  Date        Commit      Stage reached          WNS ps   TNS   Hold ps  Over
 6    2026-12-21  416287d     GDS, scan by leaf      +92.4    0     +15.3    11        0    3,517.4
 7    2026-12-21  2540aca     GDS, views             +95.2    0     +8.1     not kept  0    4,400.0
 8    2026-12-21  2540aca     Sign-off, passed       +104.2   0     +10.8    2         0    4,433.1
+9    2026-12-21  2540aca     Rebuilt, sign-off      +104.2   0     +10.8    2         0    4,433.1
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
+Run 9 rebuilt the lane from its committed sources on an empty build
+folder, with the flow unchanged since run 8, and gave the same figures
+as run 8 (the table's, and 24,261 placed cells); its sign-off run
+(``make signoff-lane``) passed again with the same recorded figures
+(setup +98.0 ps at SS, hold +12.0 ps at FF).
 Runs 4 to 6 used the RTL of 416287d with the descriptor queue being
 deepened in the working tree, so their netlists differ from that commit
 and from each other (4,487 registers in runs 1 and 2, 5,117 in run 4 and
@@ -63,16 +69,17 @@ Record                          Runs           Subject
 1.3 Files
 ---------
 
-``signoff.csv`` holds the figures that sign-off recorded on run 8, against
-which later runs are held to within 2%. ``sce_lane_signoff.txt`` is the
-line of every check of that run with its main figures.
+``signoff.csv`` holds the figures that sign-off recorded on lane run 8
+and top run T10, against which later runs are held to within 2%.
+``sce_lane_signoff.txt`` is the line of every check of lane run 9, whose
+record check compared it with run 8's figures, with its main figures.
 
 2 Top level
 ===========
 
 The top ``sce_top`` is built with the lane's own views by ``make route-top``
 and ``make gds-top``, and judged at global route first by ``make grt-top``.
-Its final layout, from run T9, holds the eight lanes in a die of 580.6 x
+Its final layout, from run T10, holds the eight lanes in a die of 580.6 x
 312.7 um, with a 76 um spine and the west region fenced for global
 placement. The picture ``sce_top.png`` shows that layout.
 
@@ -98,6 +105,7 @@ T6   2026-12-21  8c90b2a     Routed, GDS            +73.2    0     +9.6     4   
 T7   2026-12-21  8c90b2a     Global route           +37.8    0     +10.4    17        n/a  n/a
 T8   2026-12-21  8c90b2a     GDS, sign-off, failed  +33.0    0     +10.3    5         0    7,262
 T9   2026-12-21  8c90b2a     GDS, sign-off partial  +59.7    0     +16.3    4         0    7,426
+T10  2026-12-21  c2332ea     GDS, sign-off, passed  +59.4    0     +16.6    4         0    7,426
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
 T1 is the previous flow with a 60 um spine. The WNS of T2 to T4 is that
@@ -107,7 +115,14 @@ electrical check failed, so T8 repeats it with the ports buffered once the
 fence is released. Sign-off on T8 then read one hold miss of 0.3 ps and
 40 scan enable pins over the slew limit, so T9 repairs with a hold margin
 of 20 ps and a slew margin of 20%. The flow of T9, run from the working
-tree on top of 8c90b2a, is committed unchanged as c8f4104.
+tree on top of 8c90b2a, is committed unchanged as c8f4104. Sign-off on T9
+found 58 scan enable pins over the slew limit, and the flow's constraints
+turned out to hide that tree from every repair. T10 rebuilds T9 from an
+empty build folder, which gave T9's layout again, and adds a last stage on
+the routed database that repairs the scan enable tree alone
+(``flow/sce_top/eco_route.tcl``); its WNS and hold are the final report's
+after that stage, and its whole sign-off run passed (``SIGNOFF PASS``).
+95188d9 and later commits rebuild the same DEF.
 
 2.2 Records
 -----------
@@ -117,5 +132,5 @@ Record                          Runs           Subject
 ==============================  =============  ====================================================
 ``top_global_route.rst``        T1 to T9       Spine height and the west region fence
 ``top_clock_balance.rst``       T2, T3, T6     Lane clock pins against the top's register tree
-``top_signoff.rst``             T6, T8, T9     Sign-off failures and the final run
+``top_signoff.rst``             T6, T8 to T10  Sign-off failures, the repair stage, the final run
 ==============================  =============  ====================================================

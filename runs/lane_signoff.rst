@@ -62,8 +62,10 @@ its bytes, so the final GDS is now taken only from a new final database,
 with its dates cleared (``flow/common/gds_clear_dates.py``). The three runs
 gave the same figures, and the third is the recorded one.
 
-The main figures of the run are listed below, and the file
-``sce_lane_signoff.txt`` beside this one holds every check's line.
+The main figures of the run are listed below. Run 9 rebuilt the lane on
+an empty build folder and passed again, its record check finding every
+figure within 2% of these; the file ``sce_lane_signoff.txt`` beside this
+one holds every check's line of run 9.
 
 =======================================  ====================================
 Figure                                   Value
