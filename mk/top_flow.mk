@@ -229,9 +229,9 @@ top-picture: top-routed-views
 # macros, then against its floorplan and scan plan.
 .PHONY: check-top ci-flow-top
 check-top:
-	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_func \
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_func \
 	    LAYOUT_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(TOP_SDC)
-	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_shift \
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/check_layout.tcl RUN_LOG_NAME_STEM=check_layout_shift \
 	    LAYOUT_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(TOP_SHIFT_SDC)
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	    LAYOUT_ODB=$(TOP_RESULTS)/3_place.odb

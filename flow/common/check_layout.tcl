@@ -36,10 +36,17 @@ check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -
 set messages [utl::redirectStringEnd]
 
 # The fast RVT library lacks some arcs that its cells declare (STA-1122),
-# which says nothing about the constraints.
+# which says nothing about the constraints. CHECK_QUIET_MESSAGES adds a
+# level's own notes of that kind (at the top, STA-3793 on the lane
+# views' scan_en pins, which are held by case analysis).
+set quiet [list STA-1122]
+if {[info exists ::env(CHECK_QUIET_MESSAGES)]} {
+    lappend quiet {*}$::env(CHECK_QUIET_MESSAGES)
+}
 set shown 0
 foreach line [split $messages \n] {
-    if {[string trim $line] eq "" || [string match *STA-1122* $line]} continue
+    if {[string trim $line] eq ""} continue
+    if {[lsearch -exact $quiet [lindex [regexp -inline {STA-\d+} $line] 0]] >= 0} continue
     if {[incr shown] <= 20} {
         fail "[file tail $sdc]: $line"
     }

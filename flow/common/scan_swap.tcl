@@ -4,7 +4,9 @@
 # Each DFFHQNxN becomes SDFHxN of the same threshold voltage and keeps
 # its name, so that equivalence checking pairs it with the RTL register.
 # The scan enable reaches every flop here; the chains are stitched after
-# global placement.
+# global placement. Flops with an asynchronous clear have no scan twin:
+# they may stay off the chains only where SCAN_KEEP_FLOPS matches their
+# name (the top's reset synchronizers).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -25,10 +27,23 @@ if {$scan_enable eq "NULL"} {
 # =====================================================================
 # Swap
 # =====================================================================
+set keep_pattern ""
+if {[info exists ::env(SCAN_KEEP_FLOPS)]} {
+    set keep_pattern $::env(SCAN_KEEP_FLOPS)
+}
+
 set flops {}
+set kept 0
 foreach inst [$block getInsts] {
-    if {[regexp {^DFFHQNx\d+_ASAP7_75t_\w+$} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFFHQNx\d+_ASAP7_75t_\w+$} $master]} {
         lappend flops $inst
+    } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $master] && ![string match SDFH* $master]} {
+        if {$keep_pattern eq "" || ![string match DFFASRHQN* $master]
+                || ![string match $keep_pattern [$inst getName]]} {
+            error "scan_swap: $master ([$inst getName]) has no scan twin"
+        }
+        incr kept
     }
 }
 
@@ -57,12 +72,10 @@ foreach inst $flops {
     incr swapped
 }
 
-# Unknown flops would be left off the chains without a word
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL|SDF)} $master] && ![string match SDFH* $master]} {
-        error "scan_swap: $master ([$inst getName]) has no scan twin"
-    }
-}
+utl::info FLW 901 "scan_swap: $swapped flops swapped for scan flops, $kept flops kept off the chains"
 
-utl::info FLW 901 "scan_swap: $swapped flops swapped for scan flops"
+# Destroying the plain flops drops every timing exception that named
+# them, so a level whose constraints name flops reads them again.
+if {[info exists ::env(SCAN_READ_SDC)] && $::env(SCAN_READ_SDC)} {
+    read_sdc $::env(BLOCK_SDC)
+}

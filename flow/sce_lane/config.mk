@@ -51,7 +51,9 @@ export MAX_ROUTING_LAYER   = M6
 # =====================================================================
 export PLACE_DENSITY       = 0.60
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/common/scan_stitch.tcl
+export SCAN_ORDER          = strips
 export SCAN_CHAINS         = 4
+export SCAN_ENABLE_TREE    = 32 12
 
 # =====================================================================
 # Clock tree

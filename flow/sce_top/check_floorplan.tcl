@@ -203,7 +203,7 @@ proc clock_port {iterm} {
 }
 
 set chained 0
-foreach {clock chains} $::env(TOP_SCAN_CHAINS) {
+foreach {clock chains} $::env(SCAN_CHAINS_BY_CLOCK) {
     foreach chain $chains {
         set port [$block findBTerm "scan_in\[$chain\]"]
         set loads [next_loads [$port getNet]]

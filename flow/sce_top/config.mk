@@ -36,6 +36,8 @@ include $(TOP_FLOORPLAN_MK)
 
 export FOOTPRINT_TCL       = $(ROOT)/flow/sce_top/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(ROOT)/flow/sce_top/post_floorplan.tcl
+export SCAN_KEEP_FLOPS     = *reset_sync*
+export SCAN_READ_SDC       = 1
 export MACRO_ROWS_HALO_X   = $(TOP_ROW_HALO)
 export MACRO_ROWS_HALO_Y   = $(TOP_ROW_HALO)
 export MACRO_PLACE_HALO    = $(TOP_ROW_HALO) $(TOP_ROW_HALO)
@@ -60,7 +62,8 @@ export PLACE_DENSITY         = 0.50
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(ROOT)/flow/sce_top/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ROOT)/flow/sce_top/post_place.tcl
-export TOP_SCAN_CHAINS       = clk_core {32 33 34 35} clk_noc {36 37}
+export SCAN_ORDER            = domains
+export SCAN_CHAINS_BY_CLOCK  = clk_core {32 33 34 35} clk_noc {36 37}
 
 # =====================================================================
 # Clock tree
@@ -104,3 +107,10 @@ export SLEW_MARGIN          = 20
 # =====================================================================
 export NUM_CORES           = 8
 export SKIP_REPORT_METRICS = 1
+
+# =====================================================================
+# Checks
+# =====================================================================
+# The lane views' scan_en pins are held by case analysis, which the
+# timer notes once for each lane model.
+export CHECK_QUIET_MESSAGES = STA-3793

@@ -2,7 +2,7 @@
 # post_floorplan.tcl  Scan swap, then the west region fence
 # ---------------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] scan_swap.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common scan_swap.tcl]
 
 # =====================================================================
 # West region

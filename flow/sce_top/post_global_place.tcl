@@ -2,7 +2,7 @@
 # post_global_place.tcl  Scan stitch, then release the west region fence
 # ---------------------------------------------------------------------
 
-source [file join [file dirname [file normalize [info script]]] scan_stitch.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common scan_stitch.tcl]
 
 # The placer and the legalizer keep every cell outside the group out of
 # its region, repair's buffers too. Those buffers then stood in the spine
