@@ -4,10 +4,12 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size: a ceiling of twice the lane estimate of 24,000 cells
+# planned size: twice the lane estimate of 24,000 cells, and a hard ceiling on the synthesized count
 cells = 48000
 
 [limits]
+# synthesized cells at most the planned size itself
+size_ratio = 1.0
 # the 3% static drop per rail is shared as 1.5% in the lane and 1.5% at the top
 ir_drop_pct = 1.5
 
@@ -40,3 +42,8 @@ min    = 1000
 [[goal]]
 figure = "bench_first_byte_cycles"
 max    = 14
+
+# outline at RTL freeze: the near-square lane that 53% starting utilization gives (114.372 x 115.56 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 13300

@@ -4,10 +4,12 @@
 kind = "block"
 kit  = "asap7"
 
-# planned size: a ceiling of twice the top estimate of 12,000 cells, lanes excluded
+# planned size: twice the top estimate of 12,000 cells, lanes excluded, and a hard ceiling on the synthesized count
 cells = 24000
 
 [limits]
+# synthesized cells at most the planned size itself
+size_ratio = 1.0
 # the 3% static drop per rail is shared as 1.5% in the lane and 1.5% at the top
 ir_drop_pct = 1.5
 
@@ -55,3 +57,8 @@ load_ff   = 5
 [[goal]]
 figure = "bench_words_per_kcycle"
 min    = 1000
+
+# outline at RTL freeze: eight lanes in two rows of four with their channels, the spine and the west region (580.608 x 312.66 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 182000
