@@ -207,8 +207,9 @@ user and data bits.
 A column leaves a lane as data words and offsets words.
 
 * Data words carry the column's bytes, the rows' bytes in row order, packed
-  without gaps. A data word holds 1 to 16 bytes. A lane sends a word with
-  fewer than 16 bytes when no further bytes of the column are ready in the
+  without gaps (in the aligned-row revision with ``ALIGN_ROWS`` set, each
+  row is followed by its zero pad bytes, section 5.1). A data word holds 1
+  to 16 bytes. A lane sends a word with fewer than 16 bytes when no further bytes of the column are ready in the
   next cycle, so word boundaries depend on timing and the receiver joins the
   valid bytes.
 * Offsets words carry the column's offsets array of ``rows + 1`` 32-bit
@@ -319,9 +320,33 @@ The lane has the configuration registers below, written through
 Address  Name              Reset  Description
 =======  ================  =====  ==========================================
 0x0      ``COLUMN_BASE``   0      Entry 0 of each column's offsets array
-0x1      ``CONTROL``       0      Bits 31:0 reserved, written as zero and
-                                  ignored
+0x1      ``CONTROL``       0      Bit 0 ``ALIGN_ROWS`` in the aligned-row
+                                  revision (section 5.1), reserved in the
+                                  base revision. Bits 31:1 reserved. Reserved
+                                  bits are written as zero and ignored
 =======  ================  =====  ==========================================
+
+5.1 Aligned rows
+----------------
+
+This section holds for the aligned-row revision only. In the base revision
+``CONTROL`` has no function, and a write to it changes no output.
+
+While ``ALIGN_ROWS`` is 1, each row's length is rounded up to a multiple of
+4: a row of L bytes, L being the sum of the lengths of its spans inside the
+buffer, takes 4 x ceil(L / 4) bytes. A row of 0 bytes stays 0, and a length
+that is a multiple of 4 is unchanged. The offsets array is built from the
+rounded lengths. In the data, each row's bytes are followed by its 0 to 3
+pad bytes, of value 0x00, ahead of the next row's bytes, and the last row of
+the column is padded as well. Pad bytes are data bytes: they are counted in
+``out_bytes`` and marked in ``m_axis_tkeep``, they share data words with row
+bytes, and word boundaries depend on timing as for any data byte.
+
+Like every register, ``ALIGN_ROWS`` applies to the descriptors beats that
+move after the write, which the top makes only to an idle lane (section
+4.2), so it is constant within a column. Both resets clear it. With
+``ALIGN_ROWS`` at 0 the lane behaves as the base revision. The throughput
+and first-byte figures of section 6 hold with either value.
 
 6 Performance
 =============

@@ -562,25 +562,182 @@ core side's emptying of a full ingress FIFO.
 
 The base revision ships without the aligned-row option, which awaits the
 customer's approval. It is planned as an ECO on the routed base databases of
-the lane and the top, with the clock tree and the macros frozen.
+the lane and the top, with the clock tree and the macros frozen. Its RTL and
+testbench changes exist as patches, ``eco/aligned_rtl.patch`` and
+``eco/aligned_tb.patch``, which ``make aligned-sources`` (``mk/aligned.mk``)
+applies to copies of ``rtl/`` and ``tb/`` under ``build/aligned``. The base
+RTL and testbenches are unchanged. The ECO netlists and layouts are planned
+and not built (section 12.5).
 
-The option is bit 0 of ``CONTROL`` (address 0x1), named ``ALIGN_ROWS``, which
-is reserved in the base revision. When it is set, each row length is rounded
-up to a multiple of 4 ahead of the offset sum, and the packer writes zero
-bytes after each row up to that length. The bit is constant within a column
-(section 3.2). The row's 2-bit pad count travels with the row's last read to
-the packer, so offsets and data agree. The top forwards configuration words
-unchanged, so its part of the ECO is the new lane views and any repair they
-cause.
+12.1 Behaviour
+--------------
 
-The ECO may add or move at most 250 cells in a lane and 60 at the top. New
-flops join existing clock leaves and scan chains. The placement of
-``lane_arg_decoder``, ``lane_prefix_sum`` and ``lane_packer`` keeps free rows
-nearby for it. The RTL change is a patch applied to a copy of the base RTL,
-the ECO netlist is proved equivalent to the patched RTL, and the revision has
-its own sign-off configuration with the same limits. The lane testbench run
-odd_lengths and the top testbench run unaligned_rows use row lengths that are
-not multiples of 4.
+The option is bit 0 of ``CONTROL`` (address 0x1), named ``ALIGN_ROWS``. It
+resets to 0. Bits 31:1 stay reserved, written as zero and ignored. In the
+base revision all of ``CONTROL`` is reserved: the lane holds no flop for it,
+and a write with bit 0 set changes nothing.
+
+While ``ALIGN_ROWS`` is 1, each row's length, the sum of the lengths of its
+kept spans (spans outside the buffer count as empty, as before), is rounded
+up to a multiple of 4 before the offset sum. A row of length 0 stays 0, and
+a length that is already a multiple of 4 is unchanged, so the pad of a row
+is 0 to 3 bytes. Offsets entry i is ``COLUMN_BASE`` plus the rounded lengths
+of rows 0 to i-1. In the data buffer each row's bytes are followed by its
+pad bytes, of value 0x00, ahead of the next row's bytes; the last row of a
+column is padded as well, so the column's data is as long as its last
+offsets entry less ``COLUMN_BASE``. The pad bytes are data bytes like any
+other: they are counted in ``out_bytes`` and marked in ``m_axis_tkeep``, and
+they share data words with row bytes. Word boundaries still depend on
+timing.
+
+The bit is taken like every configuration write: it applies to every
+descriptors beat that moves on ``in_*`` after the write, and the top sends a
+write only to an idle lane, four cycles after its last dispatch beat
+(section 3.2). The bit is therefore constant within a column. A core or NoC
+reset clears it. The top forwards a configuration packet's address and 32
+data bits to the lane unchanged (``top_dispatch`` registers the header's
+bits 35:32 and 95:64 and drives them on ``cfg_addr`` and ``cfg_data``), so
+the top's RTL needs no change. With ``ALIGN_ROWS`` at 0 the patched lane is
+the base lane.
+
+12.2 Implementation
+-------------------
+
+The plan carried the row's pad count with the row's last read to the packer.
+The RTL shows that the packer cannot place the pad. Every byte reaches the
+packer already at its place in the word, from the position counter of
+``lane_bank_scheduler``, and the data path from ``lane_span_queue`` on
+carries spans, not rows: spans of two rows share a chunk. The pad therefore
+rides with the row's last kept span through the span queue to the bank
+scheduler, which counts the pad bytes in the span's bytes and reads none of
+them. Lanes without a read are zero out of the byte crossbar, so the pad
+reaches the packer as zeros and ``lane_packer`` is unchanged. The changes
+are listed below.
+
+========================  ======================================================
+Unit                      Change
+========================  ======================================================
+``lane_config``           New flop ``align_rows``, written by address 0x1, bit 0
+``lane_arg_decoder``      The length stage adds each row's pad, the complement
+                          modulo 4 of the low two bits of its length, to its
+                          four-operand sum as a fifth operand. No new register
+``lane_span_queue``       The span walk gives each row's pad to its last kept
+                          span, and the select register carries it. Placement
+                          counts the pad in the window fields, and each entry
+                          holds the pad and an eleventh bit of the window count,
+                          after the base fields
+``lane_bank_scheduler``   The span state holds the pad and an eleventh window
+                          bit. The chunk register reads up to the span's last
+                          real byte, and nothing in a window that holds only pad
+``sce_lane``              Wiring of ``align_rows``
+========================  ======================================================
+
+A span whose pad passes the end of its last 16-byte window gains one window
+that holds only pad, which takes one issue cycle and no bank read. The window
+count then needs 11 bits for a span of nearly 16 KiB. ``lane_prefix_sum``,
+``lane_packer``, ``lane_egress`` and the top are unchanged. The new
+registers, all plain flops on ``clk_core`` without a clock gate, are these
+26:
+
+* ``u_config.align_rows``
+* ``u_span_queue.select_pad[3:0]``
+* ``u_span_queue.g_entry[0..5].stored[54:52]`` (window count bit 10, pad)
+* ``u_bank_scheduler.span_pad[1:0]`` and ``u_bank_scheduler.span_left[10]``
+
+Registers whose input logic changes, by name: ``u_arg_decoder.length_row_a``
+and ``length_row_b``; the entry fields ``u_span_queue.g_entry[*].stored[17:4]``
+and ``[46:40]`` (end, window count, single, two windows, first bytes);
+``u_bank_scheduler.span_left``, ``span_pad``, ``chunk_first``,
+``first_high`` and ``second_high``.
+
+12.3 Latency and throughput
+---------------------------
+
+No stage is added. The offsets path adds its rounding inside the length
+stage, and the data path's pad rides in the select register, the span queue
+entries and the scheduler's span state, which exist in the base. The
+figures below were measured on the patched RTL (``make bench-lane-aligned``,
+``bench-lane-aligned-base``, ``bench-top-aligned`` and
+``bench-top-aligned-base``).
+
+======================================  ===================  ==================
+Figure                                  ``ALIGN_ROWS`` = 1   ``ALIGN_ROWS`` = 0
+======================================  ===================  ==================
+Lane words per 1,000 cycles, workload   1,000                1,000
+Top, slowest lane, words per 1,000      1,000                1,000
+cycles, workload
+First byte, idle lane (workload)        7                    7
+First byte at worst, short_rows         14                   14
+(tiny-span beats)
+======================================  ===================  ==================
+
+The workload's rows are multiples of 16 bytes, so its pads are empty. On a
+sustained sweep of word-aligned spans whose rows end 1 to 3 bytes short of a
+word, the lane gives 1,000 words per 1,000 cycles with the bit set (997.8
+with it clear); on spans that start anywhere in a word it gives 669 with the
+bit set and 658 with it clear, a property of the base's windows and not of
+the pad. With the bit clear, every base lane run gives the base's cycle
+count, words and first-byte figures exactly.
+
+12.4 Size
+---------
+
+The ECO may add or move at most 250 cells in a lane and 60 at the top. The
+patched lane synthesized with the base's command (``make
+synth-lane-aligned``) has 26 more registers. Its cell count
+depends strongly on how the synthesizer restructures near-critical paths
+at 1,176 ps: fresh syntheses of functionally equal forms of the change gave
+573 to 833 more cells than the base's 19,231, while a change of the base that
+only reorders entry fields moves it by 20. At a relaxed 3,000 ps clock, where
+only the logic counts, the same command gives 284 more cells (213 for
+another field order), the offsets path's share being 52. The ECO adds the
+changed logic to the placed base without resynthesizing it, so about 210
+to 290 cells before timing repair is the estimate; the 250-cell limit is
+not yet shown to hold.
+
+The lane synthesis puts the new logic on two near-critical paths, by its
+ideal-clock estimate: the pad's span check in the walk's first cycle
+(``beat_outside`` into ``u_span_queue.select_pad``, -51 to -106 ps) and the
+scheduler's window count load (``span_left``, about -48 to -56 ps), against
+-52 ps at worst for the base, which signed off at +98.0 ps after layout.
+They are open until the ECO layout is timed. The placement kept free rows
+beside ``lane_arg_decoder``, ``lane_prefix_sum`` and ``lane_packer``; the
+change lands in ``lane_span_queue`` and ``lane_bank_scheduler`` instead.
+
+12.5 Verification and what is planned
+-------------------------------------
+
+The reference model takes the option as ``Lane(aligned=True)`` and
+``Top(aligned=True)``; its default is the base revision. ``gen_cases.py
+--aligned`` writes the revision's cases to ``build/aligned/cases``: every
+base case played with ``ALIGN_ROWS`` set before its first beat, the lane run
+reset with the bit set in mid-traffic and clear after the reset, the top's
+config_after_last changing the bit right behind a column's descriptors
+packet, its config setting and clearing it with reserved bits, and a lane
+run aligned with rows of every length from 0 to 40 in one to four spans,
+zero-length rows, pads past a window's end, spans at the buffer's end and
+outside it, back-to-back writes and columns with the bit clear. The
+revision's lane bench has the base's eleven runs and aligned; the top bench
+keeps its twelve runs on the revision's cases, and its workload run also
+fails when a lane moves fewer words than core cycles in the window. Both
+benches also run the base cases on the patched RTL. The base RTL fails the
+revision's cases. ``make ci-aligned`` runs the model tests and all four
+bench targets.
+
+The revision has its own sign-off configuration,
+``signoff/sce_lane_aligned.toml`` and ``signoff/sce_top_aligned.toml``
+(designs ``designs/*_aligned.json``), with the same locked limits. Its
+function groups lock, design, bench, coverage and mutants are run by ``make
+signoff-ci-lane-aligned`` and ``signoff-ci-top-aligned``, and pass at both
+levels: lines and branches 100% covered in the lane and 99.7% and 99.1% at
+the top; mutants 30 of 30 and 20 of 20 caught in the lane, 29 of 30 and 19
+of 20 at the top. The top's two survivors are in base logic: a row mask
+bit that the parser never sets alone, and a descriptor ready term of one
+lane whose loss slows that lane's dispatch by less than the dispatch_rate
+run's 1% margin. Planned and not
+built: the ECO netlists, the proof of the ECO netlist against the patched
+RTL, the layouts under ``build/aligned/sce_lane`` and
+``build/aligned/sce_top``, the lane views and the layout sign-off groups.
 
 13 Verification status
 ======================
@@ -602,6 +759,16 @@ Static IR drop                           Sign-off, lane run 9 and top run T10   
 Scan shift through every chain           ``make own-signoff``, top run T10           42 of 42 chains
 Scan enable tree, latest arrival, SS     Repair stage report, top run T10            1.40 ns
 Loop trace                               ``make loop-trace``                         identical
+Aligned rev., words per 1,000 cycles     Lane and top runs workload, patched RTL,    1,000 and 1,000
+                                         ``ALIGN_ROWS`` set and clear                (both values)
+Aligned rev., first-byte latency         Lane runs workload, short_rows, patched     7, and 14 at worst
+                                         RTL, ``ALIGN_ROWS`` set and clear           (both values)
+Aligned rev., base cases on patched RTL  ``make bench-lane-aligned-base``,           base cycles, all runs
+                                         ``bench-top-aligned-base``                  pass
+Aligned rev., function groups            ``signoff/sce_*_aligned.toml``, lock to     pass at both levels
+                                         mutants (section 12.5)                      (``SIGNOFF PARTIAL``)
+Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +799 (+284 at 3 ns),
+                                                                                     26 registers
 =======================================  ==========================================  =======================
 
 Sign-off runs for ``sce_lane`` and ``sce_top``: both pass, the lane on

@@ -11,8 +11,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from sce_model import (  # noqa: E402
-    BANK_ROWS, KIND_DESCRIPTORS, KIND_DESCRIPTORS_ERROR, KIND_FILL, KIND_NOTICE, LANES,
-    PACKET_CONFIG, PACKET_DESCRIPTORS, PACKET_FILL, REGISTER_COLUMN_BASE, REGISTER_CONTROL,
+    BANK_ROWS, CONTROL_ALIGN_ROWS, KIND_DESCRIPTORS, KIND_DESCRIPTORS_ERROR, KIND_FILL, KIND_NOTICE,
+    LANES, PACKET_CONFIG, PACKET_DESCRIPTORS, PACKET_FILL, REGISTER_COLUMN_BASE, REGISTER_CONTROL,
     Lane, Top, beat_word, bytes_word, descriptor_word, expect_text, header_word)
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -44,8 +44,8 @@ def check_limits(name, ops, expected, rows, columns):
 class LaneCase:
     """Dispatch list of one lane case, played on the model as it is built."""
 
-    def __init__(self, banks, seed):
-        self.model = Lane(banks)
+    def __init__(self, banks, seed, aligned=False):
+        self.model = Lane(banks, aligned)
         self.banks = banks
         self.row_bytes = 8 * banks
         self.size = self.model.size
@@ -556,8 +556,8 @@ def write_lane_cases(out, banks):
 class TopCase:
     """Ingress list of one top case, played on the model as it is built."""
 
-    def __init__(self, seed):
-        self.model = Top()
+    def __init__(self, seed, aligned=False):
+        self.model = Top(aligned=aligned)
         self.random = random.Random(seed)
         self.beats = []
         self.size = self.model.lanes[0].size
@@ -885,19 +885,268 @@ def write_top_cases(out):
 
 
 # ---------------------------------------------------------------------
+# Aligned-row revision
+# ---------------------------------------------------------------------
+# The testbenches of the aligned-row revision read these cases, which
+# gen_cases.py --aligned writes outside the repository (build/aligned/cases
+# by default) with the same folder names as the base cases. Each base case
+# is played again with ALIGN_ROWS set before its first beat, a few are
+# changed where the revision needs more (workload, reset, and the top's
+# config_after_last and config), and the lane has one case of its own,
+# lane_aligned.
+
+ALIGN_WORD = CONTROL_ALIGN_ROWS
+
+
+def lane_align(case, value=ALIGN_WORD, wait=True):
+    """A CONTROL write while the lane is idle, as the top makes it."""
+    if wait:
+        case.wait_idle()
+    case.config(REGISTER_CONTROL, value, wait=wait)
+
+
+def aligned_lane_case(build):
+    def played(case):
+        lane_align(case)
+        build(case)
+    return played
+
+
+def lane_aligned_workload(case):
+    # The sustained workload with ALIGN_ROWS set (its rows are multiples of
+    # 16 bytes, so the figure is that of the base), then a sweep of rows of
+    # every length modulo 4, checked but outside the measured window.
+    lane_align(case)
+    lane_workload(case)
+    rows = []
+    address = 0
+    for _ in range(400):
+        spans = []
+        for _ in range(case.random.randint(1, 4)):
+            length = case.random.randint(1, 40)
+            if address + length > case.size:
+                address = 0
+            spans.append((address, length))
+            address += length
+        rows.append(spans)
+    case.column(rows, garbage=False)
+
+
+def lane_aligned_reset(case, prelude):
+    # The prelude runs with ALIGN_ROWS set. The reset clears it, so the
+    # first columns after the reset are in the base format, then the bit
+    # is set again.
+    lane_align(prelude)
+    lane_reset(case, prelude)
+    limit = 16 * case.row_bytes
+    lane_align(case)
+    for _ in range(6):
+        count = case.random.randint(1, 7)
+        case.column([[case.random_span(case.random.randint(1, 40), limit)] for _ in range(count)])
+
+
+def split_row(case, total, spans):
+    """A row of total bytes in the given number of spans, some of them empty."""
+    cuts = sorted(case.random.randint(0, total) for _ in range(spans - 1))
+    row = []
+    for low, high in zip([0] + cuts, cuts + [total]):
+        length = high - low
+        row.append(case.random_span(length) if length else (case.random.randrange(case.size), 0))
+    return row
+
+
+def lane_aligned(case):
+    case.fill_rows(0, BANK_ROWS)
+    size = case.size
+
+    def odd_rows(count):
+        return [split_row(case, case.random.randint(1, 30), case.random.randint(1, 4)) for _ in range(count)]
+
+    # reset value: the base format
+    case.column(odd_rows(9))
+
+    # ALIGN_ROWS with every reserved bit set as well
+    lane_align(case, 0xFFFFFFFF)
+
+    # every row length from 0 to 40 bytes in one to four spans, mixed
+    rows = [split_row(case, total, spans) for total in range(41) for spans in range(1, 5)]
+    case.random.shuffle(rows)
+    for index in range(0, len(rows), 40):
+        case.column(rows[index:index + 40], pace=0.2)
+
+    # zero-length rows: no span, empty spans, between rows with bytes
+    case.column([[], [(case.random.randrange(size), 0)] * 4, [case.random_span(3)], [], [], [case.random_span(5)], []])
+    case.column([[]] * 4)
+    case.column([])
+
+    # a span's pad beyond its last window, from every start in a word and
+    # every end near the window's end, alone and behind a short span
+    for windows in (0, 1, 3):
+        for low in range(8):
+            for end in range(11, 16):
+                length = 16 * windows + end - low + 1
+                address = 8 * case.random.randrange((size - length) // 8) + low
+                span = (address, length)
+                rows = [[span], [case.random_span(case.random.randint(1, 3)), span]]
+                case.column(rows + odd_rows(2))
+
+    # spans that end at the end of the buffer, the longest ones included
+    edges = [
+        [(1, size - 1)],
+        [(5, size - 5)],
+        [(0, size - 1)],
+        [(size - 13, 13)],
+        [(size - 3, 3)],
+        [(0, 1), (size - 6, 6)],
+        [(size - 7, 7), (0, 0), (size - 1, 1)],
+    ]
+    for spans in edges:
+        case.column([case.random_row(1, 10), spans, case.random_row(1, 10)])
+
+    # spans outside the buffer: the pad comes from the kept spans alone
+    case.column([[(size - 2, 5), (0, 3)], odd_rows(1)[0], [(case.random_span(6)), (size, 2)]])
+    case.column(odd_rows(3))
+
+    # the bit changed between columns as soon as the lane is idle, and
+    # back to back with a COLUMN_BASE write
+    for index in range(16):
+        value = (index % 2) | (case.random.getrandbits(31) << 1 if index % 3 == 0 else 0)
+        if index % 4 == 1:
+            lane_align(case, value)
+            case.config(REGISTER_COLUMN_BASE, case.random.getrandbits(32), wait=False)
+        elif index % 4 == 3:
+            case.config(REGISTER_COLUMN_BASE, case.random.getrandbits(32))
+            lane_align(case, value, wait=False)
+        else:
+            lane_align(case, value)
+        case.column(odd_rows(case.random.randint(1, 9)), ragged=index % 2 == 0)
+
+    # the bit clear with reserved bits set, then clear: the base format
+    lane_align(case, 0xFFFFFFFE)
+    case.column(odd_rows(12))
+    lane_align(case, 0)
+    case.column(odd_rows(12))
+
+
+ALIGNED_LANE_CASES = {name: aligned_lane_case(build) for name, build in LANE_CASES.items()}
+ALIGNED_LANE_CASES["workload"] = lane_aligned_workload
+ALIGNED_LANE_CASES["aligned"] = lane_aligned
+
+
+def write_aligned_lane_cases(out, banks):
+    for number, (name, build) in enumerate(ALIGNED_LANE_CASES.items()):
+        case = LaneCase(banks, seed=5000 + number, aligned=True)
+        build(case)
+        case.write(out / f"lane_{name}")
+
+    case = LaneCase(banks, seed=6000, aligned=True)
+    prelude = LaneCase(banks, seed=6001, aligned=True)
+    lane_aligned_reset(case, prelude)
+    case.write(out / "lane_reset")
+    prelude.line(OP_END)
+    (out / "lane_reset" / "prelude.hex").write_text("\n".join(prelude.lines) + "\n")
+
+
+def aligned_top_case(build):
+    def played(case):
+        for lane in range(LANES):
+            case.config(lane, REGISTER_CONTROL, ALIGN_WORD)
+        build(case)
+    return played
+
+
+def top_aligned_after_last(case):
+    # A long column, then ALIGN_ROWS changed right behind its descriptors
+    # packet, at times with COLUMN_BASE, then a short or empty column.
+    for lane in range(LANES):
+        case.fill(lane, 0, 16)
+    limit = 16 * case.row_bytes
+
+    def rows(low, high):
+        count = case.random.randint(low, high)
+        return [[(case.random.randrange(0, limit - 48), case.random.randint(1, 48))] for _ in range(count)]
+
+    for round_number in range(4):
+        for lane in range(LANES):
+            case.column(lane, rows(40, 64))
+            case.config(lane, REGISTER_CONTROL, (round_number + lane + 1) % 2)
+            if (lane + round_number) % 3 == 0:
+                case.config(lane, REGISTER_COLUMN_BASE, case.random.getrandbits(32))
+            case.column(lane, rows(0, 0) if (lane + round_number) % 4 == 0 else rows(1, 12))
+
+
+def top_aligned_config(case):
+    # Columns of one-span rows of 1 to 40 bytes, with ALIGN_ROWS set and
+    # cleared in turn, reserved bits and other addresses written between.
+    for lane in range(LANES):
+        case.fill(lane, 0, 16)
+    limit = 16 * case.row_bytes
+    for round_number in range(6):
+        for lane in range(LANES):
+            rows = [[(case.random.randrange(0, limit - 40), case.random.randint(1, 40))] for _ in range(case.random.randint(4, 40))]
+            case.column(lane, rows)
+            case.config(lane, REGISTER_COLUMN_BASE, case.random.getrandbits(32))
+            case.config(lane, REGISTER_CONTROL, (round_number % 2) | (case.random.getrandbits(31) << 1))
+            if round_number % 3 == 2:
+                case.config(lane, 0x8, case.random.getrandbits(32))
+
+
+def top_aligned_unaligned_rows(case):
+    # The base case, then on every lane pairs that join a short span with
+    # the first window of a long one whose trail word is on the short
+    # span's bank, so the join must wait a cycle. The long span's length
+    # is 32 and more with a short remainder.
+    top_cases()["unaligned_rows"](case)
+    stride = case.row_bytes
+    for lane in range(LANES):
+        rows = []
+        for _ in range(12):
+            bank = case.random.randrange(1, 8)
+            short = (case.random.randrange(32) * stride + bank * 8, case.random.randint(1, 3))
+            low = case.random.randint(short[1], 6)
+            length = 32 * case.random.randint(1, 3) + case.random.randint(0, 8 - low)
+            long = (case.random.randrange(29) * stride + (bank - 1) * 8 + low, length)
+            rows += [[short], [long]] if case.random.random() < 0.5 else [[short, long]]
+        case.column(lane, rows)
+
+
+ALIGNED_TOP_CASES = {name: aligned_top_case(build) for name, build in TOP_CASES.items()}
+ALIGNED_TOP_CASES["config_after_last"] = aligned_top_case(top_aligned_after_last)
+ALIGNED_TOP_CASES["config"] = aligned_top_case(top_aligned_config)
+ALIGNED_TOP_CASES["unaligned_rows"] = aligned_top_case(top_aligned_unaligned_rows)
+
+
+def write_aligned_top_cases(out):
+    for number, (name, build) in enumerate(ALIGNED_TOP_CASES.items()):
+        case = TopCase(seed=7000 + number, aligned=True)
+        build(case)
+        case.write(out / f"top_{name}")
+
+
+# ---------------------------------------------------------------------
 # Entry
 # ---------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description="Write the lane and top test cases.")
-    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--out", type=Path, default=None)
     parser.add_argument("--banks", type=int, default=8, choices=(6, 7, 8))
     parser.add_argument("--lane-only", action="store_true")
+    parser.add_argument("--aligned", action="store_true",
+                        help="cases of the aligned-row revision, by default into build/aligned/cases")
     arguments = parser.parse_args()
 
-    write_lane_cases(arguments.out, arguments.banks)
+    if arguments.aligned:
+        out = arguments.out or ROOT / "build" / "aligned" / "cases"
+        write_aligned_lane_cases(out, arguments.banks)
+        if not arguments.lane_only:
+            write_aligned_top_cases(out)
+        return
+
+    out = arguments.out or ROOT / "tests" / "cases"
+    write_lane_cases(out, arguments.banks)
     if not arguments.lane_only:
-        write_top_cases(arguments.out)
+        write_top_cases(out)
 
 
 if __name__ == "__main__":

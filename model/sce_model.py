@@ -23,6 +23,10 @@ PACKET_CONFIG = 2
 REGISTER_COLUMN_BASE = 0x0
 REGISTER_CONTROL = 0x1
 
+# CONTROL bits of the aligned-row revision (reserved in the base revision)
+CONTROL_ALIGN_ROWS = 0x1
+ROW_ALIGN = 4
+
 TAG_BYTE = 0x01
 TAG_OFFSET = 0x02
 TAG_END = 0x03
@@ -87,14 +91,21 @@ class Column:
 # ---------------------------------------------------------------------
 
 class Lane:
-    """Lane outcome for an ordered list of dispatch beats and writes."""
+    """Lane outcome for an ordered list of dispatch beats and writes.
 
-    def __init__(self, banks=8):
+    aligned selects the aligned-row revision, in which bit 0 of CONTROL is
+    ALIGN_ROWS. In the base revision (the default) every bit of CONTROL is
+    reserved and a write to it changes nothing.
+    """
+
+    def __init__(self, banks=8, aligned=False):
         self.banks = banks
         self.row_bytes = 8 * banks
         self.size = BANK_ROWS * self.row_bytes
         self.buffer = [None] * self.size
+        self.aligned = aligned
         self.column_base = 0
+        self.align_rows = False
         self.error_flag = False
         self.open_column = None
         self.columns = []
@@ -105,6 +116,8 @@ class Lane:
             raise ValueError("configuration write inside an open column")
         if address == REGISTER_COLUMN_BASE:
             self.column_base = data & MASK32
+        elif address == REGISTER_CONTROL and self.aligned:
+            self.align_rows = bool(data & CONTROL_ALIGN_ROWS)
 
     # dispatch beats
     def beat(self, kind, row, data, last):
@@ -135,6 +148,11 @@ class Lane:
 
         for index in range(rows):
             length, data_bytes, outside = self.decode(field_of(data, 128 * index, 128))
+            if self.align_rows:
+                # round the row up to a multiple of 4 and zero-fill the pad
+                pad = -length % ROW_ALIGN
+                length += pad
+                data_bytes += bytes(pad)
             column.lengths.append(length)
             column.data += data_bytes
             column.error |= outside
@@ -181,8 +199,8 @@ class Lane:
 class Top:
     """Parser outcome of ingress packets, played on eight lane models."""
 
-    def __init__(self, banks=8):
-        self.lanes = [Lane(banks) for _ in range(LANES)]
+    def __init__(self, banks=8, aligned=False):
+        self.lanes = [Lane(banks, aligned) for _ in range(LANES)]
         self.notices = 0
 
     def ingress(self, beats):

@@ -15,16 +15,17 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from sce_model import (  # noqa: E402
     KIND_DESCRIPTORS, KIND_DESCRIPTORS_ERROR, KIND_FILL, KIND_NOTICE, PACKET_CONFIG,
-    PACKET_DESCRIPTORS, PACKET_FILL, TAG_END, TAG_END_ERROR, Lane, Top, beat_word,
-    bytes_word, compare_words, descriptor_word, expect_text, header_word, read_expect)
+    PACKET_DESCRIPTORS, PACKET_FILL, REGISTER_COLUMN_BASE, REGISTER_CONTROL, TAG_END,
+    TAG_END_ERROR, Lane, Top, beat_word, bytes_word, compare_words, descriptor_word,
+    expect_text, header_word, read_expect)
 
 
 # ---------------------------------------------------------------------
 # Helpers
 # ---------------------------------------------------------------------
 
-def filled_lane(banks=8, rows=4):
-    lane = Lane(banks)
+def filled_lane(banks=8, rows=4, aligned=False):
+    lane = Lane(banks, aligned)
     for row in range(rows):
         data = bytes((row * 64 + index) & 0xFF for index in range(64))
         lane.beat(KIND_FILL, row, bytes_word(data), row == rows - 1)
@@ -213,3 +214,118 @@ def test_comparison_passes_good_words_and_fails_corrupted_expected(tmp_path):
     expected_file.write_text("\n".join(lines) + "\n")
     problems = compare_words(read_expect(expected_file.read_text()), egress_words(lane, 0))
     assert problems and "expected" in problems[0]
+
+
+# ---------------------------------------------------------------------
+# Aligned-row revision
+# ---------------------------------------------------------------------
+
+def rows_column(lane, rows):
+    """One column of the given rows, four a beat."""
+    beats = [rows[index:index + 4] for index in range(0, len(rows), 4)] or [[]]
+    for index, chunk in enumerate(beats):
+        lane.beat(KIND_DESCRIPTORS, (1 << len(chunk)) - 1,
+                  beat_word([descriptor_word(spans) for spans in chunk]), index == len(beats) - 1)
+    return lane.columns[-1]
+
+
+def test_base_revision_ignores_align_rows():
+    lane = filled_lane()
+    lane.config(REGISTER_CONTROL, 0xFFFFFFFF)
+    column = one_row(lane, [(0, 5)])
+    assert column.offsets() == [0, 5] and list(column.data) == list(range(5))
+
+
+def test_align_rows_is_clear_after_reset():
+    lane = filled_lane(aligned=True)
+    assert one_row(lane, [(0, 5)]).offsets() == [0, 5]
+
+
+def test_align_rows_rounds_each_row_and_zero_fills_the_pad():
+    lane = filled_lane(aligned=True)
+    lane.config(REGISTER_COLUMN_BASE, 0x100)
+    lane.config(REGISTER_CONTROL, 1)
+    column = rows_column(lane, [[(10, length)] for length in range(9)])
+    assert column.lengths == [0, 4, 4, 4, 4, 8, 8, 8, 8]
+    assert column.offsets() == [0x100, 0x100, 0x104, 0x108, 0x10C, 0x110, 0x118, 0x120, 0x128, 0x130]
+    expected = bytearray()
+    for length in range(9):
+        expected += bytes(range(10, 10 + length)) + bytes(-length % 4)
+    assert column.data == expected
+
+
+def test_align_rows_pads_after_the_row_not_after_each_span():
+    lane = filled_lane(aligned=True)
+    lane.config(REGISTER_CONTROL, 1)
+    column = one_row(lane, [(0, 1), (0, 0), (20, 2), (40, 2)])
+    assert column.offsets() == [0, 8]
+    assert list(column.data) == [0, 20, 21, 40, 41, 0, 0, 0]
+
+
+def test_align_rows_takes_bit_0_and_ignores_reserved_bits():
+    lane = filled_lane(aligned=True)
+    lane.config(REGISTER_CONTROL, 0xFFFFFFFE)
+    assert one_row(lane, [(0, 3)]).offsets() == [0, 3]
+    lane.config(REGISTER_CONTROL, 0x80000001)
+    assert one_row(lane, [(0, 3)]).offsets() == [0, 4]
+    lane.config(REGISTER_CONTROL, 0)
+    assert one_row(lane, [(0, 3)]).offsets() == [0, 3]
+
+
+def test_align_rows_counts_only_kept_spans():
+    lane = filled_lane(banks=8, rows=256, aligned=True)
+    lane.config(REGISTER_CONTROL, 1)
+    column = one_row(lane, [(16384 - 2, 5), (0, 3)])
+    assert column.error and column.offsets() == [0, 4]
+    assert list(column.data) == lane.buffer[0:3] + [0]
+
+
+def test_align_rows_is_constant_within_a_column():
+    lane = filled_lane(aligned=True)
+    lane.beat(KIND_DESCRIPTORS, 0x1, beat_word([descriptor_word([(0, 1)])]), False)
+    with pytest.raises(ValueError):
+        lane.config(REGISTER_CONTROL, 1)
+
+
+def test_aligned_top_forwards_control_to_its_lane():
+    top = Top(aligned=True)
+    top.ingress(as_beats(header_word(PACKET_FILL, 3, row=0, count=1), [bytes_word(range(64))]))
+    top.ingress(as_beats(header_word(PACKET_CONFIG, 3, address=REGISTER_CONTROL, data=1), []))
+    header, payload = descriptors_packet(3, [[(0, 5)], [(8, 2)]], count=2)
+    top.ingress(as_beats(header, payload))
+    assert top.lanes[3].columns[-1].offsets() == [0, 8, 12]
+    assert top.lanes[3].columns[-1].data == bytes(range(5)) + bytes(3) + bytes([8, 9, 0, 0])
+    assert not any(lane.align_rows for index, lane in enumerate(top.lanes) if index != 3)
+
+
+def test_comparison_checks_pad_bytes():
+    lane = filled_lane(rows=16, aligned=True)
+    lane.config(REGISTER_CONTROL, 1)
+    rows_column(lane, [[(17 * index + 1, 1 + index)] for index in range(7)])
+    expected = lane.expected()
+    for seed in range(4):
+        assert compare_words(expected, egress_words(lane, seed)) == []
+    words = egress_words(lane, 0)
+    pad_at = 1  # row 0 is one byte long, so byte 1 of the data is pad
+    kind, last, error, count, data = next(word for word in words if word[0] == 0)
+    assert count > pad_at and (data >> (8 * pad_at)) & 0xFF == 0
+    words[words.index((kind, last, error, count, data))] = (kind, last, error, count, data | (0x5A << (8 * pad_at)))
+    assert compare_words(expected, words)
+
+
+def test_aligned_cases_are_written_with_the_base_names(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--aligned", "--out", str(tmp_path)],
+                   check=True)
+    base = sorted(path.name for path in (ROOT / "tests" / "cases").iterdir() if path.is_dir())
+    aligned = sorted(path.name for path in tmp_path.iterdir())
+    assert aligned == sorted(base + ["lane_aligned"])
+    # every lane case but lane_aligned, which starts at the reset value,
+    # sets ALIGN_ROWS ahead of its first beat
+    for folder in tmp_path.glob("lane_*"):
+        if folder.name == "lane_aligned":
+            continue
+        first = (folder / ("prelude.hex" if folder.name == "lane_reset" else "dispatch.hex")).read_text().split()
+        ops = [(int(line, 16) >> 524) & 7 for line in first]
+        config = ops.index(1)
+        assert 0 not in ops[:config], folder.name
+        assert (int(first[config], 16) >> 32) & 0xF == REGISTER_CONTROL
