@@ -133,4 +133,5 @@ Record                          Runs           Subject
 ``top_global_route.rst``        T1 to T9       Spine height and the west region fence
 ``top_clock_balance.rst``       T2, T3, T6     Lane clock pins against the top's register tree
 ``top_signoff.rst``             T6, T8 to T10  Sign-off failures, the repair stage, the final run
+``top_boundary_hold.rst``       T10            Hold into the lanes: sign-off against flat timing
 ==============================  =============  ====================================================
