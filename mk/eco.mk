@@ -1,0 +1,81 @@
+# ---------------------------------------------------------------------
+# eco.mk  Aligned-row ECO on the routed base lane
+# ---------------------------------------------------------------------
+
+ECO_LANE_BUILD   := $(BUILD)/aligned/sce_lane
+ECO_LANE_WORK    := $(ECO_LANE_BUILD)/flow
+ECO_LANE_RESULTS := $(ECO_LANE_WORK)/results/asap7/sce_lane/aligned
+ECO_LANE_FINAL   := $(ECO_LANE_BUILD)/final
+ECO_LANE_EDITS   := $(ECO_LANE_BUILD)/edits.tcl
+ECO_LANE_NETLIST := $(ROOT)/build/aligned/synth/sce_lane.v
+ECO_CELL_LEFS     = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(LANE_MACRO_LEF)
+
+# The base lane's flow, pointed at the revision's own folder
+ECO_LANE_FLOW = $(LANE_FLOW) WORK_HOME=$(ECO_LANE_WORK) FLOW_VARIANT=aligned
+
+.PHONY: eco-edits-lane eco-lane gds-lane-aligned equiv-lane-aligned views-lane-aligned
+
+# =====================================================================
+# Netlist edits
+# =====================================================================
+# The patched RTL's synthesis against the base's, on the routed base
+# netlist
+# The base's files are named in full here, since this file is read
+# before the Makefile sets the lane's variables.
+$(ECO_LANE_EDITS): $(ECO_LANE_NETLIST) $(BUILD)/sce_lane/synth/sce_lane.v $(BUILD)/sce_lane/final/sce_lane.v \
+                   $(ROOT)/flow/common/eco_netlist.py
+	mkdir -p $(ECO_LANE_BUILD)
+	$(PYTHON) $(ROOT)/flow/common/eco_netlist.py --base $(LANE_NETLIST) --new $(ECO_LANE_NETLIST) \
+	    --layout $(LANE_FINAL)/sce_lane.v --lef $(ECO_CELL_LEFS) --liberty $(LANE_CELL_LIBS) \
+	    --prefix eco --out $@
+
+eco-edits-lane: $(ECO_LANE_EDITS)
+
+$(ECO_LANE_NETLIST):
+	$(MAKE) --no-print-directory synth-lane-aligned
+
+# =====================================================================
+# Layout
+# =====================================================================
+# The ECO on the routed base (5_route.odb), then the flow's finishing
+# steps in the revision's folder
+eco-lane: $(ECO_LANE_EDITS) gds-lane
+	rm -rf $(ECO_LANE_WORK) && mkdir -p $(ECO_LANE_RESULTS)
+	cp $(LANE_RESULTS)/5_route.odb $(ECO_LANE_RESULTS)/5_3_base.odb
+	cp $(LANE_RESULTS)/5_route.sdc $(ECO_LANE_RESULTS)/5_3_base.sdc
+	$(ECO_LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/eco_logic.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_EDITS=$(ECO_LANE_EDITS) ECO_CHAINS_IN=$(LANE_RESULTS)/scan_chains.txt \
+	    ECO_CHAINS_OUT=$(ECO_LANE_RESULTS)/scan_chains.txt ECO_REPORT=$(ECO_LANE_BUILD)/eco_report.txt ECO_NAME=eco
+	cp $(ECO_LANE_RESULTS)/5_3_base.sdc $(ECO_LANE_RESULTS)/5_route.sdc
+	$(ECO_LANE_FLOW) do-finish
+	$(ECO_LANE_FLOW) do-gds
+
+# Final views where sign-off reads them, as for the base
+gds-lane-aligned: eco-lane
+	rm -rf $(ECO_LANE_FINAL) && mkdir -p $(ECO_LANE_FINAL)
+	$(ECO_LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/export_layout.tcl RUN_LOG_NAME_STEM=export_final \
+	    LAYOUT_ODB=$(ECO_LANE_RESULTS)/6_final.odb LAYOUT_DEF=$(ECO_LANE_FINAL)/sce_lane.def
+	cp $(ECO_LANE_RESULTS)/6_final.v    $(ECO_LANE_FINAL)/sce_lane.v
+	cp $(ECO_LANE_RESULTS)/6_final.sdc  $(ECO_LANE_FINAL)/sce_lane.sdc
+	cp $(ECO_LANE_RESULTS)/6_final.spef $(ECO_LANE_FINAL)/sce_lane.spef
+	cp $(ECO_LANE_RESULTS)/scan_chains.txt $(ECO_LANE_FINAL)/scan_chains.txt
+	$(PYTHON) $(ROOT)/flow/common/gds_clear_dates.py $(ECO_LANE_RESULTS)/6_final.gds $(ECO_LANE_FINAL)/sce_lane.gds
+
+# =====================================================================
+# Equivalence
+# =====================================================================
+# The ECO netlist against the patched RTL, as equiv-lane does for the
+# base
+ECO_LANE_EQUIV := $(ECO_LANE_BUILD)/equivalence
+
+equiv-lane-aligned: gds-lane-aligned
+	rm -rf $(ECO_LANE_EQUIV) && mkdir -p $(ECO_LANE_EQUIV)/inputs
+	cd $(ROOT) && $(call reference_command,sce_lane,$(ROOT)/build/aligned/rtl/lane_files.f,$(ECO_LANE_EQUIV)/inputs/reference.v,\
+	    $(LANE_CELL_LIBS) $(LANE_MACRO_LIBS),scan_out)
+	$(PYTHON) $(EQUIV_JOB_SCRIPT) --top sce_lane --design sce_lane \
+	    --netlist $(ECO_LANE_FINAL)/sce_lane.v --folder $(ECO_LANE_EQUIV) \
+	    --liberty $(LANE_CELL_LIBS) $(LANE_MACRO_LIBS) --stages $(ROOT)/build/aligned/synth/stages \
+	    --remove-port scan_out --constant scan_en=0 --constant test_mode=0 --clock clk_core
+	cd "$$(realpath $(ECO_LANE_EQUIV))" && $(call equiv_command,job.yaml) > equivalence.log 2>&1; \
+	    status=$$?; tail -5 equivalence.log; exit $$status
