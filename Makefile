@@ -18,6 +18,25 @@ all: place-lane
 list_sources = $(foreach word,$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(1) 2>/dev/null),\
                  $(if $(filter -% +%,$(word)),,$(if $(wildcard $(word)),$(word),$(dir $(1))$(word))))
 
+# =====================================================================
+# Stage keys
+# =====================================================================
+# Each saved stage is keyed on the content of what it reads, not on file
+# dates (scripts/stage_keys.py, README section 5). A level's targets
+# check its keys before anything else: a stage whose key is unchanged is
+# kept and dated now, stage after stage, so no date rule remakes it; the
+# first stage whose key changed or is missing is removed with every
+# stage after it, and the run restarts there. A stage writes its key
+# once it has finished. A level's KEYS list its stages in order.
+STAGE_KEYS = $(PYTHON) $(ROOT)/scripts/stage_keys.py --root $(ROOT) --build $(BUILD)
+
+# flow_to KEYS FLOW TARGET LAST: the stock flow up to TARGET, unless its
+# LAST output is there, which the check leaves only with every stage
+# before it. The stages made are keyed; after a failure, all but the
+# last of them.
+flow_to = @test -f $(4) || { echo '$(2) $(3)'; $(2) $(3) && $(STAGE_KEYS) record --flow $(1); } \
+          || { $(STAGE_KEYS) record --flow --failed $(1); exit 1; }
+
 # Cells the layout may not use. DFFHQx4 has no scan twin, and cells of
 # fractional drive crowd the routing. Scan flops are allowed, since the
 # flow swaps them in and repair may resize them.
@@ -35,6 +54,8 @@ LANE_SDC      := $(ROOT)/constraints/sce_lane_flow.sdc
 LANE_WORK     := $(LANE_BUILD)/flow
 LANE_RESULTS  := $(LANE_WORK)/results/asap7/sce_lane/base
 LANE_LOGS     := $(LANE_WORK)/logs/asap7/sce_lane/base
+LANE_FINAL    := $(LANE_BUILD)/final
+LANE_VIEWS    := $(LANE_BUILD)/views
 LANE_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 LANE_MACRO_LEF  := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 LANE_CELL_LIBS   = $(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -47,15 +68,41 @@ LANE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
             -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
 
-# Synthesis. A run that fails leaves the last netlist in place, so the
-# layout stages stay usable while the RTL is being edited.
+LANE_SYNTH_COMMAND = $(call synth_command,sce_lane,$(LANE_FILES),$(LANE_SDC),$(LANE_SYNTH).new,$(LANE_MACRO_LIBS))
+
+# The lane's stages in order, as scripts/stage_keys.py reads them: each
+# stage with its outputs (--out, the key beside the first), the files it
+# reads (--in, a Tcl script with the project scripts it sources) and its
+# settings (--set). At --flow come the stock flow's stages, keyed on
+# what the flow reads: config.mk with the makefiles it includes, the
+# flow's command line, and the hook scripts and files that the flow's
+# settings name for each stage (asked of the flow itself).
+LANE_KEYS = lane \
+    --stage synth --out $(LANE_NETLIST) $(LANE_SYNTH) \
+        --in $(LANE_FILES) $(LANE_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT) --set '$(LANE_SYNTH_COMMAND)' \
+    --stage 1_2_yosys --out $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc --in $(LANE_SDC) \
+    --stage floorplan --out $(LANE_BUILD)/floorplan/floorplan.tcl $(LANE_BUILD)/floorplan \
+        --in $(ROOT)/flow/floorplan.py --set '$(LANE_CELL_LIBS) $(LANE_MACRO_LEF)' \
+    --flow '$(LANE_FLOW)' --results $(LANE_RESULTS) --logs $(LANE_LOGS) \
+    --stage final --out $(LANE_FINAL)/sce_lane.gds $(LANE_FINAL) $(LANE_BUILD)/clock_6_final.txt \
+        --in $(addprefix $(ROOT)/flow/common/,export_layout.tcl placement_report.tcl clock_report.tcl \
+                                              final_report.tcl picture.tcl gds_clear_dates.py) \
+    --stage views --after 6_final --out $(LANE_VIEWS)/sce_lane.lef $(LANE_VIEWS) \
+        --in $(ROOT)/flow/common/write_views.tcl
+
+.PHONY: lane-keys
+lane-keys:
+	@$(STAGE_KEYS) check $(LANE_KEYS)
+
+# Synthesis, into a new folder that takes the old one's place once done
 $(LANE_NETLIST): $(LANE_FILES) $(LANE_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT)
 	@test -f $(LANE_FILES) || { echo "missing $(LANE_FILES)"; exit 1; }
 	rm -rf $(LANE_SYNTH).new && mkdir -p $(LANE_SYNTH).new
-	cd $(ROOT) && $(call synth_command,sce_lane,$(LANE_FILES),$(LANE_SDC),$(LANE_SYNTH).new,$(LANE_MACRO_LIBS)) \
+	cd $(ROOT) && $(LANE_SYNTH_COMMAND) \
 	    > $(LANE_SYNTH).new/synth.log 2>&1 || { tail -20 $(LANE_SYNTH).new/synth.log; exit 1; }
 	rm -rf $(LANE_SYNTH) && mv $(LANE_SYNTH).new $(LANE_SYNTH)
 	@grep -E '^(cells|registers|area|worst slack)' $(LANE_SYNTH)/results.txt
+	@$(STAGE_KEYS) record --only synth $(LANE_KEYS)
 
 # The flow takes the netlist as its synthesis result. Earlier stages are
 # removed, because the flow is told never to rebuild from these files.
@@ -63,58 +110,35 @@ $(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST) $(LANE_SDC)
 	rm -rf $(LANE_WORK) && mkdir -p $(LANE_RESULTS)
 	cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
 	cp $(LANE_NETLIST) $@
+	@$(STAGE_KEYS) record --only 1_2_yosys $(LANE_KEYS)
 
 # Floorplan sizes from the synthesized area
 $(LANE_BUILD)/floorplan/floorplan.tcl: $(LANE_NETLIST) $(ROOT)/flow/floorplan.py
-	mkdir -p $(LANE_BUILD)/floorplan
+	rm -rf $(LANE_BUILD)/floorplan && mkdir -p $(LANE_BUILD)/floorplan
 	$(PYTHON) $(ROOT)/flow/floorplan.py --netlist $(LANE_NETLIST) \
 	    --liberty $(LANE_CELL_LIBS) --macro-lef $(LANE_MACRO_LEF) \
 	    --out $(LANE_BUILD)/floorplan | tee $(LANE_BUILD)/floorplan/summary.txt
+	@$(STAGE_KEYS) record --only floorplan $(LANE_KEYS)
 
 LANE_INPUTS := $(LANE_RESULTS)/1_2_yosys.v $(LANE_BUILD)/floorplan/floorplan.tcl
 
-# Scripts and settings of each saved stage. The flow rebuilds a stage only
-# when the stage before it changed, so a stage older than one of its own
-# files is removed first, and the run restarts there.
-LANE_STAGE_FILES := \
-    2_1_floorplan.odb:$(ROOT)/flow/sce_lane/config.mk \
-    2_1_floorplan.odb:$(LANE_BUILD)/floorplan/floorplan.tcl \
-    2_1_floorplan.odb:$(ROOT)/flow/common/scan_swap.tcl \
-    2_4_floorplan_pdn.odb:$(ROOT)/flow/sce_lane/pdn.tcl \
-    3_3_place_gp.odb:$(ROOT)/flow/common/scan_stitch.tcl \
-    4_1_cts.odb:$(ROOT)/flow/common/pre_cts.tcl \
-    4_1_cts.odb:$(ROOT)/flow/common/post_cts.tcl \
-    4_1_cts.odb:$(ROOT)/flow/common/scan_reorder.tcl
-
-define lane_refresh
-	@for entry in $(LANE_STAGE_FILES); do \
-	    stage=$(LANE_RESULTS)/$${entry%%:*}; file=$${entry#*:}; \
-	    if [ -f $$stage ] && [ $$file -nt $$stage ]; then \
-	        echo "$$(basename $$stage) is older than $$(basename $$file), rebuilt from there"; rm -f $$stage; \
-	    fi; \
-	done
-endef
-
+# Each target checks the lane's keys before make looks at any file
 .PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane gds-lane final-lane
-synth-lane: $(LANE_NETLIST)
+synth-lane: lane-keys .WAIT $(LANE_NETLIST)
 
-floorplan-lane: $(LANE_INPUTS)
-	$(lane_refresh)
-	$(LANE_FLOW) floorplan
+floorplan-lane: lane-keys .WAIT $(LANE_INPUTS)
+	$(call flow_to,$(LANE_KEYS),$(LANE_FLOW),floorplan,$(LANE_RESULTS)/2_floorplan.odb)
 
-place-lane: $(LANE_INPUTS)
-	$(lane_refresh)
-	$(LANE_FLOW) place
+place-lane: lane-keys .WAIT $(LANE_INPUTS)
+	$(call flow_to,$(LANE_KEYS),$(LANE_FLOW),place,$(LANE_RESULTS)/3_place.odb)
 	$(MAKE) --no-print-directory lane-placed-views
 
-cts-lane: $(LANE_INPUTS)
-	$(lane_refresh)
-	$(LANE_FLOW) cts
+cts-lane: lane-keys .WAIT $(LANE_INPUTS)
+	$(call flow_to,$(LANE_KEYS),$(LANE_FLOW),cts,$(LANE_RESULTS)/4_cts.odb)
 	$(MAKE) --no-print-directory lane-clock-report LANE_CLOCK_STAGE=4_cts
 
-route-lane: $(LANE_INPUTS)
-	$(lane_refresh)
-	$(LANE_FLOW) route
+route-lane: lane-keys .WAIT $(LANE_INPUTS)
+	$(call flow_to,$(LANE_KEYS),$(LANE_FLOW),route,$(LANE_RESULTS)/5_route.odb)
 
 # =====================================================================
 # Final layout
@@ -122,20 +146,16 @@ route-lane: $(LANE_INPUTS)
 # Sign-off reads the DEF, written from the final database, and the GDS
 # that the flow merges with the platform's layer map, cells kept as
 # instances. The netlist leaves out fill and tap cells.
-LANE_FINAL := $(LANE_BUILD)/final
-
-gds-lane: $(LANE_INPUTS)
-	$(lane_refresh)
-	$(LANE_FLOW) finish
+gds-lane: lane-keys .WAIT $(LANE_INPUTS)
+	$(call flow_to,$(LANE_KEYS),$(LANE_FLOW),finish,$(LANE_RESULTS)/6_final.gds)
 	$(MAKE) --no-print-directory $(LANE_FINAL)/sce_lane.gds
 
 final-lane: gds-lane
 
 # The top's level check compares the lane's GDS by its bytes. The flow
-# merges the GDS again on every call and stamps it with the time, so the
-# copy is taken only from a new final database, with its dates cleared.
+# stamps its merged GDS with the time, so the copy has its dates cleared.
 $(LANE_FINAL)/sce_lane.gds: $(LANE_RESULTS)/6_final.odb
-	rm -rf $(LANE_FINAL) && mkdir -p $(LANE_FINAL)
+	rm -rf $(LANE_FINAL) $(LANE_BUILD)/clock_6_final.txt && mkdir -p $(LANE_FINAL)
 	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/export_layout.tcl RUN_LOG_NAME_STEM=export_final \
 	    LAYOUT_ODB=$(LANE_RESULTS)/6_final.odb LAYOUT_DEF=$(LANE_FINAL)/sce_lane.def
 	cp $(LANE_RESULTS)/6_final.v    $(LANE_FINAL)/sce_lane.v
@@ -149,6 +169,7 @@ $(LANE_FINAL)/sce_lane.gds: $(LANE_RESULTS)/6_final.odb
 	    OPENROAD_EXE=$(VIEWER_EXE) LAYOUT_DEF=$(LANE_FINAL)/sce_lane.def PICTURE=$(LANE_FINAL)/sce_lane.png \
 	    PICTURE_RESOLUTION=0.3
 	$(PYTHON) $(ROOT)/flow/common/gds_clear_dates.py $(LANE_RESULTS)/6_final.gds $@
+	@$(STAGE_KEYS) record --only final $(LANE_KEYS)
 
 # =====================================================================
 # Views for the top
@@ -156,21 +177,21 @@ $(LANE_FINAL)/sce_lane.gds: $(LANE_RESULTS)/6_final.odb
 # Abstract LEF and one Liberty view a corner, each corner in a session
 # of its own. With several corners loaded, every view would take the slow
 # clock-to-output. The slow session comes last and writes the LEF.
-LANE_VIEWS        := $(LANE_BUILD)/views
 LANE_VIEW_CORNERS := fast typical slow
 
 .PHONY: views-lane
 views-lane: gds-lane
 	$(MAKE) --no-print-directory $(LANE_VIEWS)/sce_lane.lef
 
-$(LANE_VIEWS)/sce_lane.lef: $(LANE_RESULTS)/6_final.odb
+$(LANE_VIEWS)/sce_lane.lef $(LANE_VIEW_CORNERS:%=$(LANE_VIEWS)/sce_lane_%.lib) &: $(LANE_RESULTS)/6_final.odb
 	rm -rf $(LANE_VIEWS) && mkdir -p $(LANE_VIEWS)
 	for corner in $(LANE_VIEW_CORNERS); do \
 	    $(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	        CORNERS=$$corner LAYOUT_ODB=$(LANE_RESULTS)/6_final.odb LAYOUT_SPEF=$(LANE_RESULTS)/6_final.spef \
 	        VIEW_LIB=$(LANE_VIEWS)/sce_lane_$$corner.lib \
-	        $$([ $$corner = slow ] && echo VIEW_LEF=$@) || exit 1; \
+	        $$([ $$corner = slow ] && echo VIEW_LEF=$(LANE_VIEWS)/sce_lane.lef) || exit 1; \
 	done
+	@$(STAGE_KEYS) record --only views $(LANE_KEYS)
 
 # =====================================================================
 # Reports on saved stages
@@ -250,3 +271,10 @@ equiv-lane: place-lane
 .PHONY: clean-lane
 clean-lane:
 	rm -rf $(LANE_BUILD)
+
+# A build folder made before stage keys: keys for the outputs there, taken
+# as they are, where each stage before is complete
+.PHONY: adopt-keys
+adopt-keys:
+	$(STAGE_KEYS) adopt $(LANE_KEYS)
+	$(STAGE_KEYS) adopt $(TOP_KEYS)

@@ -5,11 +5,16 @@
 .PHONY: signoff signoff-lane signoff-top
 
 # The lane first: the top reads its views, and the top's run needs the
-# lane's passing report on the same GDS and RTL.
-signoff: signoff-lane signoff-top own-signoff views-top
+# lane's passing report on the same GDS and RTL. The top's targets run
+# in a make of their own, which sees the lane's views once they exist
+# (make picks the lane's views or the abstract when it starts).
+signoff: signoff-top
+	$(MAKE) --no-print-directory own-signoff
+	$(MAKE) --no-print-directory views-top
 
 signoff-lane: gds-lane views-lane
-	signoff run signoff/sce_lane.toml -j 8 --out build/signoff/sce_lane-base
+	signoff run signoff/sce_lane.toml -j 8 --out $(BUILD)/signoff/sce_lane-base
 
-signoff-top: signoff-lane gds-top
-	signoff run signoff/sce_top.toml -j 8 --out build/signoff/sce_top-base
+signoff-top: signoff-lane
+	$(MAKE) --no-print-directory gds-top
+	signoff run signoff/sce_top.toml -j 8 --out $(BUILD)/signoff/sce_top-base

@@ -16,46 +16,51 @@ TOP_SDC        := $(ROOT)/constraints/sce_top_func.sdc
 TOP_SHIFT_SDC  := $(ROOT)/constraints/sce_top_shift.sdc
 TOP_WORK       := $(TOP_BUILD)/flow
 TOP_RESULTS    := $(TOP_WORK)/results/asap7/sce_top/base
+TOP_LOGS       := $(TOP_WORK)/logs/asap7/sce_top/base
+TOP_FINAL      := $(TOP_BUILD)/final
 
 # =====================================================================
 # Lane views
 # =====================================================================
 # The lane's own views once its flow has written them, else an abstract
-# of the planned lane built from its ports.
+# of the planned lane built from its ports. A top built on the lane's
+# views stays on them (TOP_LANE_KIND=abstract goes back): if a check of
+# the lane's keys removed them as out of date, the lane is made again.
 TOP_LANE_VIEWS    ?= $(BUILD)/sce_lane/views
 TOP_LANE_ABSTRACT := $(TOP_BUILD)/lane_abstract
 
 TOP_LANE_GDS      ?= $(BUILD)/sce_lane/final/sce_lane.gds
+TOP_LANE_KIND     ?= $(if $(wildcard $(TOP_LANE_VIEWS)/sce_lane.lef $(TOP_BUILD)/floorplan_hardened),hardened,abstract)
 
-ifneq ($(wildcard $(TOP_LANE_VIEWS)/sce_lane.lef),)
+ifeq ($(TOP_LANE_KIND),hardened)
 TOP_LANE_LEF      := $(TOP_LANE_VIEWS)/sce_lane.lef
 TOP_LANE_LIB_SLOW := $(TOP_LANE_VIEWS)/sce_lane_slow.lib
 TOP_LANE_LIB_FAST := $(TOP_LANE_VIEWS)/sce_lane_fast.lib
-TOP_LANE_KIND     := hardened
 TOP_LANE_LAYOUT   := ADDITIONAL_GDS=$(TOP_LANE_GDS)
+TOP_LANE_NEEDS    := $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) $(TOP_LANE_GDS)
 else
 TOP_LANE_LEF      := $(TOP_LANE_ABSTRACT)/sce_lane.lef
 TOP_LANE_LIB_SLOW := $(TOP_LANE_ABSTRACT)/sce_lane_slow.lib
 TOP_LANE_LIB_FAST := $(TOP_LANE_ABSTRACT)/sce_lane_fast.lib
-TOP_LANE_KIND     := abstract
 TOP_LANE_LAYOUT   := GDS_ALLOW_EMPTY=sce_lane
 endif
 
 # The die follows the lane size, so each kind of view has its own plan
 TOP_FLOORPLAN_MK  := $(TOP_BUILD)/floorplan_$(TOP_LANE_KIND)/floorplan.mk
 
-# A switch between the kinds can go to older files, which timestamps
-# alone would miss. The record of the views in use changes with it.
-TOP_VIEW_RECORD   := $(TOP_BUILD)/lane_views.txt
+# The top's stages are keyed on the content of the views in use: the
+# hardened lane's files, or the key of the abstract, the top's own first
+# stage (see the top's KEYS below).
 TOP_VIEW_LIST     := $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST)
-$(shell mkdir -p $(TOP_BUILD) && echo "$(TOP_VIEW_LIST)" | cmp -s - $(TOP_VIEW_RECORD) \
-    || echo "$(TOP_VIEW_LIST)" > $(TOP_VIEW_RECORD))
+TOP_ABSTRACT_IN   := $(TOP_LANE_FILES) $(call top_sources,$(TOP_LANE_FILES)) $(ROOT)/flow/sce_top/lane_abstract.py
 
 $(TOP_LANE_ABSTRACT)/sce_lane.lef $(TOP_LANE_ABSTRACT)/sce_lane_slow.lib $(TOP_LANE_ABSTRACT)/sce_lane_fast.lib &: \
-        $(TOP_LANE_FILES) $(call top_sources,$(TOP_LANE_FILES)) $(ROOT)/flow/sce_top/lane_abstract.py
+        $(TOP_ABSTRACT_IN)
 	@test -f $(TOP_LANE_FILES) || { echo "missing $(TOP_LANE_FILES)"; exit 1; }
+	rm -rf $(TOP_LANE_ABSTRACT)
 	$(PYTHON) $(ROOT)/flow/sce_top/lane_abstract.py \
 	    --rtl $(call top_sources,$(TOP_LANE_FILES)) --out $(TOP_LANE_ABSTRACT)
+	@$(STAGE_KEYS) record --only abstract $(TOP_KEYS)
 
 .PHONY: lane-abstract
 lane-abstract: $(TOP_LANE_ABSTRACT)/sce_lane.lef
@@ -63,17 +68,20 @@ lane-abstract: $(TOP_LANE_ABSTRACT)/sce_lane.lef
 # =====================================================================
 # Synthesis
 # =====================================================================
-$(TOP_NETLIST): $(TOP_FILES) $(TOP_LANE_FILES) $(call top_sources,$(TOP_FILES)) \
-                $(call top_sources,$(TOP_LANE_FILES)) $(TOP_SDC) $(TOP_SYNTH_SCRIPT) $(TOP_LANE_LIB_SLOW) \
-                $(TOP_VIEW_RECORD)
+TOP_SYNTH_IN      := $(TOP_FILES) $(TOP_LANE_FILES) $(call top_sources,$(TOP_FILES)) \
+                     $(call top_sources,$(TOP_LANE_FILES)) $(TOP_SDC) $(TOP_SYNTH_SCRIPT)
+TOP_SYNTH_COMMAND  = $(call top_synth_command,$(TOP_LANE_FILES),$(TOP_FILES),$(TOP_SDC),$(TOP_SYNTH),$(TOP_LANE_LIB_SLOW))
+
+$(TOP_NETLIST): $(TOP_SYNTH_IN) $(TOP_LANE_LIB_SLOW)
 	@test -f $(TOP_LANE_FILES) || { echo "missing $(TOP_LANE_FILES)"; exit 1; }
 	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
-	cd $(ROOT) && $(call top_synth_command,$(TOP_LANE_FILES),$(TOP_FILES),$(TOP_SDC),$(TOP_SYNTH),$(TOP_LANE_LIB_SLOW)) \
+	cd $(ROOT) && $(TOP_SYNTH_COMMAND) \
 	    > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(TOP_SYNTH)/results.txt
+	@$(STAGE_KEYS) record --only synth $(TOP_KEYS)
 
 .PHONY: synth-top
-synth-top: $(TOP_NETLIST)
+synth-top: top-keys .WAIT $(TOP_NETLIST)
 
 # =====================================================================
 # Layout
@@ -93,46 +101,89 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 	rm -rf $(TOP_WORK) && mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $(TOP_NETLIST) $@
+	@$(STAGE_KEYS) record --only 1_2_yosys $(TOP_KEYS)
 
 $(TOP_FLOORPLAN_MK): $(TOP_LANE_LEF) $(ROOT)/flow/sce_top/floorplan_size.py
+	rm -rf $(dir $@)
 	$(PYTHON) $(ROOT)/flow/sce_top/floorplan_size.py --lane-lef $(TOP_LANE_LEF) --out $(dir $@)
+	@$(STAGE_KEYS) record --only floorplan $(TOP_KEYS)
 
 TOP_INPUTS := $(TOP_RESULTS)/1_2_yosys.v $(TOP_FLOORPLAN_MK) $(TOP_LANE_LEF) $(TOP_LANE_LIB_FAST)
 
-.PHONY: floorplan-top place-top cts-top grt-top route-top gds-top
-floorplan-top: $(TOP_INPUTS)
-	$(TOP_FLOW) floorplan
+# =====================================================================
+# Stage keys
+# =====================================================================
+# The top's stages in order, as for the lane (see LANE_KEYS): first the
+# lane's abstract if the top uses it, else synthesis reads the hardened
+# lane's views as files (the flow's stages find them, and the lane's GDS,
+# in the flow's settings). The repair stage is the flow's 5_route here,
+# with its script. The final exports and the hand-off views come last.
+ifeq ($(TOP_LANE_KIND),abstract)
+TOP_LANE_STAGE  = --stage abstract --out $(TOP_LANE_ABSTRACT)/sce_lane.lef $(TOP_LANE_ABSTRACT) --in $(TOP_ABSTRACT_IN)
+else
+TOP_LANE_INPUTS = $(TOP_VIEW_LIST)
+endif
 
-place-top: $(TOP_INPUTS)
-	$(TOP_FLOW) place
+TOP_KEYS = top $(TOP_LANE_STAGE) \
+    --stage synth --out $(TOP_NETLIST) $(TOP_SYNTH) --in $(TOP_SYNTH_IN) $(TOP_LANE_INPUTS) \
+        --set '$(TOP_SYNTH_COMMAND)' \
+    --stage 1_2_yosys --out $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc --in $(TOP_SDC) \
+    --stage floorplan --out $(TOP_FLOORPLAN_MK) $(dir $(TOP_FLOORPLAN_MK)) --in $(ROOT)/flow/sce_top/floorplan_size.py \
+    --flow '$(TOP_FLOW)' --results $(TOP_RESULTS) --logs $(TOP_LOGS) \
+    --stage 5_route --out $(TOP_ECO_REPORT) --in $(ROOT)/flow/sce_top/eco_route.tcl \
+    --stage final --out $(TOP_FINAL)/sce_top.gds $(TOP_FINAL) \
+        --in $(ROOT)/flow/common/export_layout.tcl $(ROOT)/flow/common/gds_clear_dates.py $(ROOT)/flow/sce_top/report.tcl \
+    --stage views --out $(TOP_VIEWS)/sce_top.lef $(TOP_VIEWS) \
+        --in $(ROOT)/flow/common/write_views.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
+
+# On the hardened lane, the lane is made first if its views or GDS are
+# missing, which a check of the lane's keys removes when out of date.
+.PHONY: top-keys
+top-keys:
+	@for file in $(TOP_LANE_NEEDS); do [ -f $$file ] || { $(MAKE) --no-print-directory views-lane || exit 1; break; }; done
+	@$(STAGE_KEYS) check $(TOP_KEYS)
+
+# Each target checks the top's keys before make looks at any file
+.PHONY: floorplan-top place-top cts-top grt-top route-top gds-top
+floorplan-top: top-keys .WAIT $(TOP_INPUTS)
+	$(call flow_to,$(TOP_KEYS),$(TOP_FLOW),floorplan,$(TOP_RESULTS)/2_floorplan.odb)
+
+place-top: top-keys .WAIT $(TOP_INPUTS)
+	$(call flow_to,$(TOP_KEYS),$(TOP_FLOW),place,$(TOP_RESULTS)/3_place.odb)
 	$(MAKE) --no-print-directory top-placed-views
 
-cts-top: $(TOP_INPUTS)
-	$(TOP_FLOW) cts
+cts-top: top-keys .WAIT $(TOP_INPUTS)
+	$(call flow_to,$(TOP_KEYS),$(TOP_FLOW),cts,$(TOP_RESULTS)/4_cts.odb)
 	$(MAKE) --no-print-directory top-cts-views
 
 # Global route alone, to judge congestion before detailed routing
-grt-top: $(TOP_INPUTS)
-	$(TOP_FLOW) grt
+grt-top: top-keys .WAIT $(TOP_INPUTS)
+	$(call flow_to,$(TOP_KEYS),$(TOP_FLOW),grt,$(TOP_RESULTS)/5_1_grt.odb)
 
 # The router's layout, then the electrical repair on its extracted wires
-route-top: $(TOP_INPUTS)
-	$(TOP_FLOW) 5_3_fillcell
-	$(MAKE) --no-print-directory top-eco
+route-top: top-keys .WAIT $(TOP_INPUTS)
+	$(call flow_to,$(TOP_KEYS),$(TOP_FLOW),5_3_fillcell,$(TOP_RESULTS)/5_3_fillcell.odb)
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory top-routed-views
 
 # The final layout where sign-off reads it
-gds-top: $(TOP_INPUTS)
-	$(TOP_FLOW) 5_3_fillcell
-	$(MAKE) --no-print-directory top-eco
-	$(TOP_FLOW) finish
-	mkdir -p $(TOP_BUILD)/final
+gds-top: top-keys .WAIT $(TOP_INPUTS)
+	$(call flow_to,$(TOP_KEYS),$(TOP_FLOW),5_3_fillcell,$(TOP_RESULTS)/5_3_fillcell.odb)
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_route.odb
+	$(call flow_to,$(TOP_KEYS),$(TOP_FLOW),finish,$(TOP_RESULTS)/6_final.gds)
+	$(MAKE) --no-print-directory $(TOP_FINAL)/sce_top.gds
+
+# Final exports: DEF, netlist, scan chains, the report with the
+# extraction beside it, and the GDS with its dates cleared, written last
+$(TOP_FINAL)/sce_top.gds: $(TOP_RESULTS)/6_final.odb
+	rm -rf $(TOP_FINAL) && mkdir -p $(TOP_FINAL)
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/export_layout.tcl RUN_LOG_NAME_STEM=export_final \
-	    LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_BUILD)/final/sce_top.def \
-	    LAYOUT_NETLIST=$(TOP_BUILD)/final/sce_top.v
-	$(PYTHON) $(ROOT)/flow/common/gds_clear_dates.py $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final/sce_top.gds
-	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_BUILD)/final/scan_chains.txt
+	    LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_FINAL)/sce_top.def \
+	    LAYOUT_NETLIST=$(TOP_FINAL)/sce_top.v
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_FINAL)/scan_chains.txt
 	$(MAKE) --no-print-directory top-final-report
+	$(PYTHON) $(ROOT)/flow/common/gds_clear_dates.py $(TOP_RESULTS)/6_final.gds $@
+	@$(STAGE_KEYS) record --only final $(TOP_KEYS)
 
 # Last stage of the routed layout: the repair of slew and load limits
 # with scan_en free, which the flow's functional constraints hold (see
@@ -143,12 +194,13 @@ TOP_ECO_REPORT := $(TOP_BUILD)/eco_report.txt
 .PHONY: top-eco
 top-eco: $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ROOT)/flow/sce_top/eco_route.tcl $(TOP_ECO_REPAIR)
-	rm -f $@ $(TOP_ECO_REPORT)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ROOT)/flow/sce_top/eco_route.tcl
+	rm -f $@ $@.key $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_REPORT)
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_REPORT=$(TOP_ECO_REPORT)
 	@test -f $@ || { echo "top-eco: no $@"; exit 1; }
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
+	@$(STAGE_KEYS) record --only 5_route $(TOP_KEYS)
 
 # The stage's own check, seen to fail once: a planted load of 500 fF on
 # one NoC data output, which breaks the slew limit at its driver, a net
@@ -172,7 +224,7 @@ fault-top-eco:
 .PHONY: top-final-report
 top-final-report:
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/report.tcl RUN_LOG_NAME_STEM=top_final_report \
-	    LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb REPORT=$(TOP_BUILD)/final/sce_top.txt CLOCKS_BUILT=1 PARASITICS=extracted
+	    LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb REPORT=$(TOP_FINAL)/sce_top.txt CLOCKS_BUILT=1 PARASITICS=extracted
 
 # =====================================================================
 # Placed views and reports
