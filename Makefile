@@ -87,6 +87,7 @@ LANE_KEYS = lane \
     --stage final --out $(LANE_FINAL)/sce_lane.gds $(LANE_FINAL) $(LANE_BUILD)/clock_6_final.txt \
         --in $(addprefix $(ROOT)/flow/common/,export_layout.tcl placement_report.tcl clock_report.tcl \
                                               final_report.tcl picture.tcl gds_clear_dates.py) \
+             $(ROOT)/flow/sce_lane/picture.tcl \
     --stage views --after 6_final --out $(LANE_VIEWS)/sce_lane.lef $(LANE_VIEWS) \
         --in $(ROOT)/flow/common/write_views.tcl
 
@@ -152,6 +153,12 @@ gds-lane: lane-keys .WAIT $(LANE_INPUTS)
 
 final-lane: gds-lane
 
+# The lane's picture in runs/: the final placement with the routing left
+# out, units in colour, in 256 colours
+.PHONY: lane-picture
+lane-picture: gds-lane
+	convert $(LANE_FINAL)/sce_lane.png -colors 256 PNG8:$(ROOT)/runs/sce_lane.png
+
 # The top's level check compares the lane's GDS by its bytes. The flow
 # stamps its merged GDS with the time, so the copy has its dates cleared.
 $(LANE_FINAL)/sce_lane.gds: $(LANE_RESULTS)/6_final.odb
@@ -165,9 +172,9 @@ $(LANE_FINAL)/sce_lane.gds: $(LANE_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory lane-clock-report LANE_CLOCK_STAGE=6_final
 	$(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/final_report.tcl RUN_LOG_NAME_STEM=lane_final_report \
 	    LAYOUT_ODB=$(LANE_RESULTS)/6_final.odb LAYOUT_SPEF=$(LANE_RESULTS)/6_final.spef REPORT=$(LANE_FINAL)/report.txt
-	QT_QPA_PLATFORM=offscreen $(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=final_picture \
-	    OPENROAD_EXE=$(VIEWER_EXE) LAYOUT_DEF=$(LANE_FINAL)/sce_lane.def PICTURE=$(LANE_FINAL)/sce_lane.png \
-	    PICTURE_RESOLUTION=0.3
+	QT_QPA_PLATFORM=offscreen $(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_lane/picture.tcl RUN_LOG_NAME_STEM=final_picture \
+	    OPENROAD_EXE=$(VIEWER_EXE) OR_ARGS=-gui LAYOUT_DEF=$(LANE_FINAL)/sce_lane.def PICTURE=$(LANE_FINAL)/sce_lane.png \
+	    REGIONS=$(LANE_BUILD)/floorplan/regions.tcl PICTURE_WIDTH=900
 	$(PYTHON) $(ROOT)/flow/common/gds_clear_dates.py $(LANE_RESULTS)/6_final.gds $@
 	@$(STAGE_KEYS) record --only final $(LANE_KEYS)
 

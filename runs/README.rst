@@ -8,9 +8,28 @@ Layout runs
 The lane partition ``sce_lane`` is built from its RTL to GDS and to the
 views that the top reads by ``make views-lane``. Its latest build, from the
 RTL of 2540aca with the eight-beat descriptor queue, holds 19,218 cells and
-7,038 registers in a core of 114.372 x 114.48 um and passes sign-off. The
-picture ``sce_lane.png`` shows that layout, with the eight SRAMs in two
-tiers along the south edge and the pins on the north edge.
+7,038 registers in a core of 114.372 x 114.48 um and passes sign-off.
+
+The picture ``sce_lane.png`` (``make lane-picture``) shows the placement
+of that layout's final database with the routing and the power grid left
+out. The eight SRAMs stand in two tiers along the south edge, each
+labelled with its bank, its orientation and the side of its pins, and
+the two pin channels and the north band carry the names of the
+floorplan's regions. The units are coloured as below, and the cells that
+the flow added (hold, repair and clock buffers) are grey.
+
+================================================  ============
+Units                                             Colour
+================================================  ============
+``lane_ingress``, ``lane_config``                 green
+``lane_desc_queue``                               yellow
+``lane_arg_decoder``, ``lane_prefix_sum``         cyan
+``lane_span_queue``, ``lane_bank_scheduler``      magenta
+``lane_bank_array``                               red
+``lane_byte_crossbar``                            dark green
+``lane_packer``                                   dark magenta
+``lane_egress``                                   blue
+================================================  ============
 
 1.1 Runs
 --------
