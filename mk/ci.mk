@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------
 
 CI_STEPS := ci-flow test-model floorplan-check-lane equiv-lane loop-trace xcheck \
-            signoff-ci-lane signoff-ci-top early-lane early-top
+            signoff-ci-lane signoff-ci-top early-lane early-top ci-aligned
 
 .PHONY: ci signoff-ci-lane signoff-ci-top early-lane early-top floorplan-check-lane
 

@@ -52,6 +52,7 @@ CHECK_TOP_DEF       := $(BUILD)/sce_top/sce_top_routed.def
 CHECK_TOP_SPEF_slow := $(BUILD)/sce_top/routed_report.spef
 CHECK_TOP_SPEF_fast := $(CHECK_TOP_SPEF_slow)
 endif
+CHECK_LANE_DEF   := $(if $(LANE_SIGNOFF_RUN),$(LANE_SIGNOFF_RUN)/layout/final.def,$(BUILD)/sce_lane/final/sce_lane.def)
 CHECK_TOP_CHAINS := $(firstword $(wildcard $(BUILD)/sce_top/final/scan_chains.txt) \
                       $(BUILD)/sce_top/flow/results/asap7/sce_top/base/scan_chains.txt)
 CHECK_LANE_LEF   := $(firstword $(wildcard $(BUILD)/sce_lane/views/sce_lane.lef) \
@@ -60,10 +61,11 @@ CHECK_LANE_LEF   := $(firstword $(wildcard $(BUILD)/sce_lane/views/sce_lane.lef)
 # =====================================================================
 # All checks
 # =====================================================================
-OWN_SIGNOFF_STEPS := scan-shift-lane scan-shift-top flat-timing clock-tree-check slvt-share floorplan-check-top
+OWN_SIGNOFF_STEPS := scan-shift-lane scan-shift-top flat-timing clock-tree-check slvt-share floorplan-check-top \
+                     placed-cells
 
 .PHONY: own-signoff own-signoff-inputs scan-shift-lane scan-shift-top flat-session flat-timing \
-        clock-tree-check slvt-share floorplan-check-top
+        clock-tree-check slvt-share floorplan-check-top placed-cells
 
 # Every step runs, and the last line counts them
 own-signoff: own-signoff-inputs
@@ -80,10 +82,17 @@ own-signoff: own-signoff-inputs
 own-signoff-inputs:
 	@for file in $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF_slow) $(CHECK_LANE_SPEF_fast) $(CHECK_LANE_CHAINS) \
 	             $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF_slow) $(CHECK_TOP_SPEF_fast) $(CHECK_TOP_CHAINS) \
-	             $(CHECK_TOP_DEF) $(CHECK_LANE_LEF); do \
+	             $(CHECK_TOP_DEF) $(CHECK_LANE_DEF) $(CHECK_LANE_LEF); do \
 	  if [ -f $$file ]; then echo "input    $$(date -r $$file '+%F %T')  $$file"; \
 	  else echo "MISSING  $$file"; fi; \
 	done
+
+# =====================================================================
+# Placed cells
+# =====================================================================
+# Counts by kind, for the specification's size table
+placed-cells:
+	$(PYTHON) $(ROOT)/scripts/placed_cells.py --lane $(CHECK_LANE_DEF) --top $(CHECK_TOP_DEF)
 
 # =====================================================================
 # Scan shift
