@@ -281,30 +281,56 @@ identical, cycle for cycle, to that of the reference.
 
 The plan's estimates set the first floorplan. The first synthesis of each
 level replaced them, and the lane came out below 24,000 cells, so
-``BANKS`` stays at 8. The counts below are from synthesis at commit 2540aca,
-with the top's lanes as macros and not counted in its cells. Macro areas
-are the SRAM Liberty's.
+``BANKS`` stays at 8. The requirements count cells as placed, so the table
+below gives each level's logic cells in its final layout, with the top's
+lanes as macros and not counted in its cells, from ``make placed-cells``
+on lane run 9 and top run T10. Tap, fill and decap cells are counted
+apart and are not logic cells. Macro areas are the SRAM Liberty's.
+
+======================  ==========  ==========  ===========  =============
+Placed cells            Lane        Top         Engine       Share of the
+                                                             engine
+======================  ==========  ==========  ===========  =============
+From synthesis          19,020      23,466      175,626      72.2%
+Repair buffers          2,104       21,446      38,278       15.7%
+Hold buffers            2,092       1,905       18,641       7.7%
+Port buffers            703         1,679       7,303        3.0%
+Clock tree buffers      324         622         3,214        1.3%
+Scan buffers            18          12          156          0.1%
+Logic cells             24,261      49,130      243,218      100%
+Tap cells               1,700       6,808       20,408
+Fill cells              12,089      39,248      135,960
+Decap cells             12,494      194,064     294,016
+======================  ==========  ==========  ===========  =============
+
+The engine holds 243,218 logic cells as placed, 19.2% above the
+requirements' about 204,000, which were eight lanes of 24,000 and a top
+of 12,000. The lanes are on their estimate: 24,261 placed from 19,231 at
+synthesis, the flow adding 5,241 buffers, of which 2,092 repair hold. The
+difference lies at the top. Its synthesis gives 23,433 cells, because it
+holds two 8-entry FIFOs of 1,088 and 513 bits, which are 12,808 storage
+flops, so it is twice the requirements' 12,000 but within its planned
+size of 24,000. Its layout then adds 25,664 buffers, 21,446 of them for
+slew and timing on the FIFO buses and the lane wires, which run up to
+500 um across the spine. The lane's eight-beat descriptor queue adds
+about 3,900 flops to each lane (change 7), which the lane's own estimate
+took in. Change 4 removed the per-lane skid registers and the FIFO's
+output register (about 4,000 cells), and the storage is clock-gated by
+entry, so it needs no enable multiplexer.
+
+At synthesis, on the RTL of commit 2540aca in the flow of run T10, the
+counts were these.
 
 =========  ==================  ==========  ======================  ===========
 Level      Cells               Flops       Standard-cell area      Macros
 =========  ==================  ==========  ======================  ===========
 Lane       19,231              7,038       3,436 um2               8 x 688 um2
-Top        23,350              13,838      5,212 um2               8 lanes
-Engine     177,198             70,142      32,697 um2              64
+Top        23,433              13,838      5,210 um2               8 lanes
+Engine     177,281             70,142      32,698 um2              64
 =========  ==================  ==========  ======================  ===========
 
-The top's synthesis in the flow of run T10 gave 23,433 cells (23,425 by
-sign-off's count), with the same RTL.
-
 The lane's first synthesis, before the descriptor queue grew to eight
-entries, gave 14,780 cells and 4,424 flops. The queue adds about 3,900
-flops (change 7). The engine is 13% below the 204,000 cells of the
-requirements at synthesis. Clock tree, hold and repair buffers add to that
-count in layout. The top holds two 8-entry FIFOs of 1,088 and 513 bits,
-which are 12,808 storage flops, so it is twice the 12,000 cells of the
-requirements but within its planned size of 24,000. Change 4 removed the
-per-lane skid registers and the FIFO's output register (about 4,000 cells),
-and the storage is clock-gated by entry, so it needs no enable multiplexer.
+entries, gave 14,780 cells and 4,424 flops.
 
 7 Floorplan
 ===========
@@ -749,7 +775,7 @@ timing view only, so every slack through it rests on that view with its
 =======================================  ==========================================  =======================
 Figure                                   Run                                         Result
 =======================================  ==========================================  =======================
-Cells of each level and of the engine    Synthesis at 2540aca (section 6)            177,198 at synthesis
+Cells of each level and of the engine    ``make placed-cells``, lane run 9, top T10  243,218 placed
 Words per 1,000 cycles                   Lane and top testbench runs workload        1,000 and 1,000
 First-byte latency                       Lane testbench runs workload, short_rows    7, and 14 at worst
 Region densities of the lane             First lane placement, runs/                 65.0%, 65.1%, 65.0%
