@@ -629,60 +629,76 @@ the base lane.
 12.2 Implementation
 -------------------
 
-The plan carried the row's pad count with the row's last read to the packer.
-The RTL shows that the packer cannot place the pad. Every byte reaches the
-packer already at its place in the word, from the position counter of
-``lane_bank_scheduler``, and the data path from ``lane_span_queue`` on
-carries spans, not rows: spans of two rows share a chunk. The pad therefore
-rides with the row's last kept span through the span queue to the bank
-scheduler, which counts the pad bytes in the span's bytes and reads none of
-them. Lanes without a read are zero out of the byte crossbar, so the pad
-reaches the packer as zeros and ``lane_packer`` is unchanged. The changes
-are listed below.
+The pad of a row rides with the row's last kept span from
+``lane_span_queue`` to ``lane_bank_scheduler``. The span queue counts the
+pad in the span's end and window fields, so the scheduler issues, joins and
+packs the pad bytes as bytes of the span, and it reads none of them. Lanes
+without a read are zero out of the byte crossbar, so the pad reaches the
+packer as zeros and ``lane_packer`` is unchanged. The offsets path rounds
+each row's length in the length stage. The changes are listed below.
 
 ========================  ======================================================
 Unit                      Change
 ========================  ======================================================
 ``lane_config``           New flop ``align_rows``, written by address 0x1, bit 0
-``lane_arg_decoder``      The length stage adds each row's pad, the complement
-                          modulo 4 of the low two bits of its length, to its
-                          four-operand sum as a fifth operand. No new register
-``lane_span_queue``       The span walk gives each row's pad to its last kept
-                          span, and the select register carries it. Placement
-                          counts the pad in the window fields, and each entry
-                          holds the pad and an eleventh bit of the window count,
-                          after the base fields
-``lane_bank_scheduler``   The span state holds the pad and an eleventh window
-                          bit. The chunk register reads up to the span's last
-                          real byte, and nothing in a window that holds only pad
-``sce_lane``              Wiring of ``align_rows``
+``lane_arg_decoder``      The length stage rounds each row's four-operand sum
+                          up to a multiple of 4 by an incrementer on bits
+                          17:2. The sum itself is the base's. No new register
+``lane_span_queue``       The select stage marks each pick that ends its row,
+                          one with no kept span after it in the row.
+                          Placement keeps the length modulo 4 of the row in
+                          progress over the kept spans placed so far, and the
+                          span that ends the row takes the pad. The pad moves
+                          the span's end, and past a window's end the window
+                          count, single, two-window and first-bytes fields.
+                          The trail flag stays that of the bytes read. Each
+                          entry holds the pad after the base fields
+``lane_bank_scheduler``   The span state holds the pad. The chunk register
+                          reads up to the span's end less its pad, and
+                          nothing in a window that holds only pad
+``sce_lane``              Wiring of ``align_rows`` and of the pad
 ========================  ======================================================
 
 A span whose pad passes the end of its last 16-byte window gains one window
-that holds only pad, which takes one issue cycle and no bank read. The window
-count then needs 11 bits for a span of nearly 16 KiB. ``lane_prefix_sum``,
-``lane_packer``, ``lane_egress`` and the top are unchanged. The new
-registers, all plain flops on ``clk_core`` without a clock gate, are these
-26:
+that holds only pad, which takes one issue cycle and no bank read. The
+window before it reads up to the span's last byte. The window count keeps
+its 10 bits. A span of nearly 16 KiB that starts in the buffer's first word
+and whose row needs a pad ends 1,024 windows after its first, and its count
+wraps to 0. The scheduler still issues the right number of windows, because
+it finds a span's last window by the count reaching 1 or by the single and
+two-window flags, and a count of 0 behind a first window that is not the
+last counts down from 1,023. The lane run aligned has two such spans.
+
+The pad does not add a stage and is not taken from the decoder's row sums,
+because the span walk and the decoder reach a beat's rows at different
+times. A pick ends its row when no span after it in its row is kept. For a
+beat that enters the empty queue, the kept bits come from that beat's span
+check, since the walk starts on its used bits alone.
+
+``lane_prefix_sum``, ``lane_packer``, ``lane_egress`` and the top are
+unchanged. The new registers, all plain flops on ``clk_core`` without a
+clock gate, are these 19:
 
 * ``u_config.align_rows``
-* ``u_span_queue.select_pad[3:0]``
-* ``u_span_queue.g_entry[0..5].stored[54:52]`` (window count bit 10, pad)
-* ``u_bank_scheduler.span_pad[1:0]`` and ``u_bank_scheduler.span_left[10]``
+* ``u_span_queue.select_end[1:0]`` (the pick ends its row)
+* ``u_span_queue.phase[1:0]`` (length modulo 4 of the row in progress)
+* ``u_span_queue.g_entry[0..5].stored[53:52]`` (pad)
+* ``u_bank_scheduler.span_pad[1:0]``
 
 Registers whose input logic changes, by name: ``u_arg_decoder.length_row_a``
 and ``length_row_b``; the entry fields ``u_span_queue.g_entry[*].stored[17:4]``
 and ``[46:40]`` (end, window count, single, two windows, first bytes);
-``u_bank_scheduler.span_left``, ``span_pad``, ``chunk_first``,
-``first_high`` and ``second_high``.
+``u_bank_scheduler.span_end_low``, ``span_left``, ``span_last`` and
+``span_bytes`` (through the span handed over while idle), ``first_high``,
+``second_high`` and ``chunk_first``.
 
 12.3 Latency and throughput
 ---------------------------
 
-No stage is added. The offsets path adds its rounding inside the length
-stage, and the data path's pad rides in the select register, the span queue
-entries and the scheduler's span state, which exist in the base. The
-figures below were measured on the patched RTL (``make bench-lane-aligned``,
+No stage is added. The offsets path rounds inside the length stage, and the
+data path's pad is formed at placement and rides in the span queue entries
+and the scheduler's span state, which exist in the base. The figures below
+were measured on the patched RTL (``make bench-lane-aligned``,
 ``bench-lane-aligned-base``, ``bench-top-aligned`` and
 ``bench-top-aligned-base``).
 
@@ -697,38 +713,65 @@ First byte at worst, short_rows         14                   14
 (tiny-span beats)
 ======================================  ===================  ==================
 
-The workload's rows are multiples of 16 bytes, so its pads are empty. On a
-sustained sweep of word-aligned spans whose rows end 1 to 3 bytes short of a
-word, the lane gives 1,000 words per 1,000 cycles with the bit set (997.8
-with it clear); on spans that start anywhere in a word it gives 669 with the
-bit set and 658 with it clear, a property of the base's windows and not of
-the pad. With the bit clear, every base lane run gives the base's cycle
-count, words and first-byte figures exactly.
+The workload's rows are multiples of 16 bytes, so its pads are empty. The
+lane runs on the revision's cases take exactly as many cycles as with the
+first form of the patch, which carried the pad through the select register
+(for example 8,718 for workload, 5,717 for short_rows and 9,140 for
+aligned), so joins with padded spans are kept. With the bit clear, every
+base lane run gives the base's cycle count, words and first-byte figures
+exactly.
 
 12.4 Size
 ---------
 
 The ECO may add or move at most 250 cells in a lane and 60 at the top. The
+size of the ECO is counted by the ECO netlist step, which compares the
 patched lane synthesized with the base's command (``make
-synth-lane-aligned``) has 26 more registers. Its cell count
-depends strongly on how the synthesizer restructures near-critical paths
-at 1,176 ps: fresh syntheses of functionally equal forms of the change gave
-573 to 833 more cells than the base's 19,231, while a change of the base that
-only reorders entry fields moves it by 20. At a relaxed 3,000 ps clock, where
-only the logic counts, the same command gives 284 more cells (213 for
-another field order), the offsets path's share being 52. The ECO adds the
-changed logic to the placed base without resynthesizing it, so about 210
-to 290 cells before timing repair is the estimate; the 250-cell limit is
-not yet shown to hold.
+synth-lane-aligned``) with the base's netlist and routed netlist, and copies
+only the logic that has no functionally equal net in the routed base. The
+patched lane synthesizes to 19,591 cells and 7,057 registers, against
+19,231 and 7,038 for the base. The ECO changes 189 register inputs and adds
+325 cells and 19 flops, 344 in all. The first form of the patch needed 628
+cells and 26 flops. The limit is therefore not met, and neither is the goal
+of about 220 cells that leaves room for hold buffers.
 
-The lane synthesis puts the new logic on two near-critical paths, by its
-ideal-clock estimate: the pad's span check in the walk's first cycle
-(``beat_outside`` into ``u_span_queue.select_pad``, -51 to -106 ps) and the
-scheduler's window count load (``span_left``, about -48 to -56 ps), against
--52 ps at worst for the base, which signed off at +98.0 ps after layout.
-They are open until the ECO layout is timed. The placement kept free rows
-beside ``lane_arg_decoder``, ``lane_prefix_sum`` and ``lane_packer``; the
-change lands in ``lane_span_queue`` and ``lane_bank_scheduler`` instead.
+The table below divides the 325 cells by the register group whose input
+first needs them. Shared cells count once.
+
+=============================================  =========  =======
+Part                                           New cells  Flops
+=============================================  =========  =======
+Row length rounding, two incrementers          76         0
+Row ends at the select stage                   56         2
+Pads and padded entry fields at placement,     121        2
+both picks, with the span handed over
+Pad in the entries                             13         12
+Scheduler read limits and span pad             54         2
+``ALIGN_ROWS``                                 5          1
+Total                                          325        19
+=============================================  =========  =======
+
+Of the 325 cells, 74 are inverters that give the complement of an existing
+net, and 44 are copies of entry write multiplexers, made where the
+synthesizer maps a changed entry bit to another cell than in the base. The
+count moves by tens of cells between functionally equal forms of the RTL
+(335 to 447 cells and flops in the six forms measured), because the
+synthesizer restructures the paths around each change, so a further cut
+needs less logic rather than another form of the same logic. The rounding
+cannot reuse a base register that holds a rounded value, since none
+exists, and every form of the pad needs a row end per pick, a pad per row
+end, padded entry fields for the joins of tiny spans, and read limits in
+the scheduler.
+
+Timing at synthesis, by its ideal-clock estimate, is -35.3 ps at worst,
+on the scheduler's credit path as in the base (-52.2 ps). The new paths are
+the row-end mark into ``u_span_queue.select_end`` (-16.3 ps, from the
+walk's start, beside ``select_outside`` at -11.1 ps) and the padded window
+count into the entries (``stored[17]``, -13.2 ps). The scheduler's window
+count logic is the base's, and only its inputs carry the pad. The placement
+kept free rows beside ``lane_arg_decoder``, ``lane_prefix_sum`` and
+``lane_packer``. Most of the change lands in ``lane_span_queue`` and
+``lane_bank_scheduler`` instead.
 
 12.5 Verification and what is planned
 -------------------------------------
@@ -748,22 +791,32 @@ keeps its twelve runs on the revision's cases, and its workload run also
 fails when a lane moves fewer words than core cycles in the window. Both
 benches also run the base cases on the patched RTL. The base RTL fails the
 revision's cases. ``make ci-aligned`` runs the model tests and all four
-bench targets.
+bench targets, and passes.
 
 The revision has its own sign-off configuration,
 ``signoff/sce_lane_aligned.toml`` and ``signoff/sce_top_aligned.toml``
 (designs ``designs/*_aligned.json``), with the same locked limits. Its
 function groups lock, design, bench, coverage and mutants are run by ``make
-signoff-ci-lane-aligned`` and ``signoff-ci-top-aligned``, and pass at both
-levels: lines and branches 100% covered in the lane and 99.7% and 99.1% at
-the top; mutants 30 of 30 and 20 of 20 caught in the lane, 29 of 30 and 19
-of 20 at the top. The top's two survivors are in base logic: a row mask
-bit that the parser never sets alone, and a descriptor ready term of one
-lane whose loss slows that lane's dispatch by less than the dispatch_rate
-run's 1% margin. Planned and not
-built: the ECO netlists, the proof of the ECO netlist against the patched
-RTL, the layouts under ``build/aligned/sce_lane`` and
-``build/aligned/sce_top``, the lane views and the layout sign-off groups.
+signoff-ci-lane-aligned`` and ``signoff-ci-top-aligned``. Their results on
+the patched RTL are given below.
+
+=====================  ========================  ========================
+Group                  Lane                      Top
+=====================  ========================  ========================
+Lines covered          100% (761 of 761)         99.7% (1,000 of 1,003)
+Branches covered       100% (232 of 232)         99.1% (340 of 343)
+Mutants caught         30 of 30                  29 of 30
+Control mutants        20 of 20                  19 of 20
+caught
+=====================  ========================  ========================
+
+All groups pass at both levels. The top's two survivors are in base logic:
+a row mask bit that the parser never sets alone, and a descriptor ready
+term of one lane whose loss slows that lane's dispatch by less than the
+dispatch_rate run's 1% margin. Planned and not built: the ECO netlists,
+the proof of the ECO netlist against the patched RTL, the layouts under
+``build/aligned/sce_lane`` and ``build/aligned/sce_top``, the lane views and
+the layout sign-off groups.
 
 13 Verification status
 ======================
