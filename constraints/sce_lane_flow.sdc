@@ -88,5 +88,8 @@ set_output_delay {*}$outside -min 0       [get_ports scan_out[*]]
 # Scan enable and test mode are static in functional operation, and the
 # tester changes scan enable only between shift and capture, at the
 # 10 ns test clock. Their setup paths at the functional period are
-# false; their hold paths stay timed.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# false; their hold paths stay timed. The timing views keep the setup
+# arc of scan_en, which the top times in shift mode.
+if {![info exists ::lane_views]} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

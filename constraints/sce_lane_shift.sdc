@@ -15,10 +15,10 @@ set_clock_uncertainty -hold  8  [get_clocks clk_core]
 # =====================================================================
 # Mode
 # =====================================================================
-# Shift mode: the tester holds scan enable high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
 # Shift mode: the tester holds test mode high for the whole scan test.
 set_case_analysis 1 [get_ports test_mode]
+# scan_en has no case analysis, so that its setup and hold into every
+# scan flop and clock gate are timed against the shift clock.
 
 # =====================================================================
 # Derates

@@ -20,10 +20,10 @@ set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_noc}]
 # =====================================================================
 # Mode
 # =====================================================================
-# Shift mode: the tester holds scan enable high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
 # Shift mode: test mode is high, so the reset pins bypass their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
+# scan_en has no case analysis, so that its setup and hold into every
+# scan flop, clock gate and lane are timed against the shift clocks.
 
 # =====================================================================
 # Derates
@@ -76,6 +76,8 @@ set noc_scan_out  [get_ports {scan_out[36] scan_out[37]}]
 
 set_input_delay  {*}$core_outside -max $core_test [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core_outside -min 0          [get_ports {scan_en test_mode}]
+set_input_delay  {*}$noc_outside  -max $noc_test  -add_delay [get_ports scan_en]
+set_input_delay  {*}$noc_outside  -min 0          -add_delay [get_ports scan_en]
 set_input_delay  {*}$core_outside -max $core_test $core_scan_in
 set_input_delay  {*}$core_outside -min 0          $core_scan_in
 set_output_delay {*}$core_outside -max $core_test $core_scan_out
@@ -84,6 +86,24 @@ set_input_delay  {*}$noc_outside  -max $noc_test  $noc_scan_in
 set_input_delay  {*}$noc_outside  -min 0          $noc_scan_in
 set_output_delay {*}$noc_outside  -max $noc_test  $noc_scan_out
 set_output_delay {*}$noc_outside  -min 0          $noc_scan_out
+
+# scan_en reaches the registers and clock gates of both clocks, and
+# each clock times it from its own input delay above. A path that
+# leaves on one clock's delay and ends at the other clock's register
+# counts one clock's tree against the other's and is no real crossing.
+# Such paths keep a bound of one shift period and have no hold relation.
+
+# clk_noc's delay into clk_core registers and the lanes
+set_max_delay -ignore_clock_latency $core_period \
+    -from [get_clocks clk_noc] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -hold \
+    -from [get_clocks clk_noc] -through [get_ports scan_en] -to [get_clocks clk_core]
+
+# clk_core's delay into clk_noc registers and gates
+set_max_delay -ignore_clock_latency $noc_period \
+    -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_noc]
+set_false_path -hold \
+    -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_noc]
 
 # =====================================================================
 # Resets

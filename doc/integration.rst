@@ -144,18 +144,24 @@ uncertainty.
      - chain
      - 6.5 ns (65%) max, 0 min
      - 3,465 ps
+   * - ``scan_en`` (shift mode)
+     - core and NoC
+     - 1.0 ns (10%) max, 0 min
+     - 8,965 ps
 
 The NoC inputs are driven by a ``BUFx4_ASAP7_75t_R`` and the NoC outputs
 load 5 fF. The lane's ports see the same driver and 4 fF. Lane budgets are
 counted from the mean clock arrival at the lane's registers, so the lane's
 own 190 ps tree is not part of them. Each scan port is timed on the clock of
-its chain (``clk_core`` for chains 0 to 35, ``clk_noc`` for 36 and 37).
+its chain (``clk_core`` for chains 0 to 35, ``clk_noc`` for 36 and 37), and
+``scan_en`` on both clocks, with the same budget on each.
 
 ``m_axis_*`` comes from the egress FIFO's read multiplexer without an output
 register. The chip's path from these ports to its first register must fit
-in the 450 ps output delay. ``scan_en`` and ``test_mode`` are constant within
-each mode (0 in functional mode and 1 in shift), and the reset pins are
-asynchronous, so none of them has a budget.
+in the 450 ps output delay. ``test_mode`` is constant within each mode (0 in
+functional mode and 1 in shift) and the reset pins are asynchronous, so none
+of them has a budget. ``scan_en`` is 0 in functional mode and has its budget
+in shift mode only.
 
 7 Test
 ======
@@ -168,14 +174,13 @@ pattern takes at least 2,176 shift cycles. In shift mode ``scan_en`` and
 ``test_mode`` are 1, every clock gate is open, and the reset synchronizers
 are bypassed. Reset synchronizer flops are not on any chain.
 
-At the top, ``scan_en`` reaches the top's scan flops, its clock gates and
-the lanes' ``scan_en`` pins through a buffer tree. On the routed top of run
-T10 its latest arrival at any of these, counted from the pin, is 1.40 ns at
-the SS corner (the repair stage's report, on the flow's extraction); each
-lane's own tree adds to that for the lane's flops, and was not measured
-this way. A tester that changes ``scan_en`` between shift and capture must
-therefore do so well ahead of the next clock edge. Neither sign-off mode
-times this, since both hold ``scan_en`` constant.
+The tester changes ``scan_en`` between shift and capture within its budget
+in section 6, from the rising edge of the shift clocks to 1.0 ns after it,
+both counted at the registers' mean clock arrival. Behind the pin the
+signal takes up to 1.57 ns at SS to reach a lane's ``scan_en`` pin (the
+repair stage's report on the flow's extraction), and the lane's own tree
+adds to that inside the lane. Sign-off's shift mode times the whole path
+into every scan flop and clock gate at both levels.
 
 8 Power
 =======

@@ -8,22 +8,20 @@
 # tree in both modes, found pins over the slew limit there.
 #
 # This stage frees scan_en, counts the limit violations on the
-# extracted wires of the routed layout, has repair_design mend slew,
-# capacitance and fanout on the nets of the scan enable tree with the
-# flow's margins, legalizes the new and resized cells with all others
-# held, routes the touched nets again, fills the rows and counts anew.
-# Every other net is kept from the repair by dont_touch for its length:
-# a first trial of this stage let repair_design see the whole design,
-# and its margins on extracted wires had it repair 638 nets, where the
-# tree alone takes 504, which took the worst setup slack (a lane output
-# into the egress FIFO) from +59.7 to +12.4 ps. Only repair_design runs
-# with scan_en free: it works on limits, not on paths. Timing repair
+# extracted wires of the routed layout, buffers the scan_en port, has
+# repair_design mend slew, capacitance and fanout on the nets of the
+# scan enable tree with the flow's margins, repairs the tree's hold as
+# the shift mode times it, legalizes the new and resized cells with all
+# others held, routes the touched nets again, fills the rows and counts
+# anew. Every other net is kept from the repair by dont_touch for its
+# length: a first trial of this stage let repair_design see the whole
+# design, and its margins on extracted wires had it repair 638 nets,
+# where the tree alone takes 504, which took the worst setup slack (a
+# lane output into the egress FIFO) from +59.7 to +12.4 ps. Setup repair
 # does not run here, since with scan_en free the functional constraints
 # time it as a clk_core input into every scan enable pin within one
-# period and into the clk_noc clock gates as a crossing, paths that
-# neither sign-off mode has because both hold scan_en constant (they
-# miss by up to 2.2 ns). The slack after the stage is the final
-# report's.
+# functional period, which the shift mode times within its 10 ns. The
+# slack after the stage is the final report's.
 #
 # It reads 5_3_fillcell.odb and writes 5_route.odb, which the flow's
 # finishing steps take from there.
@@ -184,7 +182,27 @@ puts $report [format "%-36s %d" "Nets held from the repair" [llength $others]]
 puts $report ""
 
 global_route -start_incremental
+
+# The flow's port buffering passed over scan_en, which its constraints
+# hold by case analysis, so the tree hung on the pin itself. The shift
+# mode times scan_en, and its port gets a buffer like any other.
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R \
+    -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+
 repair_design_helper
+
+# Hold of the scan enable tree as the shift mode times it: scan_en from
+# an input delay of 0 at each clock's mean arrival into the scan enable
+# pins and clock gates of that clock. The flow's constraints give it a
+# delay on clk_core only, so clk_noc's is added, and as in the shift
+# constraints neither clock's delay is timed into the other's registers.
+# Only the tree's nets can take hold buffers here.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival clk_noc] -min 0 -add_delay [get_ports scan_en]
+set_false_path -hold -from [get_clocks clk_noc] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_noc]
+repair_timing -hold -hold_margin 10 -verbose
+
 foreach net $others {
     $net setDoNotTouch 0
 }
