@@ -19,16 +19,15 @@ ECO_LANE_FLOW = $(LANE_FLOW) WORK_HOME=$(ECO_LANE_WORK) FLOW_VARIANT=aligned
 # =====================================================================
 # Netlist edits
 # =====================================================================
-# The patched RTL's synthesis against the base's, on the routed base
-# netlist
+# The patched RTL's synthesis against the routed base netlist
 # The base's files are named in full here, since this file is read
 # before the Makefile sets the lane's variables.
-$(ECO_LANE_EDITS): $(ECO_LANE_NETLIST) $(BUILD)/sce_lane/synth/sce_lane.v $(BUILD)/sce_lane/final/sce_lane.v \
+$(ECO_LANE_EDITS): $(ECO_LANE_NETLIST) $(BUILD)/sce_lane/final/sce_lane.v \
                    $(ROOT)/flow/common/eco_netlist.py
 	mkdir -p $(ECO_LANE_BUILD)
-	$(PYTHON) $(ROOT)/flow/common/eco_netlist.py --base $(LANE_NETLIST) --new $(ECO_LANE_NETLIST) \
+	$(PYTHON) $(ROOT)/flow/common/eco_netlist.py --new $(ECO_LANE_NETLIST) \
 	    --layout $(LANE_FINAL)/sce_lane.v --lef $(ECO_CELL_LEFS) --liberty $(LANE_CELL_LIBS) \
-	    --prefix eco --out $@
+	    --keep-port 'scan_out*' --prefix eco --out $@
 
 eco-edits-lane: $(ECO_LANE_EDITS)
 

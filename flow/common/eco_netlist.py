@@ -2,16 +2,19 @@
 # ---------------------------------------------------------------------
 # eco_netlist.py  Netlist edits of a functional ECO
 # ---------------------------------------------------------------------
-"""Compares the synthesized netlists of the base and the changed RTL and
-writes the edits that turn the routed base netlist into the changed
-design, as Tcl calls for the ECO stage. Registers, clock gates and macros
-are matched by name; every other net by the structure of its fan-in cone
-up to them. The fan-in cone of each register, clock gate, macro pin or
-output whose cone changed is copied from the new netlist, down to nets
-that the routed netlist already has. Exits 1 when the change needs an
-edit that the stage cannot make, and 2 on an unreadable input."""
+"""Compares the synthesized netlist of the changed RTL with the routed
+base netlist and writes the edits that turn the routed netlist into the
+changed design, as Tcl calls for the ECO stage. Registers, clock gates
+and macros are matched by name. The fan-in cone of each register, clock
+gate, macro pin or output whose function changed is copied from the new
+netlist, down to nets of the routed netlist with the same function.
+Functions are read off the routed netlist itself, since its repair
+buffers and inverters may carry a net's name over to its complement.
+Exits 1 when the change needs an edit that the stage cannot make, and 2
+on an unreadable input."""
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import random
@@ -226,10 +229,10 @@ def endpoints(netlist, outputs):
 # Synthesis restructures logic well away from a change, so a cone whose
 # structure differs is often the same function. Such an endpoint is
 # taken as unchanged when both cones read the same leaves and agree on
-# every one of PATTERNS random patterns of those leaves. The ECO netlist
+# every one of PATTERNS (262,144) random patterns of those leaves. The ECO netlist
 # is proved against the changed RTL afterwards, which catches a cone
 # that the patterns missed.
-PATTERNS = 8192
+PATTERNS = 1 << 18
 MASK = (1 << PATTERNS) - 1
 
 
@@ -268,8 +271,22 @@ class Simulation:
 
     @staticmethod
     def pattern(key):
+        """Random bits for one leaf. A quarter of the patterns are even, and
+        the others lean to 0 or 1 (1 in 8, 7 in 8, 1 in 32), so that
+        counters and comparisons meet their end values too."""
         seed = int.from_bytes(hashlib.sha256(repr(key).encode()).digest()[:8], "little")
-        return random.Random(seed).getrandbits(PATTERNS)
+        draw = random.Random(seed)
+        quarter = PATTERNS // 4
+        mask = (1 << quarter) - 1
+
+        def bits():
+            return draw.getrandbits(quarter)
+
+        even = bits()
+        sparse = bits() & bits() & bits()
+        dense = (bits() | bits() | bits()) & mask
+        rare = bits() & bits() & bits() & bits() & bits()
+        return even | sparse << quarter | dense << 2 * quarter | rare << 3 * quarter
 
     def value(self, net):
         stack = [net]
@@ -337,6 +354,8 @@ class Eco:
             key = self.base_structure.of(net)
             self.known.setdefault(key, net)
         self.built = {}
+        self.unsafe = set()
+        self.kept = set()
         self.functional = None
         self.lines = []
         self.cells = 0
@@ -375,7 +394,9 @@ class Eco:
             self.built[net] = result
             return result
         key = self.new_structure.of(net)
-        reused = self.layout_net(self.known[key]) if key in self.known else None
+        reused = None
+        if key in self.known and self.known[key] not in self.unsafe:
+            reused = self.layout_net(self.known[key])
         if reused is None and self.functional is not None:
             reused = self.functional_match(net)
         if reused is None and net in self.new.drivers:
@@ -473,7 +494,6 @@ class Eco:
                 if point[0] not in {key[0] for key in new_points}:
                     raise Unsupported(f"{point[0]} is gone from the new netlist")
 
-        rewired = []
         for leaf, pin in changed:
             if leaf == "port":
                 raise Unsupported(f"output port {pin} changed, which the stage does not rewire")
@@ -481,8 +501,22 @@ class Eco:
                 raise Unsupported(f"{leaf} changed its clock")
             if leaf not in self.layout_leaf:
                 raise Unsupported(f"{leaf} is not in the routed netlist")
-            rewired += self.descend(new_points[(leaf, pin)], base_points[(leaf, pin)],
-                                    (self.layout_leaf[leaf], pin))
+
+        # The cells that stay and take new inputs change the function of
+        # every net behind them, which then may not be reused, and may in
+        # turn change more. The plan is made again until it holds.
+        while True:
+            self.kept = set()
+            plan = []
+            for leaf, pin in changed:
+                plan += self.descend(new_points[(leaf, pin)], base_points[(leaf, pin)],
+                                     (self.layout_leaf[leaf], pin))
+            unsafe = self.forward_cone(self.kept)
+            if unsafe <= self.unsafe:
+                break
+            self.unsafe |= unsafe
+        self.functional = {value: net for value, net in self.functional.items() if net not in self.unsafe}
+        rewired = [(instance, pin, self.build(new_net)) for instance, pin, new_net in plan]
 
         # New flops last, so their data cones are built like any other
         added = 0
@@ -499,12 +533,12 @@ class Eco:
         return changed
 
     def descend(self, new_net, base_net, sink):
-        """Rewires for one input that must change. Where the base and the
-        new cone have a cell of the same function here, and the base
-        cell drives this input alone, the base cell stays and only its
-        inputs that changed are followed; otherwise the input takes a
-        copy of the new cone."""
-        if self.functional is not None and \
+        """Rewires for one input that must change, as (instance, pin, new
+        net). Where the base and the new cone have a cell of the same
+        function here, and the base cell drives this input alone, the base
+        cell stays and only its inputs that changed are followed;
+        otherwise the input takes a copy of the new cone."""
+        if base_net not in self.unsafe and \
                 self.new_simulation.value(new_net) == self.base_simulation.value(base_net):
             return []
         if self.base_structure.leaf_key(base_net) is None and self.new_structure.leaf_key(new_net) is None \
@@ -516,13 +550,34 @@ class Eco:
             if base_kind and new_kind and base_kind.group(1) == new_kind.group(1) \
                     and self.base.drivers[base_net][1] == self.new.drivers[new_net][1]:
                 instance = self.base.drivers[base_net][0]
+                self.kept.add(instance)
                 edits = []
                 for pin in sorted(base_pins):
                     if is_output(self.outputs, base_cell, pin):
                         continue
                     edits += self.descend(new_pins[pin], base_pins[pin], (instance, pin))
                 return edits
-        return [(sink[0], sink[1], self.build(new_net))]
+        return [(sink[0], sink[1], new_net)]
+
+    def forward_cone(self, instances):
+        """Base nets whose function follows from the given cells' outputs,
+        up to the next registers."""
+        nets, todo = set(), list(instances)
+        seen = set()
+        while todo:
+            name = todo.pop()
+            if name in seen:
+                continue
+            seen.add(name)
+            cell, pins = self.base.cells[name]
+            for pin, net in pins.items():
+                if not is_output(self.outputs, cell, pin) or net in nets:
+                    continue
+                nets.add(net)
+                for load, _ in self.base.loads.get(net, []):
+                    if not is_leaf(self.base.cells[load][0]):
+                        todo.append(load)
+        return nets
 
     def clock_root(self, net):
         """The clock port or clock gate that a new flop's clock comes from."""
@@ -599,23 +654,25 @@ def write_cones(netlist, structure, points, module, path, extra_inputs=()):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", type=Path, required=True, help="synthesized netlist of the base RTL")
     parser.add_argument("--new", type=Path, required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--layout", type=Path, required=True, help="netlist of the routed base layout")
     parser.add_argument("--lef", type=Path, nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--liberty", type=Path, nargs="+", required=True, help="cell Liberty files")
     parser.add_argument("--prefix", default="eco", help="name prefix of new cells and nets")
+    parser.add_argument("--keep-port", nargs="*", default=[], help="output ports that the ECO leaves as they are")
     parser.add_argument("--out", type=Path, required=True, help="Tcl file of edits")
     parser.add_argument("--cones", type=Path, help="folder for the cones of the changed endpoints")
     parser.add_argument("--unchanged", type=Path, help="endpoints proved unchanged, one a line")
     arguments = parser.parse_args()
     try:
         outputs = output_pins(arguments.lef)
-        base = Netlist(arguments.base, outputs)
         new = Netlist(arguments.new, outputs)
         layout = Netlist(arguments.layout, outputs)
+        base = layout
         eco = Eco(base, new, layout, outputs, arguments.prefix)
-        changed = eco.structural_changes()
+        changed = [point for point in eco.structural_changes()
+                   if point[0] != "port" or not any(fnmatch.fnmatchcase(point[1], pattern)
+                                                    for pattern in arguments.keep_port)]
         functions = liberty_functions(arguments.liberty)
         base_simulation = Simulation(base, eco.base_structure, functions)
         new_simulation = Simulation(new, eco.new_structure, functions)
@@ -647,7 +704,7 @@ def main():
         print(f"eco_netlist: {error}")
         return 1
 
-    header = [f"# Generated by flow/common/eco_netlist.py from {arguments.base.name} and {arguments.new.name}",
+    header = [f"# Generated by flow/common/eco_netlist.py from {arguments.new.name} and {arguments.layout.name}",
               f"# {len(changed)} changed endpoints, {eco.cells} new cells, {len(eco.flops)} new flops"]
     header += [f"#   changed {leaf} {pin}" for leaf, pin in changed]
     arguments.out.write_text("\n".join(header + eco.lines) + "\n")
