@@ -227,6 +227,16 @@ lane-clock-report:
 	    LAYOUT_ODB=$(LANE_RESULTS)/$(LANE_CLOCK_STAGE).odb REPORT=$(LANE_BUILD)/clock_$(LANE_CLOCK_STAGE).txt \
 	    $(if $(filter 6_final,$(LANE_CLOCK_STAGE)),LAYOUT_SPEF=$(LANE_RESULTS)/6_final.spef)
 
+# Arrival, depth and fanout of scan_en on the final layout at each
+# corner, with the shift constraints
+.PHONY: scan-enable-tree-lane
+scan-enable-tree-lane:
+	for corner in slow fast; do \
+	    $(LANE_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/scan_enable_tree.tcl RUN_LOG_NAME_STEM=scan_enable_tree_$$corner \
+	        CORNERS=$$corner LAYOUT_ODB=$(LANE_RESULTS)/6_final.odb LAYOUT_SPEF=$(LANE_RESULTS)/6_final.spef \
+	        TREE_SDC=$(ROOT)/constraints/sce_lane_shift.sdc REPORT=$(LANE_BUILD)/scan_enable_tree_$$corner.txt || exit 1; \
+	done
+
 # =====================================================================
 # Sign-off
 # =====================================================================

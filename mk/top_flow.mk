@@ -297,3 +297,16 @@ ci-flow-top: place-top
 .PHONY: clean-top
 clean-top:
 	rm -rf $(TOP_BUILD)
+
+# =====================================================================
+# Scan enable tree
+# =====================================================================
+# Arrival, depth and fanout of scan_en on the final layout at each
+# corner, with the shift constraints
+.PHONY: scan-enable-tree-top
+scan-enable-tree-top:
+	for corner in slow fast; do \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/scripts/scan_enable_tree.tcl RUN_LOG_NAME_STEM=scan_enable_tree_$$corner \
+	        CORNERS=$$corner LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_SPEF=$(TOP_RESULTS)/6_final.spef \
+	        TREE_SDC=$(TOP_SHIFT_SDC) REPORT=$(TOP_BUILD)/scan_enable_tree_$$corner.txt || exit 1; \
+	done
