@@ -47,8 +47,9 @@ Planned size                     48,000 cells per lane, 24,000 at the top
 The core clock runs the lanes, the parser, dispatch, the merge and the core
 side of both FIFOs. The NoC clock runs only the NoC side of the two FIFOs and
 the ingress packet tracker. The two clocks are asynchronous. In the ``func``
-mode ``scan_en`` and ``test_mode`` are 0. In the ``shift`` mode both are held
-at 1 and the tester drives both clock pins at 10 ns.
+mode ``scan_en`` and ``test_mode`` are 0. In the ``shift`` mode ``test_mode``
+is held at 1, the tester drives both clock pins at 10 ns, and ``scan_en`` is
+timed from an input delay on each shift clock (section 10).
 
 Every register resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset. Each reset pin reaches each clock domain through a
@@ -547,11 +548,15 @@ that case analysis the timer gives its tree no transitions, so placement,
 tree and routing repairs never buffer it: the routed top of run T9 had 91
 pins over the 0.32 ns slew limit on the flow's extraction, up to 376 ps.
 The top's flow therefore ends with a repair stage on the routed layout,
-with ``scan_en`` free and only the tree's nets open to change; on run T10
-it leaves no pin over a limit and the tree's latest arrival at 1.40 ns at
-SS (runs/top_signoff.rst). Both sign-off modes hold ``scan_en`` constant,
-so its delay is not timed; the integration notes give the tester's
-margin.
+with ``scan_en`` free and only the tree's nets open to change. It
+buffers the ``scan_en`` port, mends slew on the tree and repairs the
+tree's hold as the shift mode times it. The shift mode leaves
+``scan_en`` free with its budget on each shift clock (10% of the period at
+the top, 65% at the lane), so sign-off times its setup and hold into every
+scan flop and clock gate at both levels; on the top rebuilt in this way the
+tree's latest arrival is 1.57 ns at SS, over 23 buffer levels, and the
+lane's 2.11 ns over 21 (runs/scan_enable_timing.rst). The integration notes
+give the tester's budget.
 
 11 Reset of one domain
 ======================
@@ -836,7 +841,7 @@ Flat insertion delay and skew            ``make clock-tree-check``, top run T10 
 Flat setup and hold, func mode           ``make flat-timing``, top run T10           +60.5 ps, +12.6 ps
 Static IR drop                           Sign-off, lane run 9 and top run T10        0.56%, 1.35%
 Scan shift through every chain           ``make own-signoff``, top run T10           42 of 42 chains
-Scan enable tree, latest arrival, SS     Repair stage report, top run T10            1.40 ns
+Scan enable tree, latest arrival, SS     ``make scan-enable-tree-top``, ``-lane``    1.57 ns, 2.11 ns
 Loop trace                               ``make loop-trace``                         identical
 Aligned rev., words per 1,000 cycles     Lane and top runs workload, patched RTL,    1,000 and 1,000
                                          ``ALIGN_ROWS`` set and clear                (both values)
