@@ -4,9 +4,8 @@
 # ---------------------------------------------------------------------
 # The revision's RTL and benches are the patched copies that
 # `make aligned-sources` writes under build/aligned (mk/aligned.mk), with
-# the same locked limits as the base. Only the function groups (lock,
-# design, bench, coverage, mutants) run for now; the layout files named
-# below are made later by the ECO.
+# the same locked limits as the base. The layout is the ECO on the base's
+# routed lane (mk/eco.mk).
 
 include = "signoff/sce_lane.limits.toml"
 design  = "designs/sce_lane_aligned.json"
@@ -20,9 +19,27 @@ build   = "build/aligned/sce_lane"
 # Layout results
 # =====================================================================
 [files]
-synth = "$build/synth/sce_lane.v"
+synth = "build/aligned/synth/sce_lane.v"
 def   = "$build/final/sce_lane.def"
 gds   = "$build/final/sce_lane.gds"
+
+# =====================================================================
+# ECO
+# =====================================================================
+# The revision starts from the base's routed layout. Its new flops join
+# the clock tree's existing leaves, so the tree keeps its cells and
+# places and gains only those sinks.
+[frozen]
+start  = "build/sce_lane/final/sce_lane.def"
+keep   = ["clock_tree", "pins", "pin_order", "outline"]
+except = ["u_config.align_rows*", "u_span_queue.select_end*", "u_span_queue.g_entry*stored*5[23]*",
+          "u_bank_scheduler.span_pad*"]
+reason = "the revision's new flops, each clocked from the nearest leaf of its clock"
+
+[[goal]]
+figure = "eco_cells"
+value  = "cells_added + cells_moved"
+max    = 250
 
 # =====================================================================
 # Modes
