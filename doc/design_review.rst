@@ -50,12 +50,14 @@ named as in the testbenches, and runs/ holds the records of the flow runs.
        with the new setting. With the aligned-row bit, offsets and data then
        disagree.
      - The lane reports ``idle``, and the top writes configuration only to an
-       idle lane (tightened by S1). The ECO carries each row's pad count
-       with its last read.
+       idle lane (tightened by S1). In the aligned-row revision the pad
+       rides with the row's last kept span through the span queue to the
+       bank scheduler (specification, section 12.2).
      - Top run config_after_last, which writes configuration right after a
-       column's last descriptor. The lane testbench fails on a write while
-       ``idle`` is low; the top testbench cannot see a lane's ``idle`` and
-       checks the outcome.
+       column's last descriptor; on the aligned revision's patched RTL it
+       changes ``ALIGN_ROWS`` there. The lane testbench fails on a write
+       while ``idle`` is low; the top testbench cannot see a lane's
+       ``idle`` and checks the outcome.
    * - R4
      - medium
      - With ``BANKS`` = 6, a 64-byte fill beat maps two words each onto banks
