@@ -10,7 +10,8 @@ LOOP_TRACE_DIR     := $(BUILD)/loop_trace
 LOOP_TRACE_TB      := $(ROOT)/tests/loop_trace/lane_trace_tb.sv
 LOOP_TRACE_COMPARE := $(ROOT)/tests/loop_trace/compare.py
 LOOP_TRACE_MODELS  := $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
-LOOP_TRACE_FLAGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module lane_trace_tb
+LOOP_TRACE_JOBS    ?= 4
+LOOP_TRACE_FLAGS   := --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(LOOP_TRACE_JOBS) --top-module lane_trace_tb
 LOOP_TRACE_SOURCES := $(addprefix $(ROOT)/,$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(ROOT)/rtl/lane_files.f 2>/dev/null))
 
 # One entry per run: name, then the harness plusargs
@@ -19,7 +20,15 @@ LOOP_TRACE_RUNS := \
     "workload_stalls +case=tests/cases/lane_workload +stall=40 +seed=3" \
     "backpressure +case=tests/cases/lane_backpressure +stall=70 +pace=30 +seed=5"
 
-.PHONY: loop-trace loop-trace-fails
+# Cases of the aligned-row revision (ALIGNED_CASES in aligned.mk). They
+# write ALIGN_ROWS themselves, and lane_aligned changes it between columns.
+LOOP_ALIGNED_RUNS := \
+    "workload +case=$(ALIGNED_CASES)/lane_workload" \
+    "workload_stalls +case=$(ALIGNED_CASES)/lane_workload +stall=40 +seed=3" \
+    "backpressure +case=$(ALIGNED_CASES)/lane_backpressure +stall=70 +pace=30 +seed=5" \
+    "aligned +case=$(ALIGNED_CASES)/lane_aligned +stall=20 +pace=10 +seed=1"
+
+.PHONY: loop-trace loop-trace-fails loop-trace-aligned
 
 # =====================================================================
 # Builds
@@ -31,35 +40,50 @@ $(LOOP_TRACE_DIR)/reference.f: $(ROOT)/rtl/lane_files.f
 	sed 's:^rtl/lane_prefix_sum.sv$$:rtl/reference/lane_prefix_sum.sv:' $< > $@
 	grep -qx 'rtl/reference/lane_prefix_sum.sv' $@ || { echo "no prefix sum in $<"; rm -f $@; exit 1; }
 
-# build_trace NAME FILE_LIST
+# build_trace NAME FILE_LIST SOURCE_DIR
 define build_trace
 	rm -rf $(LOOP_TRACE_DIR)/$(1) && mkdir -p $(LOOP_TRACE_DIR)/$(1)
-	cd $(ROOT) && verilator $(LOOP_TRACE_FLAGS) -Irtl -Mdir $(LOOP_TRACE_DIR)/$(1) -o Vlane_trace \
+	cd $(ROOT) && verilator $(LOOP_TRACE_FLAGS) -I$(3) -Mdir $(LOOP_TRACE_DIR)/$(1) -o Vlane_trace \
 	    -f $(2) $(LOOP_TRACE_MODELS) $(LOOP_TRACE_TB) > $(LOOP_TRACE_DIR)/$(1)/build.log 2>&1 \
 	    || { tail -n 30 $(LOOP_TRACE_DIR)/$(1)/build.log; exit 1; }
 endef
 
 $(LOOP_TRACE_DIR)/delivered/Vlane_trace: $(ROOT)/rtl/lane_files.f $(LOOP_TRACE_SOURCES) $(LOOP_TRACE_MODELS) $(LOOP_TRACE_TB)
-	$(call build_trace,delivered,$(ROOT)/rtl/lane_files.f)
+	$(call build_trace,delivered,$(ROOT)/rtl/lane_files.f,rtl)
 
 $(LOOP_TRACE_DIR)/reference/Vlane_trace: $(LOOP_TRACE_DIR)/reference.f $(LOOP_TRACE_SOURCES) \
                                          $(ROOT)/rtl/reference/lane_prefix_sum.sv $(LOOP_TRACE_MODELS) $(LOOP_TRACE_TB)
-	$(call build_trace,reference,$(LOOP_TRACE_DIR)/reference.f)
+	$(call build_trace,reference,$(LOOP_TRACE_DIR)/reference.f,rtl)
+
+# The aligned-row copy is searched for modules in its own folder, so that
+# a module missing from its list is not taken from rtl/ instead.
+$(LOOP_TRACE_DIR)/aligned/reference.f: $(ALIGNED_SOURCES)
+	mkdir -p $(@D)
+	sed 's:^$(ALIGNED_RTL)/lane_prefix_sum.sv$$:$(ALIGNED_RTL)/reference/lane_prefix_sum.sv:' $(ALIGNED_LANE_FILES) > $@
+	grep -qx '$(ALIGNED_RTL)/reference/lane_prefix_sum.sv' $@ || { echo "no prefix sum in $(ALIGNED_LANE_FILES)"; rm -f $@; exit 1; }
+
+$(LOOP_TRACE_DIR)/aligned/delivered/Vlane_trace: $(ALIGNED_SOURCES) $(LOOP_TRACE_MODELS) $(LOOP_TRACE_TB)
+	$(call build_trace,aligned/delivered,$(ROOT)/$(ALIGNED_LANE_FILES),$(ALIGNED_RTL))
+
+$(LOOP_TRACE_DIR)/aligned/reference/Vlane_trace: $(LOOP_TRACE_DIR)/aligned/reference.f $(ALIGNED_SOURCES) \
+                                                 $(LOOP_TRACE_MODELS) $(LOOP_TRACE_TB)
+	$(call build_trace,aligned/reference,$(LOOP_TRACE_DIR)/aligned/reference.f,$(ALIGNED_RTL))
 
 # =====================================================================
 # Runs and comparison
 # =====================================================================
 # A run that did not reach its end leaves no trace, so a crash or a hang
 # in one build cannot pass as a difference-free short trace.
-loop-trace: $(LOOP_TRACE_DIR)/delivered/Vlane_trace $(LOOP_TRACE_DIR)/reference/Vlane_trace
+# compare_traces DIR RUNS
+define compare_traces
 	@cd $(ROOT) && failed=0; \
-	for entry in $(LOOP_TRACE_RUNS); do \
+	for entry in $(2); do \
 	    set -- $$entry; name=$$1; shift; \
 	    for build in reference delivered; do \
-	        log=$(LOOP_TRACE_DIR)/$$name.$$build.log; \
-	        trace=$(LOOP_TRACE_DIR)/$$name.$$build.trace; \
+	        log=$(1)/$$name.$$build.log; \
+	        trace=$(1)/$$name.$$build.trace; \
 	        rm -f $$trace; \
-	        $(LOOP_TRACE_DIR)/$$build/Vlane_trace "$$@" > $$log 2>&1; \
+	        $(1)/$$build/Vlane_trace "$$@" > $$log 2>&1; \
 	        if grep -q '^DONE ' $$log && ! grep -q '^FAIL ' $$log; then \
 	            sed -n 's/^TRACE //p' $$log > $$trace; \
 	        else \
@@ -67,10 +91,18 @@ loop-trace: $(LOOP_TRACE_DIR)/delivered/Vlane_trace $(LOOP_TRACE_DIR)/reference/
 	        fi; \
 	    done; \
 	    printf '%-18s ' $$name; \
-	    $(PYTHON) $(LOOP_TRACE_COMPARE) $(LOOP_TRACE_DIR)/$$name.reference.trace \
-	        $(LOOP_TRACE_DIR)/$$name.delivered.trace --min-cycles 2000 --min-words 1000 || failed=1; \
+	    $(PYTHON) $(LOOP_TRACE_COMPARE) $(1)/$$name.reference.trace \
+	        $(1)/$$name.delivered.trace --min-cycles 2000 --min-words 1000 || failed=1; \
 	done; \
 	exit $$failed
+endef
+
+loop-trace: $(LOOP_TRACE_DIR)/delivered/Vlane_trace $(LOOP_TRACE_DIR)/reference/Vlane_trace
+	$(call compare_traces,$(LOOP_TRACE_DIR),$(LOOP_TRACE_RUNS))
+
+loop-trace-aligned: $(LOOP_TRACE_DIR)/aligned/delivered/Vlane_trace $(LOOP_TRACE_DIR)/aligned/reference/Vlane_trace \
+                    $(ALIGNED_CASES_DONE)
+	$(call compare_traces,$(LOOP_TRACE_DIR)/aligned,$(LOOP_ALIGNED_RUNS))
 
 # The comparison must reject a delivered trace with one changed cycle, an
 # empty trace and one cut short.

@@ -154,4 +154,5 @@ Record                          Runs           Subject
 ``top_signoff.rst``             T6, T8 to T10  Sign-off failures, the repair stage, the final run
 ``top_boundary_hold.rst``       T10            Hold into the lanes: sign-off against flat timing
 ``scan_enable_timing.rst``      T10, T11       scan_en timed in shift mode, its port and hold
+``offset_loop.rst``             9              Offset loop trace, timing and placement
 ==============================  =============  ====================================================
