@@ -10,8 +10,9 @@ gate, macro pin or output whose function changed is copied from the new
 netlist, down to nets of the routed netlist with the same function.
 Functions are read off the routed netlist itself, since its repair
 buffers and inverters may carry a net's name over to its complement.
-Exits 1 when the change needs an edit that the stage cannot make, and 2
-on an unreadable input."""
+Every claim that two functions are equal is either structural or
+proved by z3. Exits 1 when the change needs an edit that the stage
+cannot make, and 2 on an unreadable input."""
 
 import argparse
 import fnmatch
@@ -19,7 +20,9 @@ import gzip
 import hashlib
 import random
 import re
+import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
@@ -28,6 +31,11 @@ DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s*(\[(\d+):(\d+)\])?\s*
 FUNCTION = re.compile(r"^(.*?)x(?:p?\d+\w*)_ASAP7_75t_(\w+)$")
 LEAF = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
 FLOP = re.compile(r"^DFFHQNx(\d+)_ASAP7_75t_(\w+)$")
+LIBERTY_CELL = re.compile(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)")
+LIBERTY_PIN = re.compile(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)")
+LIBERTY_FUNCTION = re.compile(r'\s*function\s*:\s*"([^"]*)"')
+TOKEN = re.compile(r"\s*([A-Za-z_][\w\[\]]*|[01]|[!'*&+|^()])")
+Z3 = "/usr/bin/z3"
 
 
 class Unreadable(Exception):
@@ -157,14 +165,34 @@ def is_leaf(cell):
 # Cone structure
 # =====================================================================
 class Structure:
-    """Signature of every net: its driver's function and pin over the
-    signatures of the driver's inputs, down to ports, constants and
-    leaf cells (registers, clock gates and macros) by name."""
+    """Signature of every net: its driver's function over the signatures
+    of the driver's inputs, down to ports, constants and leaf cells
+    (registers, clock gates and macros) by name. Buffers are wires and
+    an inverter of an inverter is its input's input. Signatures are
+    numbers from one table that every netlist shares, so equal numbers
+    are equal functions, with no hash between them."""
 
-    def __init__(self, netlist, outputs):
+    table = {}
+    inverse = {}
+
+    def __init__(self, netlist, outputs, functions=None):
         self.netlist = netlist
         self.outputs = outputs
+        self.functions = functions or {}
         self.memo = {}
+
+    @classmethod
+    def intern(cls, item):
+        return cls.table.setdefault(item, len(cls.table))
+
+    @classmethod
+    def complement(cls, key):
+        if key in cls.inverse:
+            return cls.inverse[key]
+        result = cls.intern(("not", key))
+        cls.inverse[result] = key
+        cls.inverse.setdefault(key, result)
+        return result
 
     def of(self, net):
         stack = [net]
@@ -175,20 +203,30 @@ class Structure:
                 continue
             key = self.leaf_key(current)
             if key is not None:
-                self.memo[current] = key
+                self.memo[current] = self.intern(key)
                 stack.pop()
                 continue
             name, pin = self.netlist.drivers[current]
             cell, pins = self.netlist.cells[name]
-            inputs = [pins[input_pin] for input_pin in sorted(pins)
+            inputs = [(input_pin, pins[input_pin]) for input_pin in sorted(pins)
                       if not is_output(self.outputs, cell, input_pin)]
-            missing = [input_net for input_net in inputs if input_net not in self.memo]
+            missing = [input_net for _, input_net in inputs if input_net not in self.memo]
             if missing:
                 stack.extend(missing)
                 continue
-            function = FUNCTION.match(cell)
-            kind = function.group(1) if function else cell
-            self.memo[current] = hash((kind, pin, tuple(self.memo[input_net] for input_net in inputs)))
+            function = self.functions.get(cell, {}).get(pin)
+            if function is not None and function.text == "A" and len(inputs) == 1:
+                self.memo[current] = self.memo[inputs[0][1]]
+            elif function is not None and function.text == "!A" and len(inputs) == 1:
+                self.memo[current] = self.complement(self.memo[inputs[0][1]])
+            else:
+                if function is not None:
+                    kind = function.text
+                else:
+                    match = FUNCTION.match(cell)
+                    kind = (match.group(1) if match else cell, pin)
+                self.memo[current] = self.intern((kind, tuple((input_pin, self.memo[input_net])
+                                                              for input_pin, input_net in inputs)))
             stack.pop()
         return self.memo[net]
 
@@ -227,17 +265,111 @@ def endpoints(netlist, outputs):
 # Random simulation
 # =====================================================================
 # Synthesis restructures logic well away from a change, so a cone whose
-# structure differs is often the same function. Such an endpoint is
-# taken as unchanged when both cones read the same leaves and agree on
-# every one of PATTERNS (262,144) random patterns of those leaves. The ECO netlist
-# is proved against the changed RTL afterwards, which catches a cone
-# that the patterns missed.
+# structure differs is often the same function. Random patterns only
+# sort the candidates: two nets that differ on one of PATTERNS (262,144)
+# are different, and two that agree on all of them still need a proof.
 PATTERNS = 1 << 18
 MASK = (1 << PATTERNS) - 1
 
 
+class Function:
+    """One output pin's Liberty function, as Python for the patterns and
+    as a tree for SMT-LIB."""
+
+    def __init__(self, text, cell):
+        self.text = text
+        python = text
+        for old, new in (("!", "~"), ("*", "&"), ("+", "|")):
+            python = python.replace(old, new)
+        self.code = compile(python, cell, "eval")
+        self.tree = parse_function(text, cell)
+
+    def smt(self, symbols):
+        def render(node):
+            kind = node[0]
+            if kind == "pin":
+                return symbols[node[1]]
+            if kind == "const":
+                return node[1]
+            if kind == "not":
+                return f"(not {render(node[1])})"
+            return f"({kind} {' '.join(render(part) for part in node[1])})"
+        return render(self.tree)
+
+
+def parse_function(text, cell):
+    """Liberty precedence, from loose to tight: + or |, then * or & or a
+    space, then ^, then ! ahead of a term or ' behind it."""
+    tokens, position = [], 0
+    while text[position:].strip():
+        match = TOKEN.match(text, position)
+        if not match:
+            raise Unreadable(f"{cell}: cannot read function '{text}'")
+        tokens.append(match.group(1))
+        position = match.end()
+    tokens.append(None)
+    index = 0
+
+    def peek():
+        return tokens[index]
+
+    def take():
+        nonlocal index
+        index += 1
+        return tokens[index - 1]
+
+    def group(kind, parts):
+        return parts[0] if len(parts) == 1 else (kind, parts)
+
+    def either():
+        parts = [both()]
+        while peek() in ("+", "|"):
+            take()
+            parts.append(both())
+        return group("or", parts)
+
+    def both():
+        parts = [exclusive()]
+        while peek() is not None and peek() not in ("+", "|", ")", "^"):
+            if peek() in ("*", "&"):
+                take()
+            parts.append(exclusive())
+        return group("and", parts)
+
+    def exclusive():
+        parts = [term()]
+        while peek() == "^":
+            take()
+            parts.append(term())
+        return group("xor", parts)
+
+    def term():
+        token = take()
+        if token == "!":
+            node = ("not", term())
+        elif token == "(":
+            node = either()
+            if take() != ")":
+                raise Unreadable(f"{cell}: unbalanced function '{text}'")
+        elif token in ("0", "1"):
+            node = ("const", "true" if token == "1" else "false")
+        elif token and re.match(r"[A-Za-z_]", token):
+            node = ("pin", token)
+        else:
+            raise Unreadable(f"{cell}: cannot read function '{text}'")
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    tree = either()
+    if peek() is not None:
+        raise Unreadable(f"{cell}: cannot read function '{text}'")
+    return tree
+
+
 def liberty_functions(paths):
-    functions = {}
+    functions, parsed = {}, {}
     for path in paths:
         if not path.is_file():
             raise Unreadable(f"missing Liberty file {path}")
@@ -245,20 +377,23 @@ def liberty_functions(paths):
         cell = pin = None
         with opener(path, "rt") as handle:
             for line in handle:
-                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                word = line.lstrip()[:8]
+                if not word.startswith(("cell", "pin", "function")):
+                    continue
+                match = LIBERTY_CELL.match(line)
                 if match:
                     cell, pin = match.group(1), None
                     continue
-                match = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                match = LIBERTY_PIN.match(line)
                 if match:
                     pin = match.group(1)
                     continue
-                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                match = LIBERTY_FUNCTION.match(line)
                 if match and cell and pin:
-                    expression = match.group(1)
-                    for old, new in (("!", "~"), ("*", "&"), ("+", "|")):
-                        expression = expression.replace(old, new)
-                    functions.setdefault(cell, {})[pin] = compile(expression, cell, "eval")
+                    text = match.group(1)
+                    if text not in parsed:
+                        parsed[text] = Function(text, cell)
+                    functions.setdefault(cell, {})[pin] = parsed[text]
     return functions
 
 
@@ -313,7 +448,7 @@ class Simulation:
                 continue
             if cell not in self.functions or pin not in self.functions[cell]:
                 raise Unreadable(f"no function for {cell} pin {pin}")
-            result = eval(self.functions[cell][pin], {},
+            result = eval(self.functions[cell][pin].code, {},
                           {input_pin: self.values[input_net] for input_pin, input_net in inputs.items()})
             self.values[current] = result & MASK
             stack.pop()
@@ -339,20 +474,138 @@ class Simulation:
 
 
 # =====================================================================
+# Proofs
+# =====================================================================
+class Side:
+    """One netlist as z3 sees it, with the symbol of every net defined so
+    far."""
+
+    def __init__(self, tag, netlist, structure, functions):
+        self.tag = tag
+        self.netlist = netlist
+        self.structure = structure
+        self.functions = functions
+        self.symbols = {}
+
+
+class Proof:
+    """One z3 process, asked pair by pair whether two nets can differ.
+    Every net is defined once, as a function of leaves that both sides
+    share by name, and every question is asked between push and pop, so
+    only the cones of the pair take part in it."""
+
+    def __init__(self, command, seconds):
+        self.command = command
+        self.seconds = seconds
+        try:
+            self.process = subprocess.Popen([command, "-in", "-smt2"], stdin=subprocess.PIPE,
+                                            stdout=subprocess.PIPE, text=True)
+        except OSError as error:
+            raise Unreadable(f"cannot start {command}: {error}")
+        self.leaves = {}
+        self.pending = [f"(set-option :timeout {int(seconds * 1000)})"]
+
+    def leaf(self, key):
+        if key not in self.leaves:
+            self.leaves[key] = f"v{len(self.leaves)}"
+            self.pending.append(f"(declare-const {self.leaves[key]} Bool)")
+        return self.leaves[key]
+
+    def define(self, side, net):
+        symbols = side.symbols
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in symbols:
+                stack.pop()
+                continue
+            key = side.structure.leaf_key(current)
+            if key is not None:
+                if key[0] == "const":
+                    symbols[current] = "true" if key[1] == "CONST1" else "false"
+                else:
+                    symbols[current] = self.leaf(key)
+                stack.pop()
+                continue
+            name, pin = side.netlist.drivers[current]
+            cell, pins = side.netlist.cells[name]
+            inputs = {input_pin: input_net for input_pin, input_net in pins.items()
+                      if not is_output(side.structure.outputs, cell, input_pin)}
+            missing = [input_net for input_net in inputs.values() if input_net not in symbols]
+            if missing:
+                stack.extend(missing)
+                continue
+            function = side.functions.get(cell, {}).get(pin)
+            if function is None:
+                raise Unreadable(f"no function for {cell} pin {pin}")
+            symbol = f"{side.tag}{len(symbols)}"
+            body = function.smt({input_pin: symbols[input_net] for input_pin, input_net in inputs.items()})
+            self.pending.append(f"(define-fun {symbol} () Bool {body})")
+            symbols[current] = symbol
+            stack.pop()
+        return symbols[net]
+
+    def ask(self, commands):
+        """Sends the pending definitions and the commands, and returns
+        z3's answers up to the closing echo."""
+        self.pending += commands + ['(echo "end")']
+        try:
+            self.process.stdin.write("\n".join(self.pending) + "\n")
+            self.process.stdin.flush()
+        except BrokenPipeError:
+            raise Unreadable(f"{self.command} stopped")
+        self.pending = []
+        answers = []
+        while True:
+            line = self.process.stdout.readline()
+            if not line:
+                raise Unreadable(f"{self.command} stopped")
+            if line.strip() == "end":
+                return answers
+            answers.append(line.strip())
+
+    def differ(self, first, first_net, second, second_net, inverted=False):
+        """sat when the two nets can differ (or, inverted, be equal),
+        unsat when they cannot, unknown past the time limit."""
+        left = self.define(first, first_net)
+        right = self.define(second, second_net)
+        relation = "=" if inverted else "xor"
+        answers = self.ask(["(push 1)", f"(assert ({relation} {left} {right}))", "(check-sat)", "(pop 1)"])
+        if len(answers) != 1 or answers[0] not in ("sat", "unsat", "unknown"):
+            raise Unreadable(f"{self.command}: {' '.join(answers)[:200]}")
+        return answers[0]
+
+    def close(self):
+        if self.process.poll() is None:
+            self.process.stdin.write("(exit)\n")
+            self.process.stdin.close()
+            self.process.wait()
+
+
+# =====================================================================
 # Edits
 # =====================================================================
 class Eco:
-    def __init__(self, base, new, layout, outputs, prefix):
+    # Candidates of equal patterns that are put to z3 for one net
+    TRIES = 4
+
+    def __init__(self, base, new, layout, outputs, prefix, functions, proof):
         self.base, self.new, self.layout = base, new, layout
         self.outputs = outputs
         self.prefix = prefix
-        self.base_structure = Structure(base, outputs)
-        self.new_structure = Structure(new, outputs)
+        self.base_structure = Structure(base, outputs, functions)
+        self.new_structure = Structure(new, outputs, functions)
+        self.base_side = Side("b", base, self.base_structure, functions)
+        self.new_side = Side("n", new, self.new_structure, functions)
+        self.proof = proof
+        self.verdicts = {}
+        self.structural = set()
         self.layout_leaf = {base_name(name): name for name, (cell, _) in layout.cells.items() if is_leaf(cell)}
         self.known = {}
         for net in base.drivers:
             key = self.base_structure.of(net)
-            self.known.setdefault(key, net)
+            self.known.setdefault(key, []).append(net)
+        self.inverters = {}
         self.built = {}
         self.unsafe = set()
         self.kept = set()
@@ -395,8 +648,12 @@ class Eco:
             return result
         key = self.new_structure.of(net)
         reused = None
-        if key in self.known and self.known[key] not in self.unsafe:
-            reused = self.layout_net(self.known[key])
+        for candidate in self.known.get(key, ()):
+            if candidate not in self.unsafe:
+                reused = self.layout_net(candidate)
+                if reused is not None:
+                    self.structural.add((net, candidate, False))
+                    break
         if reused is None and self.functional is not None:
             reused = self.functional_match(net)
         if reused is None and net in self.new.drivers:
@@ -425,37 +682,71 @@ class Eco:
         return output
 
     def use_simulation(self, base_simulation, new_simulation):
-        """Nets of the routed netlist by their random-pattern values, so
-        that a copied cone stops at a net of the same function, or of the
-        inverse function through one new inverter."""
+        """Nets of the routed netlist by their random-pattern values, as
+        candidates where a copied cone may stop at a net of the same
+        function, or of the inverse function through one new inverter."""
         self.new_simulation = new_simulation
         self.base_simulation = base_simulation
         self.functional = {}
         for net in self.base.drivers:
             if self.base_structure.leaf_key(net) is not None:
                 continue
-            layout = self.layout_net(net)
-            if layout is not None:
-                self.functional.setdefault(base_simulation.value(net), layout)
+            if self.layout_net(net) is not None:
+                self.functional.setdefault(base_simulation.value(net), []).append(net)
+
+    def same(self, new_net, base_net, inverted=False):
+        """Whether a new net has the function of a base net, or of its
+        complement. Equal signatures need no proof and unequal patterns
+        disprove. Otherwise z3 must find no leaf values that tell the two
+        apart, and a question it leaves open counts as a difference."""
+        base_key = self.base_structure.of(base_net)
+        if self.new_structure.of(new_net) == (Structure.complement(base_key) if inverted else base_key):
+            self.structural.add((new_net, base_net, inverted))
+            return True
+        base_value = self.base_simulation.value(base_net)
+        if self.new_simulation.value(new_net) != (base_value ^ MASK if inverted else base_value):
+            return False
+        claim = (new_net, base_net, inverted)
+        if claim not in self.verdicts:
+            self.verdicts[claim] = self.proof.differ(self.new_side, new_net, self.base_side, base_net, inverted)
+        return self.verdicts[claim] == "unsat"
+
+    def functional_changes(self, points):
+        """The endpoints among those of changed structure whose function
+        changed, or could not be proved unchanged."""
+        return [point for point in points if not self.same(self.new_points[point], self.base_points[point])]
+
+    def candidates(self, value):
+        found = [net for net in self.functional.get(value, ()) if net not in self.unsafe]
+        return found[:self.TRIES]
 
     def functional_match(self, net):
         value = self.new_simulation.value(net)
         if value in (0, MASK):
             return None
-        if value in self.functional:
-            return self.functional[value]
-        inverse = value ^ MASK
-        if inverse in self.functional:
-            self.cells += 1
-            instance = f"{self.prefix}_{self.cells}"
-            output = f"{instance}_Y"
-            self.lines.append(f"eco_cell {instance} INVx1_ASAP7_75t_R")
-            self.lines.append(f"eco_net {output}")
-            self.lines.append(f"eco_connect {instance} Y {output}")
-            self.lines.append(f"eco_connect {instance} A {{{self.functional[inverse]}}}")
-            self.functional[value] = output
-            return output
+        for candidate in self.candidates(value):
+            if self.same(net, candidate):
+                return self.layout_net(candidate)
+        for candidate in self.candidates(value ^ MASK):
+            if not self.same(net, candidate, inverted=True):
+                continue
+            if candidate not in self.inverters:
+                self.cells += 1
+                instance = f"{self.prefix}_{self.cells}"
+                output = f"{instance}_Y"
+                self.lines.append(f"eco_cell {instance} INVx1_ASAP7_75t_R")
+                self.lines.append(f"eco_net {output}")
+                self.lines.append(f"eco_connect {instance} Y {output}")
+                self.lines.append(f"eco_connect {instance} A {{{self.layout_net(candidate)}}}")
+                self.inverters[candidate] = output
+            return self.inverters[candidate]
         return None
+
+    def claims(self):
+        """Counts of the equal-function claims: by signature, proved, and
+        refused as found different or as open past the time limit."""
+        answers = Counter(self.verdicts.values())
+        return len(self.structural), answers["unsat"], answers["sat"], answers["unknown"]
 
     def constant(self, net):
         self.cells += 1
@@ -489,10 +780,10 @@ class Eco:
 
     def run(self, changed):
         base_points, new_points = self.base_points, self.new_points
+        new_leaves = {key[0] for key in new_points}
         for point in base_points:
-            if point not in new_points and point[0] != "port":
-                if point[0] not in {key[0] for key in new_points}:
-                    raise Unsupported(f"{point[0]} is gone from the new netlist")
+            if point not in new_points and point[0] != "port" and point[0] not in new_leaves:
+                raise Unsupported(f"{point[0]} is gone from the new netlist")
 
         for leaf, pin in changed:
             if leaf == "port":
@@ -515,7 +806,6 @@ class Eco:
             if unsafe <= self.unsafe:
                 break
             self.unsafe |= unsafe
-        self.functional = {value: net for value, net in self.functional.items() if net not in self.unsafe}
         rewired = [(instance, pin, self.build(new_net)) for instance, pin, new_net in plan]
 
         # New flops last, so their data cones are built like any other
@@ -538,8 +828,7 @@ class Eco:
         function here, and the base cell drives this input alone, the base
         cell stays and only its inputs that changed are followed;
         otherwise the input takes a copy of the new cone."""
-        if base_net not in self.unsafe and \
-                self.new_simulation.value(new_net) == self.base_simulation.value(base_net):
+        if base_net not in self.unsafe and self.same(new_net, base_net):
             return []
         if self.base_structure.leaf_key(base_net) is None and self.new_structure.leaf_key(new_net) is None \
                 and self.layout_net(base_net) == base_net and len(self.base.loads.get(base_net, [])) == 1 \
@@ -663,25 +952,30 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="Tcl file of edits")
     parser.add_argument("--cones", type=Path, help="folder for the cones of the changed endpoints")
     parser.add_argument("--unchanged", type=Path, help="endpoints proved unchanged, one a line")
+    parser.add_argument("--z3", default=Z3, help="z3 binary for the proofs")
+    # The row-length adders' nets take up to 8 s each to prove, so the
+    # limit leaves room for a loaded machine.
+    parser.add_argument("--proof-seconds", type=float, default=30.0,
+                        help="time limit of one proof, past which the two nets count as different")
     arguments = parser.parse_args()
+    proof = None
     try:
         outputs = output_pins(arguments.lef)
         new = Netlist(arguments.new, outputs)
         layout = Netlist(arguments.layout, outputs)
         base = layout
-        eco = Eco(base, new, layout, outputs, arguments.prefix)
+        functions = liberty_functions(arguments.liberty)
+        proof = Proof(arguments.z3, arguments.proof_seconds)
+        eco = Eco(base, new, layout, outputs, arguments.prefix, functions, proof)
         changed = [point for point in eco.structural_changes()
                    if point[0] != "port" or not any(fnmatch.fnmatchcase(point[1], pattern)
                                                     for pattern in arguments.keep_port)]
-        functions = liberty_functions(arguments.liberty)
         base_simulation = Simulation(base, eco.base_structure, functions)
         new_simulation = Simulation(new, eco.new_structure, functions)
-        structural = len(changed)
-        changed = [point for point in changed
-                   if new_simulation.leaves(eco.new_points[point]) != base_simulation.leaves(eco.base_points[point])
-                   or new_simulation.value(eco.new_points[point]) != base_simulation.value(eco.base_points[point])]
-        print(f"eco_netlist: {structural} endpoints differ in structure, {len(changed)} in function")
         eco.use_simulation(base_simulation, new_simulation)
+        structural = len(changed)
+        changed = eco.functional_changes(changed)
+        print(f"eco_netlist: {structural} endpoints differ in structure, {len(changed)} in function")
         if arguments.cones:
             arguments.cones.mkdir(parents=True, exist_ok=True)
             gold = [(point, eco.base_points[point]) for point in changed]
@@ -703,12 +997,24 @@ def main():
     except Unsupported as error:
         print(f"eco_netlist: {error}")
         return 1
+    finally:
+        if proof is not None:
+            proof.close()
 
+    by_signature, proved, different, open_claims = eco.claims()
+    claims = (f"{by_signature} equal by signature, {proved} proved equal by z3, "
+              f"{different + open_claims} refused ({different} shown different, "
+              f"{open_claims} open after {arguments.proof_seconds:g} s)")
     header = [f"# Generated by flow/common/eco_netlist.py from {arguments.new.name} and {arguments.layout.name}",
-              f"# {len(changed)} changed endpoints, {eco.cells} new cells, {len(eco.flops)} new flops"]
+              f"# {len(changed)} changed endpoints, {eco.cells} new cells, {len(eco.flops)} new flops",
+              f"# Claims of equal function: {claims}"]
     header += [f"#   changed {leaf} {pin}" for leaf, pin in changed]
+    header += [f"#   refused {new_net} as {'inverse of ' if inverted else ''}{base_net}, "
+               f"{'shown different' if answer == 'sat' else 'open'}"
+               for (new_net, base_net, inverted), answer in sorted(eco.verdicts.items()) if answer != "unsat"]
     arguments.out.write_text("\n".join(header + eco.lines) + "\n")
     print(f"eco_netlist: {len(changed)} changed endpoints, {eco.cells} new cells, {len(eco.flops)} new flops")
+    print(f"eco_netlist: claims of equal function: {claims}")
     return 0
 
 
