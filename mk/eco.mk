@@ -78,3 +78,67 @@ equiv-lane-aligned: gds-lane-aligned
 	    --remove-port scan_out --constant scan_en=0 --constant test_mode=0 --clock clk_core
 	cd "$$(realpath $(ECO_LANE_EQUIV))" && $(call equiv_command,job.yaml) > equivalence.log 2>&1; \
 	    status=$$?; tail -5 equivalence.log; exit $$status
+
+# =====================================================================
+# Lane views
+# =====================================================================
+# As the base's, one corner a session, from the revision's final layout
+ECO_LANE_VIEWS := $(ECO_LANE_BUILD)/views
+
+views-lane-aligned: gds-lane-aligned
+	rm -rf $(ECO_LANE_VIEWS) && mkdir -p $(ECO_LANE_VIEWS)
+	for corner in $(LANE_VIEW_CORNERS); do \
+	    $(ECO_LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        CORNERS=$$corner LAYOUT_ODB=$(ECO_LANE_RESULTS)/6_final.odb LAYOUT_SPEF=$(ECO_LANE_RESULTS)/6_final.spef \
+	        VIEW_LIB=$(ECO_LANE_VIEWS)/sce_lane_$$corner.lib \
+	        $$([ $$corner = slow ] && echo VIEW_LEF=$(ECO_LANE_VIEWS)/sce_lane.lef) || exit 1; \
+	done
+
+# =====================================================================
+# Top
+# =====================================================================
+# The base's routed top, timed with the aligned lane's views and merged
+# with the aligned lane's GDS
+ECO_TOP_BUILD   := $(BUILD)/aligned/sce_top
+ECO_TOP_WORK    := $(ECO_TOP_BUILD)/flow
+ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/sce_top/aligned
+ECO_TOP_FINAL   := $(ECO_TOP_BUILD)/final
+
+ECO_TOP_FLOW = $(TOP_FLOW) WORK_HOME=$(ECO_TOP_WORK) FLOW_VARIANT=aligned \
+               LANE_LEF=$(ECO_LANE_VIEWS)/sce_lane.lef LANE_LIB_SLOW=$(ECO_LANE_VIEWS)/sce_lane_slow.lib \
+               LANE_LIB_FAST=$(ECO_LANE_VIEWS)/sce_lane_fast.lib ADDITIONAL_GDS=$(ECO_LANE_FINAL)/sce_lane.gds
+
+.PHONY: eco-top gds-top-aligned
+
+eco-top: views-lane-aligned
+	$(MAKE) --no-print-directory gds-top
+	rm -rf $(ECO_TOP_WORK) && mkdir -p $(ECO_TOP_RESULTS)
+	cp $(TOP_RESULTS)/5_route.odb $(ECO_TOP_RESULTS)/5_3_base.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(ECO_TOP_RESULTS)/5_3_base.sdc
+	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/eco_aligned.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_REPORT=$(ECO_TOP_BUILD)/eco_report.txt
+	cp $(ECO_TOP_RESULTS)/5_3_base.sdc $(ECO_TOP_RESULTS)/5_route.sdc
+	$(ECO_TOP_FLOW) do-finish
+	$(ECO_TOP_FLOW) do-gds
+
+gds-top-aligned: eco-top
+	rm -rf $(ECO_TOP_FINAL) && mkdir -p $(ECO_TOP_FINAL)
+	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/export_layout.tcl RUN_LOG_NAME_STEM=export_final \
+	    LAYOUT_ODB=$(ECO_TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(ECO_TOP_FINAL)/sce_top.def \
+	    LAYOUT_NETLIST=$(ECO_TOP_FINAL)/sce_top.v
+	$(PYTHON) $(ROOT)/flow/common/gds_clear_dates.py $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_FINAL)/sce_top.gds
+	cp $(TOP_BUILD)/final/scan_chains.txt $(ECO_TOP_FINAL)/scan_chains.txt
+
+# =====================================================================
+# Sign-off
+# =====================================================================
+.PHONY: signoff-aligned signoff-lane-aligned signoff-top-aligned
+
+signoff-aligned: signoff-top-aligned
+
+signoff-lane-aligned: gds-lane-aligned
+	signoff run signoff/sce_lane_aligned.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sce_lane-aligned
+
+signoff-top-aligned: signoff-lane-aligned
+	$(MAKE) --no-print-directory gds-top-aligned
+	signoff run signoff/sce_top_aligned.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sce_top-aligned

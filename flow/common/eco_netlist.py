@@ -814,7 +814,10 @@ class Eco:
             name, master, pins, output = self.flops[added]
             data = self.build(pins["D"])
             clock = self.clock_root(pins["CLK"])
-            self.lines.append(f"eco_flop {{{name}}} {master} {{{data}}} {output} {clock}")
+            # The database escapes the brackets of a flattened register's
+            # name, and extraction and sign-off look the name up that way.
+            escaped = name.replace("[", "\\[").replace("]", "\\]")
+            self.lines.append(f"eco_flop {{{escaped}}} {master} {{{data}}} {output} {clock}")
             added += 1
 
         for instance, pin, target in rewired:
