@@ -730,15 +730,22 @@ exactly.
 ---------
 
 The ECO may add or move at most 250 cells in a lane and 60 at the top. The
-size of the ECO is counted by the ECO netlist step, which compares the
-patched lane synthesized with the base's command (``make
-synth-lane-aligned``) with the base's netlist and routed netlist, and copies
-only the logic that has no functionally equal net in the routed base. The
-patched lane synthesizes to 19,591 cells and 7,057 registers, against
-19,231 and 7,038 for the base. The ECO changes 189 register inputs and adds
-325 cells and 19 flops, 344 in all. The first form of the patch needed 628
-cells and 26 flops. The limit is therefore not met, and neither is the goal
-of about 220 cells that leaves room for hold buffers.
+size of the ECO is counted by the ECO netlist step (``make
+eco-edits-lane``), which compares the patched lane synthesized with the
+base's command (``make synth-lane-aligned``) with the routed base netlist
+and copies only the logic that has no net of the same or the inverse
+function in the routed netlist. Every claim of equal function is proved
+(section 12.6). The patched lane synthesizes to 19,591 cells and 7,057
+registers, against 19,231 and 7,038 for the base. The ECO changes 189
+register inputs and adds 566 cells and 19 flops; the stage's repair of the
+new logic brings the cells added to 654. The limit is not met.
+
+The count below, taken before the proofs, divides the 325 cells that
+pattern matching alone found by the register group whose input first
+needs them. The proofs then refused ten of the nets that patterns had
+matched (in the span queue's count, phase and length logic and the
+scheduler's byte count), and the cones behind them were copied, which
+gives the 566.
 
 The table below divides the 325 cells by the register group whose input
 first needs them. Shared cells count once.
@@ -833,14 +840,14 @@ timing view only, so every slack through it rests on that view with its
 =======================================  ==========================================  =======================
 Figure                                   Run                                         Result
 =======================================  ==========================================  =======================
-Cells of each level and of the engine    ``make placed-cells``, lane run 9, top T10  243,218 placed
+Cells of each level and of the engine    ``make placed-cells``, lane run 10, T11     243,223 placed
 Words per 1,000 cycles                   Lane and top testbench runs workload        1,000 and 1,000
 First-byte latency                       Lane testbench runs workload, short_rows    7, and 14 at worst
 Region densities of the lane             First lane placement, runs/                 65.0%, 65.1%, 65.0%
-Flat insertion delay and skew            ``make clock-tree-check``, top run T10      489.1 ps, 35.7 ps
-Flat setup and hold, func mode           ``make flat-timing``, top run T10           +60.5 ps, +12.6 ps
-Static IR drop                           Sign-off, lane run 9 and top run T10        0.56%, 1.35%
-Scan shift through every chain           ``make own-signoff``, top run T10           42 of 42 chains
+Flat insertion delay and skew            ``make clock-tree-check``, top run T11      514.8 ps, 53.1 ps
+Flat setup and hold, func mode           ``make flat-timing``, top run T11           +76.6 ps, +2.8 ps
+Static IR drop                           Sign-off, lane run 10 and top run T11       0.56%, 1.35%
+Scan shift through every chain           ``make own-signoff``, top run T11           42 of 42 chains
 Scan enable tree, latest arrival, SS     ``make scan-enable-tree-top``, ``-lane``    1.57 ns, 2.11 ns
 Loop trace                               ``make loop-trace``                         identical
 Aligned rev., words per 1,000 cycles     Lane and top runs workload, patched RTL,    1,000 and 1,000
@@ -851,13 +858,17 @@ Aligned rev., base cases on patched RTL  ``make bench-lane-aligned-base``,      
                                          ``bench-top-aligned-base``                  pass
 Aligned rev., function groups            ``signoff/sce_*_aligned.toml``, lock to     pass at both levels
                                          mutants (section 12.5)                      (``SIGNOFF PARTIAL``)
-Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +799 (+284 at 3 ns),
-                                                                                     26 registers
+Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +360, 19 registers
+Aligned rev., ECO netlist proof          ``make equiv-lane-aligned``                 equivalent
+Aligned rev., ECO cells added            Lane ECO stage (section 12.6)               654 (limit 250)
 =======================================  ==========================================  =======================
 
-Sign-off runs for ``sce_lane`` and ``sce_top``: both pass, the lane on
-lane runs 8 and 9 and the top on run T10, so ``signoff/pending`` holds no
-row. The eco variants of the aligned-row revision are not built yet. The review of the
+Sign-off runs for ``sce_lane`` and ``sce_top``: both pass in ``make
+signoff`` from a fresh clone of e41c3ac (lane run 10, top run T11), so
+``signoff/pending`` holds no row. The flat figures above read sign-off's
+own extraction, which puts the lanes' clock pins about 21 ps later than
+the flow's. The aligned-row revision is built and proved but fails its
+sign-off (section 12.6). The review of the
 plan, and the test or run that covers each of its findings, is kept in the
 String Construction Engine Design Review.
 

@@ -54,21 +54,26 @@ Run  Date        Commit      Stage reached          WNS ps   TNS   Hold ps  Over
 7    2026-12-21  2540aca     GDS, views             +95.2    0     +8.1     not kept  0    4,400.0
 8    2026-12-21  2540aca     Sign-off, passed       +104.2   0     +10.8    2         0    4,433.1
 9    2026-12-21  2540aca     Rebuilt, sign-off      +104.2   0     +10.8    2         0    4,433.1
+10   2026-12-21  e41c3ac     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
-Run 9 rebuilt the lane from its committed sources on an empty build
-folder, with the flow unchanged since run 8, and gave the same figures
-as run 8 (the table's, and 24,261 placed cells); its sign-off run
-(``make signoff-lane``) passed again with the same recorded figures
-(setup +98.0 ps at SS, hold +12.0 ps at FF).
-Runs 4 to 6 used the RTL of 416287d with the descriptor queue being
+Run 10 is the lane of ``make signoff`` from a fresh clone of e41c3ac on
+an empty build folder, with the scan scripts merged into flow/common and
+the stages keyed on content. Its DEF and GDS are those of runs 8 and 9,
+and its sign-off passed with the same figures (the shift mode now times
+scan_en: shift setup +1,295 ps at SS). Run 9 rebuilt the lane from its
+committed sources on an empty build folder, with the flow unchanged
+since run 8, and gave the same figures as run 8 (the table's, and 24,261
+placed cells); its sign-off run (``make signoff-lane``) passed again
+with the same recorded figures (setup +98.0 ps at SS, hold +12.0 ps at
+FF). Runs 4 to 6 used the RTL of 416287d with the descriptor queue being
 deepened in the working tree, so their netlists differ from that commit
 and from each other (4,487 registers in runs 1 and 2, 5,117 in run 4 and
 5,061 in runs 5 and 6). Run 3 built trees alone, in scratch sessions, on
-the placements of run 2, of a 5,116-register netlist of the same kind and
-of run 7. The hold slack of run 1 is with
-ideal clocks, before the tree. Runs 4 to 8 had no router violation, and
-the sign-off DRC of runs 5 and 8 judged no marker.
+the placements of run 2, of a 5,116-register netlist of the same kind
+and of run 7. The hold slack of run 1 is with ideal clocks, before the
+tree. Runs 4 to 8 had no router violation, and the sign-off DRC of runs
+5 and 8 judged no marker.
 
 1.2 Records
 -----------
@@ -88,10 +93,10 @@ Record                          Runs           Subject
 1.3 Files
 ---------
 
-``signoff.csv`` holds the figures that sign-off recorded on lane run 8
-and top run T10, against which later runs are held to within 2%.
-``sce_lane_signoff.txt`` is the line of every check of lane run 9, whose
-record check compared it with run 8's figures, with its main figures.
+``signoff.csv`` holds the figures that sign-off recorded on lane run 10
+and top run T11, against which later runs are held to within 2%.
+``sce_lane_signoff.txt`` and ``sce_top_signoff.txt`` hold the check lines
+and main items of those two runs.
 
 2 Top level
 ===========
@@ -125,6 +130,7 @@ T7   2026-12-21  8c90b2a     Global route           +37.8    0     +10.4    17  
 T8   2026-12-21  8c90b2a     GDS, sign-off, failed  +33.0    0     +10.3    5         0    7,262
 T9   2026-12-21  8c90b2a     GDS, sign-off partial  +59.7    0     +16.3    4         0    7,426
 T10  2026-12-21  c2332ea     GDS, sign-off, passed  +59.4    0     +16.6    4         0    7,426
+T11  2026-12-21  e41c3ac     make signoff, passed   +59.3    0     +16.6    4         0    7,426
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
 T1 is the previous flow with a 60 um spine. The WNS of T2 to T4 is that
@@ -141,7 +147,13 @@ empty build folder, which gave T9's layout again, and adds a last stage on
 the routed database that repairs the scan enable tree alone
 (``flow/sce_top/eco_route.tcl``); its WNS and hold are the final report's
 after that stage, and its whole sign-off run passed (``SIGNOFF PASS``).
-95188d9 and later commits rebuild the same DEF.
+95188d9 and later commits rebuild the same DEF. T11 is T10 with a repair
+stage that also buffers the scan_en port and repairs the scan enable
+tree's hold as the shift mode times it (scan_enable_timing.rst); its
+earlier stages give T10's layout. It is the top of ``make signoff`` from
+a fresh clone of e41c3ac, whose sign-off passed (setup +79.7 ps at SS,
+hold +3.0 ps at FF, shift setup +5,232 ps) and whose own scripts passed 7
+of 7 (own_signoff.txt). ``sce_top.png`` shows it.
 
 2.2 Records
 -----------

@@ -8,13 +8,13 @@ sce_lane-base,cell_area_um2,4433.09
 sce_lane-base,core_area_um2,13093.3
 sce_lane-base,die_area_um2,13216.8
 sce_lane-base,excepted_endpoints,0
-sce_lane-base,exceptions,4
+sce_lane-base,exceptions,3
 sce_lane-base,hold_slack_ns,0.012028
 sce_lane-base,period_ns,1.176
 sce_lane-base,power_mw,40.6491
 sce_lane-base,setup_slack_ns,0.097986
 sce_lane-base,synth_cells,19223
-sce_lane-base,timed_endpoints,29672
+sce_lane-base,timed_endpoints,36738
 sce_lane-base,wire_length_um,247963
 sce_top-base,bench_cycles,5333
 sce_top-base,bench_data_words_per_kcycle,950
@@ -22,16 +22,16 @@ sce_top-base,bench_offsets_words_per_kcycle,49
 sce_top-base,bench_steady_begin_ns,939.9
 sce_top-base,bench_steady_end_ns,5962.1
 sce_top-base,bench_words_per_kcycle,1000
-sce_top-base,cell_area_um2,8602.67
+sce_top-base,cell_area_um2,8604.58
 sce_top-base,core_area_um2,180587
 sce_top-base,die_area_um2,181533
-sce_top-base,excepted_endpoints,8832
-sce_top-base,exceptions,38
-sce_top-base,hold_slack_ns,0.003098
+sce_top-base,excepted_endpoints,36548
+sce_top-base,exceptions,41
+sce_top-base,hold_slack_ns,0.00304
 sce_top-base,max_delays_ns,12.176
 sce_top-base,period_ns,1.176
-sce_top-base,power_mw,345.322
-sce_top-base,setup_slack_ns,0.080749
+sce_top-base,power_mw,345.324
+sce_top-base,setup_slack_ns,0.079679
 sce_top-base,synth_cells,23425
-sce_top-base,timed_endpoints,66888
-sce_top-base,wire_length_um,1.39539e+06
+sce_top-base,timed_endpoints,80746
+sce_top-base,wire_length_um,1.39545e+06
