@@ -347,6 +347,29 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
+
+# Where a path is near a miss, its own old cells may be resized too:
+# only the cells on the worst path to each such endpoint are freed, and
+# every old net stays held. Placement parasitics read the new logic's
+# paths better than the routed wires will (the first ECO layout missed
+# by 61 ps in the flow with none seen here), so near is 80 ps.
+set margin 80
+set freed {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[$inst isDoNotTouch] && ![string match {SDF*} [[$inst getMaster] getName]] && ![$inst isBlock]} {
+            $inst setDoNotTouch 0
+            lappend freed $inst
+        }
+    }
+}
+if {[llength $freed]} {
+    repair_timing -setup -setup_margin $margin -skip_gate_cloning -skip_buffer_removal -verbose
+}
+puts $report [format "%-36s %d" "Old cells freed on failing paths" [llength $freed]]
 foreach inst $held_cells {
     $inst setDoNotTouch 0
 }
@@ -364,11 +387,12 @@ puts $report [format "%-36s %d" "Cells after repair of the new logic" [llength $
 # =====================================================================
 # Legalization and routing
 # =====================================================================
-# Only new cells move: every other cell is locked while the rows are
-# legalized, then given its status back.
+# Only new and resized cells move: every other cell is locked while the
+# rows are legalized, then given its status back.
 set held {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $new_cells $inst] >= 0} continue
+    if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
@@ -381,6 +405,14 @@ foreach inst $held {
 check_placement -verbose
 
 # Nets whose pins changed or moved lose their wires and are routed anew
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} continue
+    lassign [dict get $cells_before [$inst getName]] master x y
+    lassign [$inst getLocation] now_x now_y
+    if {$master ne [[$inst getMaster] getName] || $x != $now_x || $y != $now_y} {
+        lappend new_cells $inst
+    }
+}
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
