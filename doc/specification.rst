@@ -738,7 +738,8 @@ function in the routed netlist. Every claim of equal function is proved
 (section 12.6). The patched lane synthesizes to 19,591 cells and 7,057
 registers, against 19,231 and 7,038 for the base. The ECO changes 189
 register inputs and adds 566 cells and 19 flops; the stage's repair of the
-new logic brings the cells added to 654. The limit is not met.
+new logic brings the cells added to 652, and 10 are moved. The limit is
+not met.
 
 The count below, taken before the proofs, divides the 325 cells that
 pattern matching alone found by the register group whose input first
@@ -825,10 +826,31 @@ caught
 All groups pass at both levels. The top's two survivors are in base logic:
 a row mask bit that the parser never sets alone, and a descriptor ready
 term of one lane whose loss slows that lane's dispatch by less than the
-dispatch_rate run's 1% margin. Planned and not built: the ECO netlists,
-the proof of the ECO netlist against the patched RTL, the layouts under
-``build/aligned/sce_lane`` and ``build/aligned/sce_top``, the lane views and
-the layout sign-off groups.
+dispatch_rate run's 1% margin. No better test for them has been written
+yet.
+
+12.6 ECO layout
+---------------
+
+The lane's ECO (``make gds-lane-aligned``) runs on the base's routed
+database. It adds the edits' 566 cells and 19 flops, places each new cell
+by its neighbours with every old cell locked, clocks each new flop from
+the nearest leaf of its clock and puts it on the nearest point of a scan
+chain, repairs only the new cells and the touched nets, and reroutes and
+refills; the repair brings the cells added to 652, and 112 dead cells are
+removed. Old cells on the paths that come within 80 ps of a miss may be
+resized in place (68 were), which moves 10 of them. ``make equiv-lane-aligned`` proves the ECO netlist equivalent to
+the patched RTL. Every claim of equal function in the edits is proved by
+z3 before a net is reused, after random patterns had let ten wrong reuses
+through. The top's part (``make gds-top-aligned``) is the base's routed top
+timed with the aligned lane's views and merged with its GDS; it adds no
+cell.
+
+The revision is not signed off. It adds or moves 662 cells against the
+limit of 250, and a row-length register misses setup at SS by 9.4 ps,
+where the new incrementers follow the base's row sums. Both stand in
+signoff/pending. The trials and the sign-off figures are in
+runs/aligned_eco.rst.
 
 13 Verification status
 ======================
@@ -860,7 +882,7 @@ Aligned rev., function groups            ``signoff/sce_*_aligned.toml``, lock to
                                          mutants (section 12.5)                      (``SIGNOFF PARTIAL``)
 Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +360, 19 registers
 Aligned rev., ECO netlist proof          ``make equiv-lane-aligned``                 equivalent
-Aligned rev., ECO cells added            Lane ECO stage (section 12.6)               654 (limit 250)
+Aligned rev., ECO cells added or moved   Lane sign-off, goals (section 12.6)         662 (limit 250)
 =======================================  ==========================================  =======================
 
 Sign-off runs for ``sce_lane`` and ``sce_top``: both pass in ``make

@@ -167,4 +167,16 @@ Record                          Runs           Subject
 ``top_boundary_hold.rst``       T10            Hold into the lanes: sign-off against flat timing
 ``scan_enable_timing.rst``      T10, T11       scan_en timed in shift mode, its port and hold
 ``offset_loop.rst``             9              Offset loop trace, timing and placement
+``aligned_eco.rst``             A1 to A4       Aligned-row ECO on the lane, its trials and sign-off
 ==============================  =============  ====================================================
+
+3 Aligned-row revision
+======================
+
+The revision is made by ``make gds-lane-aligned`` on the routed lane of
+run 10 and by ``make gds-top-aligned`` on the top of run T11. The lane's
+trials A1 to A4 are in ``aligned_eco.rst``. A4, the current stage, adds
+652 cells and moves 10, is proved equivalent to the patched RTL, and its
+sign-off run passes 27 checks and misses setup at SS by 9.4 ps and the
+250-cell limit (662); ``signoff.csv`` holds its figures. The top's part
+adds no cell; its sign-off has not run.

@@ -1,4 +1,22 @@
 name,figure,value
+sce_lane-aligned,bench_cycles,8718
+sce_lane-aligned,bench_data_words_per_kcycle,908.9
+sce_lane-aligned,bench_first_byte_cycles,7
+sce_lane-aligned,bench_offsets_words_per_kcycle,91.1
+sce_lane-aligned,bench_words_per_kcycle,1000
+sce_lane-aligned,cell_area_um2,4491.37
+sce_lane-aligned,core_area_um2,13093.3
+sce_lane-aligned,die_area_um2,13216.8
+sce_lane-aligned,eco_cells,662
+sce_lane-aligned,excepted_endpoints,0
+sce_lane-aligned,exceptions,3
+sce_lane-aligned,hold_slack_ns,0.012026
+sce_lane-aligned,period_ns,1.176
+sce_lane-aligned,power_mw,40.622
+sce_lane-aligned,setup_slack_ns,-0.009389
+sce_lane-aligned,synth_cells,19583
+sce_lane-aligned,timed_endpoints,36833
+sce_lane-aligned,wire_length_um,255132
 sce_lane-base,bench_cycles,6857
 sce_lane-base,bench_data_words_per_kcycle,911.6
 sce_lane-base,bench_first_byte_cycles,7

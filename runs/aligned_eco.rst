@@ -1,0 +1,132 @@
+===========================
+Aligned-row ECO on the lane
+===========================
+
+1 Stage
+=======
+
+The aligned-row revision (specification, section 12) is made on the base
+lane's routed database (lane run 10). ``make eco-edits-lane`` compares the
+patched RTL's synthesis with the routed netlist and writes the netlist
+edits (``flow/common/eco_netlist.py``); ``make gds-lane-aligned`` applies
+them to ``5_route.odb`` (``flow/common/eco_logic.tcl``), places the new
+cells by their neighbours with every old cell locked, clocks each new flop
+from the nearest leaf of its clock, puts it on the scan chain ahead of its
+nearest flop, repairs slew and timing on the new cells and touched nets
+only, reroutes the touched nets, refills the rows and runs the flow's
+finishing steps. ``make equiv-lane-aligned`` proves the result against the
+patched RTL. The macros, the clock tree's cells, the pins and the outline
+are not touched.
+
+2 Trials
+========
+
+Three forms of the ECO were built, and a relaxed synthesis was tried on
+both patches. The table gives the edits' cells and flops, the cells added
+after the stage's repair, the proof of the ECO netlist and the flow's
+worst setup slack at SS on the ECO layout.
+
+=====  ==========  ===================================  =============  ======  ==============  ========
+Trial  RTL patch   Matching of the new logic            Edits, cells   Added   Proof           WNS, SS
+                                                        + flops
+=====  ==========  ===================================  =============  ======  ==============  ========
+A1     first       base synthesis, 8,192 patterns       628 + 26       800     loop, refused   -80 ps
+A2     reworked    base synthesis, 8,192 patterns       325 + 19       398     not equivalent  -39.2 ps
+A3     reworked    routed netlist, patterns, proofs     566 + 19       654     equivalent      -61.1 ps
+A4     reworked    as A3, failing paths' old cells      566 + 19       652     equivalent      -36.4 ps
+                   resized
+=====  ==========  ===================================  =============  ======  ==============  ========
+
+A1 matched nets by their names in the base synthesis. The routed netlist's
+repair inverters carry some names over to the complement, and A1's netlist
+held a loop of gates. The reworked patch (A2) keeps the base's row sums and
+carries the pad in fewer fields, which took the pattern-matched edits from
+654 to 344, but ten of the nets that matched on every pattern are other
+functions (in the span queue's count, phase and length logic and the
+scheduler's byte count), and the proof found the netlist not equivalent.
+A3 reads functions off the routed netlist itself and proves every claim of
+equal function with z3 before it reuses a net or keeps an endpoint: 83
+claims equal by signature, 2,100 proved, 10 refused, each with a
+counterexample. Its cones behind the refused nets are copied, which gives
+566 cells. A4 is A3 with one more repair: the old cells on the worst path
+to each endpoint within 80 ps of a miss at placement (137 cells) may be
+resized in place, with every old net still held; 68 were resized. With a
+margin of 120 ps the repair freed 364 cells and the miss at SS grew to
+56.8 ps, so 80 ps stays. The patched RTL synthesized at 3 ns gave 706 + 26 (first patch)
+and 455 + 19 (reworked) edits, more than at the lane's clock, because the
+adders come out as ripple chains.
+
+.. code-block:: text
+
+   # 189 changed endpoints, 566 new cells, 19 new flops
+   # Claims of equal function: 83 equal by signature, 2100 proved equal by z3,
+     10 refused (10 shown different, 0 open after 30 s)
+   [eqcheck] Verdict: EQUIVALENT (exit 0)
+
+3 Sign-off
+==========
+
+The first sign-off run of A3 failed on the names of the new flops: the
+stage had created them with plain brackets, while the database escapes the
+brackets of every flattened register, so sign-off's extraction did not
+find their pins (66 nets without parasitics, power and drop not run). The
+stage now escapes them. The frozen check's exception for the new entry
+flops used a bracket class that did not match; it names them without one.
+The frozen check's exception then missed two new flops of the span
+queue's phase, which it now names too.
+
+The table gives the figures of the second run of A3 and of the run of
+A4, both whole sign-off runs of ``signoff/sce_lane_aligned.toml``.
+
+=====================================  ==============  ==============
+Figure                                 A3, second run  A4
+=====================================  ==============  ==============
+Verdict                                FAIL            FAIL (OPEN with
+                                                       the two pending
+                                                       rows)
+Checks passed                          26              27
+Cells added / moved / resized          654 / 0 / 0     652 / 10 / 68
+ECO cells (goal, at most 250)          654             662
+Setup slack, func, SS                  -30.9 ps        -9.4 ps
+Endpoints that miss setup              5               1
+Hold slack, func, FF                   +12.0 ps        +12.0 ps
+Shift setup slack, SS                  +1,293 ps       +1,292 ps
+Equivalence (equiv, rtl)               pass            pass
+Frozen clock tree, pins, outline       fail (two new   pass
+                                       flops not
+                                       excepted)
+Static IR drop                         0.56%           0.56%
+DRC, LVS, routing, parasitics          pass            pass
+=====================================  ==============  ==============
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/SS: -0.009389 ns (at least 0), u_desc_queue.head_select[8]$_DFF_P_/QN
+                 to u_arg_decoder.length_row_a[16]$_DFF_P_/D; 1 of 14731 endpoints miss
+   FAIL  goals   eco_cells: 662 (at most 250)
+   SIGNOFF FAIL sce_lane-aligned (not signed off): 27 passed; failed: slack, goals
+
+4 Cause
+=======
+
+The change reaches 189 register inputs: the two row-length registers of
+the argument decoder, six entries of the span queue, its select stage and
+the scheduler's span state. No base register holds a rounded length or a
+row end, so the rounding incrementers (76 cells) and the row-end and pad
+logic are new in every form, and the synthesizer restructures the span
+walk around each change, so that much of the patched logic has no equal
+net in the routed lane. The setup miss is on the row-length registers,
+whose new incrementer follows the base's four-operand sum. A3's stage
+could size only new cells. A4 frees the old cells on the near-failing
+paths for resizing in place, which brought the miss from 30.9 ps to 9.4
+ps; a wider margin freed more cells and made it worse.
+
+5 Open
+======
+
+The revision misses its 250-cell limit (662) and its setup at SS
+(-9.4 ps), which stand in signoff/pending, so it is not signed off. The
+top's part has not had a sign-off run. The top, timed
+with the aligned lane's views on the flow's extraction, reads +59.2 ps
+setup and +16.6 ps hold and adds no cell (``make gds-top-aligned``). A
+further cut needs less logic in the RTL rather than another ECO method.
