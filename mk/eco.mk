@@ -11,8 +11,12 @@ ECO_LANE_NETLIST := $(ROOT)/build/aligned/synth/sce_lane.v
 ECO_CELL_LEFS     = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(LANE_MACRO_LEF)
 
-# The base lane's flow, pointed at the revision's own folder
-ECO_LANE_FLOW = $(LANE_FLOW) WORK_HOME=$(ECO_LANE_WORK) FLOW_VARIANT=aligned
+# The base lane's flow, pointed at the revision's own folder. The ECO
+# may give a logic cell of a path that still misses the SLVT twin of
+# its footprint, so the revision's flow reads SLVT too.
+ECO_LANE_FLOW = $(LANE_FLOW) WORK_HOME=$(ECO_LANE_WORK) FLOW_VARIANT=aligned ASAP7_USE_VT="LVT RVT SLVT"
+ECO_VT_SETTINGS = ECO_VT_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                  ECO_VT_SUFFIX=_ASAP7_75t_SL ECO_VT_MARGIN=25
 
 .PHONY: eco-edits-lane eco-lane gds-lane-aligned equiv-lane-aligned views-lane-aligned
 
@@ -45,7 +49,8 @@ eco-lane: $(ECO_LANE_EDITS) gds-lane
 	cp $(LANE_RESULTS)/5_route.sdc $(ECO_LANE_RESULTS)/5_3_base.sdc
 	$(ECO_LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/eco_logic.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_EDITS=$(ECO_LANE_EDITS) ECO_CHAINS_IN=$(LANE_RESULTS)/scan_chains.txt \
-	    ECO_CHAINS_OUT=$(ECO_LANE_RESULTS)/scan_chains.txt ECO_REPORT=$(ECO_LANE_BUILD)/eco_report.txt ECO_NAME=eco
+	    ECO_CHAINS_OUT=$(ECO_LANE_RESULTS)/scan_chains.txt ECO_REPORT=$(ECO_LANE_BUILD)/eco_report.txt ECO_NAME=eco \
+	    $(ECO_VT_SETTINGS)
 	cp $(ECO_LANE_RESULTS)/5_3_base.sdc $(ECO_LANE_RESULTS)/5_route.sdc
 	$(ECO_LANE_FLOW) do-finish
 	$(ECO_LANE_FLOW) do-gds
@@ -139,6 +144,8 @@ signoff-aligned: signoff-top-aligned
 signoff-lane-aligned: gds-lane-aligned
 	signoff run signoff/sce_lane_aligned.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sce_lane-aligned
 
+# The top's make holds the lane's ECO as the lane's run judged it (make
+# does not pass -o on to a make of its own)
 signoff-top-aligned: signoff-lane-aligned
-	$(MAKE) --no-print-directory gds-top-aligned
+	$(MAKE) --no-print-directory gds-top-aligned -o eco-lane -o gds-lane-aligned
 	signoff run signoff/sce_top_aligned.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sce_top-aligned

@@ -13,6 +13,8 @@
 # ECO_CHAINS_OUT  scan chain list with the new flops
 # ECO_REPORT      file for the counts
 # ECO_NAME        name prefix of the stage's new cells and nets
+# ECO_VT_LEF      optional: cell LEF of the faster threshold voltage,
+#                 with ECO_VT_SUFFIX and ECO_VT_MARGIN (see below)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_base.odb 5_3_base.sdc
@@ -438,6 +440,63 @@ detailed_route -output_drc $drc_report -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# =====================================================================
+# Threshold-voltage swap on the routed layout
+# =====================================================================
+# Where a path still misses on the routed wires, its logic cells take
+# the faster threshold-voltage twin of the same footprint and pins
+# (ECO_VT_LEF, masters ending ECO_VT_SUFFIX), so that nothing moves and
+# no wire changes. Registers, clock cells and macros keep theirs. Each
+# round swaps the cells on the worst path to every endpoint under the
+# margin (ECO_VT_MARGIN, in the constraints' time unit), and the rounds
+# end when no path is under it or no cell is left to swap.
+set vt_swapped 0
+if {[env_var_exists_and_non_empty ECO_VT_LEF]} {
+    foreach name {ECO_VT_SUFFIX ECO_VT_MARGIN} {
+        if {![env_var_exists_and_non_empty $name]} {
+            error "eco_logic: $name is not set"
+        }
+    }
+    if {[$db findMaster "INVx1$::env(ECO_VT_SUFFIX)"] eq "NULL"} {
+        read_lef -library $::env(ECO_VT_LEF)
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    for {set round 1} {$round <= 8} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                       -slack_max $::env(ECO_VT_MARGIN)]
+        set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+        set swapped 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set inst [[sta::sta_to_db_pin $pin] getInst]
+                set master [$inst getMaster]
+                if {[$inst isBlock] || [$master isSequential]} continue
+                set clock_cell 0
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                        set clock_cell 1
+                    }
+                }
+                if {$clock_cell} continue
+                if {![regexp {^(.*)(_ASAP7_75t_(?:R|L))$} [$master getName] -> stem]} continue
+                set twin [$db findMaster "$stem$::env(ECO_VT_SUFFIX)"]
+                if {$twin eq "NULL"} continue
+                $inst swapMaster $twin
+                incr swapped
+            }
+        }
+        puts "eco_logic: threshold-voltage round $round, worst setup slack $worst, $swapped cells swapped"
+        incr vt_swapped $swapped
+        if {$swapped == 0} break
+    }
+    puts $report [format "%-36s %d" "Cells given the faster threshold" $vt_swapped]
+    puts $report [format "%-36s %s" "Worst setup slack after the swap" [format %.1f [sta::worst_slack -max]]]
+    puts $report [format "%-36s %s" "Worst hold slack after the swap" [format %.1f [sta::worst_slack -min]]]
+}
 
 # =====================================================================
 # What changed
