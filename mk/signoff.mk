@@ -1,22 +1,36 @@
 # ---------------------------------------------------------------------
-# signoff.mk  Every level from the sources to GDS and sign-off
+# signoff.mk  Both revisions, every level, from the sources to sign-off
 # ---------------------------------------------------------------------
 
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-base signoff-lane signoff-top own-signoff-base own-signoff-aligned
+
+# The base's lane and top layouts come first: the base's sign-off reads
+# them, and the aligned revision is an ECO on them. The two revisions'
+# sign-off runs then go side by side, each in its own folders, with the
+# base's layouts held as they are. The project's scripts read the
+# netlists and extractions of each revision's sign-off runs, so that
+# both judge the same parasitics, and the hand-off views come last.
+# Every part runs; the target fails if any part failed.
+BASE_LAYOUTS_HELD    := -o gds-lane -o views-lane -o gds-top
+ALIGNED_LAYOUTS_HELD := -o eco-lane -o gds-lane-aligned -o views-lane-aligned -o eco-top -o gds-top-aligned
+
+signoff:
+	$(MAKE) --no-print-directory gds-top views-lane
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-base signoff-aligned $(BASE_LAYOUTS_HELD) || status=1; \
+	$(MAKE) --no-print-directory own-signoff-base || status=1; \
+	$(MAKE) --no-print-directory own-signoff-aligned || status=1; \
+	$(MAKE) --no-print-directory handoff $(BASE_LAYOUTS_HELD) $(ALIGNED_LAYOUTS_HELD) || status=1; \
+	echo "make signoff: exit status $$status"; exit $$status
+
+# SIGNOFF_RECORD=--record renews runs/signoff.csv with the runs' figures
+SIGNOFF_RECORD ?=
 
 # The lane first: the top reads its views, and the top's run needs the
 # lane's passing report on the same GDS and RTL. The top's targets run
 # in a make of their own, which sees the lane's views once they exist
 # (make picks the lane's views or the abstract when it starts).
-# The project's own scripts then read the netlists and extractions of
-# the two sign-off runs, so that both judge the same parasitics.
-signoff: signoff-top
-	$(MAKE) --no-print-directory own-signoff \
-	    LANE_SIGNOFF_RUN=$(BUILD)/signoff/sce_lane-base TOP_SIGNOFF_RUN=$(BUILD)/signoff/sce_top-base
-	$(MAKE) --no-print-directory views-top
-
-# SIGNOFF_RECORD=--record renews runs/signoff.csv with the runs' figures
-SIGNOFF_RECORD ?=
+signoff-base: signoff-top
 
 signoff-lane: gds-lane views-lane
 	signoff run signoff/sce_lane.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sce_lane-base
@@ -24,3 +38,22 @@ signoff-lane: gds-lane views-lane
 signoff-top: signoff-lane
 	$(MAKE) --no-print-directory gds-top
 	signoff run signoff/sce_top.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sce_top-base
+
+# =====================================================================
+# The project's scripts on each revision
+# =====================================================================
+own-signoff-base:
+	$(MAKE) --no-print-directory own-signoff OWN_SIGNOFF=$(BUILD)/own_signoff \
+	    LANE_SIGNOFF_RUN=$(BUILD)/signoff/sce_lane-base TOP_SIGNOFF_RUN=$(BUILD)/signoff/sce_top-base
+
+# The aligned revision's chains, lane LEF and start layouts, and the
+# four-state check on its patched RTL
+own-signoff-aligned:
+	$(MAKE) --no-print-directory own-signoff OWN_SIGNOFF=$(BUILD)/aligned/own_signoff \
+	    LANE_SIGNOFF_RUN=$(BUILD)/signoff/sce_lane-aligned TOP_SIGNOFF_RUN=$(BUILD)/signoff/sce_top-aligned \
+	    CHECK_LANE_CHAINS=$(BUILD)/aligned/sce_lane/final/scan_chains.txt \
+	    CHECK_TOP_CHAINS=$(BUILD)/aligned/sce_top/final/scan_chains.txt \
+	    CHECK_LANE_LEF=$(BUILD)/aligned/sce_lane/views/sce_lane.lef \
+	    CHECK_START_LANE_DEF=$(BUILD)/sce_lane/final/sce_lane.def \
+	    CHECK_START_TOP_DEF=$(BUILD)/sce_top/final/sce_top.def \
+	    OWN_SIGNOFF_EXTRA=xcheck-aligned

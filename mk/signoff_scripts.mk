@@ -10,7 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include $(ROOT)/tools/signoff_scripts.mk
 
-OWN_SIGNOFF := $(BUILD)/own_signoff
+OWN_SIGNOFF ?= $(BUILD)/own_signoff
 
 # =====================================================================
 # Inputs
@@ -64,8 +64,18 @@ CHECK_LANE_LEF   := $(firstword $(wildcard $(BUILD)/sce_lane/views/sce_lane.lef)
 OWN_SIGNOFF_STEPS := scan-shift-lane scan-shift-top flat-timing clock-tree-check slvt-share floorplan-check-top \
                      placed-cells
 
+# A layout made by an ECO names the DEFs it started from, and its macros
+# are held to theirs
+CHECK_START_LANE_DEF ?=
+CHECK_START_TOP_DEF  ?=
+ifneq ($(CHECK_START_LANE_DEF)$(CHECK_START_TOP_DEF),)
+OWN_SIGNOFF_STEPS += macro-places
+endif
+# Steps that a revision adds (OWN_SIGNOFF_EXTRA=xcheck-aligned)
+OWN_SIGNOFF_STEPS += $(OWN_SIGNOFF_EXTRA)
+
 .PHONY: own-signoff own-signoff-inputs scan-shift-lane scan-shift-top flat-session flat-timing \
-        clock-tree-check slvt-share floorplan-check-top placed-cells
+        clock-tree-check slvt-share floorplan-check-top placed-cells macro-places
 
 # Every step runs, and the last line counts them
 own-signoff: own-signoff-inputs
@@ -93,6 +103,20 @@ own-signoff-inputs:
 # Counts by kind, for the specification's size table
 placed-cells:
 	$(PYTHON) $(ROOT)/scripts/placed_cells.py --lane $(CHECK_LANE_DEF) --top $(CHECK_TOP_DEF)
+
+# =====================================================================
+# Macros of an ECO layout
+# =====================================================================
+# Each level named by a start DEF; both must pass
+macro-places:
+	@status=0; \
+	if [ -n "$(CHECK_START_LANE_DEF)" ]; then \
+	  $(PYTHON) $(ROOT)/scripts/macro_places.py --level lane --start $(CHECK_START_LANE_DEF) \
+	      --final $(CHECK_LANE_DEF) || status=1; fi; \
+	if [ -n "$(CHECK_START_TOP_DEF)" ]; then \
+	  $(PYTHON) $(ROOT)/scripts/macro_places.py --level top --start $(CHECK_START_TOP_DEF) \
+	      --final $(CHECK_TOP_DEF) || status=1; fi; \
+	exit $$status
 
 # =====================================================================
 # Scan shift
@@ -161,10 +185,11 @@ floorplan-check-top:
 # 1 and report the fault itself, since the real inputs may fail too. The
 # faults are a scan flop with its scan input tied low, 1.5 ns more
 # clock-to-output on one lane register, 200 ps more on one lane's root
-# clock buffer, every RVT cell of the lane made SLVT, and one lane of
-# the top turned.
+# clock buffer, every RVT cell of the lane made SLVT, one lane of the
+# top turned, and one SRAM of the lane moved 36 database units up.
 FAULT_DIR   := $(OWN_SIGNOFF)/faults
-FAULT_STEPS := fault-scan-shift fault-flat-timing fault-clock-tree fault-slvt-share fault-floorplan-top
+FAULT_STEPS := fault-scan-shift fault-flat-timing fault-clock-tree fault-slvt-share fault-floorplan-top \
+               fault-macro-places
 
 .PHONY: own-signoff-faults $(FAULT_STEPS)
 
@@ -217,3 +242,11 @@ fault-floorplan-top:
 	@$(PYTHON) $(ROOT)/scripts/check_floorplan.py --level top --def $(FAULT_DIR)/sce_top_turned.def \
 	    --config $(ROOT)/flow/sce_top/config.mk --lef $(CHECK_LANE_LEF) > $(FAULT_DIR)/floorplan_top.log 2>&1; status=$$?; \
 	$(call expect_failure,$$status,$(FAULT_DIR)/floorplan_top.log,^FAIL  lane_orientation)
+
+fault-macro-places:
+	@mkdir -p $(FAULT_DIR)
+	@sed 's/\(- u_bank_array.g_bank\\\[1\\\].u_ram.u_ram fakeram_256x64 + FIXED ( [0-9]*\) \([0-9]*\) )/\1 36 )/' \
+	    $(CHECK_LANE_DEF) > $(FAULT_DIR)/sce_lane_moved.def
+	@$(PYTHON) $(ROOT)/scripts/macro_places.py --level lane --start $(CHECK_LANE_DEF) \
+	    --final $(FAULT_DIR)/sce_lane_moved.def > $(FAULT_DIR)/macro_places.log 2>&1; status=$$?; \
+	$(call expect_failure,$$status,$(FAULT_DIR)/macro_places.log,^FAIL  lane: u_bank_array)

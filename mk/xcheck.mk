@@ -61,3 +61,13 @@ xcheck-fails:
 	@mkdir -p $(XCHECK_DIR)
 	$(call xcheck_undriven,lane)
 	$(call xcheck_undriven,top)
+
+# =====================================================================
+# Aligned revision
+# =====================================================================
+# The same harnesses on the patched RTL that mk/aligned.mk writes
+.PHONY: xcheck-aligned
+xcheck-aligned: aligned-sources
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(BUILD)/aligned/xcheck \
+	    XCHECK_lane_LISTS=build/aligned/rtl/lane_files.f \
+	    XCHECK_top_LISTS="build/aligned/rtl/lane_files.f build/aligned/rtl/top_files.f"
