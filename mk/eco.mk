@@ -8,6 +8,9 @@ ECO_LANE_RESULTS := $(ECO_LANE_WORK)/results/asap7/sce_lane/aligned
 ECO_LANE_FINAL   := $(ECO_LANE_BUILD)/final
 ECO_LANE_EDITS   := $(ECO_LANE_BUILD)/edits.tcl
 ECO_LANE_NETLIST := $(ROOT)/build/aligned/synth/sce_lane.v
+# The ECO may use SLVT cells, so its netlist's checks read SLVT too
+ECO_CELL_LIBS     = $(LANE_CELL_LIBS) $(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                      $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_*.lib*))
 ECO_CELL_LEFS     = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(LANE_MACRO_LEF)
 
@@ -76,10 +79,10 @@ ECO_LANE_EQUIV := $(ECO_LANE_BUILD)/equivalence
 equiv-lane-aligned: gds-lane-aligned
 	rm -rf $(ECO_LANE_EQUIV) && mkdir -p $(ECO_LANE_EQUIV)/inputs
 	cd $(ROOT) && $(call reference_command,sce_lane,$(ROOT)/build/aligned/rtl/lane_files.f,$(ECO_LANE_EQUIV)/inputs/reference.v,\
-	    $(LANE_CELL_LIBS) $(LANE_MACRO_LIBS),scan_out)
+	    $(ECO_CELL_LIBS) $(LANE_MACRO_LIBS),scan_out)
 	$(PYTHON) $(EQUIV_JOB_SCRIPT) --top sce_lane --design sce_lane \
 	    --netlist $(ECO_LANE_FINAL)/sce_lane.v --folder $(ECO_LANE_EQUIV) \
-	    --liberty $(LANE_CELL_LIBS) $(LANE_MACRO_LIBS) --stages $(ROOT)/build/aligned/synth/stages \
+	    --liberty $(ECO_CELL_LIBS) $(LANE_MACRO_LIBS) --stages $(ROOT)/build/aligned/synth/stages \
 	    --remove-port scan_out --constant scan_en=0 --constant test_mode=0 --clock clk_core
 	cd "$$(realpath $(ECO_LANE_EQUIV))" && $(call equiv_command,job.yaml) > equivalence.log 2>&1; \
 	    status=$$?; tail -5 equivalence.log; exit $$status
