@@ -5,7 +5,9 @@
 .PHONY: signoff signoff-base signoff-lane signoff-top own-signoff-base own-signoff-aligned
 
 # The base's lane and top layouts come first: the base's sign-off reads
-# them, and the aligned revision is an ECO on them. The two revisions'
+# them, and the aligned revision is an ECO on them. The top is made by a
+# make of its own, which sees the lane's views once they exist (make
+# picks the lane's views or the abstract when it starts). The two revisions'
 # sign-off runs then go side by side, each in its own folders, with the
 # base's layouts held as they are. The project's scripts read the
 # netlists and extractions of each revision's sign-off runs, so that
@@ -16,7 +18,8 @@ BASE_LAYOUTS_HELD    := -o gds-lane -o views-lane -o gds-top
 ALIGNED_LAYOUTS_HELD := -o eco-lane -o gds-lane-aligned -o views-lane-aligned -o eco-top -o gds-top-aligned
 
 signoff:
-	$(MAKE) --no-print-directory gds-top views-lane
+	$(MAKE) --no-print-directory gds-lane views-lane
+	$(MAKE) --no-print-directory gds-top
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 signoff-base signoff-aligned $(BASE_LAYOUTS_HELD) || status=1; \
 	$(MAKE) --no-print-directory own-signoff-base || status=1; \
