@@ -109,7 +109,13 @@ lane together.
 
 Reserved bits are written as zero. In the aligned-row revision, bit 0 of
 ``CONTROL`` is ``ALIGN_ROWS`` (String Construction Engine Specification,
-section 12).
+section 12). Software selects the aligned format for a lane by writing 1
+to it in a configuration packet ahead of the column, and the plain format
+by writing 0. Like every configuration write it is taken only while the
+lane is idle, so it is constant within a column. Each row's length is then
+rounded up to a multiple of 4 bytes before the offset sum, and the pad
+bytes are zero in the data buffer, counted in ``out_bytes`` and marked in
+``m_axis_tkeep``. The base revision ignores the bit.
 
 6 Port timing budgets
 =====================
@@ -142,8 +148,8 @@ uncertainty.
      - 377 ps
    * - ``scan_in``, ``scan_out`` (shift mode)
      - chain
-     - 6.5 ns (65%) max, 0 min
-     - 3,465 ps
+     - 1.0 ns (10%) max, 0 min
+     - 8,965 ps
    * - ``scan_en`` (shift mode)
      - core and NoC
      - 1.0 ns (10%) max, 0 min
@@ -187,7 +193,9 @@ into every scan flop and clock gate at both levels.
 
 The engine's supplies are on M7 straps across its whole outline. The chip
 connects them from its M8 straps, and the crossings of the two are the
-sources at which the engine's IR drop is measured. The engine's share of the
+sources at which the engine's IR drop is measured. Those sources assume
+horizontal M8 straps in VDD and VSS pairs every 21.6 um over the whole
+outline, so a chip grid with a wider M8 pitch must be checked again. The engine's share of the
 3% static limit is 1.5% in each lane and 1.5% at the top, so the chip's own
 drop up to those crossings is outside it. Each of the 64 SRAM macros is taken
 at 2 mW.
@@ -195,9 +203,9 @@ at 2 mW.
 9 Hand-off views
 ================
 
-The views below are built by the Makefile from a clean checkout, for the
-base revision and for the aligned-row revision. None of them had been built
-when these notes were written.
+The views below are built by ``make handoff`` (which ``make signoff`` ends
+with) from a clean checkout, in ``build/handoff/base`` and
+``build/handoff/aligned``, one folder for each level.
 
 ==================  ============================================================
 View                Contents

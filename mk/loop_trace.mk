@@ -118,3 +118,39 @@ loop-trace-fails: loop-trace
 	    fi; \
 	done; \
 	echo "every bad trace was rejected"
+
+# =====================================================================
+# Loop timing on the signed-off layouts
+# =====================================================================
+LOOP_TIMING_RUNS := base aligned
+
+.PHONY: loop-timing
+loop-timing:
+	@status=0; for revision in $(LOOP_TIMING_RUNS); do \
+	    mkdir -p $(LOOP_TRACE_DIR)/timing; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) LOOP_RUN=$(BUILD)/signoff/sce_lane-$$revision \
+	    LOOP_SDC=$(ROOT)/constraints/sce_lane_func.sdc LOOP_REPORT=$(LOOP_TRACE_DIR)/timing/$$revision.txt \
+	    $(call timer_command,$(ROOT)/scripts/loop_timing.tcl) > $(LOOP_TRACE_DIR)/timing/$$revision.log 2>&1 || status=1; \
+	    cat $(LOOP_TRACE_DIR)/timing/$$revision.txt 2>/dev/null || echo "$$revision: no report, see $(LOOP_TRACE_DIR)/timing/$$revision.log"; \
+	done; exit $$status
+
+# Each must be refused: a run folder that does not exist, and the
+# base's run with a setup uncertainty of 535 ps, 500 ps over the constraints'
+.PHONY: loop-timing-fails
+loop-timing-fails:
+	@mkdir -p $(LOOP_TRACE_DIR)/timing
+	@printf '%s\n' '# Written by mk/loop_trace.mk: planted fault' 'set_clock_uncertainty -setup 535 [all_clocks]' \
+	    > $(LOOP_TRACE_DIR)/timing/late.sdc
+	@PLATFORM_DIR=$(PLATFORM_DIR) LOOP_RUN=$(BUILD)/signoff/none LOOP_SDC=$(ROOT)/constraints/sce_lane_func.sdc \
+	    LOOP_REPORT=$(LOOP_TRACE_DIR)/timing/missing.txt $(call timer_command,$(ROOT)/scripts/loop_timing.tcl) \
+	    > $(LOOP_TRACE_DIR)/timing/missing.log 2>&1; status=$$?; \
+	if [ $$status -eq 2 ] && grep -q '^ERROR' $(LOOP_TRACE_DIR)/timing/missing.txt; then \
+	    echo "rejected  missing run: $$(grep -m 1 '^ERROR' $(LOOP_TRACE_DIR)/timing/missing.txt)"; \
+	else echo "missing run not refused (exit status $$status)"; exit 1; fi
+	@PLATFORM_DIR=$(PLATFORM_DIR) LOOP_RUN=$(BUILD)/signoff/sce_lane-base \
+	    LOOP_SDC="$(ROOT)/constraints/sce_lane_func.sdc $(LOOP_TRACE_DIR)/timing/late.sdc" \
+	    LOOP_REPORT=$(LOOP_TRACE_DIR)/timing/late.txt $(call timer_command,$(ROOT)/scripts/loop_timing.tcl) \
+	    > $(LOOP_TRACE_DIR)/timing/late.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^into the loop .* -[0-9.]*$$' $(LOOP_TRACE_DIR)/timing/late.txt; then \
+	    echo "rejected  late clock: $$(grep -m 1 '^into the loop' $(LOOP_TRACE_DIR)/timing/late.txt)"; \
+	else echo "late clock not refused (exit status $$status)"; exit 1; fi
