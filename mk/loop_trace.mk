@@ -135,7 +135,7 @@ loop-timing:
 	done; exit $$status
 
 # Each must be refused: a run folder that does not exist, and the
-# base's run with a setup uncertainty of 535 ps, 500 ps over the constraints'
+# base's run with a setup uncertainty of 535 ps, 500 ps more than the SDC's
 .PHONY: loop-timing-fails
 loop-timing-fails:
 	@mkdir -p $(LOOP_TRACE_DIR)/timing
