@@ -144,11 +144,12 @@ gds-top-aligned: eco-top
 
 signoff-aligned: signoff-top-aligned
 
-signoff-lane-aligned: gds-lane-aligned
+# The revision's benches read its patched sources and generated cases
+signoff-lane-aligned: gds-lane-aligned aligned-sources
 	signoff run signoff/sce_lane_aligned.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sce_lane-aligned
 
 # The top's make holds the lane's ECO as the lane's run judged it (make
 # does not pass -o on to a make of its own)
-signoff-top-aligned: signoff-lane-aligned
+signoff-top-aligned: signoff-lane-aligned aligned-sources
 	$(MAKE) --no-print-directory gds-top-aligned -o eco-lane -o gds-lane-aligned
 	signoff run signoff/sce_top_aligned.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sce_top-aligned
