@@ -823,11 +823,31 @@ Control mutants        20 of 20                  19 of 20
 caught
 =====================  ========================  ========================
 
-All groups pass at both levels. The top's two survivors are in base logic:
-a row mask bit that the parser never sets alone, and a descriptor ready
-term of one lane whose loss slows that lane's dispatch by less than the
-dispatch_rate run's 1% margin. No better test for them has been written
-yet.
+All groups pass at both levels. The top's two survivors are in base logic,
+survive on the base RTL as well, and no test that passes on the real RTL
+can catch either of them:
+
+* ``u_lane3.u_arg_decoder.row_mask[2]`` stuck at 0 in ``row_mask ==
+  4'd0`` differs only for a mask of 4'b0100. The parser gives a
+  descriptors beat a mask of 0001, 0011, 0111 or 1111, and the lane queues
+  only descriptors beats. A mask of 0100 appears at the queue head only
+  from a fill beat while the queue is empty, where ``pair0_needed`` is not
+  used. A queued mask of 0100 would stop the real decoder, so a bench with
+  one cannot pass.
+* The ``kind == KIND_FILL`` term of ``u_lane2.u_ingress`` stuck at 1 is
+  applied by the mutation to the port register's use only, where it counts
+  only while a descriptors beat waits on a full queue. The queue's room and
+  the read condition are then 0 whatever the term gives, so ``in_ready``
+  never changes. The same term at the ``in_kind`` use is caught by the top
+  run dispatch_rate.
+
+Both were checked on scratch copies outside the repository: counters in
+all twelve top runs and eleven lane runs found no cycle where either
+mutant changes a used value, each mutant applied by hand to its one lane
+passed all twelve top runs, and a k-induction proof on copies of
+``lane_ingress`` and ``lane_desc_queue``, with two facts of the rest of
+the lane taken as assumptions, showed the second term unchanged in every
+reachable state. These checks are not part of ``make``.
 
 12.6 ECO layout
 ---------------
