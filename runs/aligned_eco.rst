@@ -35,6 +35,8 @@ A2     reworked    base synthesis, 8,192 patterns       325 + 19       398     n
 A3     reworked    routed netlist, patterns, proofs     566 + 19       654     equivalent      -61.1 ps
 A4     reworked    as A3, failing paths' old cells      566 + 19       652     equivalent      -36.4 ps
                    resized
+A5     reworked    as A4, then SLVT twins on paths      566 + 19       652     equivalent      +30.7 ps
+                   under 25 ps after routing
 =====  ==========  ===================================  =============  ======  ==============  ========
 
 A1 matched nets by their names in the base synthesis. The routed netlist's
@@ -52,7 +54,14 @@ counterexample. Its cones behind the refused nets are copied, which gives
 to each endpoint within 80 ps of a miss at placement (137 cells) may be
 resized in place, with every old net still held; 68 were resized. With a
 margin of 120 ps the repair freed 364 cells and the miss at SS grew to
-56.8 ps, so 80 ps stays. The patched RTL synthesized at 3 ns gave 706 + 26 (first patch)
+56.8 ps, so 80 ps stays. A5 adds a last step on the routed wires: the
+stage extracts them and gives each logic cell on the worst path to every
+endpoint under 25 ps of setup slack the SLVT cell of the same footprint,
+round after round until no such path is left. ASAP7's SLVT, LVT and RVT
+cells share their outlines and pins, so no cell moves and no wire
+changes; registers, clock cells and macros keep their threshold. A5's
+figure is read by the stage itself on its extraction after the swap
+(+0.6 ps before it), so it does not compare directly with the others. The patched RTL synthesized at 3 ns gave 706 + 26 (first patch)
 and 455 + 19 (reworked) edits, more than at the lane's clock, because the
 adders come out as ripple chains.
 
@@ -61,7 +70,7 @@ adders come out as ripple chains.
    # 189 changed endpoints, 566 new cells, 19 new flops
    # Claims of equal function: 83 equal by signature, 2100 proved equal by z3,
      10 refused (10 shown different, 0 open after 30 s)
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   Verdict: EQUIVALENT (exit 0)
 
 3 Sign-off
 ==========
