@@ -153,3 +153,14 @@ signoff-lane-aligned: gds-lane-aligned aligned-sources
 signoff-top-aligned: signoff-lane-aligned aligned-sources
 	$(MAKE) --no-print-directory gds-top-aligned -o eco-lane -o gds-lane-aligned
 	signoff run signoff/sce_top_aligned.toml -j 8 $(SIGNOFF_RECORD) --out $(BUILD)/signoff/sce_top-aligned
+
+# =====================================================================
+# Picture
+# =====================================================================
+.PHONY: lane-picture-aligned
+lane-picture-aligned:
+	QT_QPA_PLATFORM=offscreen $(ECO_LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_lane/eco_picture.tcl \
+	    RUN_LOG_NAME_STEM=eco_picture OPENROAD_EXE=$(VIEWER_EXE) OR_ARGS=-gui $(ECO_VT_SETTINGS) \
+	    LAYOUT_DEF=$(ECO_LANE_FINAL)/sce_lane.def START_DEF=$(LANE_FINAL)/sce_lane.def \
+	    PICTURE=$(ECO_LANE_FINAL)/sce_lane_aligned.png PICTURE_WIDTH=900
+	convert $(ECO_LANE_FINAL)/sce_lane_aligned.png -colors 256 PNG8:$(ROOT)/runs/sce_lane_aligned.png
