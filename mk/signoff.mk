@@ -12,8 +12,8 @@
 # base's layouts held as they are. The project's scripts read the
 # netlists and extractions of each revision's sign-off runs, so that
 # both judge the same parasitics. The equivalence checker then proves
-# the aligned lane's ECO netlist, the offset loop is timed on both signed
-# lanes, and the hand-off views come last.
+# the aligned lane's ECO netlist and both tops, the offset loop is timed
+# on both signed lanes, and the hand-off views come last.
 # Every part runs; the target fails if any part failed.
 BASE_LAYOUTS_HELD    := -o gds-lane -o views-lane -o gds-top
 ALIGNED_LAYOUTS_HELD := -o eco-lane -o gds-lane-aligned -o views-lane-aligned -o eco-top -o gds-top-aligned
@@ -26,6 +26,8 @@ signoff:
 	$(MAKE) --no-print-directory own-signoff-base || status=1; \
 	$(MAKE) --no-print-directory own-signoff-aligned || status=1; \
 	$(MAKE) --no-print-directory equiv-lane-aligned $(ALIGNED_LAYOUTS_HELD) || status=1; \
+	$(MAKE) --no-print-directory equiv-top $(BASE_LAYOUTS_HELD) || status=1; \
+	$(MAKE) --no-print-directory equiv-top-aligned $(ALIGNED_LAYOUTS_HELD) || status=1; \
 	$(MAKE) --no-print-directory loop-timing || status=1; \
 	$(MAKE) --no-print-directory handoff $(BASE_LAYOUTS_HELD) $(ALIGNED_LAYOUTS_HELD) || status=1; \
 	echo "make signoff: exit status $$status"; exit $$status
