@@ -55,8 +55,9 @@ own-signoff-base:
 	$(MAKE) --no-print-directory own-signoff OWN_SIGNOFF=$(BUILD)/own_signoff \
 	    LANE_SIGNOFF_RUN=$(BUILD)/signoff/sce_lane-base TOP_SIGNOFF_RUN=$(BUILD)/signoff/sce_top-base
 
-# The aligned revision's chains, lane LEF and start layouts, and the
-# four-state check on its patched RTL
+# The aligned revision's chains, lane LEF and start layouts, the
+# four-state check on its patched RTL, and the top's DEF against the
+# base's, since its ECO changed no cell
 own-signoff-aligned:
 	$(MAKE) --no-print-directory own-signoff OWN_SIGNOFF=$(BUILD)/aligned/own_signoff \
 	    LANE_SIGNOFF_RUN=$(BUILD)/signoff/sce_lane-aligned TOP_SIGNOFF_RUN=$(BUILD)/signoff/sce_top-aligned \
@@ -65,4 +66,6 @@ own-signoff-aligned:
 	    CHECK_LANE_LEF=$(BUILD)/aligned/sce_lane/views/sce_lane.lef \
 	    CHECK_START_LANE_DEF=$(BUILD)/sce_lane/final/sce_lane.def \
 	    CHECK_START_TOP_DEF=$(BUILD)/sce_top/final/sce_top.def \
+	    CHECK_UNCHANGED_START=$(BUILD)/sce_top/final/sce_top.def \
+	    CHECK_UNCHANGED_FINAL=$(BUILD)/aligned/sce_top/final/sce_top.def \
 	    OWN_SIGNOFF_EXTRA=xcheck-aligned

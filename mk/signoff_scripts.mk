@@ -71,11 +71,18 @@ CHECK_START_TOP_DEF  ?=
 ifneq ($(CHECK_START_LANE_DEF)$(CHECK_START_TOP_DEF),)
 OWN_SIGNOFF_STEPS += macro-places
 endif
+
+# An ECO that leaves a level's layout as it was names both DEFs
+CHECK_UNCHANGED_START ?=
+CHECK_UNCHANGED_FINAL ?=
+ifneq ($(CHECK_UNCHANGED_START),)
+OWN_SIGNOFF_STEPS += layout-unchanged
+endif
 # Steps that a revision adds (OWN_SIGNOFF_EXTRA=xcheck-aligned)
 OWN_SIGNOFF_STEPS += $(OWN_SIGNOFF_EXTRA)
 
 .PHONY: own-signoff own-signoff-inputs scan-shift-lane scan-shift-top flat-session flat-timing \
-        clock-tree-check slvt-share floorplan-check-top placed-cells macro-places
+        clock-tree-check slvt-share floorplan-check-top placed-cells macro-places layout-unchanged
 
 # Every step runs, and the last line counts them
 own-signoff: own-signoff-inputs
@@ -117,6 +124,15 @@ macro-places:
 	  $(PYTHON) $(ROOT)/scripts/macro_places.py --level top --start $(CHECK_START_TOP_DEF) \
 	      --final $(CHECK_TOP_DEF) || status=1; fi; \
 	exit $$status
+
+# Sign-off's frozen check refuses a start equal to the final layout, so
+# this comparison stands in for it where the ECO changed no cell
+layout-unchanged:
+	@if [ ! -f $(CHECK_UNCHANGED_START) ] || [ ! -f $(CHECK_UNCHANGED_FINAL) ]; then \
+	  echo "ERROR missing DEF $(CHECK_UNCHANGED_START) or $(CHECK_UNCHANGED_FINAL)"; exit 2; fi
+	@if cmp -s $(CHECK_UNCHANGED_START) $(CHECK_UNCHANGED_FINAL); then \
+	  echo "PASS  $(CHECK_UNCHANGED_FINAL) is its start's DEF byte for byte: no cell added, moved or resized"; \
+	else echo "FAIL  $(CHECK_UNCHANGED_FINAL) differs from $(CHECK_UNCHANGED_START)"; exit 1; fi
 
 # =====================================================================
 # Scan shift
@@ -186,10 +202,11 @@ floorplan-check-top:
 # faults are a scan flop with its scan input tied low, 1.5 ns more
 # clock-to-output on one lane register, 200 ps more on one lane's root
 # clock buffer, every RVT cell of the lane made SLVT, one lane of the
-# top turned, and one SRAM of the lane moved 36 database units up.
+# top turned, and one SRAM of the lane moved 36 database units up, which
+# the unchanged-layout comparison must also see.
 FAULT_DIR   := $(OWN_SIGNOFF)/faults
 FAULT_STEPS := fault-scan-shift fault-flat-timing fault-clock-tree fault-slvt-share fault-floorplan-top \
-               fault-macro-places
+               fault-macro-places fault-layout-unchanged
 
 .PHONY: own-signoff-faults $(FAULT_STEPS)
 
@@ -250,3 +267,12 @@ fault-macro-places:
 	@$(PYTHON) $(ROOT)/scripts/macro_places.py --level lane --start $(CHECK_LANE_DEF) \
 	    --final $(FAULT_DIR)/sce_lane_moved.def > $(FAULT_DIR)/macro_places.log 2>&1; status=$$?; \
 	$(call expect_failure,$$status,$(FAULT_DIR)/macro_places.log,^FAIL  lane: u_bank_array)
+
+fault-layout-unchanged:
+	@mkdir -p $(FAULT_DIR)
+	@sed 's/\(- u_bank_array.g_bank\\\[1\\\].u_ram.u_ram fakeram_256x64 + FIXED ( [0-9]*\) \([0-9]*\) )/\1 36 )/' \
+	    $(CHECK_LANE_DEF) > $(FAULT_DIR)/sce_lane_moved.def
+	@$(MAKE) --no-print-directory layout-unchanged CHECK_UNCHANGED_START=$(CHECK_LANE_DEF) \
+	    CHECK_UNCHANGED_FINAL=$(FAULT_DIR)/sce_lane_moved.def > $(FAULT_DIR)/layout_unchanged.log 2>&1; status=$$?; \
+	[ $$status -ne 0 ] && status=1; \
+	$(call expect_failure,$$status,$(FAULT_DIR)/layout_unchanged.log,^FAIL  .*differs from)
