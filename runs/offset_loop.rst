@@ -246,9 +246,37 @@ offsets 0x100028, 0x100094 and 0x100110 from the patched lane against
 differ, 100 of them offsets words that moved, and the base trace is 38
 lines shorter.
 
-Timing of the loop on the aligned layout is not available yet, because
-the revision's ECO netlist and layout have not been built (String
-Construction Engine Specification, section 12).
+``make loop-timing`` (``scripts/loop_timing.tcl``) times the loop's six
+path kinds at SS on each lane sign-off run's DEF and SS extraction, with
+the functional constraints. The table gives its figures on the two lane
+runs of the release build, the base's and the aligned revision's ECO
+(``build/signoff/sce_lane-base`` and ``sce_lane-aligned``); every path
+kind has the same start and end registers in both.
+
+=======================  ==========================  ===========================  ========  =========
+Path                     Startpoint                  Endpoint                     Base, ps  Aligned,
+                                                                                            ps
+=======================  ==========================  ===========================  ========  =========
+Into the loop            ``pair_sum[0]``             ``running[29]``              +109.0    +108.5
+Around the loop          ``running[0]``              ``running[29]``              +143.5    +143.5
+Out of the loop          ``running[0]``              ``offsets_a[31]``            +152.1    +152.0
+Enable into the loop     ``advance``                 ``running[2]``               +469.3    +469.2
+Into the enable          ``partial_count[0]``        ``advance``                  +539.0    +539.1
+Out of the enable        ``advance``                 ``u_desc_queue.count[2]``    +384.1    +383.8
+=======================  ==========================  ===========================  ========  =========
+
+The ECO left every register of the placement table in section 4 where
+it was and of the same cell (173 registers compared between the two
+final DEFs), so the loop's placement is the base's. The aligned path
+into the loop reads 0.5 ps less than the base's, and the others are
+within 0.3 ps. Against section 3's session, the base's figures read
+0.1 ps lower into and around the loop, 0.8 to 4.5 ps lower on the paths
+out of the loop and through the enable's input and output, and 9.9 ps
+lower on the enable path into the loop. That session timed lane run 9's
+sign-off extraction without the SRAM's derate; which difference accounts
+for the gap was not traced.
+``make loop-timing-fails`` shows the script refusing a missing run and a
+setup uncertainty raised by 500 ps.
 
 6 Open
 ======
