@@ -859,18 +859,27 @@ the nearest leaf of its clock and puts it on the nearest point of a scan
 chain, repairs only the new cells and the touched nets, and reroutes and
 refills; the repair brings the cells added to 652, and 112 dead cells are
 removed. Old cells on the paths that come within 80 ps of a miss may be
-resized in place (68 were), which moves 10 of them. ``make equiv-lane-aligned`` proves the ECO netlist equivalent to
-the patched RTL. Every claim of equal function in the edits is proved by
-z3 before a net is reused, after random patterns had let ten wrong reuses
-through. The top's part (``make gds-top-aligned``) is the base's routed top
-timed with the aligned lane's views and merged with its GDS; it adds no
-cell.
+resized in place (68 were), which moves 10 of them. Once routed, the
+stage extracts the wires and gives each logic cell on the worst path to
+every endpoint under 25 ps of setup slack the SLVT cell of the same
+footprint, in rounds until no such path is left (46 cells in three
+rounds). ASAP7's threshold flavours share outlines and pins, so the swap
+moves no cell and changes no wire. ``make equiv-lane-aligned`` proves the
+ECO netlist equivalent to the patched RTL. Every claim of equal function
+in the edits is proved by z3 before a net is reused, after random
+patterns had let ten wrong reuses through.
 
-The revision is not signed off. It adds or moves 662 cells against the
-limit of 250, and a row-length register misses setup at SS by 9.4 ps,
-where the new incrementers follow the base's row sums. Both stand in
-signoff/pending. The trials and the sign-off figures are in
-runs/aligned_eco.rst.
+The top's part (``make gds-top-aligned``) is the base's routed top timed
+with the aligned lane's views and merged with its GDS. It needs no fix
+(+59.2 ps setup and +16.6 ps hold on the flow's extraction), so it adds
+no cell and its DEF and netlist are the base's byte for byte. ``make
+equiv-top-aligned`` proves that netlist equivalent to the patched copy's
+top with the lanes compared at their pins.
+
+The lane meets setup at SS with +40.2 ps and hold at FF with +12.0 ps in
+sign-off, but adds or moves 662 cells against the limit of 250, which
+stands in signoff/pending. The revision is therefore not signed off. The
+trials and the sign-off figures are in runs/aligned_eco.rst.
 
 13 Verification status
 ======================

@@ -84,36 +84,49 @@ flops used a bracket class that did not match; it names them without one.
 The frozen check's exception then missed two new flops of the span
 queue's phase, which it now names too.
 
-The table gives the figures of the second run of A3 and of the run of
-A4, both whole sign-off runs of ``signoff/sce_lane_aligned.toml``.
+The table gives the figures of the second run of A3, of the run of A4,
+and of A5's run in the release build (``make signoff`` from a fresh clone
+of 2ff86e1, ``build/signoff/sce_lane-aligned``), all whole sign-off runs
+of ``signoff/sce_lane_aligned.toml``. The release build's ECO DEF is the
+working build's byte for byte.
 
-=====================================  ==============  ==============
-Figure                                 A3, second run  A4
-=====================================  ==============  ==============
-Verdict                                FAIL            FAIL (OPEN with
+=====================================  ==============  ==============  ==============
+Figure                                 A3, second run  A4              A5, release
+=====================================  ==============  ==============  ==============
+Verdict                                FAIL            FAIL (OPEN with OPEN
                                                        the two pending
                                                        rows)
-Checks passed                          26              27
-Cells added / moved / resized          654 / 0 / 0     652 / 10 / 68
-ECO cells (goal, at most 250)          654             662
-Setup slack, func, SS                  -30.9 ps        -9.4 ps
-Endpoints that miss setup              5               1
-Hold slack, func, FF                   +12.0 ps        +12.0 ps
-Shift setup slack, SS                  +1,293 ps       +1,292 ps
-Equivalence (equiv, rtl)               pass            pass
-Frozen clock tree, pins, outline       fail (two new   pass
+Checks passed                          26              27              27
+Cells added / moved / resized          654 / 0 / 0     652 / 10 / 68   652 / 10 / 80
+ECO cells (goal, at most 250)          654             662             662
+Setup slack, func, SS                  -30.9 ps        -9.4 ps         +40.2 ps
+Endpoints that miss setup              5               1               0
+Hold slack, func, FF                   +12.0 ps        +12.0 ps        +12.0 ps
+Shift setup slack, SS                  +1,293 ps       +1,292 ps       +1,292 ps
+Equivalence (equiv, rtl)               pass            pass            pass
+Frozen clock tree, pins, outline       fail (two new   pass            pass
                                        flops not
                                        excepted)
-Static IR drop                         0.56%           0.56%
-DRC, LVS, routing, parasitics          pass            pass
-=====================================  ==============  ==============
+Static IR drop                         0.56%           0.56%           0.56%
+DRC, LVS, routing, parasitics          pass            pass            pass
+=====================================  ==============  ==============  ==============
 
 .. code-block:: text
 
-   FAIL  slack   setup/func/SS: -0.009389 ns (at least 0), u_desc_queue.head_select[8]$_DFF_P_/QN
-                 to u_arg_decoder.length_row_a[16]$_DFF_P_/D; 1 of 14731 endpoints miss
-   FAIL  goals   eco_cells: 662 (at most 250)
-   SIGNOFF FAIL sce_lane-aligned (not signed off): 27 passed; failed: slack, goals
+   PASS  slack        36 of 36 items passed, 191 s
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail eco_cells: 662 (at most 250) [open: 662 cells added or moved against 250: ...]
+   SIGNOFF OPEN sce_lane-aligned (not signed off): 27 passed; open: goals; not applicable: lock,
+   antenna, rebuilt, levels, faults, record
+
+A5's worst setup path is A4's, from ``u_desc_queue.head_select[8]`` to
+``u_arg_decoder.length_row_a[16]``, now +40.2 ps: its last two ECO cells
+(``eco_159``, ``eco_160``) are SLVT, and the new incrementer's cells ahead
+of them that A4 had on the path are no longer on the worst one. The SLVT
+share stays far below its 32% limit (make slvt-share). The equivalence
+checker proves A5's netlist EQUIVALENT to the patched RTL (``make
+equiv-lane-aligned``), once its library list held the SLVT cells; before
+that it refused the netlist for an undefined cell.
 
 4 Cause
 =======
@@ -124,18 +137,17 @@ the scheduler's span state. No base register holds a rounded length or a
 row end, so the rounding incrementers (76 cells) and the row-end and pad
 logic are new in every form, and the synthesizer restructures the span
 walk around each change, so that much of the patched logic has no equal
-net in the routed lane. The setup miss is on the row-length registers,
-whose new incrementer follows the base's four-operand sum. A3's stage
-could size only new cells. A4 frees the old cells on the near-failing
-paths for resizing in place, which brought the miss from 30.9 ps to 9.4
-ps; a wider margin freed more cells and made it worse.
+net in the routed lane. The setup miss of A3 and A4 was on the row-length
+registers, whose new incrementer follows the base's four-operand sum.
+A3's stage could size only new cells, and A4 freed the old cells on the
+near-failing paths for resizing in place (30.9 to 9.4 ps). A5 swaps the
+threshold of the cells on every path under 25 ps after routing, which
+needs no placement or wire change and closes the miss.
 
 5 Open
 ======
 
-The revision misses its 250-cell limit (662) and its setup at SS
-(-9.4 ps), which stand in signoff/pending, so it is not signed off. The
-top's part has not had a sign-off run. The top, timed
-with the aligned lane's views on the flow's extraction, reads +59.2 ps
-setup and +16.6 ps hold and adds no cell (``make gds-top-aligned``). A
-further cut needs less logic in the RTL rather than another ECO method.
+The revision misses its 250-cell limit (662 added or moved) after five
+forms of the ECO, and the row stands in signoff/pending with that figure.
+A further cut needs less logic in the RTL rather than another ECO method,
+since the count follows the register inputs that the change reaches.
