@@ -7,14 +7,16 @@
 # The base's lane and top layouts come first: the base's sign-off reads
 # them, and the aligned revision is an ECO on them. The top is made by a
 # make of its own, which sees the lane's views once they exist (make
-# picks the lane's views or the abstract when it starts). The two revisions'
-# sign-off runs then go side by side, each in its own folders, with the
-# base's layouts held as they are. The project's scripts read the
+# picks the lane's views or the abstract when it starts). The base's
+# top sign-off then runs beside the aligned lane's ECO and sign-off, and
+# the aligned top's sign-off after both, because two top sign-off runs
+# need more memory than this machine's 47 GB (one was killed by the
+# kernel when they ran together). The project's scripts read the
 # netlists and extractions of each revision's sign-off runs, so that
 # both judge the same parasitics. The equivalence checker then proves
 # the aligned lane's ECO netlist and both tops, the offset loop is timed
-# on both signed lanes, and the hand-off views come last.
-# Every part runs; the target fails if any part failed.
+# on both signed lanes, and the hand-off views come last. Every part
+# runs; the target fails if any part failed.
 BASE_LAYOUTS_HELD    := -o gds-lane -o views-lane -o gds-top
 ALIGNED_LAYOUTS_HELD := -o eco-lane -o gds-lane-aligned -o views-lane-aligned -o eco-top -o gds-top-aligned
 
@@ -22,7 +24,9 @@ signoff:
 	$(MAKE) --no-print-directory gds-lane views-lane
 	$(MAKE) --no-print-directory gds-top
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff-base signoff-aligned $(BASE_LAYOUTS_HELD) || status=1; \
+	$(MAKE) --no-print-directory signoff-lane $(BASE_LAYOUTS_HELD) || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-lane-aligned $(BASE_LAYOUTS_HELD) -o signoff-lane || status=1; \
+	$(MAKE) --no-print-directory signoff-top-aligned $(BASE_LAYOUTS_HELD) -o signoff-lane-aligned || status=1; \
 	$(MAKE) --no-print-directory own-signoff-base || status=1; \
 	$(MAKE) --no-print-directory own-signoff-aligned || status=1; \
 	$(MAKE) --no-print-directory equiv-lane-aligned $(ALIGNED_LAYOUTS_HELD) || status=1; \
