@@ -73,3 +73,19 @@ own-signoff-aligned:
 	    CHECK_UNCHANGED_START=$(BUILD)/sce_top/final/sce_top.def \
 	    CHECK_UNCHANGED_FINAL=$(BUILD)/aligned/sce_top/final/sce_top.def \
 	    OWN_SIGNOFF_EXTRA=xcheck-aligned
+
+# =====================================================================
+# Run records
+# =====================================================================
+# The verdict, check lines and main items of the four sign-off runs, for
+# runs/; EXCERPT_TITLE says which build and commit they come from.
+EXCERPT_TITLE ?= build folder $(BUILD)
+EXCERPT_RUNS  := sce_lane-base sce_top-base sce_lane-aligned sce_top-aligned
+
+.PHONY: signoff-excerpts
+signoff-excerpts:
+	for name in $(EXCERPT_RUNS); do \
+	    record=$(ROOT)/runs/$$(echo $$name | sed 's/-base$$//; s/-aligned$$/_aligned/')_signoff.txt; \
+	    $(PYTHON) $(ROOT)/scripts/signoff_excerpt.py $(BUILD)/signoff/$$name/report.json \
+	        --title "$(EXCERPT_TITLE)" > $$record || exit 1; \
+	done
