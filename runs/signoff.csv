@@ -12,8 +12,8 @@ sce_lane-aligned,excepted_endpoints,0
 sce_lane-aligned,exceptions,3
 sce_lane-aligned,hold_slack_ns,0.012026
 sce_lane-aligned,period_ns,1.176
-sce_lane-aligned,power_mw,40.622
-sce_lane-aligned,setup_slack_ns,-0.009389
+sce_lane-aligned,power_mw,40.6226
+sce_lane-aligned,setup_slack_ns,0.040227
 sce_lane-aligned,synth_cells,19583
 sce_lane-aligned,timed_endpoints,36833
 sce_lane-aligned,wire_length_um,255132
@@ -34,6 +34,25 @@ sce_lane-base,setup_slack_ns,0.097986
 sce_lane-base,synth_cells,19223
 sce_lane-base,timed_endpoints,36738
 sce_lane-base,wire_length_um,247963
+sce_top-aligned,bench_cycles,5322
+sce_top-aligned,bench_data_words_per_kcycle,952
+sce_top-aligned,bench_offsets_words_per_kcycle,48
+sce_top-aligned,bench_steady_begin_ns,958.9
+sce_top-aligned,bench_steady_end_ns,6105.1
+sce_top-aligned,bench_words_per_kcycle,1000
+sce_top-aligned,cell_area_um2,8604.58
+sce_top-aligned,core_area_um2,180587
+sce_top-aligned,die_area_um2,181533
+sce_top-aligned,excepted_endpoints,36548
+sce_top-aligned,exceptions,41
+sce_top-aligned,hold_slack_ns,0.003042
+sce_top-aligned,max_delays_ns,12.176
+sce_top-aligned,period_ns,1.176
+sce_top-aligned,power_mw,345.263
+sce_top-aligned,setup_slack_ns,0.079547
+sce_top-aligned,synth_cells,23425
+sce_top-aligned,timed_endpoints,80746
+sce_top-aligned,wire_length_um,1.39545e+06
 sce_top-base,bench_cycles,5333
 sce_top-base,bench_data_words_per_kcycle,950
 sce_top-base,bench_offsets_words_per_kcycle,49

@@ -16,9 +16,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Cells
 # =====================================================================
 # New cells and flops in red, cells that took the SLVT twin in yellow,
-# and the units that the change is about in dim colours (green for the
-# configuration, cyan for the decoder and prefix sum, magenta for the
-# span queue and scheduler, blue for the packer).
+# and the units that the change is about in the GUI's other colours
+# (dark green for the configuration, cyan for the decoder and prefix sum,
+# dark magenta for the span queue and scheduler, blue for the packer).
 set unit_groups {
     5 {u_config}
     2 {u_arg_decoder u_prefix_sum}
