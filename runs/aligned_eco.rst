@@ -144,7 +144,36 @@ near-failing paths for resizing in place (30.9 to 9.4 ps). A5 swaps the
 threshold of the cells on every path under 25 ps after routing, which
 needs no placement or wire change and closes the miss.
 
-5 Open
+5 Top
+=====
+
+The top's part (``make gds-top-aligned``, ``flow/sce_top/eco_aligned.tcl``)
+times the base's routed top with the aligned lane's views. It reads
++59.2 ps setup and +16.6 ps hold on the flow's extraction and adds no
+cell, so the aligned top's DEF and netlist are the base's byte for byte
+and only its merged GDS differs. Its first sign-off run failed crossings
+in shift mode, because its configuration had missed the base's reset
+crossing entry for that mode; with the entry (339dc7a) the run TA1 gave
+the figures below.
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself  [pending: tool: ...]
+   OPEN  levels       0 of 1 items passed
+           fail sce_lane: build/signoff/sce_lane-aligned/report.json says OPEN
+   OPEN  goals        2 of 3 items passed
+           error eco_cells: this run measured no figure cells_added; ...
+   SIGNOFF OPEN sce_top-aligned (not signed off): 26 passed; open: frozen, levels, goals
+
+Sign-off refuses a frozen start that equals the final layout, and the
+cell goal reads that check's figures, so both stand as tool rows in
+signoff/pending. ``make own-signoff-aligned``'s layout-unchanged step
+compares the two DEFs in their place (pass), and its macro-places step
+finds all 8 lanes where the base has them. Setup is +79.5 ps at SS and
+hold +3.0 ps at FF, against +79.7 and +3.0 ps for the base.
+
+6 Open
 ======
 
 The revision misses its 250-cell limit (662 added or moved) after five
