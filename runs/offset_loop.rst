@@ -273,8 +273,22 @@ within 0.3 ps. Against section 3's session, the base's figures read
 0.1 ps lower into and around the loop, 0.8 to 4.5 ps lower on the paths
 out of the loop and through the enable's input and output, and 9.9 ps
 lower on the enable path into the loop. That session timed lane run 9's
-sign-off extraction without the SRAM's derate; which difference accounts
-for the gap was not traced.
+sign-off extraction without the SRAM's derate, in OpenROAD, where the
+script runs in the flow's timer. The gap on the enable path comes from
+the timer. Section 3's commands were run in OpenROAD on the release
+build's lane run 11 (its ``layout/final.v`` and ``parasitics/SS.spef``),
+once with the SRAM's derate and once without, and the same commands were
+run in the flow's timer. OpenROAD gave +479.2 ps in both sessions, which
+is section 3's figure, and the flow's timer gave +469.3 ps, the script's.
+The two paths have the same cells, input slews and loads. All but
+0.2 ps of the gap is in one arc, ``_30615_`` (``AO33x2_ASAP7_75t_R``) from
+``B1`` to ``Y`` falling, at 73.0 ps in and 0.84 fF out: 78.96 ps in
+OpenROAD against 88.64 ps in the flow's timer. The cell's Liberty gives
+that pin several arcs, each with its own state condition (``sdf_cond``),
+plus one without a condition, and the two timers take different ones.
+Neither the layout nor the derate moves the figure. Which arc sign-off's
+timer takes on this path was not read, since its reports do not list
+the path.
 ``make loop-timing-fails`` shows the script refusing a missing run and a
 setup uncertainty raised by 500 ps.
 
