@@ -786,8 +786,8 @@ kept free rows beside ``lane_arg_decoder``, ``lane_prefix_sum`` and
 ``lane_packer``. Most of the change lands in ``lane_span_queue`` and
 ``lane_bank_scheduler`` instead.
 
-12.5 Verification and what is planned
--------------------------------------
+12.5 Verification
+-----------------
 
 The reference model takes the option as ``Lane(aligned=True)`` and
 ``Top(aligned=True)``; its default is the base revision. ``gen_cases.py
@@ -884,44 +884,48 @@ trials and the sign-off figures are in runs/aligned_eco.rst.
 13 Verification status
 ======================
 
-The figures below were measured by the runs named, on the release build
-(lane runs 11 and A5, top runs T12 and TA1, runs/README.rst). The SRAM
+The figures below were measured by the runs named, on the release build,
+one ``make signoff`` of 992264a from a fresh clone (lane runs 12 and A5,
+top runs T13 and TA2, runs/README.rst). Its layouts are those of the
+first release build byte for byte, and the figures of targets outside
+``make signoff`` (the scan enable tree, the loop trace and the aligned
+benches) were read on that build or before it, on the same RTL. The SRAM
 has a typical timing view only, so every slack through it rests on that
 view with its 10% derate and is an estimate.
 
 =======================================  ==========================================  =======================
 Figure                                   Run                                         Result
 =======================================  ==========================================  =======================
-Cells of each level and of the engine    ``make placed-cells``, lane run 11, T12     243,223 placed
+Cells of each level and of the engine    ``make placed-cells``, lane run 12, T13     243,223 placed
 Words per 1,000 cycles                   Lane and top testbench runs workload        1,000 and 1,000
 First-byte latency                       Lane testbench runs workload, short_rows    7, and 14 at worst
 Region densities of the lane             First lane placement, runs/                 65.0%, 65.1%, 65.0%
-Flat insertion delay and skew            ``make clock-tree-check``, top run T12      514.8 ps, 53.1 ps
-Flat setup and hold, func mode           ``make flat-timing``, top run T12           +76.6 ps, +2.8 ps
-Static IR drop                           Sign-off, lane run 11 and top run T12       0.56%, 1.35%
-Scan shift through every chain           ``make own-signoff``, top run T12           42 of 42 chains
+Flat insertion delay and skew            ``make clock-tree-check``, top run T13      514.8 ps, 53.1 ps
+Flat setup and hold, func mode           ``make flat-timing``, top run T13           +76.6 ps, +2.8 ps
+Static IR drop                           Sign-off, lane run 12 and top run T13       0.56%, 1.35%
+Scan shift through every chain           ``make own-signoff``, top run T13           42 of 42 chains
 Scan enable tree, latest arrival, SS     ``make scan-enable-tree-top``, ``-lane``    1.57 ns, 2.11 ns
 Loop trace                               ``make loop-trace``                         identical
-Loop setup at SS                         ``make loop-timing``, lane runs 11, A5      +109.0 ps, +108.5 ps
+Loop setup at SS                         ``make loop-timing``, lane runs 12, A5      +109.0 ps, +108.5 ps
 Aligned rev., words per 1,000 cycles     Lane and top runs workload, patched RTL,    1,000 and 1,000
                                          ``ALIGN_ROWS`` set and clear                (both values)
 Aligned rev., first-byte latency         Lane runs workload, short_rows, patched     7, and 14 at worst
                                          RTL, ``ALIGN_ROWS`` set and clear           (both values)
 Aligned rev., base cases on patched RTL  ``make bench-lane-aligned-base``,           base cycles, all runs
                                          ``bench-top-aligned-base``                  pass
-Aligned rev., function groups            Sign-off runs A5 and TA1, lock to mutants   pass at both levels
+Aligned rev., function groups            Sign-off runs A5 and TA2, lock to mutants   pass at both levels
 Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +360, 19 registers
 Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned``,                equivalent, equivalent
                                          ``equiv-top-aligned``
 Aligned rev., lane setup and hold        Sign-off run A5                             +40.2 ps SS, +12.0 ps FF
 Aligned rev., ECO cells added or moved   Sign-off run A5, goals; top:                662 (limit 250); 0
                                          ``layout-unchanged``
-Aligned rev., flat setup and hold        ``make flat-timing``, TA1                   +40.1 ps, +2.8 ps
+Aligned rev., flat setup and hold        ``make flat-timing``, TA2                   +40.1 ps, +2.8 ps
 Aligned rev., own scripts                ``make own-signoff-aligned``                10 of 10
 =======================================  ==========================================  =======================
 
 Sign-off runs for ``sce_lane`` and ``sce_top``: both pass on the release
-build (lane run 11 and top run T12), so ``signoff/pending`` holds no row
+build (lane run 12 and top run T13), so ``signoff/pending`` holds no row
 for the base revision. The flat figures above read sign-off's own
 extraction, which puts the lanes' clock pins about 21 ps later than the
 flow's. The aligned-row revision is built and proved, and its sign-off

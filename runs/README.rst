@@ -56,11 +56,16 @@ Run  Date        Commit      Stage reached          WNS ps   TNS   Hold ps  Over
 9    2026-12-21  2540aca     Rebuilt, sign-off      +104.2   0     +10.8    2         0    4,433.1
 10   2026-12-21  e41c3ac     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 11   2026-12-21  2ff86e1     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
+12   2026-12-22  992264a     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
-Run 11 is the lane of the release build, ``make signoff`` from a fresh
-clone of 2ff86e1 on an empty build folder. Its DEF is run 10's byte for
-byte, and its sign-off passed with run 10's figures.
+Run 12 is the lane of the release build, one uninterrupted ``make
+signoff`` from a fresh clone of 992264a on an empty build folder. Its DEF
+and GDS are run 11's byte for byte, and its sign-off passed with run 11's
+figures (every recorded figure equal but the simulation time). Run 11 is
+the lane of the first release build, ``make signoff`` from a fresh clone
+of 2ff86e1 on an empty build folder. Its DEF is run 10's byte for byte,
+and its sign-off passed with run 10's figures.
 
 Run 10 is the lane of ``make signoff`` from a fresh clone of e41c3ac on
 an empty build folder, with the scan scripts merged into flow/common and
@@ -99,7 +104,7 @@ Record                          Runs           Subject
 ---------
 
 ``signoff.csv`` holds the figures that sign-off recorded on the release
-build's four runs (lane runs 11 and A5, top runs T12 and TA1), against
+build's four runs (lane runs 12 and A5, top runs T13 and TA2), against
 which later runs are held to within 2%. ``sce_lane_signoff.txt``,
 ``sce_top_signoff.txt``, ``sce_lane_aligned_signoff.txt`` and
 ``sce_top_aligned_signoff.txt`` hold the verdict, check lines and main
@@ -140,6 +145,7 @@ T9   2026-12-21  8c90b2a     GDS, sign-off partial  +59.7    0     +16.3    4   
 T10  2026-12-21  c2332ea     GDS, sign-off, passed  +59.4    0     +16.6    4         0    7,426
 T11  2026-12-21  e41c3ac     make signoff, passed   +59.3    0     +16.6    4         0    7,426
 T12  2026-12-21  339dc7a     Release, sign-off ok   +59.3    0     +16.6    4         0    7,426
+T13  2026-12-22  992264a     make signoff, passed   +59.3    0     +16.6    4         0    7,426
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
 T1 is the previous flow with a 60 um spine. The WNS of T2 to T4 is that
@@ -164,13 +170,20 @@ a fresh clone of e41c3ac, whose sign-off passed (setup +79.7 ps at SS,
 hold +3.0 ps at FF, shift setup +5,232 ps) and whose own scripts passed 7
 of 7 (own_signoff.txt). ``sce_top.png`` shows it.
 
-T12 is the top of the release build. ``make signoff`` of 2ff86e1 built
+T13 is the top of the release build, one uninterrupted ``make signoff``
+from a fresh clone of 992264a on an empty build folder. Its DEF and GDS
+are T12's byte for byte, and its sign-off passed with T12's figures
+(setup +79.7 ps at SS, hold +3.0 ps at FF, shift setup +5,232 ps). It ran
+beside the aligned lane's ECO and sign-off, and the aligned top's run
+came after it, so the machine held one top sign-off run at a time.
+
+T12 is the top of the first release build. ``make signoff`` of 2ff86e1 built
 it from a fresh clone on an empty build folder, and its DEF and GDS are
 T11's byte for byte. That run's top sign-off was killed by the kernel for
 memory while the aligned top's ran beside it, so the sign-off run of T12
 was made alone on the same build from a clone of 339dc7a, and passed with
 T11's figures (setup +79.7 ps at SS, hold +3.0 ps at FF, shift setup
-+5,232 ps). ``sce_top.png`` shows T11's layout, which is T12's.
++5,232 ps). ``sce_top.png`` shows T11's layout, which is T12's and T13's.
 
 2.2 Records
 -----------
@@ -185,6 +198,7 @@ Record                          Runs           Subject
 ``scan_enable_timing.rst``      T10, T11       scan_en timed in shift mode, its port and hold
 ``offset_loop.rst``             9              Offset loop trace, timing and placement
 ``aligned_eco.rst``             A1 to A5, TA1  Aligned-row ECO on the lane, its trials and sign-off
+                                and TA2
 ==============================  =============  ====================================================
 
 3 Aligned-row revision
@@ -194,15 +208,20 @@ The revision is made by ``make gds-lane-aligned`` on the routed lane of
 run 10 (run 11's DEF) and by ``make gds-top-aligned`` on the top of T11.
 The lane's trials A1 to A5 are in ``aligned_eco.rst``. A5, the current
 stage, adds 652 cells and moves 10, swaps 46 cells to SLVT after routing
-and is proved equivalent to the patched RTL. In the release build its
-sign-off run is ``SIGNOFF OPEN`` with 27 checks passed and only the
-250-cell limit open (662). The top's part, TA1, adds no cell, so its DEF
-is the base's. Its sign-off run, alone on the release build from a clone
-of 339dc7a, is ``SIGNOFF OPEN`` with 26 checks passed: the level check
-leaves it open behind the lane, and the frozen check and the cell goal
-stand as tool rows in signoff/pending. ``sce_lane_aligned.png`` (``make
+and is proved equivalent to the patched RTL. In the release build (one
+``make signoff`` of 992264a) its sign-off run is ``SIGNOFF OPEN`` with 27
+checks passed and only the 250-cell limit open (662), as in the first
+release build. The top's part adds no cell, so its DEF is the base's.
+Its sign-off run in the release build, TA2, is ``SIGNOFF OPEN`` with 26
+checks passed: the level check leaves it open behind the lane, and the
+frozen check and the cell goal stand as tool rows in signoff/pending.
+TA1, the same layout's run on the first release build from a clone of
+339dc7a, gave the same verdict and figures. Sign-off 1.6d, run again on
+the release build with ``--only frozen``, still stops that check with
+"frozen.start is the final layout itself". ``sce_lane_aligned.png`` (``make
 lane-picture-aligned``) shows the aligned lane with the ECO's new cells
 in red, the old cells that took the SLVT twin in yellow, and
 ``lane_config`` in dark green, the decoder and prefix sum in cyan, the
 span queue and scheduler in dark magenta and the packer in blue.
-``signoff.csv`` holds the figures of all four release runs.
+``signoff.csv`` holds the figures of all four release runs; the
+release build's ``--record`` wrote them unchanged.

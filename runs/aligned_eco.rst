@@ -93,9 +93,9 @@ working build's byte for byte.
 =====================================  ==============  ==============  ==============
 Figure                                 A3, second run  A4              A5, release
 =====================================  ==============  ==============  ==============
-Verdict                                FAIL            FAIL (OPEN with OPEN
-                                                       the two pending
-                                                       rows)
+Verdict                                FAIL            FAIL (OPEN      OPEN
+                                                       with the two
+                                                       pending rows)
 Checks passed                          26              27              27
 Cells added / moved / resized          654 / 0 / 0     652 / 10 / 68   652 / 10 / 80
 ECO cells (goal, at most 250)          654             662             662
@@ -118,6 +118,11 @@ DRC, LVS, routing, parasitics          pass            pass            pass
            fail eco_cells: 662 (at most 250) [open: 662 cells added or moved against 250: ...]
    SIGNOFF OPEN sce_lane-aligned (not signed off): 27 passed; open: goals; not applicable: lock,
    antenna, rebuilt, levels, faults, record
+
+The release build, one ``make signoff`` of 992264a from a fresh clone on
+an empty build folder, rebuilt A5's DEF and GDS byte for byte, and its
+sign-off run of A5 recorded the same figures and verdict as the column
+above.
 
 A5's worst setup path is A4's, from ``u_desc_queue.head_select[8]`` to
 ``u_arg_decoder.length_row_a[16]``, now +40.2 ps: its last two ECO cells
@@ -165,6 +170,11 @@ the figures below.
    OPEN  goals        2 of 3 items passed
            error eco_cells: this run measured no figure cells_added; ...
    SIGNOFF OPEN sce_top-aligned (not signed off): 26 passed; open: frozen, levels, goals
+
+In the release build (one ``make signoff`` of 992264a), the aligned
+top's sign-off run TA2 gave the same verdict, open checks and figures as
+TA1 on the same DEF. Sign-off 1.6d, run again on it with ``--only
+frozen``, still stops the frozen check with the same message.
 
 Sign-off refuses a frozen start that equals the final layout, and the
 cell goal reads that check's figures, so both stand as tool rows in
