@@ -4,18 +4,22 @@
 # ---------------------------------------------------------------------
 """Writes the verdict, one line per check and the items of the main
 checks of a sign-off run (its report.json) as plain text, for the run
-records in runs/. Exits 2 when the report is missing or unreadable.
+records in runs/. A folder outside the project that a note names (the
+lock check's, in a clone) is written as "lock folder". Exits 2 when
+the report is missing or unreadable.
 
 Usage: signoff_excerpt.py REPORT.json --title TEXT [--title TEXT ...]
 """
 
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
 MAIN_CHECKS = ("slack", "electrical", "clocks", "ir", "frozen", "goals", "levels", "equiv", "rtl",
                "drc", "lvs", "mutants", "crossings")
+OUTSIDE = re.compile(r"\.\./\S*lock\b")
 STATUS = {"pass": "PASS", "fail": "FAIL", "open": "OPEN", "n/a": "N/A", "error": "ERROR"}
 
 
@@ -51,7 +55,7 @@ def main():
         lines += ["", f"== {name}"]
         for item in checks[name]["items"]:
             lines.append(f"  {item.get('status', ''):<5} {item['name']}: {item['text']}")
-    print("\n".join(lines))
+    print(OUTSIDE.sub("lock folder", "\n".join(lines)))
     return 0
 
 
