@@ -22,15 +22,21 @@ TOP_FINAL      := $(TOP_BUILD)/final
 # =====================================================================
 # Lane views
 # =====================================================================
-# The lane's own views once its flow has written them, else an abstract
-# of the planned lane built from its ports. A top built on the lane's
-# views stays on them (TOP_LANE_KIND=abstract goes back): if a check of
-# the lane's keys removed them as out of date, the lane is made again.
+# The lane's own views, which top-keys makes first with the lane when
+# they are missing. An abstract of the planned lane, built from its
+# ports, serves only the early goals asked for alone before the lane has
+# views (the abstract itself and the top's synthesis, which CI checks),
+# and any top target given TOP_LANE_KIND=abstract. The top's layout on
+# the abstract stops at the routed repair stage (README, section 3). A
+# top built on the lane's views stays on them: if a check of the lane's
+# keys removed them as out of date, the lane is made again.
 TOP_LANE_VIEWS    ?= $(BUILD)/sce_lane/views
 TOP_LANE_ABSTRACT := $(TOP_BUILD)/lane_abstract
 
+TOP_EARLY_GOALS   := lane-abstract synth-top early-top
 TOP_LANE_GDS      ?= $(BUILD)/sce_lane/final/sce_lane.gds
-TOP_LANE_KIND     ?= $(if $(wildcard $(TOP_LANE_VIEWS)/sce_lane.lef $(TOP_BUILD)/floorplan_hardened),hardened,abstract)
+TOP_LANE_KIND     ?= $(if $(or $(wildcard $(TOP_LANE_VIEWS)/sce_lane.lef $(TOP_BUILD)/floorplan_hardened),\
+                             $(filter-out $(TOP_EARLY_GOALS),$(MAKECMDGOALS))),hardened,abstract)
 
 ifeq ($(TOP_LANE_KIND),hardened)
 TOP_LANE_LEF      := $(TOP_LANE_VIEWS)/sce_lane.lef
@@ -137,7 +143,8 @@ TOP_KEYS = top $(TOP_LANE_STAGE) \
         --in $(ROOT)/flow/common/write_views.tcl $(TOP_SDC) $(TOP_SHIFT_SDC)
 
 # On the hardened lane, the lane is made first if its views or GDS are
-# missing, which a check of the lane's keys removes when out of date.
+# missing: in a new build folder, or after a check of the lane's keys
+# removed them as out of date.
 .PHONY: top-keys
 top-keys:
 	@for file in $(TOP_LANE_NEEDS); do [ -f $$file ] || { $(MAKE) --no-print-directory views-lane || exit 1; break; }; done
