@@ -125,8 +125,8 @@ macro-places:
 	      --final $(CHECK_TOP_DEF) || status=1; fi; \
 	exit $$status
 
-# Sign-off's frozen check refuses a start equal to the final layout, so
-# this comparison stands in for it where the ECO changed no cell
+# Sign-off's frozen check starts the aligned top from the base's netlist,
+# so placement, pins, pin order and outline rest on this DEF comparison
 layout-unchanged:
 	@if [ ! -f $(CHECK_UNCHANGED_START) ] || [ ! -f $(CHECK_UNCHANGED_FINAL) ]; then \
 	  echo "ERROR missing DEF $(CHECK_UNCHANGED_START) or $(CHECK_UNCHANGED_FINAL)"; exit 2; fi
