@@ -71,6 +71,13 @@ set read_options [list -top $top]
 foreach dir $includes {
     lappend read_options -include $dir
 }
+# Modules named in SYNTH_KEEP_MODULES stay apart, each built where it
+# stands, so that their ports are nets of the written netlist.
+set keep_modules {}
+if {[info exists ::env(SYNTH_KEEP_MODULES)]} { set keep_modules $::env(SYNTH_KEEP_MODULES) }
+if {$keep_modules ne ""} {
+    set_keep_hierarchy -in_place {*}$keep_modules
+}
 read_rtl {*}$read_options $sources
 
 # =====================================================================
@@ -92,7 +99,12 @@ synthesize -stages $out_dir/stages
 # =====================================================================
 # Results
 # =====================================================================
-write_netlist $out_dir/$top.v
+if {$keep_modules ne ""} {
+    write_netlist -flat -paths $out_dir/$top.v
+    write_netlist $out_dir/${top}_modules.v
+} else {
+    write_netlist $out_dir/$top.v
+}
 report_results           > $out_dir/results.txt
 report_cell_usage -flat  > $out_dir/cells.txt
 report_estimate          > $out_dir/estimate.txt
