@@ -3,6 +3,7 @@
   "files": [
     "build/aligned/rtl/sce_clock_gate.sv",
     "build/aligned/rtl/sce_bank_ram.sv",
+    "build/aligned/rtl/lane_align.sv",
     "build/aligned/rtl/lane_config.sv",
     "build/aligned/rtl/lane_ingress.sv",
     "build/aligned/rtl/lane_desc_queue.sv",

@@ -125,7 +125,7 @@ bench-top-aligned-base: $(ALIGNED_TOP_BENCH)/obj/Vsce_top_tb
 # counts cells and registers and lists the registers that are new.
 $(ALIGNED_SYNTH)/sce_lane.v: $(ALIGNED_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT)
 	rm -rf $(ALIGNED_SYNTH).new && mkdir -p $(ALIGNED_SYNTH).new
-	$(call synth_command,sce_lane,$(ALIGNED_LANE_FILES),$(LANE_SDC),$(ALIGNED_SYNTH).new,$(LANE_MACRO_LIBS)) \
+	SYNTH_KEEP_MODULES='lane_align_*' $(call synth_command,sce_lane,$(ALIGNED_LANE_FILES),$(LANE_SDC),$(ALIGNED_SYNTH).new,$(LANE_MACRO_LIBS)) \
 	    > $(ALIGNED_SYNTH).new/synth.log 2>&1 || { tail -20 $(ALIGNED_SYNTH).new/synth.log; exit 1; }
 	rm -rf $(ALIGNED_SYNTH) && mv $(ALIGNED_SYNTH).new $(ALIGNED_SYNTH)
 

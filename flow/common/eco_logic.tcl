@@ -1,20 +1,8 @@
 # ---------------------------------------------------------------------
 # eco_logic.tcl  Functional ECO on a routed layout
 # ---------------------------------------------------------------------
-# Reads the routed base layout (5_3_base.odb), makes the netlist edits
-# of ECO_EDITS (written by eco_netlist.py), places the new cells near
-# the cells they connect to with every old cell held, clocks each new
-# flop from the nearest leaf of its clock, puts it on the scan chain at
-# its nearest flop, reroutes the touched nets and refills the rows. The
-# macros, the clock tree, the pins and the outline are not touched.
-#
-# ECO_EDITS       Tcl calls of eco_netlist.py
-# ECO_CHAINS_IN   scan chain list of the base layout
-# ECO_CHAINS_OUT  scan chain list with the new flops
-# ECO_REPORT      file for the counts
-# ECO_NAME        name prefix of the stage's new cells and nets
-# ECO_VT_LEF      optional: cell LEF of the faster threshold voltage,
-#                 with ECO_VT_SUFFIX and ECO_VT_MARGIN (see below)
+# The macros, the clock tree, the pins and the outline stay as routed.
+# ECO_VT_LEF is optional (see the threshold swap below).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_base.odb 5_3_base.sdc

@@ -2,17 +2,12 @@
 # ---------------------------------------------------------------------
 # eco_netlist.py  Netlist edits of a functional ECO
 # ---------------------------------------------------------------------
-"""Compares the synthesized netlist of the changed RTL with the routed
-base netlist and writes the edits that turn the routed netlist into the
-changed design, as Tcl calls for the ECO stage. Registers, clock gates
-and macros are matched by name. The fan-in cone of each register, clock
-gate, macro pin or output whose function changed is copied from the new
-netlist, down to nets of the routed netlist with the same function.
+"""Edits that turn the routed netlist into the changed design.
+
 Functions are read off the routed netlist itself, since its repair
 buffers and inverters may carry a net's name over to its complement.
-Every claim that two functions are equal is either structural or
-proved by z3. Exits 1 when the change needs an edit that the stage
-cannot make, and 2 on an unreadable input."""
+Exits 1 when the change needs an edit that the stage cannot make, and 2
+on an unreadable input."""
 
 import argparse
 import fnmatch
