@@ -640,29 +640,43 @@ pad in the span's end and window fields, so the scheduler issues, joins and
 packs the pad bytes as bytes of the span, and it reads none of them. Lanes
 without a read are zero out of the byte crossbar, so the pad reaches the
 packer as zeros and ``lane_packer`` is unchanged. The offsets path rounds
-each row's length in the length stage. The changes are listed below.
+each row's length in the length stage.
 
-========================  ======================================================
-Unit                      Change
-========================  ======================================================
-``lane_config``           New flop ``align_rows``, written by address 0x1, bit 0
-``lane_arg_decoder``      The length stage rounds each row's four-operand sum
-                          up to a multiple of 4 by an incrementer on bits
-                          17:2. The sum itself is the base's. No new register
-``lane_span_queue``       The select stage marks each pick that ends its row,
-                          one with no kept span after it in the row.
-                          Placement keeps the length modulo 4 of the row in
-                          progress over the kept spans placed so far, and the
-                          span that ends the row takes the pad. The pad moves
-                          the span's end, and past a window's end the window
-                          count, single, two-window and first-bytes fields.
-                          The trail flag stays that of the bytes read. Each
-                          entry holds the pad after the base fields
-``lane_bank_scheduler``   The span state holds the pad. The chunk register
-                          reads up to the span's end less its pad, and
-                          nothing in a window that holds only pad
-``sce_lane``              Wiring of ``align_rows`` and of the pad
-========================  ======================================================
+The new logic sits in five small modules of ``rtl/lane_align.sv``, which
+the patch adds. Each takes base signals and gives the value that replaces
+one of them, at the net where the change enters the base logic, and the
+base logic in front of and behind that net stays as it is. Synthesis of
+the patched lane keeps the five modules apart (``SYNTH_KEEP_MODULES``), so
+that their ports are nets of its netlist. The table lists the changes.
+
+========================  ======================  ==========================================
+Unit                      Module                  Change
+========================  ======================  ==========================================
+``lane_config``                                   New flop ``align_rows``, written by
+                                                  address 0x1, bit 0
+``lane_arg_decoder``      ``lane_align_round``    Each row's four-operand sum, the base's,
+                          (two)                   is rounded up to a multiple of 4 at the
+                                                  length stage's register by an incrementer
+                                                  on bits 16:2
+``lane_span_queue``       ``lane_align_row_end``  Marks each pick that ends its row, from
+                                                  the rows of the two picks and the kept
+                                                  spans left after them
+``lane_span_queue``       ``lane_align_pad``      The phase, the length modulo 4 of the row
+                                                  in progress over the pushed spans, and the
+                                                  pad of a pushed span that ends its row
+``lane_span_queue``       ``lane_align_fields``   Moves the base's last byte of each placed
+                          (two)                   span by its pad. Past a window's end the
+                                                  window count, single and two-window flags
+                                                  and first-window byte count follow. The
+                                                  trail flag stays that of the bytes read.
+                                                  Each entry holds the pad after the base
+                                                  fields
+``lane_bank_scheduler``   ``lane_align_limit``    The chunk register reads up to the span's
+                                                  end less its pad, and nothing in a window
+                                                  that holds only pad. The span state holds
+                                                  the pad
+``sce_lane``                                      Wiring of ``align_rows`` and of the pad
+========================  ======================  ==========================================
 
 A span whose pad passes the end of its last 16-byte window gains one window
 that holds only pad, which takes one issue cycle and no bank read. The
@@ -674,11 +688,14 @@ it finds a span's last window by the count reaching 1 or by the single and
 two-window flags, and a count of 0 behind a first window that is not the
 last counts down from 1,023. The lane run aligned has two such spans.
 
-The pad does not add a stage and is not taken from the decoder's row sums,
-because the span walk and the decoder reach a beat's rows at different
-times. A pick ends its row when no span after it in its row is kept. For a
-beat that enters the empty queue, the kept bits come from that beat's span
-check, since the walk starts on its used bits alone.
+The rounding leaves bit 17 of a row's length as it is, because four 15-bit
+lengths sum to 131,068 at most, so the increment on bits 16:2 never
+carries out. The pad does not add a stage and is not taken from the
+decoder's row sums, because the span walk and the decoder reach a beat's
+rows at different times. A pick ends its row when no kept span of its row
+follows it. Those spans are the ones left after both picks, and for the
+first pick also the second pick. The span walk takes both from the beat's
+used bits, so the walk's outside flags drop the spans outside the buffer.
 
 ``lane_prefix_sum``, ``lane_packer``, ``lane_egress`` and the top are
 unchanged. The new registers, all plain flops on ``clk_core`` without a
@@ -730,61 +747,54 @@ exactly.
 ---------
 
 The ECO may add or move at most 250 cells in a lane and 60 at the top. The
-size of the ECO is counted by the ECO netlist step (``make
-eco-edits-lane``), which compares the patched lane synthesized with the
-base's command (``make synth-lane-aligned``) with the routed base netlist
-and copies only the logic that has no net of the same or the inverse
-function in the routed netlist. Every claim of equal function is proved
-(section 12.6). The patched lane synthesizes to 19,591 cells and 7,057
-registers, against 19,231 and 7,038 for the base. The ECO changes 189
-register inputs and adds 566 cells and 19 flops; the stage's repair of the
-new logic brings the cells added to 652, and 10 are moved. The limit is
-not met.
+patched lane synthesizes to 19,716 cells and 7,057 registers
+(``make synth-lane-aligned``, with the five modules of section 12.2 kept
+apart), against 19,231 and 7,038 for the base. The ECO netlist step
+(``make eco-edits-lane``) compares that netlist with the routed base
+netlist and copies the fan-in cone of each of the 189 register inputs
+whose function changed, down to nets of the routed netlist of the same or
+the inverse function. It adds 459 cells and 19 flops, and the stage's
+repair brings the cells added to 533. Sign-off counts 533 cells added and
+7 moved, 540 in all (run A6). The limit is not met.
 
-The count below, taken before the proofs, divides the 325 cells that
-pattern matching alone found by the register group whose input first
-needs them. The proofs then refused ten of the nets that patterns had
-matched (in the span queue's count, phase and length logic and the
-scheduler's byte count), and the cones behind them were copied, which
-gives the 566.
+The change enters the base logic at the points in the table below. The
+planned column counts the cells that each part needs when it is built
+once, by hand, at its point in the routed netlist, in the polarity that
+its loads need, and the loads of the base net are moved to it. The built
+column gives the cells that the edit step copied from each module in run
+A6. The step also copied 169 cells of base logic, the enable and reset
+logic of the new flops and the pad's entry storage among them, where the
+synthesis of the patched lane had given the logic around a point another
+form than the routed lane's.
 
-The table below divides the 325 cells by the register group whose input
-first needs them. Shared cells count once.
+===================================  =====================================  =======  =====  =====
+Part                                 Point in the routed lane               Planned  Flops  Built
+===================================  =====================================  =======  =====  =====
+Row length rounding, two             Data inputs of ``length_row_a``,       66       0      78
+incrementers on bits 16:2            ``length_row_b`` bits 16:0
+Row ends of the two picks            Picks' one-hot selects and the         34       2      39
+                                     spans left after them
+Phase and pads                       Pushes and lengths at placement        24       2      22
+Padded entry fields, both picks      Last byte, single, two-window and      96       0      122
+                                     first-byte nets at the entry write
+Pad in the entries                   Entry write multiplexers and head      24       12     in the 169
+                                     reads of ``stored[53:52]``
+Read limits and span pad             Data inputs of ``first_high``,         34       2      29
+                                     ``second_high``, ``chunk_first``
+``ALIGN_ROWS``                       Configuration write decode             4        1      in the 169
+Total                                                                       282      19     459
+===================================  =====================================  =======  =====  =====
 
-=============================================  =========  =======
-Part                                           New cells  Flops
-=============================================  =========  =======
-Row length rounding, two incrementers          76         0
-Row ends at the select stage                   56         2
-Pads and padded entry fields at placement,     121        2
-both picks, with the span handed over
-Pad in the entries                             13         12
-Scheduler read limits and span pad             54         2
-``ALIGN_ROWS``                                 5          1
-Total                                          325        19
-=============================================  =========  =======
-
-Of the 325 cells, 74 are inverters that give the complement of an existing
-net, and 44 are copies of entry write multiplexers, made where the
-synthesizer maps a changed entry bit to another cell than in the base. The
-count moves by tens of cells between functionally equal forms of the RTL
-(335 to 447 cells and flops in the six forms measured), because the
-synthesizer restructures the paths around each change, so a further cut
-needs less logic rather than another form of the same logic. The rounding
-cannot reuse a base register that holds a rounded value, since none
-exists, and every form of the pad needs a row end per pick, a pad per row
-end, padded entry fields for the joins of tiny spans, and read limits in
-the scheduler.
-
-Timing at synthesis, by its ideal-clock estimate, is -35.3 ps at worst,
-on the scheduler's credit path as in the base (-52.2 ps). The new paths are
-the row-end mark into ``u_span_queue.select_end`` (-16.3 ps, from the
-walk's start, beside ``select_outside`` at -11.1 ps) and the padded window
-count into the entries (``stored[17]``, -13.2 ps). The scheduler's window
-count logic is the base's, and only its inputs carry the pad. The placement
-kept free rows beside ``lane_arg_decoder``, ``lane_prefix_sum`` and
-``lane_packer``. Most of the change lands in ``lane_span_queue`` and
-``lane_bank_scheduler`` instead.
+The plan itself misses the aim of 200 cells before repair. Of its 282
+cells, the two rounding incrementers take 66 and the padded fields 96, of
+which the window count's incrementer takes 19 and the first-byte adder 10
+for each pick. Both follow from where the function puts the change: the
+rounded length must reach the offsets, and the pad must be counted in the
+entry fields that the scheduler joins on. The entry pad can move into two
+bits of the stored lead-byte count, which equal functions of the span's
+low address bits, and so save 12 flops and about 17 cells. That changes
+the join test's inputs, which the present edit step follows by copying the
+scheduler's span state, so it was tried and left out (section 12.6).
 
 12.5 Verification
 -----------------
@@ -853,33 +863,37 @@ reachable state. These checks are not part of ``make``.
 ---------------
 
 The lane's ECO (``make gds-lane-aligned``) runs on the base's routed
-database. It adds the edits' 566 cells and 19 flops, places each new cell
+database. It adds the edits' 459 cells and 19 flops, places each new cell
 by its neighbours with every old cell locked, clocks each new flop from
 the nearest leaf of its clock and puts it on the nearest point of a scan
 chain, repairs only the new cells and the touched nets, and reroutes and
-refills; the repair brings the cells added to 652, and 112 dead cells are
+refills. The repair brings the cells added to 533, and 88 dead cells are
 removed. Old cells on the paths that come within 80 ps of a miss may be
-resized in place (68 were), which moves 10 of them. Once routed, the
+resized in place (111 were), and none of them moved. Once routed, the
 stage extracts the wires and gives each logic cell on the worst path to
 every endpoint under 25 ps of setup slack the SLVT cell of the same
-footprint, in rounds until no such path is left (46 cells in three
-rounds). ASAP7's threshold flavours share outlines and pins, so the swap
-moves no cell and changes no wire. ``make equiv-lane-aligned`` proves the
-ECO netlist equivalent to the patched RTL. Every claim of equal function
-in the edits is proved by z3 before a net is reused, after random
-patterns had let ten wrong reuses through.
+footprint, in rounds until no such path is left (90 cells). ASAP7's
+threshold flavours share outlines and pins, so the swap moves no cell and
+changes no wire. ``make equiv-lane-aligned`` proves the ECO netlist
+equivalent to the patched RTL. Every claim of equal function in the edits
+is proved by z3 before a net is reused, after random patterns had let
+twelve wrong reuses through.
+
+With the entry pad in two bits of the stored lead-byte count, the same
+step copied 752 cells and 7 flops, because the join test reads those bits
+and the step copied the cones of the scheduler's span state behind it.
 
 The top's part (``make gds-top-aligned``) is the base's routed top timed
-with the aligned lane's views and merged with its GDS. It needs no fix
-(+59.2 ps setup and +16.6 ps hold on the flow's extraction), so it adds
-no cell and its DEF and netlist are the base's byte for byte. ``make
-equiv-top-aligned`` proves that netlist equivalent to the patched copy's
-top with the lanes compared at their pins.
+with the aligned lane's views and merged with its GDS. It needs no fix, so
+it adds no cell and its DEF and netlist are the base's byte for byte.
+``make equiv-top-aligned`` proves that netlist equivalent to the patched
+copy's top with the lanes compared at their pins. Sign-off's frozen check
+starts from the base top's routed netlist and keeps its ports, logic,
+netlist and clock tree.
 
-The lane meets setup at SS with +40.2 ps and hold at FF with +12.0 ps in
-sign-off, but adds or moves 662 cells against the limit of 250, which
-stands in signoff/pending. The revision is therefore not signed off. The
-trials and the sign-off figures are in runs/aligned_eco.rst.
+The lane's figures in sign-off and the trials are in runs/aligned_eco.rst.
+The lane adds or moves more than its limit of 250 cells, which stands in
+signoff/pending, so the revision is not signed off.
 
 13 Verification status
 ======================
@@ -889,7 +903,11 @@ one ``make signoff`` of 992264a from a fresh clone (lane runs 12 and A5,
 top runs T13 and TA2, runs/README.rst). Its layouts are those of the
 first release build byte for byte, and the figures of targets outside
 ``make signoff`` (the scan enable tree, the loop trace and the aligned
-benches) were read on that build or before it, on the same RTL. The SRAM
+benches) were read on that build or before it, on the same RTL. The
+aligned lane's rows that name run A6 come from a later sign-off run of
+the point-form patch (commit ea4c3ee) on a development build, and its
+loop timing and the aligned top's flat timing (TA2) are still those of
+A5 in the release build. The SRAM
 has a typical timing view only, so every slack through it rests on that
 view with its 10% derate and is an estimate.
 
@@ -913,12 +931,12 @@ Aligned rev., first-byte latency         Lane runs workload, short_rows, patched
                                          RTL, ``ALIGN_ROWS`` set and clear           (both values)
 Aligned rev., base cases on patched RTL  ``make bench-lane-aligned-base``,           base cycles, all runs
                                          ``bench-top-aligned-base``                  pass
-Aligned rev., function groups            Sign-off runs A5 and TA2, lock to mutants   pass at both levels
-Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +360, 19 registers
-Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned``,                equivalent, equivalent
-                                         ``equiv-top-aligned``
-Aligned rev., lane setup and hold        Sign-off run A5                             +40.2 ps SS, +12.0 ps FF
-Aligned rev., ECO cells added or moved   Sign-off run A5, goals; top:                662 (limit 250); 0
+Aligned rev., function groups            Sign-off runs A6 and TA2, lock to mutants   pass at both levels
+Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +485, 19 registers
+Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned`` (A6),           equivalent, equivalent
+                                         ``equiv-top-aligned`` (TA2)
+Aligned rev., lane setup and hold        Sign-off run A6                             +60.9 ps SS, +12.0 ps FF
+Aligned rev., ECO cells added or moved   Sign-off run A6, goals; top:                540 (limit 250); 0
                                          ``layout-unchanged``
 Aligned rev., flat setup and hold        ``make flat-timing``, TA2                   +40.1 ps, +2.8 ps
 Aligned rev., own scripts                ``make own-signoff-aligned``                10 of 10

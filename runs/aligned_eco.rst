@@ -21,8 +21,8 @@ are not touched.
 2 Trials
 ========
 
-Three forms of the ECO were built, and a relaxed synthesis was tried on
-both patches. The table gives the edits' cells and flops, the cells added
+Four forms of the ECO were built, and a relaxed synthesis was tried on
+the first two patches. The table gives the edits' cells and flops, the cells added
 after the stage's repair, the proof of the ECO netlist and the flow's
 worst setup slack at SS on the ECO layout.
 
@@ -37,6 +37,8 @@ A4     reworked    as A3, failing paths' old cells      566 + 19       652     e
                    resized
 A5     reworked    as A4, then SLVT twins on paths      566 + 19       652     equivalent      +30.7 ps
                    under 25 ps after routing
+A6     point form  as A5, on the patched lane with its  459 + 19       533     equivalent      +40.1 ps
+                   five modules kept apart
 =====  ==========  ===================================  =============  ======  ==============  ========
 
 A1 matched nets by their names in the base synthesis. The routed netlist's
@@ -72,6 +74,45 @@ adders come out as ripple chains.
      10 refused (10 shown different, 0 open after 30 s)
    Verdict: EQUIVALENT (exit 0)
 
+A6 takes the RTL patch in point form (specification, section 12.2). The
+change enters the base logic through five modules at the nets it alters,
+and synthesis keeps them apart, so the logic around each point keeps the
+form that the base gave it. The edit step is A5's. It copied 290 cells of
+the five modules and 169 of base logic, the new flops' enable and reset
+logic and the pad's entry storage among them, for 459 cells against A5's
+566. A first point form kept the pad in two bits of the stored lead-byte
+count, whose values the span's low address bits give. It needed 7 flops
+instead of 19, but the step then copied 752 cells, since the join test
+reads those bits and every register of the scheduler's span state came
+out changed, so the pad went back to its own two bits.
+
+===================================  =======  =====  =====
+Part                                 Planned  Flops  Built
+===================================  =======  =====  =====
+Row length rounding, two             66       0      78
+Row ends of the two picks            34       2      39
+Phase and pads                       24       2      22
+Padded entry fields, both picks      96       0      122
+Pad in the entries                   24       12     in base logic
+Read limits and span pad             34       2      29
+``ALIGN_ROWS``                       4        1      in base logic
+Base logic copied                    0               169
+Total                                282      19     459
+===================================  =======  =====  =====
+
+The planned column is the hand count of each part built once at its
+point (specification, section 12.4). Edits at the points themselves,
+with the loads of each base net moved to its new function, were not
+built: the edit step still copies the cone of every changed register
+input down to nets of equal function.
+
+.. code-block:: text
+
+   eco_netlist: 189 changed endpoints, 459 new cells, 19 new flops
+   eco_netlist: claims of equal function: 89 equal by signature, 2023 proved
+     equal by z3, 12 refused (12 shown different, 0 open after 30 s)
+   Verdict: EQUIVALENT (exit 0)
+
 3 Sign-off
 ==========
 
@@ -85,31 +126,32 @@ The frozen check's exception then missed two new flops of the span
 queue's phase, which it now names too.
 
 The table gives the figures of the second run of A3, of the run of A4,
-and of A5's run in the release build (``make signoff`` from a fresh clone
+of A5's run in the release build and of A6's run on a development build
+of ea4c3ee (``make signoff`` from a fresh clone
 of 2ff86e1, ``build/signoff/sce_lane-aligned``), all whole sign-off runs
 of ``signoff/sce_lane_aligned.toml``. The release build's ECO DEF is the
 working build's byte for byte.
 
-=====================================  ==============  ==============  ==============
-Figure                                 A3, second run  A4              A5, release
-=====================================  ==============  ==============  ==============
-Verdict                                FAIL            FAIL (OPEN      OPEN
-                                                       with the two
+=====================================  ==============  ==============  ==============  ===============
+Figure                                 A3, second run  A4              A5, release     A6
+=====================================  ==============  ==============  ==============  ===============
+Verdict                                FAIL            FAIL (OPEN      OPEN            FAIL (record),
+                                                       with the two                    OPEN on goals
                                                        pending rows)
-Checks passed                          26              27              27
-Cells added / moved / resized          654 / 0 / 0     652 / 10 / 68   652 / 10 / 80
-ECO cells (goal, at most 250)          654             662             662
-Setup slack, func, SS                  -30.9 ps        -9.4 ps         +40.2 ps
-Endpoints that miss setup              5               1               0
-Hold slack, func, FF                   +12.0 ps        +12.0 ps        +12.0 ps
-Shift setup slack, SS                  +1,293 ps       +1,292 ps       +1,292 ps
-Equivalence (equiv, rtl)               pass            pass            pass
-Frozen clock tree, pins, outline       fail (two new   pass            pass
+Checks passed                          26              27              27              28
+Cells added / moved / resized          654 / 0 / 0     652 / 10 / 68   652 / 10 / 80   533 / 7 / 111
+ECO cells (goal, at most 250)          654             662             662             540
+Setup slack, func, SS                  -30.9 ps        -9.4 ps         +40.2 ps        +60.9 ps
+Endpoints that miss setup              5               1               0               0
+Hold slack, func, FF                   +12.0 ps        +12.0 ps        +12.0 ps        +12.0 ps
+Shift setup slack, SS                  +1,293 ps       +1,292 ps       +1,292 ps       +1,293 ps
+Equivalence (equiv, rtl)               pass            pass            pass            pass
+Frozen clock tree, pins, outline       fail (two new   pass            pass            pass
                                        flops not
                                        excepted)
-Static IR drop                         0.56%           0.56%           0.56%
-DRC, LVS, routing, parasitics          pass            pass            pass
-=====================================  ==============  ==============  ==============
+Static IR drop                         0.56%           0.56%           0.56%           0.56%
+DRC, LVS, routing, parasitics          pass            pass            pass            pass
+=====================================  ==============  ==============  ==============  ===============
 
 .. code-block:: text
 
@@ -123,6 +165,20 @@ The release build, one ``make signoff`` of 992264a from a fresh clone on
 an empty build folder, rebuilt A5's DEF and GDS byte for byte, and its
 sign-off run of A5 recorded the same figures and verdict as the column
 above.
+
+A6's run fails only the record check, because ``runs/signoff.csv`` still
+holds the release's 662 for ``eco_cells``, and is open only on the cell
+goal. Sign-off counts 7 of the 111 resized cells as moved.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 135 s
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail eco_cells: 540 (at most 250) [open: ...]
+   FAIL  record       19 of 20 items passed, 0 s
+           fail eco_cells: 540, recorded as 662 (within 13.2)
+   SIGNOFF FAIL sce_lane-aligned (not signed off): 28 passed; failed: record;
+   open: goals
 
 A5's worst setup path is A4's, from ``u_desc_queue.head_select[8]`` to
 ``u_arg_decoder.length_row_a[16]``, now +40.2 ps: its last two ECO cells
@@ -176,17 +232,32 @@ top's sign-off run TA2 gave the same verdict, open checks and figures as
 TA1 on the same DEF. Sign-off 1.6d, run again on it with ``--only
 frozen``, still stops the frozen check with the same message.
 
-Sign-off refuses a frozen start that equals the final layout, and the
-cell goal reads that check's figures, so both stand as tool rows in
+Sign-off refuses a frozen start that equals the final layout. The
+configuration therefore starts the frozen check from the base top's
+routed netlist, with keeps on ports, logic, netlist and clock tree, and
+sets the top's 60-cell goal on the cells added, since a netlist start
+measures no moved cells. Run with ``--only frozen,goals`` on a fresh build
+of fcf83ac, sign-off passed the frozen check with 0 changes in each keep
+and the goal with 0 cells added, so the two tool rows have left
 signoff/pending. ``make own-signoff-aligned``'s layout-unchanged step
-compares the two DEFs in their place (pass), and its macro-places step
-finds all 8 lanes where the base has them. Setup is +79.5 ps at SS and
-hold +3.0 ps at FF, against +79.7 and +3.0 ps for the base.
+compares the two DEFs for placement, pins, pin order and outline (pass),
+and its macro-places step finds all 8 lanes where the base has them.
+Setup is +79.5 ps at SS and hold +3.0 ps at FF in TA2, against +79.7 and
++3.0 ps for the base. No whole sign-off run of the aligned top has used
+the new configuration yet.
 
 6 Open
 ======
 
-The revision misses its 250-cell limit (662 added or moved) after five
-forms of the ECO, and the row stands in signoff/pending with that figure.
-A further cut needs less logic in the RTL rather than another ECO method,
-since the count follows the register inputs that the change reaches.
+The revision misses its 250-cell limit (540 added or moved in A6) and the
+row stands in signoff/pending with that figure. The count before repair
+is the five modules' 290 cells and 169 cells of base logic that the edit
+step copies around them. Edits made at the points themselves would remove
+most of the 169 and build the modules by hand, for about 282 cells and
+19 flops by the plan of the specification (section 12.4), still above the
+aim of 200. Of those, the two rounding incrementers and the padded entry
+fields take 162, and they follow from where the change has to reach: the
+rounded length feeds the offsets, and the pad must be counted in the entry
+fields that the scheduler joins on. A count within the limit needs the
+point edits and a cheaper carriage of the pad, such as the scheduler
+issuing the window of pad alone, which changes its join path.
