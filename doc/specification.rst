@@ -597,8 +597,8 @@ the lane and the top, with the clock tree and the macros frozen. Its RTL and
 testbench changes exist as patches, ``eco/aligned_rtl.patch`` and
 ``eco/aligned_tb.patch``, which ``make aligned-sources`` (``mk/aligned.mk``)
 applies to copies of ``rtl/`` and ``tb/`` under ``build/aligned``. The base
-RTL and testbenches are unchanged. The ECO netlists and layouts are planned
-and not built (section 12.5).
+RTL and testbenches are unchanged. The ECO netlists and layouts are built
+and proved (section 12.6).
 
 12.1 Behaviour
 --------------
