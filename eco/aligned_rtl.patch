@@ -1,7 +1,7 @@
-diff -ruN a/lane_align.sv c/lane_align.sv
+diff -ruN a/lane_align.sv b/lane_align.sv
 --- a/lane_align.sv
-+++ c/lane_align.sv
-@@ -0,0 +1,154 @@
++++ b/lane_align.sv
+@@ -0,0 +1,157 @@
 +// ---------------------------------------------------------------------
 +// lane_align.sv  Aligned-row logic at its points in the lane
 +// ---------------------------------------------------------------------
@@ -62,11 +62,14 @@ diff -ruN a/lane_align.sv c/lane_align.sv
 +// =====================================================================
 +// Row pads of the two placed spans
 +// =====================================================================
-+// The phase is the length modulo 4 of the row in progress. A pushed span
-+// that ends its row takes the pad to the next multiple of 4.
++// The phase is the length modulo 4 of the row in progress. A span that
++// ends its row takes the pad to the next multiple of 4. The pads are
++// formed whether the spans are pushed or not, since only a pushed span's
++// pad is read, and the phase moves on with the pushes.
 +module lane_align_pad (
 +  input  logic            align_rows,
-+  input  logic [1:0]      push,
++  input  logic            advance,
++  input  logic [1:0]      kept,
 +  input  logic [1:0]      place_end,
 +  input  logic [1:0][1:0] place_length,
 +  input  logic [1:0]      phase,
@@ -80,12 +83,12 @@ diff -ruN a/lane_align.sv c/lane_align.sv
 +    for (int item = 0; item < 2; item++) begin
 +      logic [1:0] sum;
 +      sum = running + place_length[item];
-+      place_pad[item] = {2{align_rows && push[item] && place_end[item]}} & 2'(-sum);
-+      if (push[item]) begin
++      place_pad[item] = {2{align_rows && place_end[item]}} & 2'(-sum);
++      if (kept[item]) begin
 +        running = place_end[item] ? 2'd0 : sum;
 +      end
 +    end
-+    phase_next = running;
++    phase_next = advance ? running : phase;
 +  end
 +
 +endmodule
@@ -156,9 +159,9 @@ diff -ruN a/lane_align.sv c/lane_align.sv
 +  assign second_high = join_lead ? 4'd7 : (head_single || (head_over && head_two) ? head_read_end : 4'd15);
 +
 +endmodule
-diff -ruN a/lane_arg_decoder.sv c/lane_arg_decoder.sv
+diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
 --- a/lane_arg_decoder.sv
-+++ c/lane_arg_decoder.sv
++++ b/lane_arg_decoder.sv
 @@ -8,6 +8,9 @@
    input  logic             rst_n,
    input  logic             scan_en,
@@ -198,9 +201,9 @@ diff -ruN a/lane_arg_decoder.sv c/lane_arg_decoder.sv
      length_column_end <= column_end;
      length_error      <= error;
    end
-diff -ruN a/lane_bank_scheduler.sv c/lane_bank_scheduler.sv
+diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
 --- a/lane_bank_scheduler.sv
-+++ c/lane_bank_scheduler.sv
++++ b/lane_bank_scheduler.sv
 @@ -26,6 +26,7 @@
    // verilator lint_on UNUSEDSIGNAL
    input  logic [1:0][4:0]       head_first_bytes,
@@ -304,9 +307,9 @@ diff -ruN a/lane_bank_scheduler.sv c/lane_bank_scheduler.sv
    end
  
    // Word reads of the chunk
-diff -ruN a/lane_config.sv c/lane_config.sv
+diff -ruN a/lane_config.sv b/lane_config.sv
 --- a/lane_config.sv
-+++ c/lane_config.sv
++++ b/lane_config.sv
 @@ -10,7 +10,8 @@
    input  logic [3:0]  cfg_addr,
    input  logic [31:0] cfg_data,
@@ -340,9 +343,9 @@ diff -ruN a/lane_config.sv c/lane_config.sv
 +  end
 +
  endmodule
-diff -ruN a/lane_files.f c/lane_files.f
+diff -ruN a/lane_files.f b/lane_files.f
 --- a/lane_files.f
-+++ c/lane_files.f
++++ b/lane_files.f
 @@ -1,5 +1,6 @@
  rtl/sce_clock_gate.sv
  rtl/sce_bank_ram.sv
@@ -350,9 +353,9 @@ diff -ruN a/lane_files.f c/lane_files.f
  rtl/lane_config.sv
  rtl/lane_ingress.sv
  rtl/lane_desc_queue.sv
-diff -ruN a/lane_span_queue.sv c/lane_span_queue.sv
+diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
 --- a/lane_span_queue.sv
-+++ c/lane_span_queue.sv
++++ b/lane_span_queue.sv
 @@ -8,6 +8,9 @@
    input  logic              rst_n,
    input  logic              scan_en,
@@ -379,17 +382,7 @@ diff -ruN a/lane_span_queue.sv c/lane_span_queue.sv
    input  logic              direct_take,
  
    output logic              busy
-@@ -70,7 +75,8 @@
-   localparam int F_FIRST_BYTES = 42;
-   localparam int F_LEAD_BYTES  = 47;
-   localparam int F_FIRST_TRAIL = 51;
--  localparam int ENTRY_WIDTH   = 52;
-+  localparam int F_PAD         = 52;
-+  localparam int ENTRY_WIDTH   = 54;
- 
-   logic advance;
- 
-@@ -223,8 +229,22 @@
+@@ -223,8 +228,22 @@
      end
    end
  
@@ -412,7 +405,7 @@ diff -ruN a/lane_span_queue.sv c/lane_span_queue.sv
        select_marker  <= item_marker;
        select_outside <= pick_outside;
        select_address <= pick_address;
-@@ -241,6 +261,7 @@
+@@ -241,6 +260,7 @@
    logic [1:0]       place_outside;
    logic [1:0][13:0] place_address;
    logic [1:0][14:0] place_length;
@@ -420,7 +413,7 @@ diff -ruN a/lane_span_queue.sv c/lane_span_queue.sv
    logic [1:0][2:0]  place_lead_bank;
    logic [1:0][7:0]  place_lead_row;
    logic [1:0][2:0]  place_trail_bank;
-@@ -269,6 +290,7 @@
+@@ -269,6 +289,7 @@
      assign place_outside    = select_outside;
      assign place_address    = select_address;
      assign place_length     = select_length;
@@ -428,7 +421,7 @@ diff -ruN a/lane_span_queue.sv c/lane_span_queue.sv
      assign place_lead_bank  = divide_lead_bank;
      assign place_lead_row   = divide_lead_row;
      assign place_trail_bank = divide_trail_bank;
-@@ -288,6 +310,7 @@
+@@ -288,6 +309,7 @@
          place_outside    <= select_outside;
          place_address    <= select_address;
          place_length     <= select_length;
@@ -436,7 +429,7 @@ diff -ruN a/lane_span_queue.sv c/lane_span_queue.sv
          place_lead_bank  <= divide_lead_bank;
          place_lead_row   <= divide_lead_row;
          place_trail_bank <= divide_trail_bank;
-@@ -296,42 +319,103 @@
+@@ -296,42 +318,105 @@
      end
    end
  
@@ -452,7 +445,8 @@ diff -ruN a/lane_span_queue.sv c/lane_span_queue.sv
 +
 +  lane_align_pad u_pad (
 +    .align_rows   (align_rows),
-+    .push         (push),
++    .advance      (advance),
++    .kept         (place_valid & ~place_outside),
 +    .place_end    (place_end),
 +    .place_length (place_length_low),
 +    .phase        (phase),
@@ -516,7 +510,9 @@ diff -ruN a/lane_span_queue.sv c/lane_span_queue.sv
      end
    end
  
-+  // A row's pad counts in the end and window fields of its last span
++  // A row's pad counts in the end and window fields of its last span.
++  // The lead-byte count's two low bits follow from the span's low address
++  // bits, so the entry holds the pad there and the head forms them again.
 +  for (genvar item = 0; item < 2; item++) begin : g_item
 +    logic [13:0] padded_last;
 +    logic        padded_single;
@@ -555,8 +551,7 @@ diff -ruN a/lane_span_queue.sv c/lane_span_queue.sv
 +      value[F_SINGLE]           = padded_single;
 +      value[F_TWO]              = padded_two;
 +      value[F_FIRST_BYTES +: 5] = padded_first_bytes;
-+      value[F_PAD +: 2]         = place_pad[item];
-+      value[F_LEAD_BYTES +: 4]  = lead_bytes;
++      value[F_LEAD_BYTES +: 4]  = {lead_bytes[3:2], place_pad[item]};
 +      value[F_FIRST_TRAIL]      = !item_single[item] || item_short_end[item] > 6'd8;
 +    end
 +
@@ -566,7 +561,7 @@ diff -ruN a/lane_span_queue.sv c/lane_span_queue.sv
    // Entry storage
    // When the queue is empty and the scheduler is idle or finishes its
    // span, the first span also goes straight to the scheduler. It is
-@@ -341,7 +425,6 @@
+@@ -341,7 +426,6 @@
    logic [DEPTH-1:0] write_select;
    logic [DEPTH-1:0] read_select;
    logic [2:0]       count;
@@ -574,25 +569,49 @@ diff -ruN a/lane_span_queue.sv c/lane_span_queue.sv
    logic [1:0]       read_count;
  
    assign advance      = place_valid == 2'b00 || count <= 3'(DEPTH - 2);
-@@ -403,6 +486,7 @@
+@@ -403,18 +487,29 @@
    assign direct_single      = item_entry[0][F_SINGLE];
    assign direct_first_bytes = item_entry[0][F_FIRST_BYTES +: 5];
    assign direct_first_trail = item_entry[0][F_FIRST_TRAIL];
-+  assign direct_pad         = item_entry[0][F_PAD +: 2];
++  assign direct_pad         = item_entry[0][F_LEAD_BYTES +: 2];
  
    // Head entries
    // The read pointer is one-hot, so the head is a plain AND-OR of the
-@@ -427,6 +511,7 @@
+-  // entries on the scheduler loop.
++  // entries on the scheduler loop. Each entry's lead-byte count takes its
++  // two low bits from the entry's low address bits, and its pad goes to
++  // the head apart.
+   always_comb begin
+     for (int item = 0; item < 2; item++) begin
+       logic [ENTRY_WIDTH-1:0] head;
++      logic [1:0]             pad;
+       logic [DEPTH-1:0]       select;
+       select = item == 0 ? read_select : {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+       head   = '0;
++      pad    = '0;
+       for (int index = 0; index < DEPTH; index++) begin
+-        head = head | ({ENTRY_WIDTH{select[index]}} & entry[index]);
++        logic [ENTRY_WIDTH-1:0] value;
++        logic [3:0]             lead_bytes;
++        value      = entry[index];
++        lead_bytes = 4'(4'd8 - {1'b0, value[F_LOW +: 3]});
++        value[F_LEAD_BYTES +: 2] = lead_bytes[1:0];
++        head = head | ({ENTRY_WIDTH{select[index]}} & value);
++        pad  = pad | ({2{select[index]}} & entry[index][F_LEAD_BYTES +: 2]);
+       end
+       head_marker[item]      = head[F_MARKER];
+       head_low[item]         = head[F_LOW +: 3];
+@@ -427,6 +522,7 @@
        head_single[item]      = head[F_SINGLE];
        head_two[item]         = head[F_TWO];
        head_first_bytes[item] = head[F_FIRST_BYTES +: 5];
-+      head_pad[item]         = head[F_PAD +: 2];
++      head_pad[item]         = pad;
        head_lead_bytes[item]  = head[F_LEAD_BYTES +: 4];
        head_first_trail[item] = head[F_FIRST_TRAIL];
      end
-diff -ruN a/sce_lane.sv c/sce_lane.sv
+diff -ruN a/sce_lane.sv b/sce_lane.sv
 --- a/sce_lane.sv
-+++ c/sce_lane.sv
++++ b/sce_lane.sv
 @@ -65,6 +65,7 @@
    // Configuration
    // ===================================================================

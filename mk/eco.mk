@@ -26,15 +26,19 @@ ECO_VT_SETTINGS = ECO_VT_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.le
 # =====================================================================
 # Netlist edits
 # =====================================================================
-# The patched RTL's synthesis against the routed base netlist
-# The base's files are named in full here, since this file is read
-# before the Makefile sets the lane's variables.
-$(ECO_LANE_EDITS): $(ECO_LANE_NETLIST) $(BUILD)/sce_lane/final/sce_lane.v \
-                   $(ROOT)/flow/common/eco_netlist.py
+# Edits at the points that eco/aligned_points.py names, built from the
+# patched RTL's synthesis (its lane_align modules kept apart) on the
+# routed base netlist. The base's files are named in full here, since
+# this file is read before the Makefile sets the lane's variables.
+ECO_POINTS := $(ROOT)/eco/aligned_points.py
+
+$(ECO_LANE_EDITS): $(ECO_LANE_NETLIST) $(BUILD)/sce_lane/final/sce_lane.v $(ECO_POINTS) \
+                   $(ROOT)/flow/common/eco_points.py $(ROOT)/flow/common/eco_netlist.py
 	mkdir -p $(ECO_LANE_BUILD)
-	$(PYTHON) $(ROOT)/flow/common/eco_netlist.py --new $(ECO_LANE_NETLIST) \
+	$(PYTHON) $(ROOT)/flow/common/eco_points.py --new $(ECO_LANE_NETLIST) \
+	    --modules $(ROOT)/build/aligned/synth/sce_lane_modules.v --points $(ECO_POINTS) \
 	    --layout $(LANE_FINAL)/sce_lane.v --lef $(ECO_CELL_LEFS) --liberty $(LANE_CELL_LIBS) \
-	    --keep-port 'scan_out*' --prefix eco --out $@
+	    --prefix eco --out $@
 
 eco-edits-lane: $(ECO_LANE_EDITS)
 

@@ -608,6 +608,8 @@ class Eco:
         self.lines = []
         self.cells = 0
         self.flops = []
+        # The changed netlist's cell that each new cell copies
+        self.origins = {}
 
     def layout_net(self, net):
         """The routed netlist's net for a net of the base netlist, where
@@ -668,6 +670,7 @@ class Eco:
         output = f"{instance}_{pin}"
         self.built[net] = output
         self.lines.append(f"eco_cell {instance} {cell}")
+        self.origins[instance] = name
         self.lines.append(f"eco_net {output}")
         self.lines.append(f"eco_connect {instance} {pin} {output}")
         for input_pin in sorted(pins):
