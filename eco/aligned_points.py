@@ -46,19 +46,59 @@ class Signals:
         self.points = points
         self.found = points.locate_all(new_net)
         self.cache = {}
+        self.read = []
 
     def get(self, inverted=False):
         if inverted not in self.cache:
             same = [net for net, polarity in self.found if polarity == inverted]
             other = [net for net, polarity in self.found if polarity != inverted]
+            self.read.append(same[0] if same else other[0])
             self.cache[inverted] = same[0] if same else self.points.cell("INVx1_ASAP7_75t_R", A=other[0])
         return self.cache[inverted]
 
-    def sources(self):
-        """The nets whose loads move: every one of them, since a buffer
-        or an inverter between two of them may stay where the new logic
-        reads its output."""
-        return self.found
+    def sources(self, keep):
+        """The nets whose loads move. A net that a buffer or an inverter
+        drives from another of them follows that one, unless the buffer
+        or inverter stays, as a cell that the new logic reads from."""
+        names = {net.value for net, _ in self.found}
+        result = []
+        for net, inverted in self.found:
+            driver = self.points.driver(net)
+            cell, pins = self.points.session.netlist.cells[driver]
+            if cell.startswith(("BUF", "INV")) and pins.get("A") in names and driver not in keep:
+                continue
+            result.append((net, inverted))
+        return result
+
+
+class Sum:
+    """A sum bit, a XOR of two nets, built in the polarity that its loads
+    ask for: XOR2, XNOR2 or both."""
+
+    def __init__(self, points, a, b):
+        self.points, self.a, self.b = points, a, b
+        self.cache = {}
+
+    def get(self, inverted=False):
+        if inverted not in self.cache:
+            master = "XNOR2x1_ASAP7_75t_R" if inverted else "XOR2x1_ASAP7_75t_R"
+            self.cache[inverted] = self.points.cell(master, A=self.a, B=self.b)
+        return self.cache[inverted]
+
+
+class Net:
+    """A net built in one polarity, whose complement takes an inverter."""
+
+    def __init__(self, points, net, inverted=False):
+        self.points, self.net, self.inverted = points, net, inverted
+        self.complement = None
+
+    def get(self, inverted=False):
+        if inverted == self.inverted:
+            return self.net
+        if self.complement is None:
+            self.complement = self.points.cell("INVx1_ASAP7_75t_R", A=self.net)
+        return self.complement
 
 
 def padded_fields(points, last, single, two, first_bytes, pad):
@@ -70,19 +110,19 @@ def padded_fields(points, last, single, two, first_bytes, pad):
     cell = points.cell
     bit = [last[index].get() for index in range(14)]
     # Bits 3:0 plus the pad
-    out = [cell("XOR2x1_ASAP7_75t_R", A=bit[0], B=pad[0])]
+    out = [Sum(points, bit[0], pad[0])]
     carry = cell("AND2x2_ASAP7_75t_R", A=bit[0], B=pad[0])
     half = cell("XNOR2x1_ASAP7_75t_R", A=last[1].get(True), B=pad[1])
-    out.append(cell("XOR2x1_ASAP7_75t_R", A=half, B=carry))
+    out.append(Sum(points, half, carry))
     carry = cell("MAJx2_ASAP7_75t_R", A=bit[1], B=pad[1], C=carry)
-    out.append(cell("XOR2x1_ASAP7_75t_R", A=bit[2], B=carry))
+    out.append(Sum(points, bit[2], carry))
     carry = cell("AND2x2_ASAP7_75t_R", A=bit[2], B=carry)
-    out.append(cell("XOR2x1_ASAP7_75t_R", A=bit[3], B=carry))
+    out.append(Sum(points, bit[3], carry))
     spill = cell("AND2x2_ASAP7_75t_R", A=bit[3], B=carry)
     spill_n = cell("NAND2x1_ASAP7_75t_R", A=bit[3], B=carry)
     # Bits 13:4 plus the spill
     window_carry = [spill] + prefix(points, "AND", spill, bit[4:13])
-    out += [cell("XOR2x1_ASAP7_75t_R", A=bit[index], B=window_carry[index - 4]) for index in range(4, 14)]
+    out += [Sum(points, bit[index], window_carry[index - 4]) for index in range(4, 14)]
     # A single window stays single unless the pad spills; a spill makes it
     # two windows
     padded_single = cell("NOR2x1_ASAP7_75t_R", A=single.get(True), B=spill)
@@ -95,19 +135,19 @@ def padded_fields(points, last, single, two, first_bytes, pad):
     add = [cell("AO22x1_ASAP7_75t_R", A1=spilled, A2=last[index].get(True), B1=padded_single, B2=pad[index])
            for index in range(2)]
     count = [first_bytes[index].get() for index in range(5)]
-    bytes_out = [cell("XOR2x1_ASAP7_75t_R", A=count[0], B=add[0])]
+    bytes_out = [Sum(points, count[0], add[0])]
     carry = cell("AND2x2_ASAP7_75t_R", A=count[0], B=add[0])
     half = cell("XOR2x1_ASAP7_75t_R", A=count[1], B=add[1])
-    bytes_out.append(cell("XOR2x1_ASAP7_75t_R", A=half, B=carry))
+    bytes_out.append(Sum(points, half, carry))
     carry = cell("MAJx2_ASAP7_75t_R", A=count[1], B=add[1], C=carry)
     for index in (2, 3):
-        bytes_out.append(cell("XOR2x1_ASAP7_75t_R", A=count[index], B=carry))
+        bytes_out.append(Sum(points, count[index], carry))
         carry = cell("AND2x2_ASAP7_75t_R", A=count[index], B=carry)
     # Modulo 32, 16 less the low bits is the count plus 15 less bits 4:0
     # of the last byte, so bit 4 of the last byte enters there too.
     high = cell("AND2x2_ASAP7_75t_R", A=spilled, B=bit[4])
-    bytes_out.append(cell("XOR2x1_ASAP7_75t_R", A=count[4], B=cell("XOR2x1_ASAP7_75t_R", A=carry, B=high)))
-    return out, padded_single, padded_two_n, bytes_out
+    bytes_out.append(Sum(points, count[4], cell("XOR2x1_ASAP7_75t_R", A=carry, B=high)))
+    return out, Net(points, padded_single), Net(points, padded_two_n, True), bytes_out
 
 
 def rounded_length(points, length, align_n):
@@ -156,25 +196,18 @@ def offsets_and_entries(points):
         pad = [points.new(net) for net in port["pad"]]
         padded_last, padded_single, padded_two_n, padded_bytes = padded_fields(
             points, last, single, two, first_bytes, pad)
-        read = [net for signals in last + [single, two] + first_bytes for net, _ in signals.found]
+        read = [net for signals in last + [single, two] + first_bytes for net in signals.read]
         keep = trail_cone | points.cone(read)
-        inverse = {}
-
-        def move(signals, target, target_inverted):
-            for net, inverted in signals.sources():
-                if inverted == target_inverted:
-                    points.move(net, target, keep)
-                else:
-                    if id(target) not in inverse:
-                        inverse[id(target)] = points.cell("INVx1_ASAP7_75t_R", A=target)
-                    points.move(net, inverse[id(target)], keep)
+        def move(signals, target):
+            for net, inverted in signals.sources(keep):
+                points.move(net, target.get(inverted), keep)
 
         for index in range(14):
-            move(last[index], padded_last[index], False)
-        move(single, padded_single, False)
-        move(two, padded_two_n, True)
+            move(last[index], padded_last[index])
+        move(single, padded_single)
+        move(two, padded_two_n)
         for index in range(5):
-            move(first_bytes[index], padded_bytes[index], False)
+            move(first_bytes[index], padded_bytes[index])
 
     # The entries hold the pad in the two low bits of the lead-byte count,
     # which equal functions of the low address bits. Their loads at the

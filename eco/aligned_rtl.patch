@@ -1,7 +1,7 @@
 diff -ruN a/lane_align.sv b/lane_align.sv
 --- a/lane_align.sv
 +++ b/lane_align.sv
-@@ -0,0 +1,157 @@
+@@ -0,0 +1,161 @@
 +// ---------------------------------------------------------------------
 +// lane_align.sv  Aligned-row logic at its points in the lane
 +// ---------------------------------------------------------------------
@@ -30,32 +30,36 @@ diff -ruN a/lane_align.sv b/lane_align.sv
 +// =====================================================================
 +// Row ends of the two picks
 +// =====================================================================
-+// A pick ends its row when no kept span follows it in the row. The spans
-+// that follow are those left after both picks, and for the first pick
-+// also the second one.
++// A pick ends its row when no kept span inside the buffer follows it in
++// the row. The spans that may follow are known before the picks are,
++// so each slot's flag is formed beside the walk and the picks only
++// select it. While the walk emits nothing the flags are not used.
 +module lane_align_row_end (
 +  input  logic [15:0] first_one,
 +  input  logic [15:0] second_one,
-+  input  logic [15:0] remaining_after,
++  input  logic [15:0] walk_remaining,
 +  input  logic [15:0] walk_outside,
-+  input  logic        second_outside,
 +  output logic [1:0]  pick_end
 +);
 +
-+  logic [3:0] first_row;
-+  logic [3:0] second_row;
-+  logic [3:0] rest;
++  logic [15:0] kept;
++  logic [15:0] follows;
++
++  assign kept = walk_remaining & ~walk_outside;
 +
 +  always_comb begin
 +    for (int row = 0; row < 4; row++) begin
-+      first_row[row]  = |first_one[4*row +: 4];
-+      second_row[row] = |second_one[4*row +: 4];
-+      rest[row]       = |(remaining_after[4*row +: 4] & ~walk_outside[4*row +: 4]);
++      for (int slot = 0; slot < 4; slot++) begin
++        follows[4*row + slot] = 1'b0;
++        for (int later = slot + 1; later < 4; later++) begin
++          follows[4*row + slot] = follows[4*row + slot] | kept[4*row + later];
++        end
++      end
 +    end
 +  end
 +
-+  assign pick_end[1] = !(|(second_row & rest));
-+  assign pick_end[0] = !(|(first_row & (rest | (second_row & {4{!second_outside}}))));
++  assign pick_end[0] = !(|(first_one & follows));
++  assign pick_end[1] = !(|(second_one & follows));
 +
 +endmodule
 +
@@ -382,7 +386,7 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
    input  logic              direct_take,
  
    output logic              busy
-@@ -223,8 +228,22 @@
+@@ -223,8 +228,21 @@
      end
    end
  
@@ -391,12 +395,11 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
 +  logic [1:0] select_end;
 +
 +  lane_align_row_end u_row_end (
-+    .first_one       (first_one),
-+    .second_one      (second_one),
-+    .remaining_after (remaining_after),
-+    .walk_outside    (walk_outside),
-+    .second_outside  (pick_outside[1]),
-+    .pick_end        (pick_end)
++    .first_one      (first_one),
++    .second_one     (second_one),
++    .walk_remaining (walk_remaining),
++    .walk_outside   (walk_outside),
++    .pick_end       (pick_end)
 +  );
 +
    always_ff @(posedge clk) begin
@@ -405,7 +408,7 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
        select_marker  <= item_marker;
        select_outside <= pick_outside;
        select_address <= pick_address;
-@@ -241,6 +260,7 @@
+@@ -241,6 +259,7 @@
    logic [1:0]       place_outside;
    logic [1:0][13:0] place_address;
    logic [1:0][14:0] place_length;
@@ -413,7 +416,7 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
    logic [1:0][2:0]  place_lead_bank;
    logic [1:0][7:0]  place_lead_row;
    logic [1:0][2:0]  place_trail_bank;
-@@ -269,6 +289,7 @@
+@@ -269,6 +288,7 @@
      assign place_outside    = select_outside;
      assign place_address    = select_address;
      assign place_length     = select_length;
@@ -421,7 +424,7 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
      assign place_lead_bank  = divide_lead_bank;
      assign place_lead_row   = divide_lead_row;
      assign place_trail_bank = divide_trail_bank;
-@@ -288,6 +309,7 @@
+@@ -288,6 +308,7 @@
          place_outside    <= select_outside;
          place_address    <= select_address;
          place_length     <= select_length;
@@ -429,7 +432,7 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
          place_lead_bank  <= divide_lead_bank;
          place_lead_row   <= divide_lead_row;
          place_trail_bank <= divide_trail_bank;
-@@ -296,42 +318,105 @@
+@@ -296,42 +317,105 @@
      end
    end
  
@@ -561,7 +564,7 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
    // Entry storage
    // When the queue is empty and the scheduler is idle or finishes its
    // span, the first span also goes straight to the scheduler. It is
-@@ -341,7 +426,6 @@
+@@ -341,7 +425,6 @@
    logic [DEPTH-1:0] write_select;
    logic [DEPTH-1:0] read_select;
    logic [2:0]       count;
@@ -569,7 +572,7 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
    logic [1:0]       read_count;
  
    assign advance      = place_valid == 2'b00 || count <= 3'(DEPTH - 2);
-@@ -403,18 +487,29 @@
+@@ -403,18 +486,29 @@
    assign direct_single      = item_entry[0][F_SINGLE];
    assign direct_first_bytes = item_entry[0][F_FIRST_BYTES +: 5];
    assign direct_first_trail = item_entry[0][F_FIRST_TRAIL];
@@ -601,7 +604,7 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
        end
        head_marker[item]      = head[F_MARKER];
        head_low[item]         = head[F_LOW +: 3];
-@@ -427,6 +522,7 @@
+@@ -427,6 +521,7 @@
        head_single[item]      = head[F_SINGLE];
        head_two[item]         = head[F_TWO];
        head_first_bytes[item] = head[F_FIRST_BYTES +: 5];

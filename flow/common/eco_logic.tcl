@@ -157,6 +157,69 @@ proc eco_sweep {} {
     }
 }
 
+# Threshold-voltage swap: where a path misses, its logic cells take the
+# faster threshold-voltage twin of the same footprint and pins
+# (ECO_VT_LEF, masters ending ECO_VT_SUFFIX), so that nothing moves and
+# no wire changes. Registers, clock cells and macros keep theirs. Each
+# round swaps the cells on the worst path to every endpoint under the
+# margin (ECO_VT_MARGIN, in the constraints' time unit), and the rounds
+# end when no path is under it or no cell is left to swap. It runs on
+# the placed edits ahead of their repair, so that the repair buffers
+# less, and again on the routed wires.
+set vt_swapped 0
+if {[env_var_exists_and_non_empty ECO_VT_LEF]} {
+    foreach name {ECO_VT_SUFFIX ECO_VT_MARGIN} {
+        if {![env_var_exists_and_non_empty $name]} {
+            error "eco_logic: $name is not set"
+        }
+    }
+    if {[$db findMaster "INVx1$::env(ECO_VT_SUFFIX)"] eq "NULL"} {
+        read_lef -library $::env(ECO_VT_LEF)
+    }
+}
+
+proc eco_vt_swap {stage} {
+    set db [ord::get_db]
+    set total 0
+    for {set round 1} {$round <= 8} {incr round} {
+        set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                       -slack_max $::env(ECO_VT_MARGIN)]
+        set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+        set swapped 0
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set inst [[sta::sta_to_db_pin $pin] getInst]
+                set master [$inst getMaster]
+                if {[$inst isBlock] || [$master isSequential]} continue
+                set clock_cell 0
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                        set clock_cell 1
+                    }
+                }
+                if {$clock_cell} continue
+                if {![regexp {^(.*)(_ASAP7_75t_(?:R|L))$} [$master getName] -> stem]} continue
+                set twin [$db findMaster "$stem$::env(ECO_VT_SUFFIX)"]
+                if {$twin eq "NULL"} continue
+                # An old cell held for the repair keeps its place and wires
+                # with its twin, so it is let go for the swap alone.
+                set held [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $inst swapMaster $twin
+                $inst setDoNotTouch $held
+                incr swapped
+            }
+        }
+        puts "eco_logic: threshold-voltage round $round $stage, worst setup slack $worst, $swapped cells swapped"
+        incr total $swapped
+        if {$swapped == 0} break
+    }
+    return $total
+}
+
 remove_fillers
 global_route -start_incremental
 source $::env(ECO_EDITS)
@@ -335,6 +398,11 @@ foreach net [$block getNets] {
     lappend held_nets $net
 }
 estimate_parasitics -placement
+if {[env_var_exists_and_non_empty ECO_VT_LEF]} {
+    set swapped_before [eco_vt_swap "before repair"]
+    incr vt_swapped $swapped_before
+    puts $report [format "%-36s %d" "Cells given the faster threshold before repair" $swapped_before]
+}
 repair_design_helper
 repair_timing_helper
 
@@ -356,8 +424,12 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
         }
     }
 }
+# They only take twins of the same footprint, so that none moves, and no
+# buffer is added for the margin alone: the routed layout's own swap
+# closes what the wires then miss.
 if {[llength $freed]} {
-    repair_timing -setup -setup_margin $margin -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin $margin -skip_gate_cloning -skip_buffer_removal -skip_buffering \
+        -match_cell_footprint -verbose
 }
 puts $report [format "%-36s %d" "Old cells freed on failing paths" [llength $freed]]
 foreach inst $held_cells {
@@ -432,55 +504,11 @@ check_placement -verbose
 # =====================================================================
 # Threshold-voltage swap on the routed layout
 # =====================================================================
-# Where a path still misses on the routed wires, its logic cells take
-# the faster threshold-voltage twin of the same footprint and pins
-# (ECO_VT_LEF, masters ending ECO_VT_SUFFIX), so that nothing moves and
-# no wire changes. Registers, clock cells and macros keep theirs. Each
-# round swaps the cells on the worst path to every endpoint under the
-# margin (ECO_VT_MARGIN, in the constraints' time unit), and the rounds
-# end when no path is under it or no cell is left to swap.
-set vt_swapped 0
+# The swap of the placed edits (eco_vt_swap above), on the extracted
+# wires
 if {[env_var_exists_and_non_empty ECO_VT_LEF]} {
-    foreach name {ECO_VT_SUFFIX ECO_VT_MARGIN} {
-        if {![env_var_exists_and_non_empty $name]} {
-            error "eco_logic: $name is not set"
-        }
-    }
-    if {[$db findMaster "INVx1$::env(ECO_VT_SUFFIX)"] eq "NULL"} {
-        read_lef -library $::env(ECO_VT_LEF)
-    }
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    for {set round 1} {$round <= 8} {incr round} {
-        set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                       -slack_max $::env(ECO_VT_MARGIN)]
-        set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
-        set swapped 0
-        foreach path $paths {
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[get_property $pin is_port]} continue
-                set inst [[sta::sta_to_db_pin $pin] getInst]
-                set master [$inst getMaster]
-                if {[$inst isBlock] || [$master isSequential]} continue
-                set clock_cell 0
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-                        set clock_cell 1
-                    }
-                }
-                if {$clock_cell} continue
-                if {![regexp {^(.*)(_ASAP7_75t_(?:R|L))$} [$master getName] -> stem]} continue
-                set twin [$db findMaster "$stem$::env(ECO_VT_SUFFIX)"]
-                if {$twin eq "NULL"} continue
-                $inst swapMaster $twin
-                incr swapped
-            }
-        }
-        puts "eco_logic: threshold-voltage round $round, worst setup slack $worst, $swapped cells swapped"
-        incr vt_swapped $swapped
-        if {$swapped == 0} break
-    }
+    incr vt_swapped [eco_vt_swap "after routing"]
     puts $report [format "%-36s %d" "Cells given the faster threshold" $vt_swapped]
     puts $report [format "%-36s %s" "Worst setup slack after the swap" [format %.1f [sta::worst_slack -max]]]
     puts $report [format "%-36s %s" "Worst hold slack after the swap" [format %.1f [sta::worst_slack -min]]]
