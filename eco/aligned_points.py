@@ -169,9 +169,12 @@ def rounded_length(points, length, align_n):
 def offsets_and_entries(points):
     """Round 1: the offsets path's rounding, the span lengths with their
     pad, and the entry bits that take the pad."""
+    points.part("ALIGN_ROWS")
     align_n = points.new_output("u_config.align_rows")
+    points.build(align_n)
 
     # Row lengths, at the data inputs of the length stage's register
+    points.part("row length rounding, two rows")
     for row in ("a", "b"):
         length = [points.data(f"u_arg_decoder.length_row_{row}[{bit}]") for bit in range(17)]
         for bit, net in enumerate(rounded_length(points, length, align_n)):
@@ -182,6 +185,11 @@ def offsets_and_entries(points):
     # scheduler) takes the padded fields. The trail flag stays that of the
     # bytes read, so the cells that form it keep their inputs, as do the
     # cells behind the fields that the new logic reads.
+    points.part("row pads and phase")
+    for item in range(2):
+        for net in points.port(f"u_span_queue.g_item[{item}].u_fields", "pad"):
+            points.build(points.new(net))
+    points.part("padded entry fields, two spans")
     trail = points.fanin(points.data("u_span_queue.g_entry[0].stored[51]"), "A")
     trail_cone = points.cone([points.fanin(trail, "A1"), points.fanin(trail, "B2")])
     for item in range(2):
@@ -212,6 +220,7 @@ def offsets_and_entries(points):
     # The entries hold the pad in the two low bits of the lead-byte count,
     # which equal functions of the low address bits. Their loads at the
     # head take those functions from the entry's low bits.
+    points.part("lead-byte bits at the head")
     for index in range(ENTRIES):
         entry = f"u_span_queue.g_entry[{index}].stored"
         low = [points.output(f"{entry}[{F_LOW + bit}]") for bit in range(2)]
@@ -229,9 +238,11 @@ def scheduler_and_trail(points):
     # second's: the routed lane's form ORs the second span's value in by
     # its own write select, which is the same only while the entry's
     # clock gate is open.
+    points.part("pad into the entries")
     for index in range(ENTRIES):
         for bit in (F_LEAD_BYTES, F_LEAD_BYTES + 1):
             points.rewire_data(f"u_span_queue.g_entry[{index}].stored[{bit}]")
+    points.part("read limits")
     for bit in range(4):
         points.rewire_data(f"u_bank_scheduler.first_high[{bit}]")
         points.rewire_data(f"u_bank_scheduler.second_high[{bit}]")

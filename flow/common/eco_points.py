@@ -71,6 +71,18 @@ class Round:
         self.eco = eco
         self.moves = []
         self.rewires = []
+        self.builds = []
+        self.label = "unnamed part"
+
+    def build(self, target):
+        """Builds a new net ahead of the points that read it, so that its
+        cells count toward the part named now."""
+        self.builds.append((target, self.label))
+
+    def part(self, label):
+        """Names the part that the points after it belong to, for the
+        count of new cells by part."""
+        self.label = label
 
     # -- Queries ------------------------------------------------------
     def port(self, instance, port):
@@ -182,16 +194,16 @@ class Round:
     def move(self, source, target, keep=()):
         """Every load of a routed net, but scan pins and the given cells,
         moves to the target."""
-        self.moves.append((source, target, set(keep)))
+        self.moves.append((source, target, set(keep), self.label))
 
     def rewire(self, name, pin, target):
-        self.rewires.append((self.flop(name), pin, target))
+        self.rewires.append((self.flop(name), pin, target, self.label))
 
     def rewire_cell(self, instance, pin, target):
         """An input of a routed cell, by instance name, takes the target."""
         if pin not in self.session.netlist.cells.get(instance, (None, {}))[1]:
             raise Unsupported(f"no routed cell {instance} with pin {pin}")
-        self.rewires.append((instance, pin, target))
+        self.rewires.append((instance, pin, target, self.label))
 
     def rewire_data(self, name):
         """A register's data input takes its function in the changed
@@ -211,6 +223,7 @@ class Session:
         self.lines = []
         self.counts = {"cells": 0, "flops": 0, "moved pins": 0, "rewired pins": 0}
         self.origins = {}
+        self.part_counts = {}
         self.serial = 0
         self.flop_serial = 0
         self.index()
@@ -268,7 +281,7 @@ class Session:
         # Nets behind the moved loads change their function in this round
         # and may not stand for their old one.
         moved = []
-        for source, _, keep in points.moves:
+        for source, _, keep, _ in points.moves:
             net = self.resolve_source(eco, source)
             for load, pin in netlist.loads.get(net, []):
                 if pin in SCAN_PINS and netlist.cells[load][0].startswith("SDF"):
@@ -281,15 +294,17 @@ class Session:
 
         lines = []
         built = {}
-        for source, target, keep in points.moves:
+        for target, label in points.builds:
+            self.counted(label, eco, lambda: self.build(eco, target, built))
+        for source, target, keep, label in points.moves:
             net = self.resolve_source(eco, source)
-            new_net = self.build(eco, target, built)
+            new_net = self.counted(label, eco, lambda: self.build(eco, target, built))
             for moved_net, load, pin in moved:
                 if moved_net == net:
                     lines.append(f"eco_rewire {{{load}}} {pin} {{{new_net}}}")
                     self.counts["moved pins"] += 1
-        for instance, pin, target in points.rewires:
-            new_net = self.build(eco, target, built)
+        for instance, pin, target, label in points.rewires:
+            new_net = self.counted(label, eco, lambda: self.build(eco, target, built))
             if netlist.cells[instance][1].get(pin) != new_net:
                 lines.append(f"eco_rewire {{{instance}}} {pin} {{{new_net}}}")
                 self.counts["rewired pins"] += 1
@@ -298,7 +313,9 @@ class Session:
         added = 0
         while added < len(eco.flops):
             name, master, pins, output = eco.flops[added]
-            data = eco.build(pins["D"])
+            register = re.sub(r"\[\d+\]$", "", base_name(name))
+            data = self.counted(f"data of the new register {register}", eco, lambda: eco.build(pins["D"]))
+            self.part_counts[f"new register {register}"] = self.part_counts.get(f"new register {register}", 0) + 1
             clock = eco.clock_root(pins["CLK"])
             escaped = name.replace("[", "\\[").replace("]", "\\]")
             eco.lines.append(f"eco_flop {{{escaped}}} {master} {{{data}}} {output} {clock}")
@@ -352,6 +369,13 @@ class Session:
             if edited_values.value(self.netlist.cells[routed][1]["D"]) != new_values.value(pins["D"]):
                 differ.append(base_name(instance))
         return differ
+
+    def counted(self, label, eco, build):
+        """Runs a build and counts the new cells it made toward a part."""
+        before = eco.cells
+        result = build()
+        self.part_counts[label] = self.part_counts.get(label, 0) + eco.cells - before
+        return result
 
     def resolve_source(self, eco, source):
         if source.kind == "routed":
@@ -452,6 +476,9 @@ def main():
               f"{arguments.new.name} and {arguments.layout.name}",
               f"# {counts['cells']} new cells, {counts['flops']} new flops, {counts['moved pins']} pins moved, "
               f"{counts['rewired pins']} register inputs rewired"]
+    header += ["# New cells and flops by part of the points script:"]
+    header += [f"#   {count:4d} {part}" for part, count in session.part_counts.items() if count]
+    header += ["# New cells by where they come from:"]
     header += [f"#   {count:4d} {part}" for part, count in session.parts()]
     # A register behind a clock gate may differ where its gate is shut,
     # which the equivalence check takes as free: these only guide it.
