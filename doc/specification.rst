@@ -658,19 +658,27 @@ Unit                      Module                  Change
                           (two)                   is rounded up to a multiple of 4 at the
                                                   length stage's register by an incrementer
                                                   on bits 16:2
-``lane_span_queue``       ``lane_align_row_end``  Marks each pick that ends its row, from
-                                                  the rows of the two picks and the kept
-                                                  spans left after them
+``lane_span_queue``       ``lane_align_row_end``  Marks each pick that ends its row: each
+                                                  slot's flag of a later kept span inside
+                                                  the buffer in its row is formed from the
+                                                  walk's remaining and outside bits beside
+                                                  the walk, and the picks select it
 ``lane_span_queue``       ``lane_align_pad``      The phase, the length modulo 4 of the row
                                                   in progress over the pushed spans, and the
-                                                  pad of a pushed span that ends its row
+                                                  pad of each placed span that ends its row.
+                                                  The pads are formed whether the spans are
+                                                  pushed or not, since only a pushed span's
+                                                  pad is read
 ``lane_span_queue``       ``lane_align_fields``   Moves the base's last byte of each placed
                           (two)                   span by its pad. Past a window's end the
                                                   window count, single and two-window flags
                                                   and first-window byte count follow. The
-                                                  trail flag stays that of the bytes read.
-                                                  Each entry holds the pad after the base
-                                                  fields
+                                                  trail flag stays that of the bytes read
+``lane_span_queue``                               Each entry holds the pad in the two low
+                                                  bits of its lead-byte count, which follow
+                                                  from the span's low address bits; the head
+                                                  forms those bits again for each entry from
+                                                  its low bits, and reads the pad apart
 ``lane_bank_scheduler``   ``lane_align_limit``    The chunk register reads up to the span's
                                                   end less its pad, and nothing in a window
                                                   that holds only pad. The span state holds
@@ -692,24 +700,25 @@ The rounding leaves bit 17 of a row's length as it is, because four 15-bit
 lengths sum to 131,068 at most, so the increment on bits 16:2 never
 carries out. The pad does not add a stage and is not taken from the
 decoder's row sums, because the span walk and the decoder reach a beat's
-rows at different times. A pick ends its row when no kept span of its row
-follows it. Those spans are the ones left after both picks, and for the
-first pick also the second pick. The span walk takes both from the beat's
-used bits, so the walk's outside flags drop the spans outside the buffer.
+rows at different times. A pick ends its row when no kept span inside the
+buffer follows it in its row. Because the walk picks spans in order, the
+spans that follow a pick in its row are the remaining ones after it, for
+the first pick the second pick among them, so each slot's flag can be
+formed before the picks are known.
 
 ``lane_prefix_sum``, ``lane_packer``, ``lane_egress`` and the top are
 unchanged. The new registers, all plain flops on ``clk_core`` without a
-clock gate, are these 19:
+clock gate, are these 7:
 
 * ``u_config.align_rows``
 * ``u_span_queue.select_end[1:0]`` (the pick ends its row)
 * ``u_span_queue.phase[1:0]`` (length modulo 4 of the row in progress)
-* ``u_span_queue.g_entry[0..5].stored[53:52]`` (pad)
 * ``u_bank_scheduler.span_pad[1:0]``
 
 Registers whose input logic changes, by name: ``u_arg_decoder.length_row_a``
 and ``length_row_b``; the entry fields ``u_span_queue.g_entry[*].stored[17:4]``
-and ``[46:40]`` (end, window count, single, two windows, first bytes);
+and ``[46:40]`` (end, window count, single, two windows, first bytes) and
+``[48:47]`` (the pad, in place of the lead-byte count's low bits);
 ``u_bank_scheduler.span_end_low``, ``span_left``, ``span_last`` and
 ``span_bytes`` (through the span handed over while idle), ``first_high``,
 ``second_high`` and ``chunk_first``.
@@ -747,54 +756,62 @@ exactly.
 ---------
 
 The ECO may add or move at most 250 cells in a lane and 60 at the top. The
-patched lane synthesizes to 19,716 cells and 7,057 registers
+patched lane synthesizes to 19,643 cells and 7,045 registers
 (``make synth-lane-aligned``, with the five modules of section 12.2 kept
-apart), against 19,231 and 7,038 for the base. The ECO netlist step
-(``make eco-edits-lane``) compares that netlist with the routed base
-netlist and copies the fan-in cone of each of the 189 register inputs
-whose function changed, down to nets of the routed netlist of the same or
-the inverse function. It adds 459 cells and 19 flops, and the stage's
-repair brings the cells added to 533. Sign-off counts 533 cells added and
-7 moved, 540 in all (run A6). The limit is not met.
+apart), against 19,231 and 7,038 for the base.
 
-The change enters the base logic at the points in the table below. The
-planned column counts the cells that each part needs when it is built
-once, by hand, at its point in the routed netlist, in the polarity that
-its loads need, and the loads of the base net are moved to it. The built
-column gives the cells that the edit step copied from each module in run
-A6. The step also copied 169 cells of base logic, the enable and reset
-logic of the new flops and the pad's entry storage among them, where the
-synthesis of the patched lane had given the logic around a point another
-form than the routed lane's.
+The ECO's edits are made at the points where the change enters the base
+logic (``make eco-edits-lane``: ``flow/common/eco_points.py`` runs the
+points that ``eco/aligned_points.py`` names on the routed base netlist).
+Each point either moves the loads of a routed net to a new net, or gives a
+register input the function it has in the patched lane. The routed nets
+are found by their function, proved by z3, and the logic behind each
+point is the routed lane's own. The padded entry fields and the rounding
+incrementers are written out as gates in the points script, in the
+polarity of the routed nets that they read and drive. The modules whose
+function is new (row ends, pads, read limits) and the new flops' inputs are
+built from the patched lane's netlist, down to routed nets of the same or
+the inverse function. The table gives each part, the cells planned for it
+when built by hand, and the cells built (run A7, a development build of
+0c4ccd9).
 
 ===================================  =====================================  =======  =====  =====
 Part                                 Point in the routed lane               Planned  Flops  Built
 ===================================  =====================================  =======  =====  =====
-Row length rounding, two             Data inputs of ``length_row_a``,       66       0      78
-incrementers on bits 16:2            ``length_row_b`` bits 16:0
-Row ends of the two picks            Picks' one-hot selects and the         34       2      39
-                                     spans left after them
-Phase and pads                       Pushes and lengths at placement        24       2      22
-Padded entry fields, both picks      Last byte, single, two-window and      96       0      122
-                                     first-byte nets at the entry write
-Pad in the entries                   Entry write multiplexers and head      24       12     in the 169
-                                     reads of ``stored[53:52]``
-Read limits and span pad             Data inputs of ``first_high``,         34       2      29
-                                     ``second_high``, ``chunk_first``
-``ALIGN_ROWS``                       Configuration write decode             4        1      in the 169
-Total                                                                       282      19     459
+Row length rounding, two rows        Data inputs of ``length_row_a``,       66       0      66
+                                     ``length_row_b`` bits 16:0
+Row ends of the two picks            New flops ``select_end``               34       2      41
+Phase and pads                       New flops ``phase``; the pads          24       2      33
+Padded entry fields, both picks      Loads of the last byte, single,        96       0      113
+                                     two-window and first-byte nets
+Pad in the entries                   Data inputs of ``stored[48:47]``;      24       0      18
+                                     head loads of their outputs
+Read limits and span pad             Data inputs of ``first_high``,         34       2      58
+                                     ``second_high``, ``chunk_first``;
+                                     new flops ``span_pad``
+``ALIGN_ROWS``                       New flop ``align_rows``                4        1      5
+Total                                                                       282      7      334
 ===================================  =====================================  =======  =====  =====
 
-The plan itself misses the aim of 200 cells before repair. Of its 282
-cells, the two rounding incrementers take 66 and the padded fields 96, of
-which the window count's incrementer takes 19 and the first-byte adder 10
-for each pick. Both follow from where the function puts the change: the
-rounded length must reach the offsets, and the pad must be counted in the
-entry fields that the scheduler joins on. The entry pad can move into two
-bits of the stored lead-byte count, which equal functions of the span's
-low address bits, and so save 12 flops and about 17 cells. That changes
-the join test's inputs, which the present edit step follows by copying the
-scheduler's span state, so it was tried and left out (section 12.6).
+The planned column is the hand count made before the edits were built,
+with the pad in 12 new entry flops of its own; the pad now rides in the
+entries' two low lead-byte bits, which need no new flop. The stage's
+repair brings the cells added to 350, and none moves (section 12.6).
+
+The limit is not met. Two parts follow from where the function puts the
+change and take 179 cells: the rounded length must reach the offsets
+(two 15-bit incrementers), and the pad must be counted in the entry fields
+that the scheduler joins on (a 4-bit add and a 10-bit increment of the
+window count for each pick, and the first window's byte count). The parts
+built from the patched lane's netlist carry an inverter wherever the
+routed lane holds an operand in the other polarity (about 30 in all), and
+the entries' write multiplexers for the pad take the patched lane's form,
+because a form that reused the routed ones was refused by the
+equivalence checker. Built wholly by hand, the plan comes to 276 cells and
+7 flops with the pad in the lead-byte bits. A count within 250 needs a cheaper function: the pad inserted
+at the packer from its output position, or the rounding carried into the
+prefix sum's adders, each of which changes base units that this revision
+leaves alone.
 
 12.5 Verification
 -----------------
@@ -863,25 +880,26 @@ reachable state. These checks are not part of ``make``.
 ---------------
 
 The lane's ECO (``make gds-lane-aligned``) runs on the base's routed
-database. It adds the edits' 459 cells and 19 flops, places each new cell
-by its neighbours with every old cell locked, clocks each new flop from
-the nearest leaf of its clock and puts it on the nearest point of a scan
-chain, repairs only the new cells and the touched nets, and reroutes and
-refills. The repair brings the cells added to 533, and 88 dead cells are
-removed. Old cells on the paths that come within 80 ps of a miss may be
-resized in place (111 were), and none of them moved. Once routed, the
-stage extracts the wires and gives each logic cell on the worst path to
-every endpoint under 25 ps of setup slack the SLVT cell of the same
-footprint, in rounds until no such path is left (90 cells). ASAP7's
+database. It applies the edits of section 12.4, places each new cell by
+its neighbours with every old cell locked, clocks each new flop from the
+nearest leaf of its clock and puts it on the nearest point of a scan
+chain. Before any repair, each logic cell on the worst path to every
+endpoint under 25 ps of setup slack, old or new, takes the SLVT cell of
+the same footprint, in rounds until no such path is left. ASAP7's
 threshold flavours share outlines and pins, so the swap moves no cell and
-changes no wire. ``make equiv-lane-aligned`` proves the ECO netlist
-equivalent to the patched RTL. Every claim of equal function in the edits
-is proved by z3 before a net is reused, after random patterns had let
-twelve wrong reuses through.
+changes no wire; an old cell is let go of its hold for the swap alone.
+The stage then repairs only the new cells and the touched nets. Old cells
+on the paths that still come within 80 ps of a miss may take another cell
+of their own footprint, with no buffer added for the margin alone, and
+none of them moves. The stage reroutes and refills, and on the extracted
+wires runs the threshold swap once more. ``make equiv-lane-aligned``
+proves the ECO netlist equivalent to the patched RTL. Every claim of equal
+function in the edits is proved by z3 before a net is reused, after random
+patterns had let twelve wrong reuses through in an earlier form.
 
-With the entry pad in two bits of the stored lead-byte count, the same
-step copied 752 cells and 7 flops, because the join test reads those bits
-and the step copied the cones of the scheduler's span state behind it.
+Without the swap ahead of the repair, the same edits took 47 cells of
+repair buffers (the swap first took 31, and with no buffers for the
+margin alone 7 to 9).
 
 The top's part (``make gds-top-aligned``) is the base's routed top timed
 with the aligned lane's views and merged with its GDS. It needs no fix, so

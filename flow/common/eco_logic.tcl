@@ -449,12 +449,15 @@ puts $report [format "%-36s %d" "Cells after repair of the new logic" [llength $
 # =====================================================================
 # Legalization and routing
 # =====================================================================
-# Only new and resized cells move: every other cell is locked while the
-# rows are legalized, then given its status back.
+# Only new cells and old cells resized to another outline move: every
+# other cell, a threshold twin or a cell of the same outline too, is
+# locked while the rows are legalized, then given its status back.
 set held {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $new_cells $inst] >= 0} continue
-    if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+    set before [$db findMaster [lindex [dict get $cells_before [$inst getName]] 0]]
+    set master [$inst getMaster]
+    if {$before ne $master && ([$before getWidth] != [$master getWidth] || [$before getHeight] != [$master getHeight])} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
@@ -528,9 +531,11 @@ dict for {name cell} $cells_after {
         continue
     }
     lassign [dict get $cells_before $name] master x y
+    # A resized cell that moved counts as moved too, as sign-off counts it
     if {$master ne [lindex $cell 0]} {
         incr resized
-    } elseif {$x != [lindex $cell 1] || $y != [lindex $cell 2]} {
+    }
+    if {$x != [lindex $cell 1] || $y != [lindex $cell 2]} {
         incr moved
     }
 }
