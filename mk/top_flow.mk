@@ -173,11 +173,15 @@ route-top: top-keys .WAIT $(TOP_INPUTS)
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_route.odb
 	$(MAKE) --no-print-directory top-routed-views
 
-# The final layout where sign-off reads it
+# The final layout where sign-off reads it. The flow's finishing steps
+# hold the repaired 5_route as it is: left to its own rules, the flow
+# remade the filled layout and copied it over the repair whenever its
+# files' dates came out in the wrong order (a development build's top
+# lost the repair so, and kept 91 pins over the slew limit).
 gds-top: top-keys .WAIT $(TOP_INPUTS)
 	$(call flow_to,$(TOP_KEYS),$(TOP_FLOW),5_3_fillcell,$(TOP_RESULTS)/5_3_fillcell.odb)
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_route.odb
-	$(call flow_to,$(TOP_KEYS),$(TOP_FLOW),finish,$(TOP_RESULTS)/6_final.gds)
+	$(call flow_to,$(TOP_KEYS),$(TOP_FLOW) -o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc,finish,$(TOP_RESULTS)/6_final.gds)
 	$(MAKE) --no-print-directory $(TOP_FINAL)/sce_top.gds
 
 # Final exports: DEF, netlist, scan chains, the report with the

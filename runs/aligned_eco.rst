@@ -21,7 +21,7 @@ are not touched.
 2 Trials
 ========
 
-Four forms of the ECO were built, and a relaxed synthesis was tried on
+Seven forms of the ECO were built, and a relaxed synthesis was tried on
 the first two patches. The table gives the edits' cells and flops, the cells added
 after the stage's repair, the proof of the ECO netlist and the flow's
 worst setup slack at SS on the ECO layout.
@@ -39,6 +39,9 @@ A5     reworked    as A4, then SLVT twins on paths      566 + 19       652     e
                    under 25 ps after routing
 A6     point form  as A5, on the patched lane with its  459 + 19       533     equivalent      +40.1 ps
                    five modules kept apart
+A7     point form  edits at the points (eco_points.py), 334 + 7        350     equivalent      +54.5 ps
+       with pad in threshold swaps ahead of the repair
+       lead bits
 =====  ==========  ===================================  =============  ======  ==============  ========
 
 A1 matched nets by their names in the base synthesis. The routed netlist's
@@ -111,6 +114,58 @@ input down to nets of equal function.
    eco_netlist: 189 changed endpoints, 459 new cells, 19 new flops
    eco_netlist: claims of equal function: 89 equal by signature, 2023 proved
      equal by z3, 12 refused (12 shown different, 0 open after 30 s)
+   Verdict: EQUIVALENT (exit 0)
+
+A7 makes the edits at the points themselves (``flow/common/eco_points.py``
+with ``eco/aligned_points.py``, specification section 12.4). The step no
+longer copies the cone of each changed register input. It moves every
+load of the base's entry fields of a placed span (last byte, single and
+two-window flags, first-window byte count, each found in the routed lane
+by its function and proved by z3) to padded fields built once by hand,
+keeping the cells that form the trail flag and the cells that the new
+logic reads on the old nets. It rewires the length registers' inputs to
+hand-built rounding incrementers, moves the head's loads of the entries'
+two low lead-byte bits to the same functions of each entry's low bits, and
+builds the few modules whose function is new (row ends, pads, read limits)
+and the new flops' inputs from the patched lane's netlist, reusing routed
+nets of equal function. The RTL patch follows in three places, with the
+same behaviour and cycle counts: the entries hold the pad in the two low
+lead-byte bits, the pad module forms the pads of kept spans without their
+push, and the row-end module forms each slot's flag beside the walk. A
+self-check compares every register input of the edited netlist with the
+patched lane's on random patterns; it flagged the entries' write
+multiplexers, whose routed form differs where their clock gate is shut,
+and a trail flag that had read the padded fields, and a form that reused
+the routed multiplexers for the pad was refused by the equivalence
+checker, so those inputs take the patched lane's form.
+
+==================================  =====  =====
+Part                                Cells  Flops
+==================================  =====  =====
+Row length rounding, two rows       66     0
+Row ends and their register inputs  41     2
+Row pads, phase register inputs     33     2
+Padded entry fields, two spans      113    0
+Lead-byte bits at the head          6      0
+Pad into the entries                12     0
+Read limits, span pad               58     2
+``ALIGN_ROWS``                      5      1
+Total                               334    7
+==================================  =====  =====
+
+The stage then gave 425 cells on paths under 25 ps their SLVT twin
+before the repair, which added 9 cells (350 in all). The same edits had
+taken 47 repair cells without that swap, and 31 with it while the old
+cells on near paths could still take buffers for the 80 ps margin alone.
+A first sign-off run counted 16 cells moved where the stage had counted
+none: the legalization had let old cells with a new threshold twin move,
+and the stage did not count a resized cell that moved. The stage now
+locks every old cell that keeps its outline, and counts 6 moved, old
+cells that the repair gave another outline.
+
+.. code-block:: text
+
+   eco_points: 334 new cells, 7 new flops, 281 pins moved, 55 register inputs rewired
    Verdict: EQUIVALENT (exit 0)
 
 3 Sign-off
