@@ -804,7 +804,7 @@ change and take 179 cells: the rounded length must reach the offsets
 that the scheduler joins on (a 4-bit add and a 10-bit increment of the
 window count for each pick, and the first window's byte count). The parts
 built from the patched lane's netlist carry an inverter wherever the
-routed lane holds an operand in the other polarity (about 30 in all), and
+routed lane holds an operand in the other polarity (about 35 in all), and
 the entries' write multiplexers for the pad take the patched lane's form,
 because a form that reused the routed ones was refused by the
 equivalence checker. Built wholly by hand, the plan comes to 276 cells and
@@ -838,19 +838,27 @@ The revision has its own sign-off configuration,
 (designs ``designs/*_aligned.json``), with the same locked limits. Its
 function groups lock, design, bench, coverage and mutants are run by ``make
 signoff-ci-lane-aligned`` and ``signoff-ci-top-aligned``. Their results on
-the patched RTL are given below.
+the patched RTL are given below (sign-off runs A7 and TA4).
 
 =====================  ========================  ========================
 Group                  Lane                      Top
 =====================  ========================  ========================
-Lines covered          100% (761 of 761)         99.7% (1,000 of 1,003)
-Branches covered       100% (232 of 232)         99.1% (340 of 343)
-Mutants caught         30 of 30                  29 of 30
+Lines covered          100%                      99.7%
+Branches covered       100%                      99.1%
+Mutants caught         30 of 30                  28 of 30
 Control mutants        20 of 20                  19 of 20
 caught
 =====================  ========================  ========================
 
-All groups pass at both levels. The top's two survivors are in base logic,
+All groups pass at both levels. In TA4 a third survivor is new: bit 1 of
+the row phase that ``lane_align_pad`` passes on after a placed span that
+does not end its row, stuck at 0, in lane 3. The lane's bench catches
+every mutant of its draw. A top case aimed at the survivor (a row of a
+kept span, a span outside the buffer and a kept span, first in its
+column, on every lane, added to the revision's unaligned_rows) passes
+on the real RTL but did not catch it in a run of the mutants group alone
+(``build/signoff/top_aligned_mutants``); why the top's runs miss it was
+not found, and it stays a listed miss. The top's two older survivors are in base logic,
 survive on the base RTL as well, and no test that passes on the real RTL
 can catch either of them:
 
@@ -916,52 +924,49 @@ signoff/pending, so the revision is not signed off.
 13 Verification status
 ======================
 
-The figures below were measured by the runs named, on the release build,
-one ``make signoff`` of 992264a from a fresh clone (lane runs 12 and A5,
-top runs T13 and TA2, runs/README.rst). Its layouts are those of the
-first release build byte for byte, and the figures of targets outside
-``make signoff`` (the scan enable tree, the loop trace and the aligned
-benches) were read on that build or before it, on the same RTL. The
-aligned lane's rows that name run A6 come from a later sign-off run of
-the point-form patch (commit ea4c3ee) on a development build, and its
-loop timing and the aligned top's flat timing (TA2) are still those of
-A5 in the release build. The SRAM
+The figures below were measured by the runs named. The base's come from
+the release build of release 1.1, one ``make signoff`` of a63ff2d from a
+fresh clone (lane run 13 and top run T14, which gave release 1.0's
+figures; runs/README.rst), or from release 1.0's build where the target
+is outside ``make signoff`` (the scan enable tree, the loop trace) on the
+same RTL. The aligned revision's come from the runs A7 and TA4 of a
+development build of 6307be3 and the project's scripts on them. The SRAM
 has a typical timing view only, so every slack through it rests on that
 view with its 10% derate and is an estimate.
 
 =======================================  ==========================================  =======================
 Figure                                   Run                                         Result
 =======================================  ==========================================  =======================
-Cells of each level and of the engine    ``make placed-cells``, lane run 12, T13     243,223 placed
+Cells of each level and of the engine    ``make placed-cells``, lane run 13, T14     243,223 placed
 Words per 1,000 cycles                   Lane and top testbench runs workload        1,000 and 1,000
 First-byte latency                       Lane testbench runs workload, short_rows    7, and 14 at worst
 Region densities of the lane             First lane placement, runs/                 65.0%, 65.1%, 65.0%
-Flat insertion delay and skew            ``make clock-tree-check``, top run T13      514.8 ps, 53.1 ps
-Flat setup and hold, func mode           ``make flat-timing``, top run T13           +76.6 ps, +2.8 ps
-Static IR drop                           Sign-off, lane run 12 and top run T13       0.56%, 1.35%
-Scan shift through every chain           ``make own-signoff``, top run T13           42 of 42 chains
+Flat insertion delay and skew            ``make clock-tree-check``, top run T14      514.8 ps, 53.1 ps
+Flat setup and hold, func mode           ``make flat-timing``, top run T14           +76.6 ps, +2.8 ps
+Static IR drop                           Sign-off, lane run 13 and top run T14       0.56%, 1.35%
+Scan shift through every chain           ``make own-signoff``, top run T14           42 of 42 chains
 Scan enable tree, latest arrival, SS     ``make scan-enable-tree-top``, ``-lane``    1.57 ns, 2.11 ns
 Loop trace                               ``make loop-trace``                         identical
-Loop setup at SS                         ``make loop-timing``, lane runs 12, A5      +109.0 ps, +108.5 ps
+Loop setup at SS                         ``make loop-timing``, lane runs 13, A7      +109.0 ps, +108.7 ps
 Aligned rev., words per 1,000 cycles     Lane and top runs workload, patched RTL,    1,000 and 1,000
                                          ``ALIGN_ROWS`` set and clear                (both values)
 Aligned rev., first-byte latency         Lane runs workload, short_rows, patched     7, and 14 at worst
                                          RTL, ``ALIGN_ROWS`` set and clear           (both values)
 Aligned rev., base cases on patched RTL  ``make bench-lane-aligned-base``,           base cycles, all runs
                                          ``bench-top-aligned-base``                  pass
-Aligned rev., function groups            Sign-off runs A6 and TA2, lock to mutants   pass at both levels
-Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +485, 19 registers
-Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned`` (A6),           equivalent, equivalent
-                                         ``equiv-top-aligned`` (TA2)
-Aligned rev., lane setup and hold        Sign-off run A6                             +60.9 ps SS, +12.0 ps FF
-Aligned rev., ECO cells added or moved   Sign-off run A6, goals; top:                540 (limit 250); 0
+Aligned rev., function groups            Sign-off runs A7 and TA4, lock to mutants   pass at both levels
+Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +412, 7 registers
+Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned`` (A7),           equivalent, equivalent
+                                         ``equiv-top-aligned`` (TA4)
+Aligned rev., lane setup and hold        Sign-off run A7                             +71.4 ps SS, +12.0 ps FF
+Aligned rev., ECO cells added or moved   Sign-off run A7, goals; top:                356 (limit 250); 0
                                          ``layout-unchanged``
-Aligned rev., flat setup and hold        ``make flat-timing``, TA2                   +40.1 ps, +2.8 ps
+Aligned rev., flat setup and hold        ``make flat-timing``, TA4                   +71.2 ps, +2.8 ps
 Aligned rev., own scripts                ``make own-signoff-aligned``                10 of 10
 =======================================  ==========================================  =======================
 
 Sign-off runs for ``sce_lane`` and ``sce_top``: both pass on the release
-build (lane run 12 and top run T13), so ``signoff/pending`` holds no row
+build (lane run 13 and top run T14), so ``signoff/pending`` holds no row
 for the base revision. The flat figures above read sign-off's own
 extraction, which puts the lanes' clock pins about 21 ps later than the
 flow's. The aligned-row revision is built and proved, and its sign-off

@@ -1108,6 +1108,16 @@ def top_aligned_unaligned_rows(case):
             long = (case.random.randrange(29) * stride + (bank - 1) * 8 + low, length)
             rows += [[short], [long]] if case.random.random() < 0.5 else [[short, long]]
         case.column(lane, rows)
+    # A row of a kept span, a span outside the buffer and a kept span, as
+    # the column's first: the first two are picked together, and the
+    # phase that the outside span passes on sets the last span's pad.
+    limit = 32 * stride
+    for lane in range(LANES):
+        first = (case.random.randrange(limit - 64), 6 + lane % 2)
+        last = (case.random.randrange(limit - 64), case.random.randint(1, 5))
+        rows = [[first, (case.size, 2), last]]
+        rows += [[(case.random.randrange(limit - 64), case.random.randint(1, 9))] for _ in range(3)]
+        case.column(lane, rows)
 
 
 ALIGNED_TOP_CASES = {name: aligned_top_case(build) for name, build in TOP_CASES.items()}

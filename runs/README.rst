@@ -57,7 +57,15 @@ Run  Date        Commit      Stage reached          WNS ps   TNS   Hold ps  Over
 10   2026-12-21  e41c3ac     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 11   2026-12-21  2ff86e1     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 12   2026-12-22  992264a     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
+13   2026-12-22  a63ff2d     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
+
+Run 13 is the lane of the release build of release 1.1, one uninterrupted
+``make signoff`` from a fresh clone of a63ff2d on an empty build folder
+(3 h 36 min, exit 0). Its sign-off passed with every figure that runs 12
+and T13 recorded (``runs/signoff.csv``'s base rows came out the same),
+and a development build of 6307be3 gave its DEF, GDS and netlist byte
+for byte.
 
 Run 12 is the lane of the release build, one uninterrupted ``make
 signoff`` from a fresh clone of 992264a on an empty build folder. Its DEF
@@ -103,9 +111,11 @@ Record                          Runs           Subject
 1.3 Files
 ---------
 
-``signoff.csv`` holds the figures that sign-off recorded on the release
-build's four runs (lane runs 12 and A5, top runs T13 and TA2), against
-which later runs are held to within 2%. ``sce_lane_signoff.txt``,
+``signoff.csv`` holds the figures that sign-off recorded on the base's
+runs 13 and T14 of the release build of a63ff2d (equal to runs 12 and
+T13 of release 1.0) and on the aligned revision's runs A7 and TA4 of a
+development build (runs/aligned_eco.rst), against which later runs are
+held to within 2%. ``sce_lane_signoff.txt``,
 ``sce_top_signoff.txt``, ``sce_lane_aligned_signoff.txt`` and
 ``sce_top_aligned_signoff.txt`` hold the verdict, check lines and main
 items of those runs (``make signoff-excerpts``), and ``own_signoff.txt``
@@ -146,6 +156,7 @@ T10  2026-12-21  c2332ea     GDS, sign-off, passed  +59.4    0     +16.6    4   
 T11  2026-12-21  e41c3ac     make signoff, passed   +59.3    0     +16.6    4         0    7,426
 T12  2026-12-21  339dc7a     Release, sign-off ok   +59.3    0     +16.6    4         0    7,426
 T13  2026-12-22  992264a     make signoff, passed   +59.3    0     +16.6    4         0    7,426
+T14  2026-12-22  a63ff2d     make signoff, passed   +59.3    0     +16.6    4         0    7,426
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
 T1 is the previous flow with a 60 um spine. The WNS of T2 to T4 is that
@@ -177,6 +188,15 @@ are T12's byte for byte, and its sign-off passed with T12's figures
 beside the aligned lane's ECO and sign-off, and the aligned top's run
 came after it, so the machine held one top sign-off run at a time.
 
+T14 is the top of the release build of release 1.1 (``make signoff`` of
+a63ff2d, with run 13). Its sign-off passed with T13's figures. A
+development build's top first differed from it: the flow's finishing
+steps had remade the filled layout and copied it over the repaired one
+when the files' dates came out in the wrong order, so that build kept
+91 pins over the slew limit. The finishing steps now hold the repaired
+layout (6307be3), and the rebuilt development top's DEF, GDS, netlist
+and SPEF are T14's byte for byte.
+
 T12 is the top of the first release build. ``make signoff`` of 2ff86e1 built
 it from a fresh clone on an empty build folder, and its DEF and GDS are
 T11's byte for byte. That run's top sign-off was killed by the kernel for
@@ -197,8 +217,8 @@ Record                          Runs           Subject
 ``top_boundary_hold.rst``       T10            Hold into the lanes: sign-off against flat timing
 ``scan_enable_timing.rst``      T10, T11       scan_en timed in shift mode, its port and hold
 ``offset_loop.rst``             9              Offset loop trace, timing and placement
-``aligned_eco.rst``             A1 to A5, TA1  Aligned-row ECO on the lane, its trials and sign-off
-                                and TA2
+``aligned_eco.rst``             A1 to A7,      Aligned-row ECO on the lane, its trials and sign-off
+                                TA1 to TA4
 ==============================  =============  ====================================================
 
 3 Aligned-row revision
@@ -206,22 +226,17 @@ Record                          Runs           Subject
 
 The revision is made by ``make gds-lane-aligned`` on the routed lane of
 run 10 (run 11's DEF) and by ``make gds-top-aligned`` on the top of T11.
-The lane's trials A1 to A5 are in ``aligned_eco.rst``. A5, the current
-stage, adds 652 cells and moves 10, swaps 46 cells to SLVT after routing
-and is proved equivalent to the patched RTL. In the release build (one
-``make signoff`` of 992264a) its sign-off run is ``SIGNOFF OPEN`` with 27
-checks passed and only the 250-cell limit open (662), as in the first
-release build. The top's part adds no cell, so its DEF is the base's.
-Its sign-off run in the release build, TA2, is ``SIGNOFF OPEN`` with 26
-checks passed: the level check leaves it open behind the lane, and the
-frozen check and the cell goal stand as tool rows in signoff/pending.
-TA1, the same layout's run on the first release build from a clone of
-339dc7a, gave the same verdict and figures. Sign-off 1.6d, run again on
-the release build with ``--only frozen``, still stops that check with
-"frozen.start is the final layout itself". ``sce_lane_aligned.png`` (``make
-lane-picture-aligned``) shows the aligned lane with the ECO's new cells
-in red, the old cells that took the SLVT twin in yellow, and
+The lane's trials A1 to A7 are in ``aligned_eco.rst``. A7, the current
+stage, makes the edits at the change's points (334 cells and 7 flops),
+adds 350 cells and moves 6, and is proved equivalent to the patched RTL.
+Its sign-off run on a development build is ``SIGNOFF OPEN`` with 28
+checks passed and only the 250-cell limit open (356). The top's part
+adds no cell, so its DEF is the base's. Its sign-off run TA4, on A7's
+views, is ``SIGNOFF OPEN`` with 29 checks passed: the level check leaves
+it open behind the lane, and the frozen check, started from the base
+top's routed netlist, and the cell goal pass. TA3, the release build's
+run on A6's views, gave the same verdict. ``sce_lane_aligned.png``
+(``make lane-picture-aligned``) shows the aligned lane with the ECO's new
+cells in red, the old cells that took the SLVT twin in yellow, and
 ``lane_config`` in dark green, the decoder and prefix sum in cyan, the
 span queue and scheduler in dark magenta and the packer in blue.
-``signoff.csv`` holds the figures of all four release runs; the
-release build's ``--record`` wrote them unchanged.

@@ -6,10 +6,12 @@ Aligned-row ECO on the lane
 =======
 
 The aligned-row revision (specification, section 12) is made on the base
-lane's routed database (lane run 10). ``make eco-edits-lane`` compares the
-patched RTL's synthesis with the routed netlist and writes the netlist
-edits (``flow/common/eco_netlist.py``); ``make gds-lane-aligned`` applies
-them to ``5_route.odb`` (``flow/common/eco_logic.tcl``), places the new
+lane's routed database (lane run 10). ``make eco-edits-lane`` writes the
+netlist edits: up to A6 by comparing the patched RTL's synthesis with the
+routed netlist (``flow/common/eco_netlist.py``), from A7 on at the points
+that ``eco/aligned_points.py`` names (``flow/common/eco_points.py``).
+``make gds-lane-aligned`` applies them to ``5_route.odb``
+(``flow/common/eco_logic.tcl``), places the new
 cells by their neighbours with every old cell locked, clocks each new flop
 from the nearest leaf of its clock, puts it on the scan chain ahead of its
 nearest flop, repairs slew and timing on the new cells and touched nets
@@ -181,32 +183,32 @@ The frozen check's exception then missed two new flops of the span
 queue's phase, which it now names too.
 
 The table gives the figures of the second run of A3, of the run of A4,
-of A5's run in the release build and of A6's run on a development build
-of ea4c3ee (``make signoff`` from a fresh clone
-of 2ff86e1, ``build/signoff/sce_lane-aligned``), all whole sign-off runs
-of ``signoff/sce_lane_aligned.toml``. The release build's ECO DEF is the
+of A5's run in the release build (``make signoff`` from a fresh clone of
+2ff86e1, ``build/signoff/sce_lane-aligned``), of A6's run on a
+development build of ea4c3ee and of A7's run on a development build of
+149411e, all whole sign-off runs of ``signoff/sce_lane_aligned.toml``. The release build's ECO DEF is the
 working build's byte for byte.
 
-=====================================  ==============  ==============  ==============  ===============
-Figure                                 A3, second run  A4              A5, release     A6
-=====================================  ==============  ==============  ==============  ===============
-Verdict                                FAIL            FAIL (OPEN      OPEN            FAIL (record),
+=====================================  ==============  ==============  ==============  ===============  ===============
+Figure                                 A3, second run  A4              A5, release     A6               A7
+=====================================  ==============  ==============  ==============  ===============  ===============
+Verdict                                FAIL            FAIL (OPEN      OPEN            FAIL (record),   OPEN on goals
                                                        with the two                    OPEN on goals
                                                        pending rows)
-Checks passed                          26              27              27              28
-Cells added / moved / resized          654 / 0 / 0     652 / 10 / 68   652 / 10 / 80   533 / 7 / 111
-ECO cells (goal, at most 250)          654             662             662             540
-Setup slack, func, SS                  -30.9 ps        -9.4 ps         +40.2 ps        +60.9 ps
-Endpoints that miss setup              5               1               0               0
-Hold slack, func, FF                   +12.0 ps        +12.0 ps        +12.0 ps        +12.0 ps
-Shift setup slack, SS                  +1,293 ps       +1,292 ps       +1,292 ps       +1,293 ps
-Equivalence (equiv, rtl)               pass            pass            pass            pass
-Frozen clock tree, pins, outline       fail (two new   pass            pass            pass
+Checks passed                          26              27              27              28               28
+Cells added / moved / resized          654 / 0 / 0     652 / 10 / 68   652 / 10 / 80   533 / 7 / 111    350 / 6 / 309
+ECO cells (goal, at most 250)          654             662             662             540              356
+Setup slack, func, SS                  -30.9 ps        -9.4 ps         +40.2 ps        +60.9 ps         +71.4 ps
+Endpoints that miss setup              5               1               0               0                0
+Hold slack, func, FF                   +12.0 ps        +12.0 ps        +12.0 ps        +12.0 ps         +12.0 ps
+Shift setup slack, SS                  +1,293 ps       +1,292 ps       +1,292 ps       +1,293 ps        +1,293 ps
+Equivalence (equiv, rtl)               pass            pass            pass            pass             pass
+Frozen clock tree, pins, outline       fail (two new   pass            pass            pass             pass
                                        flops not
                                        excepted)
-Static IR drop                         0.56%           0.56%           0.56%           0.56%
-DRC, LVS, routing, parasitics          pass            pass            pass            pass
-=====================================  ==============  ==============  ==============  ===============
+Static IR drop                         0.56%           0.56%           0.56%           0.56%            0.56%
+DRC, LVS, routing, parasitics          pass            pass            pass            pass             pass
+=====================================  ==============  ==============  ==============  ===============  ===============
 
 .. code-block:: text
 
@@ -291,28 +293,44 @@ Sign-off refuses a frozen start that equals the final layout. The
 configuration therefore starts the frozen check from the base top's
 routed netlist, with keeps on ports, logic, netlist and clock tree, and
 sets the top's 60-cell goal on the cells added, since a netlist start
-measures no moved cells. Run with ``--only frozen,goals`` on a fresh build
-of fcf83ac, sign-off passed the frozen check with 0 changes in each keep
-and the goal with 0 cells added, so the two tool rows have left
-signoff/pending. ``make own-signoff-aligned``'s layout-unchanged step
-compares the two DEFs for placement, pins, pin order and outline (pass),
+measures no moved cells. ``make own-signoff-aligned``'s layout-unchanged
+step compares the two DEFs for placement, pins, pin order and outline,
 and its macro-places step finds all 8 lanes where the base has them.
-Setup is +79.5 ps at SS and hold +3.0 ps at FF in TA2, against +79.7 and
-+3.0 ps for the base. No whole sign-off run of the aligned top has used
-the new configuration yet.
+
+TA3 is the aligned top's run in the release build of release 1.1 (``make
+signoff`` of a63ff2d, on A6's lane views), the first whole sign-off run
+with that configuration. It is ``SIGNOFF OPEN`` with 28 checks passed and
+only the level check open, behind the lane: the frozen check passed with
+0 changes in each keep and the goal with 0 cells added. Setup is +79.5 ps
+at SS, hold +2.9 ps at FF and shift setup +5,230 ps. TA4 is the same
+layout's run on A7's lane views in the development build (6307be3): it
+is ``SIGNOFF OPEN`` with 29 checks passed and only the level check open,
+with the frozen check at 0 changes, 0 cells added, setup +79.5 ps at SS,
+hold +3.0 ps at FF and shift setup +5,230 ps.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 188 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail sce_lane: build/signoff/sce_lane-aligned/report.json says OPEN
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF OPEN sce_top-aligned (not signed off): 28 passed; open: levels
 
 6 Open
 ======
 
-The revision misses its 250-cell limit (540 added or moved in A6) and the
-row stands in signoff/pending with that figure. The count before repair
-is the five modules' 290 cells and 169 cells of base logic that the edit
-step copies around them. Edits made at the points themselves would remove
-most of the 169 and build the modules by hand, for about 282 cells and
-19 flops by the plan of the specification (section 12.4), still above the
-aim of 200. Of those, the two rounding incrementers and the padded entry
-fields take 162, and they follow from where the change has to reach: the
-rounded length feeds the offsets, and the pad must be counted in the entry
-fields that the scheduler joins on. A count within the limit needs the
-point edits and a cheaper carriage of the pad, such as the scheduler
-issuing the window of pad alone, which changes its join path.
+The revision misses its 250-cell limit (356 added or moved in A7) and the
+row stands in signoff/pending with that figure. Of the 334 cells that the
+edits add before repair, the two rounding incrementers take 66 and the
+padded entry fields 113; both follow from where the change has to reach,
+since the rounded length feeds the offsets and the pad must be counted in
+the entry fields that the scheduler joins on. The parts built from the
+patched lane's netlist (row ends, pads, read limits, the pad into the
+entries and the new flops' inputs, 149 cells by the count by part) and
+the matching of their inputs carry about 35 inverters where the routed
+lane holds an operand in the other polarity, and the entries' write multiplexers for
+the pad take the patched lane's form. Built wholly by hand the plan
+comes to 276 cells and 7 flops (specification, section 12.4), so a count
+within 250 needs a cheaper function, such as the pad inserted at the
+packer from its output position or the rounding carried into the prefix
+sum's adders, which change base units that this revision leaves alone.
