@@ -838,27 +838,30 @@ The revision has its own sign-off configuration,
 (designs ``designs/*_aligned.json``), with the same locked limits. Its
 function groups lock, design, bench, coverage and mutants are run by ``make
 signoff-ci-lane-aligned`` and ``signoff-ci-top-aligned``. Their results on
-the patched RTL are given below (sign-off runs A7 and TA4).
+the patched RTL are given below (sign-off runs A7 and TA4, and the top's
+mutants group run again on the cases described below).
 
 =====================  ========================  ========================
 Group                  Lane                      Top
 =====================  ========================  ========================
 Lines covered          100%                      99.7%
 Branches covered       100%                      99.1%
-Mutants caught         30 of 30                  28 of 30
+Mutants caught         30 of 30                  29 of 30
 Control mutants        20 of 20                  19 of 20
 caught
 =====================  ========================  ========================
 
-All groups pass at both levels. In TA4 a third survivor is new: bit 1 of
-the row phase that ``lane_align_pad`` passes on after a placed span that
-does not end its row, stuck at 0, in lane 3. The lane's bench catches
-every mutant of its draw. A top case aimed at the survivor (a row of a
-kept span, a span outside the buffer and a kept span, first in its
-column, on every lane, added to the revision's unaligned_rows) passes
-on the real RTL but did not catch it in a run of the mutants group alone
-(``build/signoff/top_aligned_mutants``); why the top's runs miss it was
-not found, and it stays a listed miss. The top's two older survivors are in base logic,
+All groups pass at both levels. TA4 left a third survivor in the top's
+draw: the row phase's bit 1, stuck at 0 where the second placed span is
+not kept, in lane 3. It shows only when the walk picks a kept span that
+does not end its row together with a span outside the buffer, which
+happens only as a beat enters the empty queue. The revision's lane run
+aligned and top run unaligned_rows now hold such a row (a kept span of 6
+or 7 bytes, a span outside the buffer and a kept span) first in a column
+on an idle lane; both pass on the patched RTL and fail with the
+mutation applied by hand to a scratch copy of it in every lane, and a run of the top's mutants group alone on them
+(``build/signoff/top_aligned_mutants``) caught it, leaving 29 of 30 and
+19 of 20 caught. The top's two remaining survivors are in base logic,
 survive on the base RTL as well, and no test that passes on the real RTL
 can catch either of them:
 

@@ -1007,6 +1007,14 @@ def lane_aligned(case):
     case.column([[(size - 2, 5), (0, 3)], odd_rows(1)[0], [(case.random_span(6)), (size, 2)]])
     case.column(odd_rows(3))
 
+    # a kept span, a span outside the buffer and a kept span in the first
+    # row of a column on an idle lane: the walk picks the first two as the
+    # beat enters the empty queue, and the row's phase passes the outside
+    # span on to the last span's pad
+    for first in (6, 7):
+        case.config(REGISTER_COLUMN_BASE, case.random.getrandbits(32))
+        case.column([[case.random_span(first), (size, 2), case.random_span(3)], odd_rows(1)[0]])
+
     # the bit changed between columns as soon as the lane is idle, and
     # back to back with a COLUMN_BASE write
     for index in range(16):
@@ -1109,10 +1117,14 @@ def top_aligned_unaligned_rows(case):
             rows += [[short], [long]] if case.random.random() < 0.5 else [[short, long]]
         case.column(lane, rows)
     # A row of a kept span, a span outside the buffer and a kept span, as
-    # the column's first: the first two are picked together, and the
-    # phase that the outside span passes on sets the last span's pad.
+    # the first of a column on an idle lane: the first two are picked
+    # together, and the phase that the outside span passes on sets the
+    # last span's pad.
     limit = 32 * stride
     for lane in range(LANES):
+        # a configuration write first, so that the lane is idle and the
+        # column's first beat enters its empty queue
+        case.config(lane, REGISTER_COLUMN_BASE, case.random.getrandbits(32))
         first = (case.random.randrange(limit - 64), 6 + lane % 2)
         last = (case.random.randrange(limit - 64), case.random.randint(1, 5))
         rows = [[first, (case.size, 2), last]]
