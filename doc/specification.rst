@@ -838,8 +838,8 @@ The revision has its own sign-off configuration,
 (designs ``designs/*_aligned.json``), with the same locked limits. Its
 function groups lock, design, bench, coverage and mutants are run by ``make
 signoff-ci-lane-aligned`` and ``signoff-ci-top-aligned``. Their results on
-the patched RTL are given below (sign-off runs A7 and TA4, and the top's
-mutants group run again on the cases described below).
+the patched RTL are given below (sign-off runs A7 and TA5 of the release
+build of c44f040, whose cases are those described below).
 
 =====================  ========================  ========================
 Group                  Lane                      Top
@@ -861,7 +861,7 @@ or 7 bytes, a span outside the buffer and a kept span) first in a column
 on an idle lane; both pass on the patched RTL and fail with the
 mutation applied by hand to a scratch copy of it in every lane, and a run of the top's mutants group alone on them
 (``build/signoff/top_aligned_mutants``) caught it, leaving 29 of 30 and
-19 of 20 caught. The top's two remaining survivors are in base logic,
+19 of 20 caught, as did the whole sign-off run TA5. The top's two remaining survivors are in base logic,
 survive on the base RTL as well, and no test that passes on the real RTL
 can catch either of them:
 
@@ -927,49 +927,49 @@ signoff/pending, so the revision is not signed off.
 13 Verification status
 ======================
 
-The figures below were measured by the runs named. The base's come from
-the release build of release 1.1, one ``make signoff`` of a63ff2d from a
-fresh clone (lane run 13 and top run T14, which gave release 1.0's
-figures; runs/README.rst), or from release 1.0's build where the target
-is outside ``make signoff`` (the scan enable tree, the loop trace) on the
-same RTL. The aligned revision's come from the runs A7 and TA4 of a
-development build of 6307be3 and the project's scripts on them. The SRAM
+The figures below were measured by the runs named. They come from the
+release build of release 1.1, one ``make signoff`` of c44f040 from a
+fresh clone (base: lane run 14 and top run T15, which gave release 1.0's
+figures; aligned: A7's layout made again and top run TA5, which gave the
+development build's figures; runs/README.rst) and the project's scripts
+on them, or from release 1.0's build where the target is outside ``make
+signoff`` (the scan enable tree, the loop trace) on the same RTL. The SRAM
 has a typical timing view only, so every slack through it rests on that
 view with its 10% derate and is an estimate.
 
 =======================================  ==========================================  =======================
 Figure                                   Run                                         Result
 =======================================  ==========================================  =======================
-Cells of each level and of the engine    ``make placed-cells``, lane run 13, T14     243,223 placed
+Cells of each level and of the engine    ``make placed-cells``, lane run 14, T15     243,223 placed
 Words per 1,000 cycles                   Lane and top testbench runs workload        1,000 and 1,000
 First-byte latency                       Lane testbench runs workload, short_rows    7, and 14 at worst
 Region densities of the lane             First lane placement, runs/                 65.0%, 65.1%, 65.0%
-Flat insertion delay and skew            ``make clock-tree-check``, top run T14      514.8 ps, 53.1 ps
-Flat setup and hold, func mode           ``make flat-timing``, top run T14           +76.6 ps, +2.8 ps
-Static IR drop                           Sign-off, lane run 13 and top run T14       0.56%, 1.35%
-Scan shift through every chain           ``make own-signoff``, top run T14           42 of 42 chains
+Flat insertion delay and skew            ``make clock-tree-check``, top run T15      514.8 ps, 53.1 ps
+Flat setup and hold, func mode           ``make flat-timing``, top run T15           +76.6 ps, +2.8 ps
+Static IR drop                           Sign-off, lane run 14 and top run T15       0.56%, 1.35%
+Scan shift through every chain           ``make own-signoff``, top run T15           42 of 42 chains
 Scan enable tree, latest arrival, SS     ``make scan-enable-tree-top``, ``-lane``    1.57 ns, 2.11 ns
 Loop trace                               ``make loop-trace``                         identical
-Loop setup at SS                         ``make loop-timing``, lane runs 13, A7      +109.0 ps, +108.7 ps
+Loop setup at SS                         ``make loop-timing``, lane runs 14, A7      +109.0 ps, +108.7 ps
 Aligned rev., words per 1,000 cycles     Lane and top runs workload, patched RTL,    1,000 and 1,000
                                          ``ALIGN_ROWS`` set and clear                (both values)
 Aligned rev., first-byte latency         Lane runs workload, short_rows, patched     7, and 14 at worst
                                          RTL, ``ALIGN_ROWS`` set and clear           (both values)
 Aligned rev., base cases on patched RTL  ``make bench-lane-aligned-base``,           base cycles, all runs
                                          ``bench-top-aligned-base``                  pass
-Aligned rev., function groups            Sign-off runs A7 and TA4, lock to mutants   pass at both levels
+Aligned rev., function groups            Sign-off runs A7 and TA5, lock to mutants   pass at both levels
 Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +412, 7 registers
 Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned`` (A7),           equivalent, equivalent
-                                         ``equiv-top-aligned`` (TA4)
+                                         ``equiv-top-aligned`` (TA5)
 Aligned rev., lane setup and hold        Sign-off run A7                             +71.4 ps SS, +12.0 ps FF
 Aligned rev., ECO cells added or moved   Sign-off run A7, goals; top:                356 (limit 250); 0
                                          ``layout-unchanged``
-Aligned rev., flat setup and hold        ``make flat-timing``, TA4                   +71.2 ps, +2.8 ps
+Aligned rev., flat setup and hold        ``make flat-timing``, TA5                   +71.2 ps, +2.8 ps
 Aligned rev., own scripts                ``make own-signoff-aligned``                10 of 10
 =======================================  ==========================================  =======================
 
 Sign-off runs for ``sce_lane`` and ``sce_top``: both pass on the release
-build (lane run 13 and top run T14), so ``signoff/pending`` holds no row
+build (lane run 14 and top run T15), so ``signoff/pending`` holds no row
 for the base revision. The flat figures above read sign-off's own
 extraction, which puts the lanes' clock pins about 21 ps later than the
 flow's. The aligned-row revision is built and proved, and its sign-off

@@ -58,11 +58,19 @@ Run  Date        Commit      Stage reached          WNS ps   TNS   Hold ps  Over
 11   2026-12-21  2ff86e1     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 12   2026-12-22  992264a     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 13   2026-12-22  a63ff2d     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
+14   2026-12-23  c44f040     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
-Run 13 is the lane of the release build of release 1.1, one uninterrupted
-``make signoff`` from a fresh clone of a63ff2d on an empty build folder
-(3 h 36 min, exit 0). Its sign-off passed with every figure that runs 12
+Run 14 is the lane of the release build of release 1.1, one uninterrupted
+``make signoff`` from a fresh clone of c44f040 on an empty build folder
+(3 h 15 min, exit 0). Its final DEF, GDS, netlist and SPEF are run 13's
+byte for byte (compared with the development build of 6307be3, which
+gave run 13's), and its sign-off passed with the same figures: sign-off's
+record of them, ``runs/signoff.csv``, came out unchanged.
+
+Run 13 is the lane of the first release build of release 1.1, one
+uninterrupted ``make signoff`` from a fresh clone of a63ff2d on an empty
+build folder (3 h 36 min, exit 0). Its sign-off passed with every figure that runs 12
 and T13 recorded (``runs/signoff.csv``'s base rows came out the same),
 and a development build of 6307be3 gave its DEF, GDS and netlist byte
 for byte.
@@ -112,10 +120,11 @@ Record                          Runs           Subject
 ---------
 
 ``signoff.csv`` holds the figures that sign-off recorded on the base's
-runs 13 and T14 of the release build of a63ff2d (equal to runs 12 and
-T13 of release 1.0) and on the aligned revision's runs A7 and TA4 of a
-development build (runs/aligned_eco.rst), against which later runs are
-held to within 2%. ``sce_lane_signoff.txt``,
+runs 14 and T15 and the aligned revision's runs (A7's layout made again,
+and TA5) of the release build of c44f040. They equal those of runs 13
+and T14 (a63ff2d), of runs 12 and T13 of release 1.0 and of the
+development build's runs A7 and TA4 (runs/aligned_eco.rst). Later runs
+are held to them within 2%. ``sce_lane_signoff.txt``,
 ``sce_top_signoff.txt``, ``sce_lane_aligned_signoff.txt`` and
 ``sce_top_aligned_signoff.txt`` hold the verdict, check lines and main
 items of those runs (``make signoff-excerpts``), and ``own_signoff.txt``
@@ -157,6 +166,7 @@ T11  2026-12-21  e41c3ac     make signoff, passed   +59.3    0     +16.6    4   
 T12  2026-12-21  339dc7a     Release, sign-off ok   +59.3    0     +16.6    4         0    7,426
 T13  2026-12-22  992264a     make signoff, passed   +59.3    0     +16.6    4         0    7,426
 T14  2026-12-22  a63ff2d     make signoff, passed   +59.3    0     +16.6    4         0    7,426
+T15  2026-12-23  c44f040     make signoff, passed   +59.3    0     +16.6    4         0    7,426
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
 T1 is the previous flow with a 60 um spine. The WNS of T2 to T4 is that
@@ -188,7 +198,11 @@ are T12's byte for byte, and its sign-off passed with T12's figures
 beside the aligned lane's ECO and sign-off, and the aligned top's run
 came after it, so the machine held one top sign-off run at a time.
 
-T14 is the top of the release build of release 1.1 (``make signoff`` of
+T15 is the top of the release build of c44f040, with run 14. Its final
+DEF, GDS, netlist and SPEF are T14's byte for byte, and its sign-off
+passed with T14's figures.
+
+T14 is the top of the first release build of release 1.1 (``make signoff`` of
 a63ff2d, with run 13). Its sign-off passed with T13's figures. A
 development build's top first differed from it: the flow's finishing
 steps had remade the filled layout and copied it over the repaired one
@@ -218,7 +232,7 @@ Record                          Runs           Subject
 ``scan_enable_timing.rst``      T10, T11       scan_en timed in shift mode, its port and hold
 ``offset_loop.rst``             9              Offset loop trace, timing and placement
 ``aligned_eco.rst``             A1 to A7,      Aligned-row ECO on the lane, its trials and sign-off
-                                TA1 to TA4
+                                TA1 to TA5
 ==============================  =============  ====================================================
 
 3 Aligned-row revision
@@ -235,7 +249,13 @@ adds no cell, so its DEF is the base's. Its sign-off run TA4, on A7's
 views, is ``SIGNOFF OPEN`` with 29 checks passed: the level check leaves
 it open behind the lane, and the frozen check, started from the base
 top's routed netlist, and the cell goal pass. TA3, the release build's
-run on A6's views, gave the same verdict. ``sce_lane_aligned.png``
+run on A6's views, gave the same verdict. The release build of c44f040
+made A7's lane layout and TA4's top again byte for byte, and their
+sign-off runs (the top's is TA5) gave the same figures and verdicts, with
+27 and 28 checks passed: sign-off's lock check is not applicable in a
+fresh clone, which has no lock folder beside it. TA5's mutants group
+caught 29 of 30, on the cases that catch the pad logic's survivor of
+TA4. ``sce_lane_aligned.png``
 (``make lane-picture-aligned``) shows the aligned lane with the ECO's new
 cells in red, the old cells that took the SLVT twin in yellow, and
 ``lane_config`` in dark green, the decoder and prefix sum in cyan, the

@@ -41,9 +41,9 @@ A5     reworked    as A4, then SLVT twins on paths      566 + 19       652     e
                    under 25 ps after routing
 A6     point form  as A5, on the patched lane with its  459 + 19       533     equivalent      +40.1 ps
                    five modules kept apart
-A7     point form  edits at the points (eco_points.py), 334 + 7        350     equivalent      +54.5 ps
-       with pad in threshold swaps ahead of the repair
-       lead bits
+A7     point form  edits at the points                  334 + 7        350     equivalent      +54.5 ps
+       pad in      (eco_points.py), threshold swaps
+       lead bits   ahead of the repair
 =====  ==========  ===================================  =============  ======  ==============  ========
 
 A1 matched nets by their names in the base synthesis. The routed netlist's
@@ -307,6 +307,18 @@ layout's run on A7's lane views in the development build (6307be3): it
 is ``SIGNOFF OPEN`` with 29 checks passed and only the level check open,
 with the frozen check at 0 changes, 0 cells added, setup +79.5 ps at SS,
 hold +3.0 ps at FF and shift setup +5,230 ps.
+
+TA5 is the aligned top's run in the release build of release 1.1 (``make
+signoff`` of c44f040, from a fresh clone on an empty build folder). That
+build made A7's lane layout again (its final DEF, GDS, netlist and SPEF
+are the development build's byte for byte, and its sign-off figures are
+A7's) and TA4's top the same way. TA5 is ``SIGNOFF OPEN`` with 28 checks
+passed and only the level check open, with TA4's figures; the lane's run
+has 27 checks passed and only the cell goal open (356). Both count one
+check fewer than in the development build because sign-off's lock check
+is not applicable in a fresh clone, which has no lock folder beside it.
+TA5's mutants group caught 29 of 30 on the cases that now hold the row
+that shows TA4's survivor in the pad logic.
 
 .. code-block:: text
 
