@@ -44,6 +44,27 @@ module top (clk, a, b);
   DFFHQNx1_ASAP7_75t_R \\r2$_DFF_P_  (.CLK(clk), .D(m1), .QN(q2));
 endmodule
 """
+# A changed netlist with a new register r3 behind the kept module, which
+# r2 reads through an inverter
+CHANGED_NEW = """module top (clk, a, b);
+  input clk; input a; input b;
+  wire q1; wire n1; wire m1; wire q3; wire n3; wire q2;
+  DFFHQNx1_ASAP7_75t_R \\r1$_DFF_P_  (.CLK(clk), .D(a), .QN(q1));
+  INVx1_ASAP7_75t_R _1_ (.A(q1), .Y(n1));
+  AND2x2_ASAP7_75t_R \\u_mask._2_  (.A(n1), .B(b), .Y(m1));
+  DFFHQNx1_ASAP7_75t_R \\r3$_DFF_P_  (.CLK(clk), .D(m1), .QN(q3));
+  INVx1_ASAP7_75t_R _3_ (.A(q3), .Y(n3));
+  DFFHQNx1_ASAP7_75t_R \\r2$_DFF_P_  (.CLK(clk), .D(n3), .QN(q2));
+endmodule
+"""
+POINTS_LATER = """
+def first(points):
+    points.later("r3")
+    points.rewire_data("r2")
+def second(points):
+    points.rewire_data("r3")
+ROUNDS = [first, second]
+"""
 POINTS_GOOD = """
 def only(points):
     points.part("mask")
@@ -57,8 +78,8 @@ ROUNDS = [only]
 """
 
 
-def run_points(tmp_path, points_text, points_name="points.py"):
-    for name, text in (("routed.v", ROUTED), ("changed.v", CHANGED), ("modules.v", MODULES)):
+def run_points(tmp_path, points_text, points_name="points.py", changed=CHANGED):
+    for name, text in (("routed.v", ROUTED), ("changed.v", changed), ("modules.v", MODULES)):
         (tmp_path / name).write_text(text)
     if points_text is not None:
         (tmp_path / points_name).write_text(points_text)
@@ -83,6 +104,18 @@ def test_rewire_builds_only_the_new_cell(tmp_path):
     assert "eco_connect eco1_1 A {n1}" in edits
     assert "eco_rewire {r2$_DFF_P_} D {eco1_1_Y}" in edits
     assert "#      1 mask" in edits
+    assert "differs" not in edits
+
+
+# A new register that a point reaches in round 1 stands on its own output
+# until round 2 gives it its data input, and builds nothing in round 1.
+def test_later_register_takes_its_data_in_the_next_round(tmp_path):
+    result = run_points(tmp_path, POINTS_LATER, changed=CHANGED_NEW)
+    assert result.returncode == 0, result.stdout + result.stderr
+    edits = (tmp_path / "edits.tcl").read_text()
+    assert "eco_flop {r3$_DFF_P_} SDFHx1_ASAP7_75t_R {eco1_flop_1_QN} eco1_flop_1_QN" in edits
+    assert "eco_rewire {r3$_DFF_P_} D {eco2_1_Y}" in edits
+    assert "eco_connect eco2_1 A {n1}" in edits
     assert "differs" not in edits
 
 

@@ -72,12 +72,19 @@ class Round:
         self.moves = []
         self.rewires = []
         self.builds = []
+        self.deferred = set()
         self.label = "unnamed part"
 
     def build(self, target):
         """Builds a new net ahead of the points that read it, so that its
         cells count toward the part named now."""
         self.builds.append((target, self.label))
+
+    def later(self, name):
+        """A new register made in this round whose data input a later
+        round gives with rewire_data, because its cone reads nets that
+        change in this one."""
+        self.deferred.add(name)
 
     def part(self, label):
         """Names the part that the points after it belong to, for the
@@ -291,6 +298,8 @@ class Session:
                 moved.append((net, load, pin))
         eco.unsafe |= eco.forward_cone({load for _, load, _ in moved if not is_leaf(netlist.cells[load][0])})
         eco.unsafe |= {net for net, _, _ in moved}
+        eco.unsafe |= eco.forward_cone({instance for instance, _, _, _ in points.rewires
+                                        if not is_leaf(netlist.cells[instance][0])})
 
         lines = []
         built = {}
@@ -314,7 +323,11 @@ class Session:
         while added < len(eco.flops):
             name, master, pins, output = eco.flops[added]
             register = re.sub(r"\[\d+\]$", "", base_name(name))
-            data = self.counted(f"data of the new register {register}", eco, lambda: eco.build(pins["D"]))
+            if base_name(name) in points.deferred:
+                # Its own output stands in until the later round rewires it
+                data = output
+            else:
+                data = self.counted(f"data of the new register {register}", eco, lambda: eco.build(pins["D"]))
             self.part_counts[f"new register {register}"] = self.part_counts.get(f"new register {register}", 0) + 1
             clock = eco.clock_root(pins["CLK"])
             escaped = name.replace("[", "\\[").replace("]", "\\]")
