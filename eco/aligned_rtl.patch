@@ -1,7 +1,7 @@
 diff -ruN a/lane_align.sv b/lane_align.sv
---- a/lane_align.sv
-+++ b/lane_align.sv
-@@ -0,0 +1,161 @@
+--- a/lane_align.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/lane_align.sv	2026-12-23 04:34:17.005786698 +0000
+@@ -0,0 +1,151 @@
 +// ---------------------------------------------------------------------
 +// lane_align.sv  Aligned-row logic at its points in the lane
 +// ---------------------------------------------------------------------
@@ -10,20 +10,32 @@ diff -ruN a/lane_align.sv b/lane_align.sv
 +// routed lane at the same nets.
 +
 +// =====================================================================
-+// Row length rounding
++// Rounding in the offsets path
 +// =====================================================================
-+// Bit 17 passes through: four 15-bit lengths sum to 131,068 at most, so
-+// the increment never carries out of bit 16.
-+module lane_align_round (
-+  input  logic [17:0] length,
-+  input  logic        align_rows,
-+  output logic [17:0] rounded
++// A row's length rounded up to a multiple of 4 is the length with bits
++// 1:0 cleared and a carry into bit 2 when either was set. An adder whose
++// other operand has bits 1:0 set makes exactly that carry into bit 2,
++// so each adder of the offsets path rounds one operand for free: the
++// pair sum rounds row b, the prefix sum's adders round row a. The low
++// bits of each sum are then taken from the operand that passes them on.
++module lane_align_operand (
++  input  logic [1:0] low,
++  input  logic       align_rows,
++  output logic [1:0] operand
 +);
 +
-+  logic carry;
++  assign operand = low | {2{align_rows}};
 +
-+  assign carry   = align_rows && length[1:0] != 2'd0;
-+  assign rounded = {length[17], length[16:2] + 15'(carry), align_rows ? 2'd0 : length[1:0]};
++endmodule
++
++module lane_align_low (
++  input  logic [1:0] sum,
++  input  logic [1:0] keep,
++  input  logic       align_rows,
++  output logic [1:0] low
++);
++
++  assign low = align_rows ? keep : sum;
 +
 +endmodule
 +
@@ -64,108 +76,86 @@ diff -ruN a/lane_align.sv b/lane_align.sv
 +endmodule
 +
 +// =====================================================================
-+// Row pads of the two placed spans
++// Pad of the span in hand
 +// =====================================================================
-+// The phase is the length modulo 4 of the row in progress. A span that
-+// ends its row takes the pad to the next multiple of 4. The pads are
-+// formed whether the spans are pushed or not, since only a pushed span's
-+// pad is read, and the phase moves on with the pushes.
-+module lane_align_pad (
-+  input  logic            align_rows,
-+  input  logic            advance,
-+  input  logic [1:0]      kept,
-+  input  logic [1:0]      place_end,
-+  input  logic [1:0][1:0] place_length,
-+  input  logic [1:0]      phase,
-+  output logic [1:0][1:0] place_pad,
-+  output logic [1:0]      phase_next
-+);
-+
-+  always_comb begin
-+    logic [1:0] running;
-+    running = phase;
-+    for (int item = 0; item < 2; item++) begin
-+      logic [1:0] sum;
-+      sum = running + place_length[item];
-+      place_pad[item] = {2{align_rows && place_end[item]}} & 2'(-sum);
-+      if (kept[item]) begin
-+        running = place_end[item] ? 2'd0 : sum;
-+      end
-+    end
-+    phase_next = advance ? running : phase;
-+  end
-+
-+endmodule
-+
-+// =====================================================================
-+// Padded entry fields
-+// =====================================================================
-+// The pad moves the span's last byte. Past the end of its last window it
-+// adds a window of pad alone, which the single and two-window flags
-+// follow. The first window's byte count takes the pad only when that
-+// window stays the last, and is the full window when the pad spills.
-+module lane_align_fields (
-+  input  logic [2:0]  low,
-+  input  logic [13:0] last,
-+  input  logic        single,
-+  input  logic        two,
-+  input  logic [4:0]  first_bytes,
-+  input  logic [1:0]  pad,
-+  output logic [13:0] padded_last,
-+  output logic        padded_single,
-+  output logic        padded_two,
-+  output logic [4:0]  padded_first_bytes
-+);
-+
-+  logic [4:0] end_sum;
-+  logic       spill;
-+
-+  assign end_sum            = {1'b0, last[3:0]} + {3'b000, pad};
-+  assign spill              = end_sum[4];
-+  assign padded_last        = {last[13:4] + 10'(spill), end_sum[3:0]};
-+  assign padded_single      = single && !spill;
-+  assign padded_two         = spill ? single : two;
-+  assign padded_first_bytes = spill ? 5'(5'd16 - {2'b00, low}) : first_bytes + (single ? {3'b000, pad} : 5'd0);
-+
-+endmodule
-+
-+// =====================================================================
-+// Read limits of the chunk
-+// =====================================================================
-+// The pad is counted and never read. Where it passes the end of the
-+// span's last window of bytes, that window reads up to the last byte and
-+// the window of pad alone reads nothing.
-+module lane_align_limit (
-+  input  logic [3:0] span_end_low,
-+  input  logic [1:0] span_pad,
++// The phase is the column's byte count modulo 4 before the chunk. The
++// last window of a span that ends its row takes the pad to the next
++// multiple of 4 as bytes of its own, which the crossbar gives as zeros
++// since no read covers them. Where real bytes and pad would pass 16, the
++// window goes without its pad (spill) and the pad follows as a piece of
++// its own. The phase after the window is what the next span's pad
++// counts from.
++module lane_align_span_pad (
++  input  logic [1:0] phase,
++  input  logic [4:0] span_bytes,
 +  input  logic       span_last,
-+  input  logic       span_left_one,
-+  input  logic [3:0] head_end_low,
-+  input  logic [1:0] head_pad,
-+  input  logic       head_single,
-+  input  logic       head_two,
-+  input  logic       join_lead,
-+  output logic [3:0] first_high,
-+  output logic [3:0] second_high,
-+  output logic       span_void
++  input  logic       span_row_end,
++  output logic [4:0] bytes,
++  output logic       last,
++  output logic       spill,
++  output logic [1:0] pad,
++  output logic [1:0] phase_after
 +);
 +
-+  logic       span_over;
-+  logic [3:0] span_read_end;
-+  logic       head_over;
-+  logic [3:0] head_read_end;
++  logic [1:0] sum;
++  logic       ends;
++  logic [4:0] padded;
 +
-+  assign {span_over, span_read_end} = {1'b0, span_end_low} - {3'b000, span_pad};
-+  assign {head_over, head_read_end} = {1'b0, head_end_low} - {3'b000, head_pad};
++  assign sum         = phase + span_bytes[1:0];
++  assign ends        = span_last && span_row_end;
++  assign pad         = ends ? 2'(-sum) : 2'd0;
++  assign padded      = span_bytes + {3'b000, pad};
++  assign spill       = padded > 5'd16;
++  assign bytes       = spill ? span_bytes : padded;
++  assign last        = span_last && !spill;
++  assign phase_after = ends && !spill ? 2'd0 : sum;
 +
-+  assign span_void   = span_last && span_over;
-+  assign first_high  = span_last || (span_over && span_left_one) ? span_read_end : 4'd15;
-+  assign second_high = join_lead ? 4'd7 : (head_single || (head_over && head_two) ? head_read_end : 4'd15);
++endmodule
++
++// =====================================================================
++// Pad of the head span joined whole
++// =====================================================================
++// A head span of one window that ends its row and is joined behind the
++// span in hand takes its pad at the chunk's end. Where that passes 16
++// bytes the join does not fit and is not made.
++module lane_align_head_pad (
++  input  logic [1:0] phase_after,
++  input  logic [4:0] head_bytes,
++  input  logic       head_single,
++  input  logic       head_row_end,
++  output logic [4:0] bytes
++);
++
++  logic [1:0] sum;
++  logic [1:0] pad;
++
++  assign sum   = phase_after + head_bytes[1:0];
++  assign pad   = head_single && head_row_end ? 2'(-sum) : 2'd0;
++  assign bytes = head_bytes + {3'b000, pad};
++
++endmodule
++
++// =====================================================================
++// Pad piece
++// =====================================================================
++// A window that spills issues as a window that is not the last, and the
++// span state takes the pad as its last window's byte count.
++module lane_align_pad_load (
++  input  logic [4:0] bytes_next,
++  input  logic       last_next,
++  input  logic       pad_step,
++  input  logic [1:0] pad,
++  output logic [4:0] bytes_load,
++  output logic       last_load
++);
++
++  assign bytes_load = pad_step ? {3'b000, pad} : bytes_next;
++  assign last_load  = last_next || pad_step;
 +
 +endmodule
 diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
---- a/lane_arg_decoder.sv
-+++ b/lane_arg_decoder.sv
+--- a/lane_arg_decoder.sv	2026-12-23 04:33:45.449200608 +0000
++++ b/lane_arg_decoder.sv	2026-12-23 04:35:12.181963942 +0000
 @@ -8,6 +8,9 @@
    input  logic             rst_n,
    input  logic             scan_en,
@@ -176,43 +166,49 @@ diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
    // Span check on the beat entering the queue
    input  logic [511:0]     beat_data,
    input  logic [3:0]       beat_mask,
-@@ -159,10 +162,26 @@
-     end
+@@ -168,11 +171,33 @@
    end
  
-+  // Aligned rows
-+  logic [17:0] rounded_a;
-+  logic [17:0] rounded_b;
+   // Pair sum stage
++  // While ALIGN_ROWS is 1, row a's bits 1:0 enter the adder set, which
++  // rounds row b; the sum passes row a's bits 1:0 on to the prefix sum,
++  // whose adders round row a.
++  logic [1:0]  operand_low;
++  logic [18:0] pair_total;
++  logic [1:0]  pair_low;
 +
-+  lane_align_round u_round_a (
-+    .length     (length_a),
++  lane_align_operand u_pair_operand (
++    .low        (length_row_a[1:0]),
 +    .align_rows (align_rows),
-+    .rounded    (rounded_a)
++    .operand    (operand_low)
 +  );
 +
-+  lane_align_round u_round_b (
-+    .length     (length_b),
++  assign pair_total = {1'b0, length_row_a[17:2], operand_low} + {1'b0, length_row_b};
++
++  lane_align_low u_pair_low (
++    .sum        (pair_total[1:0]),
++    .keep       (length_row_a[1:0]),
 +    .align_rows (align_rows),
-+    .rounded    (rounded_b)
++    .low        (pair_low)
 +  );
 +
    always_ff @(posedge stage_clock) begin
-     length_count      <= count;
--    length_row_a      <= length_a;
--    length_row_b      <= length_b;
-+    length_row_a      <= rounded_a;
-+    length_row_b      <= rounded_b;
-     length_column_end <= column_end;
-     length_error      <= error;
+     pair_count      <= length_count;
+     pair_length_a   <= length_row_a;
+     pair_length_b   <= length_row_b;
+-    pair_sum        <= {1'b0, length_row_a} + {1'b0, length_row_b};
++    pair_sum        <= {pair_total[18:2], pair_low};
+     pair_column_end <= length_column_end;
+     pair_error      <= length_error;
    end
 diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
---- a/lane_bank_scheduler.sv
-+++ b/lane_bank_scheduler.sv
+--- a/lane_bank_scheduler.sv	2026-12-23 04:33:45.449355960 +0000
++++ b/lane_bank_scheduler.sv	2026-12-23 04:34:48.886841341 +0000
 @@ -26,6 +26,7 @@
    // verilator lint_on UNUSEDSIGNAL
    input  logic [1:0][4:0]       head_first_bytes,
    input  logic [1:0]            head_first_trail,
-+  input  logic [1:0][1:0]       head_pad,
++  input  logic [1:0]            head_row_end,
    output logic [1:0]            pop_count,
  
    // Span handed over while idle
@@ -220,100 +216,221 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    input  logic                  direct_single,
    input  logic [4:0]            direct_first_bytes,
    input  logic                  direct_first_trail,
-+  input  logic [1:0]            direct_pad,
++  input  logic                  direct_row_end,
    output logic                  direct_take,
  
    // Data word credits
-@@ -86,6 +88,7 @@
+@@ -86,6 +88,41 @@
    logic       span_last;
    logic [4:0] span_bytes;
    logic       span_trail;
++  logic       span_row_end;
++
++  // Row pads
++  // The phase is the column's byte count modulo 4 after the chunks
++  // issued. The span in hand and a head span joined whole take their
++  // row's pad as bytes of the chunk; a window whose pad spills past 16
++  // bytes leaves it to a piece of its own, which reads nothing.
++  logic [1:0] phase;
++  logic [4:0] span_bytes_padded;
++  logic       span_last_padded;
++  logic       span_spill;
 +  logic [1:0] span_pad;
++  logic [1:0] phase_after;
++  logic [4:0] head_bytes_padded;
++  logic       pad_only;
++
++  lane_align_span_pad u_span_pad (
++    .phase        (phase),
++    .span_bytes   (span_bytes),
++    .span_last    (span_last),
++    .span_row_end (span_row_end),
++    .bytes        (span_bytes_padded),
++    .last         (span_last_padded),
++    .spill        (span_spill),
++    .pad          (span_pad),
++    .phase_after  (phase_after)
++  );
++
++  lane_align_head_pad u_head_pad (
++    .phase_after  (phase_after),
++    .head_bytes   (head_first_bytes[0]),
++    .head_single  (head_single[0]),
++    .head_row_end (head_row_end[0]),
++    .bytes        (head_bytes_padded)
++  );
  
    logic [3:0] position;
    logic [3:0] credit;
-@@ -250,6 +253,7 @@
-       span_last       <= direct_single;
-       span_bytes      <= direct_first_bytes;
+@@ -110,9 +147,9 @@
+ 
+   assign next_span  = head_valid[0] && !head_marker[0];
+   assign after_span = head_valid[1] && !head_marker[1];
+-  assign join_base  = span_valid && span_last && next_span && credit_two;
+-  assign fits_whole = {1'b0, span_bytes} + {1'b0, head_first_bytes[0]} <= 6'd16;
+-  assign fits_lead  = {1'b0, span_bytes} + {2'b0, head_lead_bytes[0]} <= 6'd16;
++  assign join_base  = span_valid && span_last_padded && next_span && credit_two;
++  assign fits_whole = {1'b0, span_bytes_padded} + {1'b0, head_bytes_padded} <= 6'd16;
++  assign fits_lead  = {1'b0, span_bytes_padded} + {2'b0, head_lead_bytes[0]} <= 6'd16;
+ 
+   assign clash_lead = span_lead_bank == head_lead_bank[0]
+                    || (span_trail && span_trail_bank == head_lead_bank[0]);
+@@ -137,13 +174,13 @@
+   // With one credit left, only a piece that ends within the word in
+   // progress may go, so the flush that may follow still has its credit.
+   // A marker needs one credit at most.
+-  assign span_over = {1'b0, position} + span_bytes > 5'd16;
++  assign span_over = {1'b0, position} + span_bytes_padded > 5'd16;
+ 
+   assign issue_marker = !span_valid && head_valid[0] && head_marker[0] && (credit_one || exact_end);
+   assign issue_data   = span_valid && (credit_two || (credit_one && !span_over));
+   assign issue        = issue_marker || issue_data;
+-  assign join_bytes   = join_whole ? head_first_bytes[0] : (join_lead ? {1'b0, head_lead_bytes[0]} : 5'd0);
+-  assign issue_bytes  = span_bytes + join_bytes;
++  assign join_bytes   = join_whole ? head_bytes_padded : (join_lead ? {1'b0, head_lead_bytes[0]} : 5'd0);
++  assign issue_bytes  = span_bytes_padded + join_bytes;
+   assign position_sum = {1'b0, position} + issue_bytes;
+ 
+   // A data word is reserved for each word the packer will send: one for a
+@@ -170,7 +207,7 @@
+   logic ends_alone;
+   logic ends_joined;
+ 
+-  assign ends_alone  = issue_data && span_last && !join_whole && !join_lead;
++  assign ends_alone  = issue_data && span_last_padded && !join_whole && !join_lead;
+   assign ends_joined = issue_data && join_whole && head_single[0];
+   assign load_direct = direct_valid && ((!span_valid && !head_valid[0])
+                                      || (ends_alone && !head_valid[0])
+@@ -179,8 +216,8 @@
+   assign load_second = issue_data && join_whole && !head_single[0];
+   assign load_shift  = issue_data && join_lead;
+   assign load_after  = (ends_joined || issue_marker) && after_span;
+-  assign step        = issue_data && !span_last;
+-  assign clear       = issue_data && span_last && !load_first && !load_second && !load_shift && !load_after && !load_direct;
++  assign step        = issue_data && !span_last_padded;
++  assign clear       = issue_data && span_last_padded && !load_first && !load_second && !load_shift && !load_after && !load_direct;
+   assign direct_take = load_direct;
+ 
+   always_comb begin
+@@ -238,6 +275,42 @@
+     end
+   end
+ 
++  // The last flag and the byte count go through the pad piece's load,
++  // so their values without it are formed here.
++  logic [4:0] span_bytes_next;
++  logic       span_last_next;
++  logic [4:0] span_bytes_load;
++  logic       span_last_load;
++
++  always_comb begin
++    span_bytes_next = span_bytes;
++    span_last_next  = span_last;
++    if (load_direct) begin
++      span_last_next  = direct_single;
++      span_bytes_next = direct_first_bytes;
++    end else if (load_first || load_after) begin
++      span_last_next  = head_single[load_after ? 1 : 0];
++      span_bytes_next = head_first_bytes[load_after ? 1 : 0];
++    end else if (load_second || load_shift || step) begin
++      span_last_next  = next_last;
++      span_bytes_next = next_last ? {1'b0, next_end_low} + 5'd1 : 5'd16;
++    end
++  end
++
++  lane_align_pad_load u_pad_load (
++    .bytes_next (span_bytes_next),
++    .last_next  (span_last_next),
++    .pad_step   (issue_data && span_spill),
++    .pad        (span_pad),
++    .bytes_load (span_bytes_load),
++    .last_load  (span_last_load)
++  );
++
++  always_ff @(posedge clk) begin
++    span_bytes <= span_bytes_load;
++    span_last  <= span_last_load;
++  end
++
+   always_ff @(posedge clk) begin
+     if (load_direct) begin
+       span_lead_bank  <= direct_lead_bank;
+@@ -247,9 +320,8 @@
+       span_low        <= direct_low;
+       span_end_low    <= direct_end_low;
+       span_left       <= direct_windows;
+-      span_last       <= direct_single;
+-      span_bytes      <= direct_first_bytes;
        span_trail      <= direct_first_trail;
-+      span_pad        <= direct_pad;
++      span_row_end    <= direct_row_end;
      end else if (load_first || load_after) begin
        int item;
        item = load_after ? 1 : 0;
-@@ -263,6 +267,7 @@
-       span_last       <= head_single[item];
-       span_bytes      <= head_first_bytes[item];
+@@ -260,9 +332,8 @@
+       span_low        <= head_low[item];
+       span_end_low    <= head_end_low[item];
+       span_left       <= head_windows[item];
+-      span_last       <= head_single[item];
+-      span_bytes      <= head_first_bytes[item];
        span_trail      <= head_first_trail[item];
-+      span_pad        <= head_pad[item];
++      span_row_end    <= head_row_end[item];
      end else if (load_second || load_shift || step) begin
        span_lead_bank  <= next_lead_bank;
        span_lead_row   <= next_lead_row;
-@@ -274,6 +279,9 @@
-       span_last       <= next_last;
-       span_bytes      <= next_last ? {1'b0, next_end_low} + 5'd1 : 5'd16;
+@@ -271,9 +342,30 @@
+       span_low        <= next_low;
+       span_end_low    <= next_end_low;
+       span_left       <= next_left;
+-      span_last       <= next_last;
+-      span_bytes      <= next_last ? {1'b0, next_end_low} + 5'd1 : 5'd16;
        span_trail      <= !next_last || next_end_low[3];
 +      if (load_second || load_shift) begin
-+        span_pad      <= head_pad[0];
++        span_row_end  <= head_row_end[0];
 +      end
++    end
++  end
++
++  // Phase and pad piece
++  // A column-end marker closes the column, whose last row is padded, so
++  // it starts the next column at 0 whatever the revision of the one
++  // before.
++  always_ff @(posedge clk) begin
++    if (!rst_n || issue_marker) begin
++      phase <= 2'd0;
++    end else if (issue) begin
++      phase <= phase + issue_bytes[1:0];
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      pad_only <= 1'b0;
++    end else if (issue_data) begin
++      pad_only <= span_spill;
      end
    end
  
-@@ -298,6 +306,27 @@
-     end
-   end
- 
-+  // Read limits
-+  // A row's pad is counted with its last span and never read.
-+  logic [3:0] first_high_next;
-+  logic [3:0] second_high_next;
-+  logic       span_void;
-+
-+  lane_align_limit u_limit (
-+    .span_end_low  (span_end_low),
-+    .span_pad      (span_pad),
-+    .span_last     (span_last),
-+    .span_left_one (span_left == 10'd1),
-+    .head_end_low  (head_end_low[0]),
-+    .head_pad      (head_pad[0]),
-+    .head_single   (head_single[0]),
-+    .head_two      (head_two[0]),
-+    .join_lead     (join_lead),
-+    .first_high    (first_high_next),
-+    .second_high   (second_high_next),
-+    .span_void     (span_void)
-+  );
-+
-   // Chunk register
-   logic       chunk_first;
-   logic       chunk_second;
-@@ -323,7 +352,7 @@
+@@ -323,7 +415,7 @@
        chunk_second <= 1'b0;
      end else begin
        chunk_valid  <= issue;
 -      chunk_first  <= issue_data;
-+      chunk_first  <= issue_data && !span_void;
++      chunk_first  <= issue_data && !pad_only;
        chunk_second <= issue_data && (join_whole || join_lead);
      end
    end
-@@ -345,13 +374,13 @@
+@@ -339,7 +431,7 @@
+     chunk_marker          <= issue_marker;
+     chunk_position        <= position;
+     chunk_bytes           <= issue_marker ? 5'd0 : issue_bytes;
+-    chunk_second_position <= position + span_bytes[3:0];
++    chunk_second_position <= position + span_bytes_padded[3:0];
+     first_lead_bank       <= span_lead_bank;
+     first_lead_row        <= span_lead_row;
      first_trail_bank      <= span_trail_bank;
-     first_trail_row       <= span_trail_row;
-     first_low             <= span_low;
--    first_high            <= span_last ? span_end_low : 4'd15;
-+    first_high            <= first_high_next;
-     second_lead_bank      <= head_lead_bank[0];
-     second_lead_row       <= head_lead_row[0];
-     second_trail_bank     <= head_trail_bank[0];
-     second_trail_row      <= head_trail_row[0];
-     second_low            <= head_low[0];
--    second_high           <= join_lead ? 4'd7 : (head_single[0] ? head_end_low[0] : 4'd15);
-+    second_high           <= second_high_next;
-   end
- 
-   // Word reads of the chunk
 diff -ruN a/lane_config.sv b/lane_config.sv
---- a/lane_config.sv
-+++ b/lane_config.sv
+--- a/lane_config.sv	2026-12-23 04:33:45.449460435 +0000
++++ b/lane_config.sv	2026-12-23 04:33:49.230642971 +0000
 @@ -10,7 +10,8 @@
    input  logic [3:0]  cfg_addr,
    input  logic [31:0] cfg_data,
@@ -348,8 +465,8 @@ diff -ruN a/lane_config.sv b/lane_config.sv
 +
  endmodule
 diff -ruN a/lane_files.f b/lane_files.f
---- a/lane_files.f
-+++ b/lane_files.f
+--- a/lane_files.f	2026-12-23 04:33:45.450028171 +0000
++++ b/lane_files.f	2026-12-23 04:33:49.230871921 +0000
 @@ -1,5 +1,6 @@
  rtl/sce_clock_gate.sv
  rtl/sce_bank_ram.sv
@@ -357,9 +474,74 @@ diff -ruN a/lane_files.f b/lane_files.f
  rtl/lane_config.sv
  rtl/lane_ingress.sv
  rtl/lane_desc_queue.sv
+diff -ruN a/lane_prefix_sum.sv b/lane_prefix_sum.sv
+--- a/lane_prefix_sum.sv	2026-12-23 04:33:45.450242142 +0000
++++ b/lane_prefix_sum.sv	2026-12-23 04:35:12.182314760 +0000
+@@ -7,6 +7,9 @@
+ 
+   input  logic [31:0] column_base,
+ 
++  // ALIGN_ROWS
++  input  logic        align_rows,
++
+   // Row pair
+   // verilator lint_off UNUSEDSIGNAL
+   input  logic        pair_valid,
+@@ -50,7 +53,41 @@
+ 
+   // Running offset
+   // The pair sum arrives from the decoder, so the loop is a two-input add.
+-  assign running_sum = running + 32'(pair_sum);
++  // While ALIGN_ROWS is 1 the running offset's bits 1:0 enter both adders
++  // set, which rounds row a, whose bits 1:0 the pair sum passes on; bits
++  // 1:0 of both sums are the running offset's, which COLUMN_BASE gives.
++  logic [1:0]  running_low;
++  logic [31:0] sum_b;
++  logic [31:0] sum_a;
++  logic [31:0] offset_a;
++  logic [1:0]  low_a;
++  logic [1:0]  low_b;
++
++  lane_align_operand u_operand (
++    .low        (running[1:0]),
++    .align_rows (align_rows),
++    .operand    (running_low)
++  );
++
++  assign sum_b = {running[31:2], running_low} + 32'(pair_sum);
++  assign sum_a = {running[31:2], running_low} + 32'(pair_length_a);
++
++  lane_align_low u_low_b (
++    .sum        (sum_b[1:0]),
++    .keep       (running[1:0]),
++    .align_rows (align_rows),
++    .low        (low_b)
++  );
++
++  lane_align_low u_low_a (
++    .sum        (sum_a[1:0]),
++    .keep       (running[1:0]),
++    .align_rows (align_rows),
++    .low        (low_a)
++  );
++
++  assign running_sum = {sum_b[31:2], low_b};
++  assign offset_a    = {sum_a[31:2], low_a};
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -70,7 +107,7 @@
+       offsets_column_end <= pair_column_end;
+       offsets_error      <= pair_error;
+       if (pair_valid) begin
+-        offsets_a <= running + 32'(pair_length_a);
++        offsets_a <= offset_a;
+         offsets_b <= running_sum;
+         if (pair_column_end) begin
+           running <= column_base;
 diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
---- a/lane_span_queue.sv
-+++ b/lane_span_queue.sv
+--- a/lane_span_queue.sv	2026-12-23 04:33:45.450290593 +0000
++++ b/lane_span_queue.sv	2026-12-23 04:35:04.721789228 +0000
 @@ -8,6 +8,9 @@
    input  logic              rst_n,
    input  logic              scan_en,
@@ -374,7 +556,7 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
    output logic [1:0][4:0]   head_first_bytes,
    output logic [1:0][3:0]   head_lead_bytes,
    output logic [1:0]        head_first_trail,
-+  output logic [1:0][1:0]   head_pad,
++  output logic [1:0]        head_row_end,
    input  logic [1:0]        pop_count,
  
    // Span handed straight to the scheduler
@@ -382,15 +564,17 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
    output logic              direct_single,
    output logic [4:0]        direct_first_bytes,
    output logic              direct_first_trail,
-+  output logic [1:0]        direct_pad,
++  output logic              direct_row_end,
    input  logic              direct_take,
  
    output logic              busy
-@@ -223,8 +228,21 @@
+@@ -223,8 +228,23 @@
      end
    end
  
 +  // Row ends
++  // While ALIGN_ROWS is 0 no pick ends a row, so the scheduler adds no
++  // pad.
 +  logic [1:0] pick_end;
 +  logic [1:0] select_end;
 +
@@ -404,11 +588,11 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
 +
    always_ff @(posedge clk) begin
      if (advance) begin
-+      select_end     <= pick_end;
++      select_end     <= pick_end & {2{align_rows}};
        select_marker  <= item_marker;
        select_outside <= pick_outside;
        select_address <= pick_address;
-@@ -241,6 +259,7 @@
+@@ -241,6 +261,7 @@
    logic [1:0]       place_outside;
    logic [1:0][13:0] place_address;
    logic [1:0][14:0] place_length;
@@ -416,7 +600,7 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
    logic [1:0][2:0]  place_lead_bank;
    logic [1:0][7:0]  place_lead_row;
    logic [1:0][2:0]  place_trail_bank;
-@@ -269,6 +288,7 @@
+@@ -269,6 +290,7 @@
      assign place_outside    = select_outside;
      assign place_address    = select_address;
      assign place_length     = select_length;
@@ -424,7 +608,7 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
      assign place_lead_bank  = divide_lead_bank;
      assign place_lead_row   = divide_lead_row;
      assign place_trail_bank = divide_trail_bank;
-@@ -288,6 +308,7 @@
+@@ -288,6 +310,7 @@
          place_outside    <= select_outside;
          place_address    <= select_address;
          place_length     <= select_length;
@@ -432,189 +616,70 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
          place_lead_bank  <= divide_lead_bank;
          place_lead_row   <= divide_lead_row;
          place_trail_bank <= divide_trail_bank;
-@@ -296,42 +317,105 @@
-     end
-   end
- 
-+  // Row pads
-+  logic [1:0]       push;
-+  logic [1:0]       phase;
-+  logic [1:0]       phase_next;
-+  logic [1:0][1:0]  place_pad;
-+  logic [1:0][1:0]  place_length_low;
-+
-+  assign place_length_low[0] = place_length[0][1:0];
-+  assign place_length_low[1] = place_length[1][1:0];
-+
-+  lane_align_pad u_pad (
-+    .align_rows   (align_rows),
-+    .advance      (advance),
-+    .kept         (place_valid & ~place_outside),
-+    .place_end    (place_end),
-+    .place_length (place_length_low),
-+    .phase        (phase),
-+    .place_pad    (place_pad),
-+    .phase_next   (phase_next)
-+  );
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      phase <= 2'd0;
-+    end else begin
-+      phase <= phase_next;
-+    end
-+  end
-+
-   // Entries
-   logic [1:0][ENTRY_WIDTH-1:0] item_entry;
-+  logic [1:0][13:0]            item_last;
-+  logic [1:0]                  item_single;
-+  logic [1:0]                  item_two;
-+  logic [1:0][4:0]             item_first_bytes;
-+  logic [1:0][5:0]             item_short_end;
- 
-   // The first window's fields come from short compares on the length,
-   // beside the full sum for the later windows.
-   always_comb begin
-     for (int item = 0; item < 2; item++) begin
--      logic [2:0]  low;
--      logic [13:0] last;
--      logic [3:0]  end_low;
--      logic [9:0]  windows;
--      logic [5:0]  short_end;
--      logic        single;
--      low       = place_address[item][2:0];
--      last      = 14'({12'd0, low} + place_length[item] - 15'd1);
--      end_low   = last[3:0];
--      windows   = last[13:4];
--      short_end = {1'b0, place_length[item][4:0]} + {3'd0, low};
--      single    = place_length[item][14:5] == 10'd0 && short_end <= 6'd16;
--      item_entry[item] = '0;
--      item_entry[item][F_MARKER]           = place_marker[item];
--      item_entry[item][F_LOW +: 3]         = low;
--      item_entry[item][F_END_LOW +: 4]     = end_low;
--      item_entry[item][F_WINDOWS +: 10]    = windows;
--      item_entry[item][F_LEAD_BANK +: 3]   = place_lead_bank[item];
--      item_entry[item][F_LEAD_ROW +: 8]    = place_lead_row[item];
--      item_entry[item][F_TRAIL_BANK +: 3]  = place_trail_bank[item];
--      item_entry[item][F_TRAIL_ROW +: 8]   = place_trail_row[item];
--      item_entry[item][F_SINGLE]           = single;
--      item_entry[item][F_TWO]              = windows == 10'd1;
--      item_entry[item][F_FIRST_BYTES +: 5] = single ? place_length[item][4:0] : 5'(5'd16 - {2'b0, low});
+@@ -309,6 +332,7 @@
+       logic [9:0]  windows;
+       logic [5:0]  short_end;
+       logic        single;
++      logic [3:0]  lead_bytes;
+       low       = place_address[item][2:0];
+       last      = 14'({12'd0, low} + place_length[item] - 15'd1);
+       end_low   = last[3:0];
+@@ -327,7 +351,11 @@
+       item_entry[item][F_SINGLE]           = single;
+       item_entry[item][F_TWO]              = windows == 10'd1;
+       item_entry[item][F_FIRST_BYTES +: 5] = single ? place_length[item][4:0] : 5'(5'd16 - {2'b0, low});
 -      item_entry[item][F_LEAD_BYTES +: 4]  = 4'(4'd8 - {1'b0, low});
--      item_entry[item][F_FIRST_TRAIL]      = !single || short_end > 6'd8;
-+      logic [2:0] low;
-+      low                    = place_address[item][2:0];
-+      item_last[item]        = 14'({12'd0, low} + place_length[item] - 15'd1);
-+      item_short_end[item]   = {1'b0, place_length[item][4:0]} + {3'd0, low};
-+      item_single[item]      = place_length[item][14:5] == 10'd0 && item_short_end[item] <= 6'd16;
-+      item_two[item]         = item_last[item][13:4] == 10'd1;
-+      item_first_bytes[item] = item_single[item] ? place_length[item][4:0] : 5'(5'd16 - {2'b0, low});
++      // The lead-byte count's bit 0 equals the low address bit 0, so
++      // the entry holds the row-end flag there and the head forms the
++      // bit again.
++      lead_bytes                           = 4'(4'd8 - {1'b0, low});
++      item_entry[item][F_LEAD_BYTES +: 4]  = {lead_bytes[3:1], place_end[item]};
+       item_entry[item][F_FIRST_TRAIL]      = !single || short_end > 6'd8;
      end
    end
- 
-+  // A row's pad counts in the end and window fields of its last span.
-+  // The lead-byte count's two low bits follow from the span's low address
-+  // bits, so the entry holds the pad there and the head forms them again.
-+  for (genvar item = 0; item < 2; item++) begin : g_item
-+    logic [13:0] padded_last;
-+    logic        padded_single;
-+    logic        padded_two;
-+    logic [4:0]  padded_first_bytes;
-+    logic [2:0]  low;
-+    logic [3:0]  lead_bytes;
-+    logic [ENTRY_WIDTH-1:0] value;
-+
-+    lane_align_fields u_fields (
-+      .low                (place_address[item][2:0]),
-+      .last               (item_last[item]),
-+      .single             (item_single[item]),
-+      .two                (item_two[item]),
-+      .first_bytes        (item_first_bytes[item]),
-+      .pad                (place_pad[item]),
-+      .padded_last        (padded_last),
-+      .padded_single      (padded_single),
-+      .padded_two         (padded_two),
-+      .padded_first_bytes (padded_first_bytes)
-+    );
-+
-+    assign low        = place_address[item][2:0];
-+    assign lead_bytes = 4'(4'd8 - {1'b0, low});
-+
-+    always_comb begin
-+      value = '0;
-+      value[F_MARKER]           = place_marker[item];
-+      value[F_LOW +: 3]         = low;
-+      value[F_END_LOW +: 4]     = padded_last[3:0];
-+      value[F_WINDOWS +: 10]    = padded_last[13:4];
-+      value[F_LEAD_BANK +: 3]   = place_lead_bank[item];
-+      value[F_LEAD_ROW +: 8]    = place_lead_row[item];
-+      value[F_TRAIL_BANK +: 3]  = place_trail_bank[item];
-+      value[F_TRAIL_ROW +: 8]   = place_trail_row[item];
-+      value[F_SINGLE]           = padded_single;
-+      value[F_TWO]              = padded_two;
-+      value[F_FIRST_BYTES +: 5] = padded_first_bytes;
-+      value[F_LEAD_BYTES +: 4]  = {lead_bytes[3:2], place_pad[item]};
-+      value[F_FIRST_TRAIL]      = !item_single[item] || item_short_end[item] > 6'd8;
-+    end
-+
-+    assign item_entry[item] = value;
-+  end
-+
-   // Entry storage
-   // When the queue is empty and the scheduler is idle or finishes its
-   // span, the first span also goes straight to the scheduler. It is
-@@ -341,7 +425,6 @@
-   logic [DEPTH-1:0] write_select;
-   logic [DEPTH-1:0] read_select;
-   logic [2:0]       count;
--  logic [1:0]       push;
-   logic [1:0]       read_count;
- 
-   assign advance      = place_valid == 2'b00 || count <= 3'(DEPTH - 2);
-@@ -403,18 +486,29 @@
+@@ -403,18 +431,27 @@
    assign direct_single      = item_entry[0][F_SINGLE];
    assign direct_first_bytes = item_entry[0][F_FIRST_BYTES +: 5];
    assign direct_first_trail = item_entry[0][F_FIRST_TRAIL];
-+  assign direct_pad         = item_entry[0][F_LEAD_BYTES +: 2];
++  assign direct_row_end     = item_entry[0][F_LEAD_BYTES];
  
    // Head entries
    // The read pointer is one-hot, so the head is a plain AND-OR of the
 -  // entries on the scheduler loop.
-+  // entries on the scheduler loop. Each entry's lead-byte count takes its
-+  // two low bits from the entry's low address bits, and its pad goes to
-+  // the head apart.
++  // entries on the scheduler loop. Each entry's lead-byte bit 0 is
++  // formed from its low address bit 0, and its row-end flag goes to the
++  // head apart.
    always_comb begin
      for (int item = 0; item < 2; item++) begin
        logic [ENTRY_WIDTH-1:0] head;
-+      logic [1:0]             pad;
++      logic                   row_end;
        logic [DEPTH-1:0]       select;
-       select = item == 0 ? read_select : {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-       head   = '0;
-+      pad    = '0;
+-      select = item == 0 ? read_select : {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+-      head   = '0;
++      select  = item == 0 ? read_select : {read_select[DEPTH-2:0], read_select[DEPTH-1]};
++      head    = '0;
++      row_end = 1'b0;
        for (int index = 0; index < DEPTH; index++) begin
 -        head = head | ({ENTRY_WIDTH{select[index]}} & entry[index]);
 +        logic [ENTRY_WIDTH-1:0] value;
-+        logic [3:0]             lead_bytes;
-+        value      = entry[index];
-+        lead_bytes = 4'(4'd8 - {1'b0, value[F_LOW +: 3]});
-+        value[F_LEAD_BYTES +: 2] = lead_bytes[1:0];
-+        head = head | ({ENTRY_WIDTH{select[index]}} & value);
-+        pad  = pad | ({2{select[index]}} & entry[index][F_LEAD_BYTES +: 2]);
++        value               = entry[index];
++        value[F_LEAD_BYTES] = value[F_LOW];
++        head    = head | ({ENTRY_WIDTH{select[index]}} & value);
++        row_end = row_end | (select[index] & entry[index][F_LEAD_BYTES]);
        end
        head_marker[item]      = head[F_MARKER];
        head_low[item]         = head[F_LOW +: 3];
-@@ -427,6 +521,7 @@
-       head_single[item]      = head[F_SINGLE];
-       head_two[item]         = head[F_TWO];
+@@ -429,6 +466,7 @@
        head_first_bytes[item] = head[F_FIRST_BYTES +: 5];
-+      head_pad[item]         = pad;
        head_lead_bytes[item]  = head[F_LEAD_BYTES +: 4];
        head_first_trail[item] = head[F_FIRST_TRAIL];
++      head_row_end[item]     = row_end;
      end
+   end
+ 
 diff -ruN a/sce_lane.sv b/sce_lane.sv
---- a/sce_lane.sv
-+++ b/sce_lane.sv
+--- a/sce_lane.sv	2026-12-23 04:33:45.451061038 +0000
++++ b/sce_lane.sv	2026-12-23 04:35:21.638683857 +0000
 @@ -65,6 +65,7 @@
    // Configuration
    // ===================================================================
@@ -641,23 +706,31 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .beat_data        (beat_data),
      .beat_mask        (beat_mask),
      .beat_used        (beat_used),
-@@ -257,6 +260,7 @@
+@@ -221,6 +224,7 @@
+     .clk                (clk_core),
+     .rst_n              (rst_n),
+     .column_base        (column_base),
++    .align_rows         (align_rows),
+     .pair_valid         (pair_valid),
+     .pair_count         (pair_count),
+     .pair_length_a      (pair_length_a),
+@@ -257,6 +261,7 @@
    logic [1:0][4:0]        head_first_bytes;
    logic [1:0][3:0]        head_lead_bytes;
    logic [1:0]             head_first_trail;
-+  logic [1:0][1:0]        head_pad;
++  logic [1:0]             head_row_end;
    logic                   direct_valid;
    logic [2:0]             direct_low;
    logic [3:0]             direct_end_low;
-@@ -268,6 +272,7 @@
+@@ -268,6 +273,7 @@
    logic                   direct_single;
    logic [4:0]             direct_first_bytes;
    logic                   direct_first_trail;
-+  logic [1:0]             direct_pad;
++  logic                   direct_row_end;
    logic                   direct_take;
    logic [1:0]             pop_count;
    logic                   span_busy;
-@@ -322,6 +327,7 @@
+@@ -322,6 +328,7 @@
      .clk                (clk_core),
      .rst_n              (rst_n),
      .scan_en            (scan_en),
@@ -665,35 +738,35 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .queue_valid        (queue_valid),
      .queue_bypass       (queue_bypass),
      .beat_outside       (beat_outside),
-@@ -346,6 +352,7 @@
+@@ -346,6 +353,7 @@
      .head_first_bytes   (head_first_bytes),
      .head_lead_bytes    (head_lead_bytes),
      .head_first_trail   (head_first_trail),
-+    .head_pad           (head_pad),
++    .head_row_end       (head_row_end),
      .pop_count          (pop_count),
      .direct_valid       (direct_valid),
      .direct_low         (direct_low),
-@@ -358,6 +365,7 @@
+@@ -358,6 +366,7 @@
      .direct_single      (direct_single),
      .direct_first_bytes (direct_first_bytes),
      .direct_first_trail (direct_first_trail),
-+    .direct_pad         (direct_pad),
++    .direct_row_end     (direct_row_end),
      .direct_take        (direct_take),
      .busy               (span_busy)
    );
-@@ -383,6 +391,7 @@
+@@ -383,6 +392,7 @@
      .head_first_bytes   (head_first_bytes),
      .head_lead_bytes    (head_lead_bytes),
      .head_first_trail   (head_first_trail),
-+    .head_pad           (head_pad),
++    .head_row_end       (head_row_end),
      .pop_count          (pop_count),
      .direct_valid       (direct_valid),
      .direct_low         (direct_low),
-@@ -395,6 +404,7 @@
+@@ -395,6 +405,7 @@
      .direct_single      (direct_single),
      .direct_first_bytes (direct_first_bytes),
      .direct_first_trail (direct_first_trail),
-+    .direct_pad         (direct_pad),
++    .direct_row_end     (direct_row_end),
      .direct_take        (direct_take),
      .credit_return      (credit_return),
      .read_valid         (read_valid),
