@@ -77,7 +77,9 @@ gds-lane-aligned: eco-lane
 # Equivalence
 # =====================================================================
 # The ECO netlist against the patched RTL, as equiv-lane does for the
-# base
+# base. The job has no hints: the patched synthesis's stages describe a
+# netlist that the ECO is not, and with them the search found no
+# relation between the registers.
 ECO_LANE_EQUIV := $(ECO_LANE_BUILD)/equivalence
 
 equiv-lane-aligned: gds-lane-aligned
@@ -86,7 +88,7 @@ equiv-lane-aligned: gds-lane-aligned
 	    $(ECO_CELL_LIBS) $(LANE_MACRO_LIBS),scan_out)
 	$(PYTHON) $(EQUIV_JOB_SCRIPT) --top sce_lane --design sce_lane \
 	    --netlist $(ECO_LANE_FINAL)/sce_lane.v --folder $(ECO_LANE_EQUIV) \
-	    --liberty $(ECO_CELL_LIBS) $(LANE_MACRO_LIBS) --stages $(ROOT)/build/aligned/synth/stages \
+	    --liberty $(ECO_CELL_LIBS) $(LANE_MACRO_LIBS) \
 	    --remove-port scan_out --constant scan_en=0 --constant test_mode=0 --clock clk_core
 	cd "$$(realpath $(ECO_LANE_EQUIV))" && $(call equiv_command,job.yaml) > equivalence.log 2>&1; \
 	    status=$$?; tail -5 equivalence.log; exit $$status
