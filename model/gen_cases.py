@@ -21,6 +21,7 @@ OP_BEAT = 0
 OP_CONFIG = 1
 OP_WAIT_IDLE = 2
 OP_WAIT = 3
+OP_RESET = 4
 OP_END = 7
 
 # table sizes of the lane testbench
@@ -76,6 +77,15 @@ class LaneCase:
     def wait(self, cycles):
         if cycles > 0:
             self.line(OP_WAIT, cycles)
+
+    def reset(self, cycles):
+        """The core reset held for the given cycles, in a prelude only. The
+        model starts again from reset values, and the buffer keeps its bytes."""
+        buffer = self.model.buffer
+        self.model = Lane(self.banks, self.model.aligned)
+        self.model.buffer = buffer
+        self.line(OP_RESET, cycles)
+        self.idle = False
 
     def notice(self, garbage=False):
         data = self.random.getrandbits(512) if garbage else 0
@@ -932,12 +942,37 @@ def lane_aligned_workload(case):
     case.column(rows, garbage=False)
 
 
+RESET_WAITS = (4, 2, 2, 1)
+
+
 def lane_aligned_reset(case, prelude):
-    # The prelude runs with ALIGN_ROWS set. The reset clears it, so the
-    # first columns after the reset are in the base format, then the bit
-    # is set again.
+    # The prelude runs with ALIGN_ROWS set and places its own resets. The
+    # first cuts the base prelude's open column, the others each cut a
+    # stream of spill rows started on an idle lane. Their waits put the
+    # second and third resets on a cycle in which the scheduler holds a
+    # pad piece, and the last on the issue of a spilled window, whose pad
+    # piece would otherwise follow the reset. The waits must be checked
+    # again after a change to the lane's timing. After the first two
+    # resets ALIGN_ROWS is written at the first idle cycle, and after the
+    # others a beat is offered in the first cycle. The last reset also
+    # clears a COLUMN_BASE write, a notice and the bit, so the first
+    # columns after it are in the base format, then the bit is set again.
     lane_align(prelude)
     lane_reset(case, prelude)
+    limit = 32 * prelude.row_bytes
+    prelude.wait(RESET_WAITS[0])
+    prelude.reset(16)
+    for number, cycles in enumerate(RESET_WAITS[1:], 1):
+        if number == 3:
+            prelude.fill(0)
+            prelude.config(REGISTER_COLUMN_BASE, 0x55AA55AA)
+            prelude.notice()
+        lane_align(prelude)
+        for _ in range(2):
+            prelude.rows_beat([spill_row(prelude, limit) for _ in range(4)])
+        prelude.wait(cycles)
+        prelude.reset(16 + number)
+
     limit = 16 * case.row_bytes
     lane_align(case)
     for _ in range(6):
@@ -953,6 +988,125 @@ def split_row(case, total, spans):
         length = high - low
         row.append(case.random_span(length) if length else (case.random.randrange(case.size), 0))
     return row
+
+
+# Spans placed by bank and by their 16-byte windows, which the scheduler
+# issues one a cycle from the span's first word. A row's last window
+# spills when its bytes and the row's pad pass 16. It then goes without
+# the pad, which follows as a piece of its own. These are the first
+# words and last window ends of two-window spans that spill alone in a
+# row.
+SPILL_WINDOWS = [(low, end) for low in range(8) for end in range(13, 16)
+                 if end + 1 + (low - end - 1) % 4 > 16]
+
+
+def word_span(case, bank, low, length, limit=None):
+    """A span of length bytes from byte low of a word in the given bank."""
+    words = ((limit or case.size) - bank * 8 - low - length) // case.row_bytes + 1
+    return (case.random.randrange(words) * case.row_bytes + bank * 8 + low, length)
+
+
+def window_span(case, bank, low, windows, end, limit=None):
+    """A span from byte low of a word whose last window, windows on from
+    its first, ends at byte end of the window."""
+    return word_span(case, bank, low, 16 * (windows - 1) + end + 1 - low, limit)
+
+
+def spill_row(case, limit=None, bank=None):
+    """A row of one two-window span that spills, its lead word in the
+    given bank."""
+    low, end = case.random.choice(SPILL_WINDOWS)
+    bank = case.random.randrange(8) if bank is None else bank
+    return [window_span(case, bank, low, 2, end, limit)]
+
+
+def guarded_spill_rows(case, limit=None):
+    """A short row, then a spill row in the same bank. The bank clash
+    keeps the spill row from a lead-word join, which would move its
+    windows by a word and end the spill."""
+    guard = case.random.randrange(8)
+    return [[word_span(case, guard, case.random.randint(0, 5), case.random.randint(1, 3), limit)],
+            spill_row(case, limit, guard)]
+
+
+def short_span(case, apart_from, limit=None):
+    """One to three bytes inside one word, in a bank three to five on from
+    the given one, clear of both words of a window that starts there."""
+    bank = (apart_from + case.random.randint(3, 5)) % 8
+    return word_span(case, bank, case.random.randint(0, 5), case.random.randint(1, 3), limit)
+
+
+def word_end_rows(case, count, limit=None):
+    """Rows whose pads cross the end of an output word after a stall.
+
+    A stall starts a new output word, while the row's phase runs on. Each
+    first row holds a short span and a span of two or three windows in
+    its bank, never joined. In rows of even index a stall between the two
+    spans puts the last window's pad across the word's end, and in the
+    others a stall ahead of the last window puts a spill's pad piece
+    there. Each second row has 13 to 15 bytes in one window, padded to
+    16, which a stall inside the row before leaves across the word's end.
+    """
+    rows = []
+    for index in range(count):
+        bank = case.random.randrange(8)
+        windows = case.random.randint(2, 3)
+        if index % 2 == 0:
+            low = case.random.randint(3, 7)
+            short, last = case.random.choice([(2, low - 1), (3, low - 1), (3, low - 2)])
+        else:
+            while True:
+                short, low, last = case.random.randint(1, 3), case.random.randrange(8), case.random.randint(14, 15)
+                if last + (low - short - last) % 4 > 16:
+                    break
+        lead = word_span(case, bank, case.random.randint(0, 8 - short), short, limit)
+        rows.append([lead, window_span(case, bank, low, windows, last - 1, limit)])
+        length = case.random.randint(13, 15)
+        rows.append([word_span(case, case.random.randrange(8), case.random.randint(0, 16 - length), length, limit)])
+    return rows
+
+
+def join_rows(case, count, limit=None):
+    """Pairs of rows whose first ends in a padded window that the second
+    row's first bytes, in other banks, could join in the base revision."""
+    rows = []
+    for index in range(count):
+        bank = case.random.randrange(8)
+        style = index % 5
+        if style == 0:
+            # joined behind the pad
+            length = case.random.randint(5, 11)
+            first = word_span(case, bank, case.random.randint(0, 16 - length), length, limit)
+        elif style == 1:
+            # 13 to 15 bytes padded to 16, so the join is refused
+            length = case.random.randint(13, 15)
+            first = word_span(case, bank, case.random.randint(0, 16 - length), length, limit)
+        elif style == 2:
+            # spill, the next row joined behind the pad piece
+            low, end = case.random.choice(SPILL_WINDOWS)
+            first = window_span(case, bank, low, 2, end, limit)
+        elif style == 3:
+            # the next row's own pad passes 16 bytes, so the join is refused
+            length = case.random.randint(9, 11)
+            first = word_span(case, bank, case.random.randint(0, 16 - length), length, limit)
+        else:
+            # padded window, then the lead word of a long span
+            length = case.random.randint(3, 7)
+            first = word_span(case, bank, case.random.randint(0, 16 - length), length, limit)
+        if style == 2:
+            # The short span keeps clear of the spilled window's banks and
+            # of the two after them, which the pad piece holds for its
+            # join test.
+            bank = (bank + case.random.choice((1, 6, 7))) % 8
+            second = word_span(case, bank, case.random.randint(0, 5), case.random.randint(1, 3), limit)
+        elif style == 3:
+            second = word_span(case, (bank + 4) % 8, case.random.randint(0, 3), case.random.randint(5, 7), limit)
+        elif style == 4:
+            second = word_span(case, (bank + 4) % 8, case.random.randint(0, 7), case.random.randint(20, 40), limit)
+        else:
+            second = short_span(case, bank, limit)
+        rows += [[first], [second]]
+    return rows
 
 
 def lane_aligned(case):
@@ -1029,6 +1183,30 @@ def lane_aligned(case):
             lane_align(case, value)
         case.column(odd_rows(case.random.randint(1, 9)), ragged=index % 2 == 0)
 
+    # pads across the end of an output word
+    rows = word_end_rows(case, 96)
+    for index in range(0, len(rows), 16):
+        case.column(rows[index:index + 16])
+
+    # the last row's pad at the column's end, in its last window or, where
+    # that window spills, as a pad piece right before the column-end marker
+    for index in range(18):
+        case.column(odd_rows(index % 4) + (guarded_spill_rows(case) if index % 3 else odd_rows(1)))
+
+    # a row's end inside a chunk that the next row's first bytes could join
+    rows = join_rows(case, 80)
+    for index in range(0, len(rows), 16):
+        case.column(rows[index:index + 16])
+
+    # the bit changed at the first idle cycle, either way. A column with
+    # the bit set ends in a pad piece, and every column starts with a row
+    # of one short span, which the span queue hands straight to the
+    # scheduler.
+    for index in range(12):
+        lane_align(case, index % 2)
+        first = short_span(case, case.random.randrange(8))
+        case.column([[first]] + odd_rows(case.random.randint(0, 3)) + guarded_spill_rows(case))
+
     # the bit clear with reserved bits set, then clear: the base format
     lane_align(case, 0xFFFFFFFE)
     case.column(odd_rows(12))
@@ -1074,13 +1252,20 @@ def top_aligned_after_last(case):
         count = case.random.randint(low, high)
         return [[(case.random.randrange(0, limit - 48), case.random.randint(1, 48))] for _ in range(count)]
 
+    # The long column ends in a row whose last window spills, so that a
+    # pad piece goes right before its column-end marker while the bit is
+    # set, and the short column starts with a row of one short span.
     for round_number in range(4):
         for lane in range(LANES):
-            case.column(lane, rows(40, 64))
+            case.column(lane, rows(40, 64) + guarded_spill_rows(case, limit))
             case.config(lane, REGISTER_CONTROL, (round_number + lane + 1) % 2)
             if (lane + round_number) % 3 == 0:
                 case.config(lane, REGISTER_COLUMN_BASE, case.random.getrandbits(32))
-            case.column(lane, rows(0, 0) if (lane + round_number) % 4 == 0 else rows(1, 12))
+            if (lane + round_number) % 4 == 0:
+                case.column(lane, [])
+            else:
+                first = short_span(case, case.random.randrange(8), limit)
+                case.column(lane, [[first]] + rows(0, 11))
 
 
 def top_aligned_config(case):
@@ -1130,12 +1315,42 @@ def top_aligned_unaligned_rows(case):
         rows = [[first, (case.size, 2), last]]
         rows += [[(case.random.randrange(limit - 64), case.random.randint(1, 9))] for _ in range(3)]
         case.column(lane, rows)
+    # pads across the end of an output word, row ends that the next row's
+    # first bytes could join, and a pad piece right before the column end
+    for lane in range(LANES):
+        case.column(lane, word_end_rows(case, 6, limit) + join_rows(case, 10, limit) + guarded_spill_rows(case, limit))
+
+
+def top_aligned_reset_traffic(case):
+    # The base case's columns of 28 rows, every other row one whose last
+    # window spills, so that the core and NoC resets are likely to find
+    # lanes that hold a pad piece
+    for lane in range(LANES):
+        case.fill(lane, 0, 8)
+    limit = 8 * case.row_bytes
+    for round_number in range(4):
+        if round_number == 1:
+            for lane in range(LANES):
+                case.config(lane, REGISTER_COLUMN_BASE, 0x100 * (lane + 1))
+        for lane in range(LANES):
+            rows = []
+            for index in range(28):
+                if index % 2:
+                    rows.append(spill_row(case, limit))
+                    continue
+                spans = []
+                for _ in range(case.random.randint(1, 2)):
+                    length = case.random.randint(8, 40)
+                    spans.append((case.random.randrange(0, limit - length + 1), length))
+                rows.append(spans)
+            case.column(lane, rows)
 
 
 ALIGNED_TOP_CASES = {name: aligned_top_case(build) for name, build in TOP_CASES.items()}
 ALIGNED_TOP_CASES["config_after_last"] = aligned_top_case(top_aligned_after_last)
 ALIGNED_TOP_CASES["config"] = aligned_top_case(top_aligned_config)
 ALIGNED_TOP_CASES["unaligned_rows"] = aligned_top_case(top_aligned_unaligned_rows)
+ALIGNED_TOP_CASES["reset_traffic"] = aligned_top_case(top_aligned_reset_traffic)
 
 
 def write_aligned_top_cases(out):
