@@ -634,102 +634,107 @@ the base lane.
 12.2 Implementation
 -------------------
 
-The pad of a row rides with the row's last kept span from
-``lane_span_queue`` to ``lane_bank_scheduler``. The span queue counts the
-pad in the span's end and window fields, so the scheduler issues, joins and
-packs the pad bytes as bytes of the span, and it reads none of them. Lanes
-without a read are zero out of the byte crossbar, so the pad reaches the
-packer as zeros and ``lane_packer`` is unchanged. The offsets path rounds
-each row's length in the length stage.
+The pad is made where ``lane_bank_scheduler`` forms each chunk's byte
+count and positions. ``lane_span_queue`` marks the last kept span of each
+row, and the scheduler keeps the phase, the column's byte count modulo 4
+over the chunks issued. The last window of a span that ends its row
+counts the row's pad as bytes of the chunk, and a span joined behind it
+starts after the pad. No bank read covers the pad's lanes, so the byte
+crossbar gives them as zeros, and ``lane_byte_crossbar``, ``lane_packer``
+and the chunk's read limits are unchanged. The offsets path rounds in the
+adders of the pair sum and of the prefix sum.
 
-The new logic sits in five small modules of ``rtl/lane_align.sv``, which
-the patch adds. Each takes base signals and gives the value that replaces
+The new logic sits in small modules of ``rtl/lane_align.sv``, which the
+patch adds. Each takes base signals and gives the value that replaces
 one of them, at the net where the change enters the base logic, and the
 base logic in front of and behind that net stays as it is. Synthesis of
-the patched lane keeps the five modules apart (``SYNTH_KEEP_MODULES``), so
+the patched lane keeps these modules apart (``SYNTH_KEEP_MODULES``), so
 that their ports are nets of its netlist. The table lists the changes.
 
-========================  ======================  ==========================================
-Unit                      Module                  Change
-========================  ======================  ==========================================
-``lane_config``                                   New flop ``align_rows``, written by
-                                                  address 0x1, bit 0
-``lane_arg_decoder``      ``lane_align_round``    Each row's four-operand sum, the base's,
-                          (two)                   is rounded up to a multiple of 4 at the
-                                                  length stage's register by an incrementer
-                                                  on bits 16:2
-``lane_span_queue``       ``lane_align_row_end``  Marks each pick that ends its row: each
-                                                  slot's flag of a later kept span inside
-                                                  the buffer in its row is formed from the
-                                                  walk's remaining and outside bits beside
-                                                  the walk, and the picks select it
-``lane_span_queue``       ``lane_align_pad``      The phase, the length modulo 4 of the row
-                                                  in progress over the pushed spans, and the
-                                                  pad of each placed span that ends its row.
-                                                  The pads are formed whether the spans are
-                                                  pushed or not, since only a pushed span's
-                                                  pad is read
-``lane_span_queue``       ``lane_align_fields``   Moves the base's last byte of each placed
-                          (two)                   span by its pad. Past a window's end the
-                                                  window count, single and two-window flags
-                                                  and first-window byte count follow. The
-                                                  trail flag stays that of the bytes read
-``lane_span_queue``                               Each entry holds the pad in the two low
-                                                  bits of its lead-byte count, which follow
-                                                  from the span's low address bits; the head
-                                                  forms those bits again for each entry from
-                                                  its low bits, and reads the pad apart
-``lane_bank_scheduler``   ``lane_align_limit``    The chunk register reads up to the span's
-                                                  end less its pad, and nothing in a window
-                                                  that holds only pad. The span state holds
-                                                  the pad
-``sce_lane``                                      Wiring of ``align_rows`` and of the pad
-========================  ======================  ==========================================
+========================  ========================  ==========================================
+Unit                      Module                    Change
+========================  ========================  ==========================================
+``lane_config``                                     New flop ``align_rows``, written by
+                                                    address 0x1, bit 0
+``lane_arg_decoder``      ``lane_align_operand``,   Row a's bits 1:0 enter the pair adder
+                          ``lane_align_low``        set, and the pair sum's bits 1:0 are row
+                                                    a's
+``lane_prefix_sum``       ``lane_align_operand``,   The running offset's bits 1:0 enter both
+                          ``lane_align_low`` (two)  adders set, and bits 1:0 of both sums are
+                                                    the running offset's
+``lane_span_queue``       ``lane_align_row_end``    Marks each pick that ends its row, in new
+                                                    flops ``select_end``, while ``ALIGN_ROWS``
+                                                    is set
+``lane_span_queue``                                 Each entry holds the row-end flag in bit 0
+                                                    of its lead-byte count, which equals the
+                                                    low address bit 0; the head forms that
+                                                    bit again and reads the flag apart
+``lane_bank_scheduler``   ``lane_align_span_pad``   The pad of the span in hand, its padded
+                                                    byte count in the join tests, the issue
+                                                    count and the second piece's position,
+                                                    and the spill
+``lane_bank_scheduler``   ``lane_align_head_pad``   The pad of a head span joined whole, in
+                                                    its byte count for the join test and the
+                                                    issue count
+``lane_bank_scheduler``   ``lane_align_pad_load``   A window that spills loads its pad as a
+                                                    piece of its own, which reads nothing
+``sce_lane``                                        Wiring of ``align_rows`` and of the row
+                                                    ends
+========================  ========================  ==========================================
 
-A span whose pad passes the end of its last 16-byte window gains one window
-that holds only pad, which takes one issue cycle and no bank read. The
-window before it reads up to the span's last byte. The window count keeps
-its 10 bits. A span of nearly 16 KiB that starts in the buffer's first word
-and whose row needs a pad ends 1,024 windows after its first, and its count
-wraps to 0. The scheduler still issues the right number of windows, because
-it finds a span's last window by the count reaching 1 or by the single and
-two-window flags, and a count of 0 behind a first window that is not the
-last counts down from 1,023. The lane run aligned has two such spans.
+A row's length rounded up to a multiple of 4 is the length with bits 1:0
+cleared and a carry into bit 2 where either was set. A two-operand adder
+whose first operand has bits 1:0 set gives exactly that carry for its
+second operand, since 3 plus bits 1:0 of the second passes 3 only where
+they are not 0. The pair adder sets row a's bits 1:0 and so rounds row b,
+and passes row a's bits 1:0 on in the pair sum. The prefix sum's adders
+set the running offset's bits 1:0, which rounds row a in both sums
+(``offsets_a`` adds row a itself, the running sum adds the pair sum,
+whose bits 1:0 are row a's). Bits 1:0 of every offset stay those of
+``COLUMN_BASE``. With ``ALIGN_ROWS`` at 0 every operand and sum is the
+base's.
 
-The rounding leaves bit 17 of a row's length as it is, because four 15-bit
-lengths sum to 131,068 at most, so the increment on bits 16:2 never
-carries out. The pad does not add a stage and is not taken from the
-decoder's row sums, because the span walk and the decoder reach a beat's
-rows at different times. A pick ends its row when no kept span inside the
-buffer follows it in its row. Because the walk picks spans in order, the
-spans that follow a pick in its row are the remaining ones after it, for
-the first pick the second pick among them, so each slot's flag can be
-formed before the picks are known.
+The scheduler's pad is the amount that takes the phase, plus the bytes
+of the window, to a multiple of 4. Where a window's bytes and its pad
+would pass 16, which happens only where the pad passes the end of the
+span's last 16-byte window, the window issues as one that is not the
+last, without its pad, and the span state takes the pad as a last
+window of its own (``pad_only``). That piece reads nothing, so its
+chunk's first-piece read flag is clear, and the next span's first window
+can be joined behind it. A head span of one window that ends its row and
+is joined whole behind the span in hand takes its pad at the chunk's end,
+and where that passes 16 bytes the join is not made, as for any join that
+does not fit. A column-end marker and a core reset clear the phase. The
+column's last row is padded, so the marker finds it at 0 in an aligned
+column, and the next column starts at 0 after an unaligned one.
 
-``lane_prefix_sum``, ``lane_packer``, ``lane_egress`` and the top are
-unchanged. The new registers, all plain flops on ``clk_core`` without a
-clock gate, are these 7:
+``lane_prefix_sum`` needs no new register, and ``lane_byte_crossbar``,
+``lane_packer``, ``lane_egress`` and the top are unchanged. The new
+registers, all plain flops on ``clk_core`` without a clock gate, are
+these 7:
 
 * ``u_config.align_rows``
 * ``u_span_queue.select_end[1:0]`` (the pick ends its row)
-* ``u_span_queue.phase[1:0]`` (length modulo 4 of the row in progress)
-* ``u_bank_scheduler.span_pad[1:0]``
+* ``u_bank_scheduler.phase[1:0]`` (column's byte count modulo 4)
+* ``u_bank_scheduler.span_row_end`` (the span in hand ends its row)
+* ``u_bank_scheduler.pad_only`` (the span state holds a pad piece)
 
-Registers whose input logic changes, by name: ``u_arg_decoder.length_row_a``
-and ``length_row_b``; the entry fields ``u_span_queue.g_entry[*].stored[17:4]``
-and ``[46:40]`` (end, window count, single, two windows, first bytes) and
-``[48:47]`` (the pad, in place of the lead-byte count's low bits);
-``u_bank_scheduler.span_end_low``, ``span_left``, ``span_last`` and
-``span_bytes`` (through the span handed over while idle), ``first_high``,
-``second_high`` and ``chunk_first``.
+Registers whose input logic changes, by name: ``u_arg_decoder.pair_sum[1:0]``;
+``u_prefix_sum.offsets_a``, ``offsets_b`` and ``running``, through the
+adders' operands and bits 1:0; the entries' ``u_span_queue.g_entry[*].stored[47]``
+(the row-end flag in place of the lead-byte count's bit 0);
+``u_bank_scheduler.span_bytes`` and ``span_last`` (the pad piece's load),
+``chunk_first``, and every register behind the join tests and the issue
+count (``chunk_bytes``, ``chunk_second``, ``chunk_second_position``,
+``position``, ``exact_end``, the credits and the span state).
 
 12.3 Latency and throughput
 ---------------------------
 
-No stage is added. The offsets path rounds inside the length stage, and the
-data path's pad is formed at placement and rides in the span queue entries
-and the scheduler's span state, which exist in the base. The figures below
-were measured on the patched RTL (``make bench-lane-aligned``,
+No stage is added. The offsets path rounds in its adders, and the pad is
+counted in the chunk that ends its row, or issues as a piece of its own
+that the next span's first window can join. The figures below were
+measured on the patched RTL (``make bench-lane-aligned``,
 ``bench-lane-aligned-base``, ``bench-top-aligned`` and
 ``bench-top-aligned-base``).
 
@@ -744,126 +749,205 @@ First byte at worst, short_rows         14                   14
 (tiny-span beats)
 ======================================  ===================  ==================
 
-The workload's rows are multiples of 16 bytes, so its pads are empty. The
-lane runs on the revision's cases take exactly as many cycles as with the
-first form of the patch, which carried the pad through the select register
-(for example 8,718 for workload, 5,717 for short_rows and 9,140 for
-aligned), so joins with padded spans are kept. With the bit clear, every
-base lane run gives the base's cycle count, words and first-byte figures
-exactly.
+The workload's rows are multiples of 16 bytes, so its pads are empty.
+Pads cost cycles in three ways: a pad piece takes an issue cycle where
+the next span cannot join it, a join that fits without the pad may not
+fit with it, and the pad bytes are output words of their own. The lane
+run aligned takes 10,424 cycles with the bit set, and 10,268 with every
+write of ``ALIGN_ROWS`` in its stimulus cleared, 156 cycles or 1.5% more.
+Its 2,045 pad bytes make 114 more output words, it issues 137 pad pieces,
+and 59 joins are refused because the padded chunk would pass 16 bytes.
+These counts come from a probe bound to a scratch copy of the patched
+lane, which is not part of ``make``. With the bit clear, every base lane
+run gives the base's cycle count, words and first-byte figures exactly.
 
 12.4 Size
 ---------
 
 The ECO may add or move at most 250 cells in a lane and 60 at the top. The
-patched lane synthesizes to 19,643 cells and 7,045 registers
-(``make synth-lane-aligned``, with the five modules of section 12.2 kept
+patched lane synthesizes to 19,524 cells and 7,045 registers
+(``make synth-lane-aligned``, with the modules of section 12.2 kept
 apart), against 19,231 and 7,038 for the base.
 
-The ECO's edits are made at the points where the change enters the base
-logic (``make eco-edits-lane``: ``flow/common/eco_points.py`` runs the
-points that ``eco/aligned_points.py`` names on the routed base netlist).
-Each point either moves the loads of a routed net to a new net, or gives a
-register input the function it has in the patched lane. The routed nets
-are found by their function, proved by z3, and the logic behind each
-point is the routed lane's own. The padded entry fields and the rounding
-incrementers are written out as gates in the points script, in the
-polarity of the routed nets that they read and drive. The modules whose
-function is new (row ends, pads, read limits) and the new flops' inputs are
-built from the patched lane's netlist, down to routed nets of the same or
-the inverse function. The table gives each part, the cells planned for it
-when built by hand, and the cells built (run A7, a development build of
-0c4ccd9).
+Three methods were built (runs/aligned_eco.rst). Copying the fan-in cone
+of each changed register input (trials A1 to A5) came to 652 cells at
+best. Edits at the points of the first form, which counted the pad in
+the span queue's entry fields and rounded each row with an incrementer,
+came to 356 (A7), because those two parts take 179 cells wherever the
+edits are made. The third form (A8) places the change where its edits
+cost least. Before it was built, the placements below were counted by
+hand on the routed lane's own nets, in the polarity that each has there
+(every register output is the complement, from the scan flop's QN pin),
+and A7's repair share of 16 cells was added to each total.
 
-===================================  =====================================  =======  =====  =====
-Part                                 Point in the routed lane               Planned  Flops  Built
-===================================  =====================================  =======  =====  =====
-Row length rounding, two rows        Data inputs of ``length_row_a``,       66       0      66
-                                     ``length_row_b`` bits 16:0
-Row ends of the two picks            New flops ``select_end``               34       2      41
-Phase and pads                       New flops ``phase``; the pads          24       2      33
-Padded entry fields, both picks      Loads of the last byte, single,        96       0      113
-                                     two-window and first-byte nets
-Pad in the entries                   Data inputs of ``stored[48:47]``;      24       0      18
-                                     head loads of their outputs
-Read limits and span pad             Data inputs of ``first_high``,         34       2      58
-                                     ``second_high``, ``chunk_first``;
-                                     new flops ``span_pad``
-``ALIGN_ROWS``                       New flop ``align_rows``                4        1      5
-Total                                                                       282      7      334
-===================================  =====================================  =======  =====  =====
+The row lengths can be rounded in three places. An adder whose first
+operand has bits 1:0 set rounds its second operand for nothing
+(section 12.2), so the offsets path's two adders in series round both
+rows.
 
-The planned column is the hand count made before the edits were built,
-with the pad in 12 new entry flops of its own; the pad now rides in the
-entries' two low lead-byte bits, which need no new flop. The stage's
-repair brings the cells added to 350, and none moves (section 12.6).
+================================  ============================================  =====
+Rounding of the row lengths       Point in the routed lane                      Cells
+================================  ============================================  =====
+Two 15-bit incrementers (A7)      Data inputs of ``length_row_a``,              66
+                                  ``length_row_b`` bits 16:0
+One incrementer on row a, row b   Loads of ``length_row_a`` bits 16:2 at the    36
+rounded in the pair adder         pair stage, the pair adder's row-a bits 1:0,
+                                  ``pair_sum[1:0]``
+Set low bits in the pair adder    The pair adder's loads of                     13
+and both prefix-sum adders        ``length_row_a[1:0]``, both adders' loads
+                                  of ``running[1:0]``, ``pair_sum[1:0]``, bits
+                                  1:0 of the sums into ``offsets_a``,
+                                  ``offsets_b`` and ``running``
+================================  ============================================  =====
 
-The limit is not met. Two parts follow from where the function puts the
-change and take 179 cells: the rounded length must reach the offsets
-(two 15-bit incrementers), and the pad must be counted in the entry fields
-that the scheduler joins on (a 4-bit add and a 10-bit increment of the
-window count for each pick, and the first window's byte count). The parts
-built from the patched lane's netlist carry an inverter wherever the
-routed lane holds an operand in the other polarity (about 35 in all), and
-the entries' write multiplexers for the pad take the patched lane's form,
-because a form that reused the routed ones was refused by the
-equivalence checker. Built wholly by hand, the plan comes to 276 cells and
-7 flops with the pad in the lead-byte bits. A count within 250 needs a cheaper function: the pad inserted
-at the packer from its output position, or the rounding carried into the
-prefix sum's adders, each of which changes base units that this revision
-leaves alone.
+The pad can be made in three places. The table gives each placement with
+the cheapest rounding that goes with it, and A7 as built.
+
+=========  =======================================  ========  =====  ===========
+Placement  Pad                                      Cells     Flops  With repair
+=========  =======================================  ========  =====  ===========
+A7         In the span queue's entry fields at      276       7      299
+           placement, read limits in the
+           scheduler; incrementers
+B          As A7, with the set low bits             223       7      246
+C          In the crossbar's covered lanes, from    142       11     169
+           a pad that the scheduler forms and
+           sends with the chunk; no join across
+           a padded row end
+A8         In the scheduler's chunk byte count      139       7      162
+           at issue, from a phase and a row-end
+           flag
+=========  =======================================  ========  =====  ===========
+
+Placement C needs the scheduler's phase and pad all the same, because
+the pad moves the word boundaries on which the scheduler reserves data
+word credits, and it adds the pad's tag through two stages. A8 was built,
+being the cheapest and the one that keeps joins across a padded row end.
+The table gives its parts, the cells planned for each by hand and the
+cells built (``make eco-edits-lane``: ``flow/common/eco_points.py`` runs
+the points that ``eco/aligned_points.py`` names on the routed base
+netlist).
+
+===========================  =======================================  =======  =====  =====
+Part                         Point in the routed lane                 Planned  Flops  Built
+===========================  =======================================  =======  =====  =====
+``ALIGN_ROWS``               New flop ``align_rows``                  4        1      5
+Rounding in the offsets      As the last row of the rounding table    13       0      19
+path
+Row ends of the two picks    New flops ``select_end``                 43       2      43
+Row-end flag in the entries  Data inputs of ``stored[47]``; the       6        0      6
+                             head's loads of ``stored[47]`` move to
+                             ``stored[1]``
+Pads in the scheduler        Loads of ``span_bytes`` and              73       4      101
+                             ``span_last``, and of the head's first-
+                             byte nets; data inputs of
+                             ``span_bytes``, ``span_last`` and
+                             ``chunk_first``; new flops ``phase``,
+                             ``span_row_end``, ``pad_only``
+Total                                                                 139      7      174
+===========================  =======================================  =======  =====  =====
+
+The scheduler's plan was 23 cells for the pad of the span in hand and its
+spill, 15 for the head span's pad, 9 for the pad piece, 8 for the phase,
+9 for the row-end state and the head's flags, and 9 inverters for moved
+loads in the other polarity. The modules built from the patched lane's
+netlist came out larger than the hand count (the span's pad took 42
+cells), and 23 inverters were needed where a load reads the other
+polarity. The stage's repair then leaves 180 cells added and 1 moved
+(section 12.6). The limit is met.
 
 12.5 Verification
 -----------------
 
 The reference model takes the option as ``Lane(aligned=True)`` and
-``Top(aligned=True)``; its default is the base revision. ``gen_cases.py
+``Top(aligned=True)``, and its default is the base revision. The model
+gives the data and offsets of each column, not its word boundaries, so
+the third form's cycle changes need no model change. ``gen_cases.py
 --aligned`` writes the revision's cases to ``build/aligned/cases``: every
-base case played with ``ALIGN_ROWS`` set before its first beat, the lane run
-reset with the bit set in mid-traffic and clear after the reset, the top's
+base case played with ``ALIGN_ROWS`` set before its first beat, the top's
 config_after_last changing the bit right behind a column's descriptors
 packet, its config setting and clearing it with reserved bits, and a lane
 run aligned with rows of every length from 0 to 40 in one to four spans,
 zero-length rows, pads past a window's end, spans at the buffer's end and
-outside it, back-to-back writes and columns with the bit clear. The
-revision's lane bench has the base's eleven runs and aligned; the top bench
-keeps its twelve runs on the revision's cases, and its workload run also
-fails when a lane moves fewer words than core cycles in the window. Both
-benches also run the base cases on the patched RTL. The base RTL fails the
-revision's cases. ``make ci-aligned`` runs the model tests and all four
+outside it, back-to-back writes and columns with the bit clear. For the
+hazards of the pad at issue it also holds the cases below.
+
+==========================================  =============================================
+Hazard                                      Case
+==========================================  =============================================
+Pad across a word boundary                  Lane aligned: 96 rows of a short span and a
+                                            span of two or three windows in one bank,
+                                            each followed by a row of 13 to 15 bytes
+Pad at a column's end                       Lane aligned: 18 columns, 12 of them ending
+                                            in a pad piece right before the column-end
+                                            marker; top config_after_last
+Row end inside a chunk that would join      Lane aligned: 80 row pairs, joined behind
+the next row's first bytes                  the pad, refused at 16 bytes, joined behind
+                                            a pad piece, refused by the next row's own
+                                            pad, and a lead-word join behind the pad;
+                                            top unaligned_rows
+Core reset in mid-pad, access in the        Lane reset: the lane is cut while a pad piece
+first cycle after it                        is held (twice) and on the cycle a spilled
+                                            window issues, and a beat is offered in the
+                                            first cycle after the reset; top core_reset
+                                            and noc_reset on spill rows
+Bit set right behind a column with the      Lane aligned: 30 changes at the first idle
+bit clear                                   cycle, each column starting with a short
+                                            span and the set ones ending in a pad piece
+==========================================  =============================================
+
+The lane testbench takes a reset placed by the prelude (``OP_RESET``),
+so that the reset case can cut the lane at a given cycle. The cut cycles
+were found with a probe of the scheduler's state on a scratch copy, and
+must be found again after a change to the lane's timing. A probe on a
+scratch copy counted each hazard in the runs: 137 pad pieces in the lane
+run aligned (54 before these cases), 19 of them right before a column's
+end, 294 joins behind a pad and 70 behind a pad piece, and in the lane
+run reset two cuts while a pad piece was held and one on a spill. A
+reset while a pad piece waits for a credit was not produced. A
+configuration write cannot come in the first cycle after a reset, since
+``idle`` is low then, so the earliest is the fourth.
+
+The revision's lane bench has the base's eleven runs and aligned, and
+the top bench keeps its twelve runs on the revision's cases. Its
+workload run also fails when a lane moves fewer words than core cycles
+in the window. Both benches also run the base cases on the patched RTL.
+The base RTL fails all twelve lane runs and ten of the twelve top runs on
+the revision's cases (workload and config_wait pass, since their rows are
+multiples of 4). ``make ci-aligned`` runs the model tests and all four
 bench targets, and passes.
 
 The revision has its own sign-off configuration,
 ``signoff/sce_lane_aligned.toml`` and ``signoff/sce_top_aligned.toml``
 (designs ``designs/*_aligned.json``), with the same locked limits. Its
-function groups lock, design, bench, coverage and mutants are run by ``make
-signoff-ci-lane-aligned`` and ``signoff-ci-top-aligned``. Their results on
-the patched RTL are given below (sign-off runs A7 and TA5 of the release
-build of c44f040, whose cases are those described below).
+function groups lock, design, bench, coverage and mutants are run by
+``make signoff-ci-lane-aligned`` and ``signoff-ci-top-aligned``. Their
+results on the third form's RTL and cases are given below.
 
 =====================  ========================  ========================
 Group                  Lane                      Top
 =====================  ========================  ========================
-Lines covered          100%                      99.7%
-Branches covered       100%                      99.1%
+Lines covered          100% (763 of 763)         99.7%
+Branches covered       100% (243 of 243)         99.2%
 Mutants caught         30 of 30                  29 of 30
 Control mutants        20 of 20                  19 of 20
 caught
 =====================  ========================  ========================
 
-All groups pass at both levels. TA4 left a third survivor in the top's
-draw: the row phase's bit 1, stuck at 0 where the second placed span is
-not kept, in lane 3. It shows only when the walk picks a kept span that
-does not end its row together with a span outside the buffer, which
-happens only as a beat enters the empty queue. The revision's lane run
-aligned and top run unaligned_rows now hold such a row (a kept span of 6
-or 7 bytes, a span outside the buffer and a kept span) first in a column
-on an idle lane; both pass on the patched RTL and fail with the
-mutation applied by hand to a scratch copy of it in every lane, and a run of the top's mutants group alone on them
-(``build/signoff/top_aligned_mutants``) caught it, leaving 29 of 30 and
-19 of 20 caught, as did the whole sign-off run TA5. The top's two remaining survivors are in base logic,
-survive on the base RTL as well, and no test that passes on the real RTL
-can catch either of them:
+All groups pass at both levels. A mutation of the scheduler's phase,
+left uncleared by the core reset and applied by hand to a scratch copy,
+passes every lane run and fails the top's core_reset and noc_reset runs.
+The lane cannot show it, because the reset clears ``ALIGN_ROWS`` and the
+column-end marker of the base-format column that the reset case then
+checks clears the phase too. A pad-only flag left uncleared by the reset
+is caught only by the new reset cases. A7's draw at the top had left a
+survivor in the span queue's row phase, which the third form no longer
+has. The cases that caught it (a kept span of 6 or 7 bytes, a span
+outside the buffer and a kept span, first in a column on an idle lane)
+stay in lane aligned and top unaligned_rows.
+
+The top's two survivors are in base logic, survive on the base RTL as
+well, and no test that passes on the real RTL can catch either of them:
 
 * ``u_lane3.u_arg_decoder.row_mask[2]`` stuck at 0 in ``row_mask ==
   4'd0`` differs only for a mask of 4'b0100. The parser gives a
@@ -885,10 +969,29 @@ mutant changes a used value, each mutant applied by hand to its one lane
 passed all twelve top runs, and a k-induction proof on copies of
 ``lane_ingress`` and ``lane_desc_queue``, with two facts of the rest of
 the lane taken as assumptions, showed the second term unchanged in every
-reachable state. These checks are not part of ``make``.
+reachable state. These checks are not part of ``make``. They were made on
+the first form's RTL and cases and were not made again on the third
+form's, whose changes reach neither the decoder's pair selection nor the
+ingress port register.
 
 12.6 ECO layout
 ---------------
+
+The edits are made in three rounds, each on the routed netlist as the
+rounds before it left it. The first sets the adders' low operand bits,
+adds ``align_rows`` and the row-end flops and moves the head's loads of
+the entries' bit 47 to bit 1. The second gives the offsets their low bits
+and the entries their row-end flag, and moves the loads of the span
+state's byte count and last flag, and of the head's first-byte nets, to
+the padded values. A moved load follows its net through inverters and
+buffers, and a cell whose output reaches only the span state's own
+registers, such as their hold path, keeps the base value. Synthesis had
+shared the two halves of the head's AND-OR for bit 0 with one adder cell,
+which takes the padded value on both pins. The third round gives the span
+state its pad-piece load and makes the scheduler's new registers, whose
+inputs read the control as the second round changed it. A self-check
+compares every register input of the edited netlist with the patched
+lane's on random patterns and finds none that differs.
 
 The lane's ECO (``make gds-lane-aligned``) runs on the base's routed
 database. It applies the edits of section 12.4, places each new cell by
@@ -898,15 +1001,18 @@ chain. Before any repair, each logic cell on the worst path to every
 endpoint under 25 ps of setup slack, old or new, takes the SLVT cell of
 the same footprint, in rounds until no such path is left. ASAP7's
 threshold flavours share outlines and pins, so the swap moves no cell and
-changes no wire; an old cell is let go of its hold for the swap alone.
+changes no wire. An old cell is let go of its hold for the swap alone.
 The stage then repairs only the new cells and the touched nets. Old cells
 on the paths that still come within 80 ps of a miss may take another cell
 of their own footprint, with no buffer added for the margin alone, and
 none of them moves. The stage reroutes and refills, and on the extracted
 wires runs the threshold swap once more. ``make equiv-lane-aligned``
-proves the ECO netlist equivalent to the patched RTL. Every claim of equal
-function in the edits is proved by z3 before a net is reused, after random
-patterns had let twelve wrong reuses through in an earlier form.
+proves the ECO netlist equivalent to the patched RTL. Its job has no
+hints, because the patched synthesis's stages, which describe another
+netlist, led the search to no relation between the registers and an
+undecided verdict. Every claim of equal function in the edits is proved
+by z3 before a net is reused, after random patterns had let twelve wrong
+reuses through in an earlier form.
 
 Without the swap ahead of the repair, the same edits took 47 cells of
 repair buffers (the swap first took 31, and with no buffers for the
@@ -921,8 +1027,6 @@ starts from the base top's routed netlist and keeps its ports, logic,
 netlist and clock tree.
 
 The lane's figures in sign-off and the trials are in runs/aligned_eco.rst.
-The lane adds or moves more than its limit of 250 cells, which stands in
-signoff/pending, so the revision is not signed off.
 
 13 Verification status
 ======================

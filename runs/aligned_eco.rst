@@ -23,7 +23,7 @@ are not touched.
 2 Trials
 ========
 
-Seven forms of the ECO were built, and a relaxed synthesis was tried on
+Eight forms of the ECO were built, and a relaxed synthesis was tried on
 the first two patches. The table gives the edits' cells and flops, the cells added
 after the stage's repair, the proof of the ECO netlist and the flow's
 worst setup slack at SS on the ECO layout.
@@ -44,6 +44,10 @@ A6     point form  as A5, on the patched lane with its  459 + 19       533     e
 A7     point form  edits at the points                  334 + 7        350     equivalent      +54.5 ps
        pad in      (eco_points.py), threshold swaps
        lead bits   ahead of the repair
+A8     pad at      as A7, in three rounds               174 + 7        180     equivalent      +34.6 ps
+       issue,
+       rounding
+       in adders
 =====  ==========  ===================================  =============  ======  ==============  ========
 
 A1 matched nets by their names in the base synthesis. The routed netlist's
@@ -168,6 +172,55 @@ cells that the repair gave another outline.
 .. code-block:: text
 
    eco_points: 334 new cells, 7 new flops, 281 pins moved, 55 register inputs rewired
+   Verdict: EQUIVALENT (exit 0)
+
+A8 is the third form (specification, sections 12.2 and 12.4). The pad is
+made in the scheduler at issue, from a phase of the column's bytes and a
+row-end flag that the span queue carries in the entries' lead-byte bit 0,
+so the entry fields, the window counts and the read limits keep the base's
+logic. The offsets path rounds by setting the low operand bits of the pair
+adder and of both prefix-sum adders. Its points were counted by hand on
+the routed lane before it was built, beside two other placements and A7
+(specification, section 12.4). The table compares the plan with the edits
+built.
+
+===========================  =======  =====  =====
+Part                         Planned  Flops  Built
+===========================  =======  =====  =====
+``ALIGN_ROWS``               4        1      5
+Rounding in the offsets      13       0      19
+path
+Row ends of the two picks    43       2      43
+Row-end flag in the entries  6        0      6
+Pads in the scheduler        73       4      101
+Total                        139      7      174
+===========================  =======  =====  =====
+
+The first build of the points left many of the scheduler's register
+inputs different from the patched lane's on one or two random patterns
+in 262,144, all with a head span that takes a pad. Synthesis had shared
+the two halves of the head's AND-OR for first-byte bit 0 with an adder
+cell, which still read the unpadded count. That cell now takes the padded
+value on both pins, and the self-check finds no register input that
+differs. The scheduler's new registers first took their data inputs in
+the round that moves the join logic's loads, where the builder may not
+reuse the changed control nets, and copied 165 cells of it. They now
+take them in a third round (``later`` in ``flow/common/eco_points.py``),
+which reuses the routed control and builds 26 cells.
+
+Before the repair, the stage gave 503 cells on paths under 25 ps their
+SLVT twin. The repair left 180 cells added and 1 old cell moved, 181 in
+all against A7's 356. The equivalence checker's first run on the ECO
+netlist ended undecided ("no relation between the registers was found"),
+with the patched synthesis's stages as hints. Without hints it proved the
+netlist equivalent to the patched RTL in 21 s. The patched synthesis
+itself is proved equivalent to the RTL with the hints, and a z3 proof of
+every register input and macro pin of the ECO netlist against the patched
+synthesis, made outside ``make``, found none that differs.
+
+.. code-block:: text
+
+   eco_points: 174 new cells, 7 new flops, 6 pins moved, 101 register inputs rewired
    Verdict: EQUIVALENT (exit 0)
 
 3 Sign-off
