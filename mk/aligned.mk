@@ -129,7 +129,10 @@ $(ALIGNED_SYNTH)/sce_lane.v: $(ALIGNED_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT)
 	    > $(ALIGNED_SYNTH).new/synth.log 2>&1 || { tail -20 $(ALIGNED_SYNTH).new/synth.log; exit 1; }
 	rm -rf $(ALIGNED_SYNTH) && mv $(ALIGNED_SYNTH).new $(ALIGNED_SYNTH)
 
-synth-lane-aligned: $(ALIGNED_SYNTH)/sce_lane.v $(LANE_NETLIST)
+# The base netlist is made in the recipe, because this file is read
+# before the Makefile sets its name.
+synth-lane-aligned: $(ALIGNED_SYNTH)/sce_lane.v
+	@$(MAKE) --no-print-directory $(LANE_NETLIST)
 	@echo "base:";    grep -E '^(cells|registers|area|worst slack)' $(LANE_SYNTH)/results.txt
 	@echo "aligned:"; grep -E '^(cells|registers|area|worst slack)' $(ALIGNED_SYNTH)/results.txt
 	$(PYTHON) eco/compare_netlists.py $(LANE_NETLIST) $(ALIGNED_SYNTH)/sce_lane.v | tee $(ALIGNED_SYNTH)/compare.txt

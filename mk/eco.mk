@@ -42,6 +42,10 @@ $(ECO_LANE_EDITS): $(ECO_LANE_NETLIST) $(BUILD)/sce_lane/final/sce_lane.v $(ECO_
 
 eco-edits-lane: $(ECO_LANE_EDITS)
 
+# The routed base lane, where a build folder has none yet
+$(BUILD)/sce_lane/final/sce_lane.v:
+	$(MAKE) --no-print-directory gds-lane
+
 $(ECO_LANE_NETLIST):
 	$(MAKE) --no-print-directory synth-lane-aligned
 
