@@ -18,12 +18,11 @@ set dbu [$block getDbUnitsPerMicron]
 # New cells and flops in red, cells that took the SLVT twin in yellow,
 # and the units that the change is about in the GUI's other colours
 # (dark green for the configuration, cyan for the decoder and prefix sum,
-# dark magenta for the span queue and scheduler, blue for the packer).
+# dark magenta for the span queue and scheduler).
 set unit_groups {
     5 {u_config}
     2 {u_arg_decoder u_prefix_sum}
     6 {u_span_queue u_bank_scheduler}
-    7 {u_packer}
 }
 set before {}
 set handle [open $::env(START_DEF)]
