@@ -50,9 +50,10 @@ named as in the testbenches, and runs/ holds the records of the flow runs.
        with the new setting. With the aligned-row bit, offsets and data then
        disagree.
      - The lane reports ``idle``, and the top writes configuration only to an
-       idle lane (tightened by S1). In the aligned-row revision the pad
-       rides with the row's last kept span through the span queue to the
-       bank scheduler (specification, section 12.2).
+       idle lane (tightened by S1). In the aligned-row revision the row-end
+       flag rides with the row's last kept span through the span queue,
+       and the bank scheduler makes the pad at issue (specification,
+       section 12.2).
      - Top run config_after_last, which writes configuration right after a
        column's last descriptor; on the aligned revision's patched RTL it
        changes ``ALIGN_ROWS`` there. The lane testbench fails on a write

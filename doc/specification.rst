@@ -1032,53 +1032,54 @@ The lane's figures in sign-off and the trials are in runs/aligned_eco.rst.
 ======================
 
 The figures below were measured by the runs named. They come from the
-release build of release 1.1, one ``make signoff`` of c44f040 from a
-fresh clone (base: lane run 14 and top run T15, which gave release 1.0's
-figures; aligned: A7's layout made again and top run TA5, which gave the
-development build's figures; runs/README.rst) and the project's scripts
-on them, or from release 1.0's build where the target is outside ``make
-signoff`` (the scan enable tree, the loop trace) on the same RTL. The SRAM
+release build of release 1.2, one ``make signoff`` of c7186c8 from a
+fresh clone (base: lane run 15 and top run T16, which gave release 1.0's
+figures; aligned: lane run A8 and top run TA6; runs/README.rst) and the
+project's scripts on them, or from release 1.0's build where the target
+is outside ``make signoff`` (the scan enable tree, the loop trace) on the
+same RTL. The SRAM
 has a typical timing view only, so every slack through it rests on that
 view with its 10% derate and is an estimate.
 
 =======================================  ==========================================  =======================
 Figure                                   Run                                         Result
 =======================================  ==========================================  =======================
-Cells of each level and of the engine    ``make placed-cells``, lane run 14, T15     243,223 placed
+Cells of each level and of the engine    ``make placed-cells``, lane run 15, T16     243,223 placed
 Words per 1,000 cycles                   Lane and top testbench runs workload        1,000 and 1,000
 First-byte latency                       Lane testbench runs workload, short_rows    7, and 14 at worst
 Region densities of the lane             First lane placement, runs/                 65.0%, 65.1%, 65.0%
-Flat insertion delay and skew            ``make clock-tree-check``, top run T15      514.8 ps, 53.1 ps
-Flat setup and hold, func mode           ``make flat-timing``, top run T15           +76.6 ps, +2.8 ps
-Static IR drop                           Sign-off, lane run 14 and top run T15       0.56%, 1.35%
-Scan shift through every chain           ``make own-signoff``, top run T15           42 of 42 chains
+Flat insertion delay and skew            ``make clock-tree-check``, top run T16      514.8 ps, 53.1 ps
+Flat setup and hold, func mode           ``make flat-timing``, top run T16           +76.6 ps, +2.8 ps
+Static IR drop                           Sign-off, lane run 15 and top run T16       0.56%, 1.35%
+Scan shift through every chain           ``make own-signoff``, top run T16           42 of 42 chains
 Scan enable tree, latest arrival, SS     ``make scan-enable-tree-top``, ``-lane``    1.57 ns, 2.11 ns
 Loop trace                               ``make loop-trace``                         identical
-Loop setup at SS                         ``make loop-timing``, lane runs 14, A7      +109.0 ps, +108.7 ps
+Loop setup at SS                         ``make loop-timing``, lane runs 15, A8      +109.0 ps, +270.2 ps
 Aligned rev., words per 1,000 cycles     Lane and top runs workload, patched RTL,    1,000 and 1,000
                                          ``ALIGN_ROWS`` set and clear                (both values)
 Aligned rev., first-byte latency         Lane runs workload, short_rows, patched     7, and 14 at worst
                                          RTL, ``ALIGN_ROWS`` set and clear           (both values)
 Aligned rev., base cases on patched RTL  ``make bench-lane-aligned-base``,           base cycles, all runs
                                          ``bench-top-aligned-base``                  pass
-Aligned rev., function groups            Sign-off runs A7 and TA5, lock to mutants   pass at both levels
-Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +412, 7 registers
-Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned`` (A7),           equivalent, equivalent
-                                         ``equiv-top-aligned`` (TA5)
-Aligned rev., lane setup and hold        Sign-off run A7                             +71.4 ps SS, +12.0 ps FF
-Aligned rev., ECO cells added or moved   Sign-off run A7, goals; top:                356 (limit 250); 0
+Aligned rev., function groups            Sign-off runs A8 and TA6, design to         pass at both levels
+                                         mutants
+Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +293, 7 registers
+Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned`` (A8),           equivalent, equivalent
+                                         ``equiv-top-aligned`` (TA6)
+Aligned rev., lane setup and hold        Sign-off run A8                             +24.8 ps SS, +11.9 ps FF
+Aligned rev., ECO cells added or moved   Sign-off run A8, goals; top:                181 (limit 250); 0
                                          ``layout-unchanged``
-Aligned rev., flat setup and hold        ``make flat-timing``, TA5                   +71.2 ps, +2.8 ps
+Aligned rev., flat setup and hold        ``make flat-timing``, TA6                   +24.5 ps, +2.7 ps
 Aligned rev., own scripts                ``make own-signoff-aligned``                10 of 10
 =======================================  ==========================================  =======================
 
-Sign-off runs for ``sce_lane`` and ``sce_top``: both pass on the release
-build (lane run 14 and top run T15), so ``signoff/pending`` holds no row
-for the base revision. The flat figures above read sign-off's own
-extraction, which puts the lanes' clock pins about 21 ps later than the
-flow's. The aligned-row revision is built and proved, and its sign-off
-runs are ``SIGNOFF OPEN``: the lane misses its cell limit, and the top is
-open behind it (section 12.6). The review of the plan, and the test or
+Sign-off runs for ``sce_lane`` and ``sce_top``: all four, both levels of
+both revisions, pass on the release build (lane runs 15 and A8, top runs
+T16 and TA6), so ``signoff/pending`` holds no row. Sign-off's lock check
+is not applicable in a fresh clone, which has no lock folder beside it,
+and passed in the development build's run of A8. The flat figures above read
+sign-off's own extraction, which puts the lanes' clock pins about 21 ps
+later than the flow's. The review of the plan, and the test or
 run that covers each of its findings, is kept in the String Construction
 Engine Design Review.
 

@@ -59,7 +59,16 @@ Run  Date        Commit      Stage reached          WNS ps   TNS   Hold ps  Over
 12   2026-12-22  992264a     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 13   2026-12-22  a63ff2d     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 14   2026-12-23  c44f040     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
+15   2026-12-23  c7186c8     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
+
+Run 15 is the lane of the release build of release 1.2, one uninterrupted
+``make signoff`` from a fresh clone of c7186c8 on an empty build folder
+(1 h 40 min, exit 0). Its final DEF, GDS, netlist and SPEF
+are byte for byte those of a build of release 1.1's commit (c3340e5,
+``make gds-lane views-lane gds-top`` in a fresh clone on an empty build
+folder), and its sign-off passed with the same figures: the base rows of
+``runs/signoff.csv`` came out unchanged.
 
 Run 14 is the lane of the release build of release 1.1, one uninterrupted
 ``make signoff`` from a fresh clone of c44f040 on an empty build folder
@@ -120,11 +129,10 @@ Record                          Runs           Subject
 ---------
 
 ``signoff.csv`` holds the figures that sign-off recorded on the base's
-runs 14 and T15 and the aligned revision's runs (A7's layout made again,
-and TA5) of the release build of c44f040. They equal those of runs 13
-and T14 (a63ff2d), of runs 12 and T13 of release 1.0 and of the
-development build's runs A7 and TA4 (runs/aligned_eco.rst). Later runs
-are held to them within 2%. ``sce_lane_signoff.txt``,
+runs 15 and T16 and the aligned revision's runs A8 and TA6 of the release
+build of c7186c8. The base's equal those of runs 14 and T15 (c44f040),
+13 and T14 (a63ff2d) and 12 and T13 of release 1.0. Later runs are held
+to them within 2%. ``sce_lane_signoff.txt``,
 ``sce_top_signoff.txt``, ``sce_lane_aligned_signoff.txt`` and
 ``sce_top_aligned_signoff.txt`` hold the verdict, check lines and main
 items of those runs (``make signoff-excerpts``), and ``own_signoff.txt``
@@ -167,6 +175,7 @@ T12  2026-12-21  339dc7a     Release, sign-off ok   +59.3    0     +16.6    4   
 T13  2026-12-22  992264a     make signoff, passed   +59.3    0     +16.6    4         0    7,426
 T14  2026-12-22  a63ff2d     make signoff, passed   +59.3    0     +16.6    4         0    7,426
 T15  2026-12-23  c44f040     make signoff, passed   +59.3    0     +16.6    4         0    7,426
+T16  2026-12-23  c7186c8     make signoff, passed   +59.3    0     +16.6    4         0    7,426
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
 T1 is the previous flow with a 60 um spine. The WNS of T2 to T4 is that
@@ -197,6 +206,13 @@ are T12's byte for byte, and its sign-off passed with T12's figures
 (setup +79.7 ps at SS, hold +3.0 ps at FF, shift setup +5,232 ps). It ran
 beside the aligned lane's ECO and sign-off, and the aligned top's run
 came after it, so the machine held one top sign-off run at a time.
+
+T16 is the top of the release build of release 1.2 (c7186c8), with run
+15. Its final DEF, GDS, netlist and SPEF are those of the build of
+c3340e5 byte for byte, and its sign-off passed with T15's recorded
+figures. Its mutants group set one mutant aside (``row_mask[2]`` stuck at
+0 in lane 3's decoder, which survives in the aligned top's run TA6) and
+caught 30 of the 30 it counted, where T15 counted 29 of 30 caught.
 
 T15 is the top of the release build of c44f040, with run 14. Its final
 DEF, GDS, netlist and SPEF are T14's byte for byte, and its sign-off
@@ -231,8 +247,8 @@ Record                          Runs           Subject
 ``top_boundary_hold.rst``       T10            Hold into the lanes: sign-off against flat timing
 ``scan_enable_timing.rst``      T10, T11       scan_en timed in shift mode, its port and hold
 ``offset_loop.rst``             9              Offset loop trace, timing and placement
-``aligned_eco.rst``             A1 to A7,      Aligned-row ECO on the lane, its trials and sign-off
-                                TA1 to TA5
+``aligned_eco.rst``             A1 to A8,      Aligned-row ECO on the lane, its trials and sign-off
+                                TA1 to TA6
 ==============================  =============  ====================================================
 
 3 Aligned-row revision
@@ -240,23 +256,22 @@ Record                          Runs           Subject
 
 The revision is made by ``make gds-lane-aligned`` on the routed lane of
 run 10 (run 11's DEF) and by ``make gds-top-aligned`` on the top of T11.
-The lane's trials A1 to A7 are in ``aligned_eco.rst``. A7, the current
-stage, makes the edits at the change's points (334 cells and 7 flops),
-adds 350 cells and moves 6, and is proved equivalent to the patched RTL.
-Its sign-off run on a development build is ``SIGNOFF OPEN`` with 28
-checks passed and only the 250-cell limit open (356). The top's part
-adds no cell, so its DEF is the base's. Its sign-off run TA4, on A7's
-views, is ``SIGNOFF OPEN`` with 29 checks passed: the level check leaves
-it open behind the lane, and the frozen check, started from the base
-top's routed netlist, and the cell goal pass. TA3, the release build's
-run on A6's views, gave the same verdict. The release build of c44f040
-made A7's lane layout and TA4's top again byte for byte, and their
-sign-off runs (the top's is TA5) gave the same figures and verdicts, with
-27 and 28 checks passed: sign-off's lock check is not applicable in a
-fresh clone, which has no lock folder beside it. TA5's mutants group
-caught 29 of 30, on the cases that catch the pad logic's survivor of
-TA4. ``sce_lane_aligned.png``
-(``make lane-picture-aligned``) shows the aligned lane with the ECO's new
-cells in red, the old cells that took the SLVT twin in yellow, and
-``lane_config`` in dark green, the decoder and prefix sum in cyan, the
-span queue and scheduler in dark magenta and the packer in blue.
+The lane's trials A1 to A8 are in ``aligned_eco.rst``. A8, the current
+stage, is the third form of the change: the pad made at issue in the bank
+scheduler and the rounding at the offsets path's adders. Its edits at
+the change's points come to 174 cells and 7 flops, and the stage adds
+180 cells and moves 1 (181 against the limit of 250, where A7 gave 356).
+In the release build of c7186c8 its sign-off run is ``SIGNOFF PASS`` with
+28 checks passed (setup +24.8 ps at SS, hold +11.9 ps at FF), and the
+development build's run of the same commit, on the same DEF byte for
+byte, passed 29 with the lock check. The top's part adds no cell, so its
+DEF is the base's. Its sign-off run TA6, on A8's views in the same
+release build, is ``SIGNOFF PASS`` with 29 checks passed: the level check
+reads the lane's pass, and the frozen check, started from the base top's
+routed netlist, and the cell goal pass with 0 changes and 0 cells added.
+TA5, the release build of release 1.1, was open behind A7's lane.
+``sce_lane_aligned.png`` (``make lane-picture-aligned``) shows the
+aligned lane of A8 with the ECO's new cells in red, the old cells that
+took the SLVT twin in yellow, and ``lane_config`` in dark green, the
+decoder and prefix sum in cyan and the span queue and scheduler in dark
+magenta.

@@ -290,6 +290,47 @@ goal. Sign-off counts 7 of the 111 resized cells as moved.
    SIGNOFF FAIL sce_lane-aligned (not signed off): 28 passed; failed: record;
    open: goals
 
+A8's sign-off run in the release build of release 1.2 (``make signoff``
+of c7186c8 from a fresh clone on an empty build folder) is ``SIGNOFF
+PASS`` with 28 checks passed. The development build's run of the same
+commit, whose ECO DEF is the release build's byte for byte, passed 29,
+its lock check included. The table compares it with A7's run in the
+release build of release 1.1 (c44f040), whose lock check was not
+applicable either.
+
+=====================================  ===============  ===============
+Figure                                 A7, release 1.1  A8, release 1.2
+=====================================  ===============  ===============
+Verdict                                OPEN on goals    PASS
+Checks passed                          27               28
+Cells added / moved / resized          350 / 6 / 309    180 / 1 / 439
+ECO cells (goal, at most 250)          356              181
+Setup slack, func, SS                  +71.4 ps         +24.8 ps
+Endpoints that miss setup              0                0
+Hold slack, func, FF                   +12.0 ps         +11.9 ps
+Shift setup slack, SS                  +1,293 ps        +1,293 ps
+Equivalence (equiv, rtl)               pass             pass
+Frozen clock tree, pins, outline       pass             pass
+Mutants, all and control               pass             30 of 30, 20 of 20
+Static IR drop                         0.56%            0.56%
+DRC, LVS, routing, parasitics          pass             pass
+=====================================  ===============  ===============
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS sce_lane-aligned: 28 passed; not applicable: lock, antenna,
+   rebuilt, levels, faults, record
+
+A8's worst setup path starts at the scheduler's ``span_last`` register,
+runs through 12 cells of the span pad that the second round built
+(``eco2_*``) and ends in the base's credit logic at ``credit_two``
+(+24.8 ps at SS). A7 left the scheduler's logic alone, and its worst path
+was the base's. Of the 439 cells that sign-off counts as resized, 429 are
+old cells that hold their SLVT twin at the end (``make
+lane-picture-aligned`` counts them).
+
 A5's worst setup path is A4's, from ``u_desc_queue.head_select[8]`` to
 ``u_arg_decoder.length_row_a[16]``, now +40.2 ps: its last two ECO cells
 (``eco_159``, ``eco_160``) are SLVT, and the new incrementer's cells ahead
@@ -381,21 +422,45 @@ that shows TA4's survivor in the pad logic.
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF OPEN sce_top-aligned (not signed off): 28 passed; open: levels
 
-6 Open
-======
+TA6 is the aligned top's run in the release build of release 1.2 (``make
+signoff`` of c7186c8 from a fresh clone on an empty build folder), on
+A8's lane views. The top's part again adds no cell: its DEF and netlist
+are the base top's byte for byte (``make own-signoff-aligned``,
+layout-unchanged), and the flow reads +55.2 ps setup and +16.6 ps hold on
+its extraction. TA6 is ``SIGNOFF PASS`` with 29 checks passed, the level
+check on the lane's pass included. Setup is +79.6 ps at SS, on the top's
+own path into the egress FIFO, and hold +3.0 ps at FF. The lane's view
+leaves the least margin in its minimum period, +9.7 ps at SS (A7's views
+gave +60.8 ps). Flat timing of the top with A8's netlists and sign-off's
+extraction (``make flat-timing`` within ``make own-signoff-aligned``)
+reads +24.5 ps setup at SS, the lane's own worst path, and +2.7 ps hold
+at FF. The mutants group caught 29 of 30 and the control group 19 of 20;
+the survivors are the two in base logic of specification section 12.5.
 
-The revision misses its 250-cell limit (356 added or moved in A7) and the
-row stands in signoff/pending with that figure. Of the 334 cells that the
-edits add before repair, the two rounding incrementers take 66 and the
-padded entry fields 113; both follow from where the change has to reach,
-since the rounded length feeds the offsets and the pad must be counted in
-the entry fields that the scheduler joins on. The parts built from the
-patched lane's netlist (row ends, pads, read limits, the pad into the
-entries and the new flops' inputs, 149 cells by the count by part) and
-the matching of their inputs carry about 35 inverters where the routed
-lane holds an operand in the other polarity, and the entries' write multiplexers for
-the pad take the patched lane's form. Built wholly by hand the plan
-comes to 276 cells and 7 flops (specification, section 12.4), so a count
-within 250 needs a cheaper function, such as the pad inserted at the
-packer from its output position or the rounding carried into the prefix
-sum's adders, which change base units that this revision leaves alone.
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS sce_top-aligned: 29 passed; not applicable: lock, antenna,
+   rebuilt, faults, record
+
+6 Result
+========
+
+A8 meets the 250-cell limit with 181 cells added or moved, and both
+aligned levels pass sign-off in the release build of c7186c8, so
+signoff/pending holds no row for the revision. The change costs less
+than in A7 because it sits where the routed lane already forms the
+values it needs. The rounding needs no incrementer, since the adders'
+low operand bits take it (19 cells against 66), and the pad is counted
+once, in the scheduler's span state at issue, from a 2-bit phase and a
+row-end flag, so that the entry fields, window counts and read limits
+keep the base's logic (113 cells of padded entry fields in A7, none in
+A8). The price is setup margin in the scheduler: the span pad lies ahead
+of the base's join and credit logic, and the lane's worst path fell from
++71.4 ps to +24.8 ps at SS. The built count exceeds the plan by 35 cells
+(174 against 139), 28 of them in the scheduler's pads: the modules built
+from the patched lane's netlist came out larger than the hand count (the
+span's pad took 42 cells against 23), and 23 inverters were needed where a
+load reads the other polarity, against 9 planned.

@@ -1,22 +1,22 @@
 name,figure,value
-sce_lane-aligned,bench_cycles,8718
+sce_lane-aligned,bench_cycles,8708
 sce_lane-aligned,bench_data_words_per_kcycle,908.9
 sce_lane-aligned,bench_first_byte_cycles,7
 sce_lane-aligned,bench_offsets_words_per_kcycle,91.1
 sce_lane-aligned,bench_words_per_kcycle,1000
-sce_lane-aligned,cell_area_um2,4474.54
+sce_lane-aligned,cell_area_um2,4452.76
 sce_lane-aligned,core_area_um2,13093.3
 sce_lane-aligned,die_area_um2,13216.8
-sce_lane-aligned,eco_cells,356
+sce_lane-aligned,eco_cells,181
 sce_lane-aligned,excepted_endpoints,0
 sce_lane-aligned,exceptions,3
-sce_lane-aligned,hold_slack_ns,0.012037
+sce_lane-aligned,hold_slack_ns,0.011938
 sce_lane-aligned,period_ns,1.176
-sce_lane-aligned,power_mw,40.6047
-sce_lane-aligned,setup_slack_ns,0.071416
-sce_lane-aligned,synth_cells,19635
+sce_lane-aligned,power_mw,40.6247
+sce_lane-aligned,setup_slack_ns,0.024814
+sce_lane-aligned,synth_cells,19516
 sce_lane-aligned,timed_endpoints,36773
-sce_lane-aligned,wire_length_um,251392
+sce_lane-aligned,wire_length_um,250722
 sce_lane-base,bench_cycles,6857
 sce_lane-base,bench_data_words_per_kcycle,911.6
 sce_lane-base,bench_first_byte_cycles,7
@@ -45,11 +45,11 @@ sce_top-aligned,core_area_um2,180587
 sce_top-aligned,die_area_um2,181533
 sce_top-aligned,excepted_endpoints,36548
 sce_top-aligned,exceptions,41
-sce_top-aligned,hold_slack_ns,0.003027
+sce_top-aligned,hold_slack_ns,0.002979
 sce_top-aligned,max_delays_ns,12.176
 sce_top-aligned,period_ns,1.176
-sce_top-aligned,power_mw,345.119
-sce_top-aligned,setup_slack_ns,0.079508
+sce_top-aligned,power_mw,345.279
+sce_top-aligned,setup_slack_ns,0.079574
 sce_top-aligned,synth_cells,23425
 sce_top-aligned,timed_endpoints,80746
 sce_top-aligned,wire_length_um,1.39545e+06
