@@ -758,6 +758,28 @@ TOP_CASES = {
 # Top testbench cases
 # ---------------------------------------------------------------------
 
+def random_row(case, limit):
+    spans = []
+    for _ in range(case.random.randint(1, 2)):
+        length = case.random.randint(8, 40)
+        spans.append((case.random.randrange(0, limit - length + 1), length))
+    return spans
+
+
+def reset_columns(case, row):
+    # Four rounds of 28-row columns on every lane, COLUMN_BASE written
+    # after the first; row(index, limit) gives each row's spans
+    for lane in range(LANES):
+        case.fill(lane, 0, 8)
+    limit = 8 * case.row_bytes
+    for round_number in range(4):
+        if round_number == 1:
+            for lane in range(LANES):
+                case.config(lane, REGISTER_COLUMN_BASE, 0x100 * (lane + 1))
+        for lane in range(LANES):
+            case.column(lane, [row(index, limit) for index in range(28)])
+
+
 def top_cases():
     """Cases that only the top testbench runs use, keyed by folder suffix."""
 
@@ -798,22 +820,7 @@ def top_cases():
 
     def reset_traffic(case):
         # columns of 28 rows, COLUMN_BASE written after the first round
-        for lane in range(LANES):
-            case.fill(lane, 0, 8)
-        limit = 8 * case.row_bytes
-        for round_number in range(4):
-            if round_number == 1:
-                for lane in range(LANES):
-                    case.config(lane, REGISTER_COLUMN_BASE, 0x100 * (lane + 1))
-            for lane in range(LANES):
-                rows = []
-                for _ in range(28):
-                    spans = []
-                    for _ in range(case.random.randint(1, 2)):
-                        length = case.random.randint(8, 40)
-                        spans.append((case.random.randrange(0, limit - length + 1), length))
-                    rows.append(spans)
-                case.column(lane, rows)
+        reset_columns(case, lambda index, limit: random_row(case, limit))
 
     def unaligned_rows(case):
         # Spans of a row start within 8 bytes of one bank word, 0 to 3 bank rows
@@ -1325,25 +1332,9 @@ def top_aligned_reset_traffic(case):
     # The base case's columns of 28 rows, every other row one whose last
     # window spills, so that the core and NoC resets are likely to find
     # lanes that hold a pad piece
-    for lane in range(LANES):
-        case.fill(lane, 0, 8)
-    limit = 8 * case.row_bytes
-    for round_number in range(4):
-        if round_number == 1:
-            for lane in range(LANES):
-                case.config(lane, REGISTER_COLUMN_BASE, 0x100 * (lane + 1))
-        for lane in range(LANES):
-            rows = []
-            for index in range(28):
-                if index % 2:
-                    rows.append(spill_row(case, limit))
-                    continue
-                spans = []
-                for _ in range(case.random.randint(1, 2)):
-                    length = case.random.randint(8, 40)
-                    spans.append((case.random.randrange(0, limit - length + 1), length))
-                rows.append(spans)
-            case.column(lane, rows)
+    def row(index, limit):
+        return spill_row(case, limit) if index % 2 else random_row(case, limit)
+    reset_columns(case, row)
 
 
 ALIGNED_TOP_CASES = {name: aligned_top_case(build) for name, build in TOP_CASES.items()}
