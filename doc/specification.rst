@@ -1116,4 +1116,12 @@ No.  Change                                          Reason
                                                      With one queued beat the slowest lane of the
                                                      top workload gave 378 words per 1,000 cycles,
                                                      with four 982 and with eight 1,000.
+8    The aligned revision makes each row's pad in    A7's pad in the span queue's entry fields came
+     the bank scheduler at issue, as bytes of the    to 356 cells added or moved against the limit
+     chunk that ends the row, from a phase of the    of 250. Counted on the routed lane, a pad sent
+     column's bytes and a row-end flag that the      with the chunk to the crossbar plans at 169
+     span queue carries, and rounds the row          cells with 11 flops and the scheduler's pad at
+     lengths in the offsets path's adders. No pad    162 with 7. The latter was built, and adds or
+     count travels to the packer (sections 12.2,     moves 181 (section 12.4).
+     12.4).
 ===  ==============================================  ================================================
