@@ -464,3 +464,11 @@ of the base's join and credit logic, and the lane's worst path fell from
 from the patched lane's netlist came out larger than the hand count (the
 span's pad took 42 cells against 23), and 23 inverters were needed where a
 load reads the other polarity, against 9 planned.
+
+The aligned lane's targets were also run alone from an empty build
+folder: ``make signoff-lane-aligned`` in a fresh clone of 6accc08 on
+2026-12-23 synthesized and routed the base lane, applied the ECO and
+ended ``SIGNOFF PASS sce_lane-aligned: 29 passed`` (lock not applicable),
+with every figure equal to the aligned lane's rows in runs/signoff.csv
+(setup +24.8 ps, hold +11.9 ps, 181 ECO cells). Its record check, which
+the release build ran as the recorder, passed against those rows.
