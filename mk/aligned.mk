@@ -11,6 +11,9 @@ ALIGNED_RTL        := $(ALIGNED_DIR)/rtl
 ALIGNED_TB         := $(ALIGNED_DIR)/tb
 ALIGNED_CASES      := $(ALIGNED_DIR)/cases
 ALIGNED_SYNTH      := $(ALIGNED_DIR)/synth
+# The lane's flow constraints, named here because this file is read
+# before the Makefile sets LANE_SDC to the same file
+ALIGNED_SDC        := $(ROOT)/constraints/sce_lane_flow.sdc
 ALIGNED_RTL_PATCH  := eco/aligned_rtl.patch
 ALIGNED_TB_PATCH   := eco/aligned_tb.patch
 ALIGNED_LANE_FILES := $(ALIGNED_RTL)/lane_files.f
@@ -123,9 +126,9 @@ bench-top-aligned-base: $(ALIGNED_TOP_BENCH)/obj/Vsce_top_tb
 # The base lane's synthesis command (tools.mk, synth.tcl), with the same
 # constraints and macro library. The comparison with the base netlist
 # counts cells and registers and lists the registers that are new.
-$(ALIGNED_SYNTH)/sce_lane.v: $(ALIGNED_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT)
+$(ALIGNED_SYNTH)/sce_lane.v: $(ALIGNED_SOURCES) $(ALIGNED_SDC) $(SYNTH_SCRIPT)
 	rm -rf $(ALIGNED_SYNTH).new && mkdir -p $(ALIGNED_SYNTH).new
-	SYNTH_KEEP_MODULES='lane_align_*' $(call synth_command,sce_lane,$(ALIGNED_LANE_FILES),$(LANE_SDC),$(ALIGNED_SYNTH).new,$(LANE_MACRO_LIBS)) \
+	SYNTH_KEEP_MODULES='lane_align_*' $(call synth_command,sce_lane,$(ALIGNED_LANE_FILES),$(ALIGNED_SDC),$(ALIGNED_SYNTH).new,$(LANE_MACRO_LIBS)) \
 	    > $(ALIGNED_SYNTH).new/synth.log 2>&1 || { tail -20 $(ALIGNED_SYNTH).new/synth.log; exit 1; }
 	rm -rf $(ALIGNED_SYNTH) && mv $(ALIGNED_SYNTH).new $(ALIGNED_SYNTH)
 
