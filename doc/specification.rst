@@ -914,8 +914,10 @@ workload run also fails when a lane moves fewer words than core cycles
 in the window. Both benches also run the base cases on the patched RTL.
 The base RTL fails all twelve lane runs and ten of the twelve top runs on
 the revision's cases (workload and config_wait pass, since their rows are
-multiples of 4). ``make ci-aligned`` runs the model tests and all four
-bench targets, and passes.
+multiples of 4). ``make ci-aligned`` runs the model tests, all four
+bench targets and ``make loop-trace-aligned``, which compares the
+patched lane's offsets with the reference form of the prefix sum (its
+direct sum of the rounded lengths).
 
 The revision has its own sign-off configuration,
 ``signoff/sce_lane_aligned.toml`` and ``signoff/sce_top_aligned.toml``

@@ -677,6 +677,50 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
      end
    end
  
+diff -ruN a/reference/lane_prefix_sum.sv b/reference/lane_prefix_sum.sv
+--- a/reference/lane_prefix_sum.sv	2026-12-23 09:34:21.899947783 +0000
++++ b/reference/lane_prefix_sum.sv	2026-12-23 09:34:25.431417709 +0000
+@@ -7,6 +7,9 @@
+ 
+   input  logic [31:0] column_base,
+ 
++  // ALIGN_ROWS
++  input  logic        align_rows,
++
+   // Row pair
+   // verilator lint_off UNUSEDSIGNAL
+   input  logic        pair_valid,
+@@ -36,6 +39,14 @@
+   logic [31:0] running;
+   logic        fresh;
+ 
++  // Row lengths as the offsets count them: while ALIGN_ROWS is 1 each
++  // row takes its length rounded up to a multiple of 4 bytes
++  logic [31:0] length_a;
++  logic [31:0] length_b;
++
++  assign length_a = align_rows ? (32'(pair_length_a) + 32'd3) & ~32'd3 : 32'(pair_length_a);
++  assign length_b = align_rows ? (32'(pair_length_b) + 32'd3) & ~32'd3 : 32'(pair_length_b);
++
+   // Hold enable
+   assign advance = egress_state == 2'b00;
+ 
+@@ -58,12 +69,12 @@
+       offsets_column_end <= pair_column_end;
+       offsets_error      <= pair_error;
+       if (pair_valid) begin
+-        offsets_a <= running + 32'(pair_length_a);
+-        offsets_b <= running + 32'(pair_length_a) + 32'(pair_length_b);
++        offsets_a <= running + length_a;
++        offsets_b <= running + length_a + length_b;
+         if (pair_column_end) begin
+           running <= column_base;
+         end else begin
+-          running <= running + 32'(pair_length_a) + 32'(pair_length_b);
++          running <= running + length_a + length_b;
+         end
+       end else if (fresh) begin
+         running <= column_base;
 diff -ruN a/sce_lane.sv b/sce_lane.sv
 --- a/sce_lane.sv	2026-12-23 04:33:45.451061038 +0000
 +++ b/sce_lane.sv	2026-12-23 04:35:21.638683857 +0000

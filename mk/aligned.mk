@@ -150,14 +150,15 @@ signoff-ci-top-aligned: aligned-sources
 	signoff run signoff/sce_top_aligned.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/aligned_ci_top
 
 # =====================================================================
-# CI step, to join CI_STEPS later
+# CI step (one of CI_STEPS in ci.mk)
 # =====================================================================
 # The model tests, then both benches of the revision on its own cases and
-# on the base cases. Every part runs, and the step fails if any failed.
+# on the base cases, and the offset loop's trace against the reference
+# form. Every part runs, and the step fails if any failed.
 ci-aligned:
 	@failed=""; \
 	for target in test-model aligned-sources bench-lane-aligned bench-lane-aligned-base \
-	              bench-top-aligned bench-top-aligned-base; do \
+	              bench-top-aligned bench-top-aligned-base loop-trace-aligned; do \
 	  echo "--- $$target"; \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
