@@ -205,90 +205,125 @@ to the adder costs little against the enable's slack in section 3.
 5 Aligned-row revision
 ======================
 
-The aligned-row revision rounds each row length up to a multiple of 4 in
-the decoder's length stage, ahead of ``pair_sum``, and leaves
-``lane_prefix_sum`` unchanged. ``make loop-trace-aligned`` repeats the
-comparison on the patched copy from ``make aligned-sources``. It builds the
-copy's file list ``build/aligned/rtl/lane_files.f`` as delivered and with
-the copy's ``reference/lane_prefix_sum.sv`` swapped in, searches the copy's
-folder alone for modules, and plays the revision's cases from ``make
-aligned-cases``. The revision's ``lane_workload`` and
-``lane_backpressure`` write ``ALIGN_ROWS`` to 1 before their first beat,
-and its workload adds a column of 400 rows of 1 to 40 bytes after the
-sustained part. ``lane_aligned`` is the revision's own case, which sets and
-clears the bit between columns, and it runs with the lane bench's stall
-and pace. The target's results are listed below, and no run found a
-difference.
+The figures of this section come from a fresh clone of 855e06f on
+2026-12-23 (lane sign-off runs ``sce_lane-base`` and ``sce_lane-aligned``
+of ``make signoff-lane`` and ``make signoff-lane-aligned`` in one build
+folder, both ``SIGNOFF PASS``), on the aligned revision's third form
+(A8, runs/aligned_eco.rst). Its lane DEFs give the same loop figures as
+the release build of release 1.2 (+109.0 and +270.2 ps into the loop).
+
+The third form rounds each row length up to a multiple of 4 in the
+adders of the offsets path. The decoder's pair adder rounds row b and
+passes on bits 1:0 of row a, and in ``lane_prefix_sum`` the running
+offset enters both adders with its bits 1:0 set while ``ALIGN_ROWS`` is
+1, which rounds row a; bits 1:0 of both sums are the running offset's.
+The reference form in the revision's copy
+(``build/aligned/rtl/reference/lane_prefix_sum.sv``, from the revision's
+RTL patch) adds the rounded lengths directly, each length plus 3 with
+bits 1:0 cleared. ``make loop-trace-aligned`` repeats the comparison on
+the patched copy from ``make aligned-sources``. It builds the copy's file
+list ``build/aligned/rtl/lane_files.f`` as delivered and with the copy's
+reference form swapped in, searches the copy's folder alone for modules,
+and plays the revision's cases from ``make aligned-cases``. The
+revision's ``lane_workload`` and ``lane_backpressure`` write
+``ALIGN_ROWS`` to 1 before their first beat, and its workload adds a
+column of 400 rows of 1 to 40 bytes after the sustained part.
+``lane_aligned`` is the revision's own case, which sets and clears the
+bit between columns, and it runs with the lane bench's stall and pace.
+The target's results are listed below, and no run found a difference.
 
 ===============  ======================  ===================  ========  =====  ===========
 Run              Case                    Stall, pace, seed    Cycles    Words  Differences
 ===============  ======================  ===================  ========  =====  ===========
-workload         ``lane_workload``       0%, 0%, 1            8,698     7,728  none
+workload         ``lane_workload``       0%, 0%, 1            8,688     7,728  none
 workload_stalls  ``lane_workload``       40%, 0%, 3           20,489    8,019  none
-backpressure     ``lane_backpressure``   70%, 30%, 5          7,434     1,398  none
-aligned          ``lane_aligned``        20%, 10%, 1          9,384     4,663  none
+backpressure     ``lane_backpressure``   70%, 30%, 5          7,434     1,399  none
+aligned          ``lane_aligned``        20%, 10%, 1          10,708    5,375  none
 ===============  ======================  ===================  ========  =====  ===========
 
 .. code-block:: text
 
-   workload           pass  8698 cycles, 7728 words identical
+   workload           pass  8688 cycles, 7728 words identical
    workload_stalls    pass  20489 cycles, 8019 words identical
-   backpressure       pass  7434 cycles, 1398 words identical
-   aligned            pass  9384 cycles, 4663 words identical
+   backpressure       pass  7434 cycles, 1399 words identical
+   aligned            pass  10708 cycles, 5375 words identical
+
+The comparison was seen to fail: with the reference form's rounding
+taken out (its lengths left as they come, in the build folder's copy),
+all four runs failed, with 101, 283, 440 and 943 differing cycles.
+Until 855e06f the revision's copy of the reference form had no
+``ALIGN_ROWS`` input, and the target stopped at the build of the
+reference trace. CI did not run it then; ``make ci-aligned`` runs it now.
 
 To confirm that the rounding reached the loop, the base lane's delivered
-build was run on the revision's workload case, where the ``CONTROL`` write
-changes nothing. Its trace matches the patched lane's through the
-sustained part, whose rows are multiples of 16 bytes, and first differs at
-line 6,698. The first offsets word that differs (line 6,701) carries the
-offsets 0x100028, 0x100094 and 0x100110 from the patched lane against
-0x100026, 0x100092 and 0x10010c from the base lane. In all, 1,955 lines
-differ, 100 of them offsets words that moved, and the base trace is 38
-lines shorter.
+trace build was run on the revision's workload case, where the
+``CONTROL`` write changes nothing. Its trace matches the patched lane's
+through the sustained part, whose rows are multiples of 16 bytes, and
+first differs at line 6,698. The first offsets word that differs (line
+6,701) carries the offsets 0x100028, 0x100094 and 0x100110 from the
+patched lane against 0x100026, 0x100092 and 0x10010c from the base lane.
+Of the 8,660 lines that both traces have, 1,955 differ, 101 of them
+offsets words, and the base trace is 28 lines shorter.
 
 ``make loop-timing`` (``scripts/loop_timing.tcl``) times the loop's six
 path kinds at SS on each lane sign-off run's DEF and SS extraction, with
-the functional constraints. The table gives its figures on the two lane
-runs of the release build, the base's and the aligned revision's ECO
-(``build/signoff/sce_lane-base`` and ``sce_lane-aligned``); every path
-kind has the same start and end registers in both.
+the functional constraints. Every path kind has the same start and end
+registers in both runs.
 
 =======================  ==========================  ===========================  ========  =========
 Path                     Startpoint                  Endpoint                     Base, ps  Aligned,
                                                                                             ps
 =======================  ==========================  ===========================  ========  =========
-Into the loop            ``pair_sum[0]``             ``running[29]``              +109.0    +108.5
-Around the loop          ``running[0]``              ``running[29]``              +143.5    +143.5
-Out of the loop          ``running[0]``              ``offsets_a[31]``            +152.1    +152.0
-Enable into the loop     ``advance``                 ``running[2]``               +469.3    +469.2
-Into the enable          ``partial_count[0]``        ``advance``                  +539.0    +539.1
-Out of the enable        ``advance``                 ``u_desc_queue.count[2]``    +384.1    +383.8
+Into the loop            ``pair_sum[0]``             ``running[29]``              +109.0    +270.2
+Around the loop          ``running[0]``              ``running[29]``              +143.5    +244.8
+Out of the loop          ``running[0]``              ``offsets_a[31]``            +152.1    +248.3
+Enable into the loop     ``advance``                 ``running[2]``               +469.3    +468.5
+Into the enable          ``partial_count[0]``        ``advance``                  +539.0    +538.3
+Out of the enable        ``advance``                 ``u_desc_queue.count[2]``    +384.1    +383.9
 =======================  ==========================  ===========================  ========  =========
 
-The ECO left every register of the placement table in section 4 where
-it was and of the same cell (173 registers compared between the two
-final DEFs), so the loop's placement is the base's. The aligned path
-into the loop reads 0.5 ps less than the base's, and the others are
-within 0.3 ps. Against section 3's session, the base's figures read
-0.1 ps lower into and around the loop, 0.8 to 4.5 ps lower on the paths
-out of the loop and through the enable's input and output, and 9.9 ps
-lower on the enable path into the loop. That session timed lane run 9's
-sign-off extraction without the SRAM's derate, in OpenROAD, where the
-script runs in the flow's timer. The gap on the enable path comes from
-the timer. Section 3's commands were run in OpenROAD on the release
-build's lane run 11 (its ``layout/final.v`` and ``parasitics/SS.spef``),
-once with the SRAM's derate and once without, and the same commands were
-run in the flow's timer. OpenROAD gave +479.2 ps in both sessions, which
-is section 3's figure, and the flow's timer gave +469.3 ps, the script's.
-The two paths have the same cells, input slews and loads. All but
-0.2 ps of the gap is in one arc, ``_30615_`` (``AO33x2_ASAP7_75t_R``) from
-``B1`` to ``Y`` falling, at 73.0 ps in and 0.84 fF out: 78.96 ps in
-OpenROAD against 88.64 ps in the flow's timer. The cell's Liberty gives
-that pin several arcs, each with its own state condition (``sdf_cond``),
-plus one without a condition, and the two timers take different ones.
-Neither the layout nor the derate moves the figure. Which arc sign-off's
-timer takes on this path was not read, since its reports do not list
-the path.
+The ECO left all 7,038 registers of the base lane where they were and of
+the same cell, the 173 of the placement table in section 4 among them
+(the two final DEFs compared by a script run outside make), so the
+loop's placement is the base's. The three paths through the adders
+gained 100 to 161 ps because their cells changed threshold. A session
+in the flow's timer on the same two runs (outside make) listed the path
+into the loop: the same 28 cells from ``pair_sum[0]`` to ``running[29]``
+in both, all LVT in the base and all SLVT in the aligned lane, with no
+ECO cell on it. The ECO's rounding cells ``eco1_2``, ``eco1_4`` and
+``eco1_6`` take ``u_config.align_rows`` and ``running[0]`` into bit 0 of
+both adders, so the paths from the new ``align_rows`` register to
+``running[29]`` and to ``offsets_a[31]`` run through the whole of both
+carry chains (+213.6 and +217.1 ps in the aligned lane). The ECO's
+threshold swap takes the cells on the worst path to every endpoint under
+25 ps, and in its first round, on the placed edits before repair, the
+worst setup slack was -218.8 ps. At least 16 of the 28 cells were
+swapped in the rounds before repair (503 cells in three rounds), since
+the round after routing swapped 12 cells in all. That their paths came
+from the ``align_rows`` net, not yet buffered then, is the likely cause,
+but the rounds do not log which endpoint's path carried each cell.
+
+The base's figures equal those of the release builds of releases 1.1 and
+1.2, whose base lane is the same byte for byte. Against section 3's
+session, they read 0.1 ps lower into and around the loop, 0.8 to
+4.5 ps lower on the paths out of the loop and through the enable's input
+and output, and 9.9 ps lower on the enable path into the loop. That
+session timed lane run 9's sign-off extraction without the SRAM's
+derate, in OpenROAD, where the script runs in the flow's timer. The gap
+on the enable path comes from the timer. Section 3's commands were run
+in OpenROAD on the release build's lane run 11 (its ``layout/final.v``
+and ``parasitics/SS.spef``), once with the SRAM's derate and once
+without, and the same commands were run in the flow's timer. OpenROAD
+gave +479.2 ps in both sessions, which is section 3's figure, and the
+flow's timer gave +469.3 ps, the script's. The two paths have the same
+cells, input slews and loads. All but 0.2 ps of the gap is in one arc,
+``_30615_`` (``AO33x2_ASAP7_75t_R``) from ``B1`` to ``Y`` falling, at
+73.0 ps in and 0.84 fF out: 78.96 ps in OpenROAD against 88.64 ps in the
+flow's timer. The cell's Liberty gives that pin several arcs, each with
+its own state condition (``sdf_cond``), plus one without a condition,
+and the two timers take different ones. Neither the layout nor the
+derate moves the figure. Which arc sign-off's timer takes on this path
+was not read, since its reports do not list the path.
 ``make loop-timing-fails`` shows the script refusing a missing run and a
 setup uncertainty raised by 500 ps.
 
