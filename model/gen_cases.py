@@ -191,9 +191,16 @@ def lane_workload(case):
         rows, address = linear_rows(case, case.random.randint(1, 8), [16, 32], address)
         case.column(rows, garbage=False)
 
-    # sustained sweep
+    # sustained sweep, cut by short columns of aligned 16-byte rows and by
+    # columns of 64-byte rows 5 bytes past an 8-byte boundary
     case.config(REGISTER_COLUMN_BASE, 0x00100000)
-    rows, address = linear_rows(case, 2200, [16, 32, 48, 64], address)
+    rows, address = linear_rows(case, 300, [16, 32, 48, 64], address)
+    case.column(rows, garbage=False)
+    for count in [40] * 20 + [24] * 20:
+        case.column([[(16 * row, 16)] for row in range(count)], garbage=False)
+    for _ in range(60):
+        case.column([[(5 + 72 * row, 64)] for row in range(8)], garbage=False)
+    rows, address = linear_rows(case, 1900, [16, 32, 48, 64], address)
     case.column(rows, garbage=False)
     rows, address = linear_rows(case, 60, [16, 32], address)
     case.column(rows, garbage=False)

@@ -102,6 +102,8 @@ module sce_lane_tb;
   int  pace_percent;
   bit  check_latency;
   bit  report_figures;
+  bit  check_rate;
+  bit  whole_words;
   bit  with_reset;
 
   // Own xorshift generators, one for the driver and one for egress
@@ -296,6 +298,9 @@ module sce_lane_tb;
   int          window_words;
   int          window_data_words;
   int          window_offsets_words;
+  bit          short_word_seen;
+  bit          column_split;
+  int          split_columns;
 
   bit          hold_valid;
   logic        hold_kind;
@@ -323,6 +328,9 @@ module sce_lane_tb;
     window_words       = 0;
     window_data_words  = 0;
     window_offsets_words = 0;
+    short_word_seen    = 0;
+    column_split       = 0;
+    split_columns      = 0;
     hold_valid         = 0;
   endtask
 
@@ -353,6 +361,12 @@ module sce_lane_tb;
   endtask
 
   task automatic data_word();
+    if (short_word_seen && !column_split) begin
+      column_split = 1'b1;
+      split_columns++;
+    end
+    if (seen_out_bytes < 16)
+      short_word_seen = 1'b1;
     for (int index = 0; index < seen_out_bytes; index++) begin
       logic [7:0] byte_seen;
       byte_seen = seen_out_data[8*index +: 8];
@@ -395,6 +409,8 @@ module sce_lane_tb;
     data_position++;
     columns_out++;
     output_column++;
+    short_word_seen = 1'b0;
+    column_split    = 1'b0;
     column_byte = 0;
     next_row    = column_first_row[output_column];
   endtask
@@ -738,9 +754,11 @@ module sce_lane_tb;
     pace_percent   = 0;
     check_latency  = 0;
     report_figures = 0;
+    check_rate     = 0;
+    whole_words    = 0;
     with_reset     = 0;
     case (test_name)
-      "workload":     report_figures = 1;
+      "workload":     begin report_figures = 1; check_rate = 1; whole_words = 1; end
       "conflicts":    ;
       "backpressure": begin stall_percent = 70; pace_percent = 30; end
       "short_rows":   check_latency = 1;
@@ -786,18 +804,23 @@ module sce_lane_tb;
       fail($sformatf("%0d rows moved on in_*, the expected list has %0d", rows_in, expected_rows));
 
     $display("FIGURE cycles %0d", cycle);
-    if (report_figures) begin
+    if (check_rate) begin
       if (window_first_cycle < 0 || cycle < window_first_cycle + WINDOW_CYCLES)
         fail("workload too short for the measurement window");
-      if (idle_rows_measured == 0)
+      $display("FIGURE words_per_kcycle %0.1f", 1000.0 * window_words / WINDOW_CYCLES);
+      $display("FIGURE data_words_per_kcycle %0.1f", 1000.0 * window_data_words / WINDOW_CYCLES);
+      $display("FIGURE offsets_words_per_kcycle %0.1f", 1000.0 * window_offsets_words / WINDOW_CYCLES);
+      if (report_figures)
+        $display("FIGURE first_byte_cycles %0d", worst_idle_latency);
+      if (whole_words)
+        $display("FIGURE columns_with_short_words %0d", split_columns);
+      if (report_figures && idle_rows_measured == 0)
         fail("no row was accepted while the lane was idle");
       if (window_words != WINDOW_CYCLES)
         fail($sformatf("%0d words in the %0d-cycle window, one a cycle expected without conflicts or backpressure",
                        window_words, WINDOW_CYCLES));
-      $display("FIGURE words_per_kcycle %0.1f", 1000.0 * window_words / WINDOW_CYCLES);
-      $display("FIGURE data_words_per_kcycle %0.1f", 1000.0 * window_data_words / WINDOW_CYCLES);
-      $display("FIGURE offsets_words_per_kcycle %0.1f", 1000.0 * window_offsets_words / WINDOW_CYCLES);
-      $display("FIGURE first_byte_cycles %0d", worst_idle_latency);
+      if (whole_words && split_columns != 0)
+        fail($sformatf("%0d columns have a short data word before their last", split_columns));
     end
     $display("%s: %0d words, %0d columns, worst first byte %0d cycles", test_name, words_out, columns_out, worst_latency);
     $display("BENCH PASS");
