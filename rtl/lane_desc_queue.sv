@@ -17,19 +17,26 @@ module lane_desc_queue #(
   input  logic              push_last,
   input  logic              push_error,
 
-  input  logic              pop,
-  output logic              valid,
   output logic              full,
   output logic              room_next,
 
-  // Head entry, or the beat being pushed while the queue is empty
+  // Walk head, or the beat being pushed while the walk has no entry
+  input  logic              pop,
+  output logic              valid,
   output logic [15:0][13:0] span_address,
   output logic [15:0][14:0] span_length,
   output logic [15:0]       span_keep,
   output logic [15:0]       head_keep,
+  output logic              column_last,
+
+  // Decode head
+  input  logic              decode_pop,
+  output logic              decode_valid,
+  output logic [15:0][14:0] decode_length,
+  output logic [15:0]       decode_keep,
   output logic [3:0]        row_mask,
   output logic [3:0]        row_range_error,
-  output logic              column_last,
+  output logic              decode_last,
   output logic              column_error
 );
 
@@ -48,10 +55,13 @@ module lane_desc_queue #(
   // ===================================================================
   // Pointers
   // ===================================================================
-  // Both pointers are one-hot. The head select has one more bit, set
-  // while the queue is empty, which shows the beat being pushed. The pop
-  // comes late in the cycle, so each update is formed for both outcomes
-  // and the pop only chooses. No push arrives while the queue is full.
+  // The span walk and the row decode read the queue with pointers of
+  // their own, so that a column end held in the egress stops only the
+  // decode. An entry is free once both have passed it. All pointers are
+  // one-hot. The walk's head select has one more bit, set while the walk
+  // has no entry, which shows the beat being pushed. The pops come late
+  // in the cycle, so each update is formed for both outcomes and the pop
+  // only chooses. No push arrives while the queue is full.
   logic [DEPTH-1:0]       write_select;
   logic [DEPTH-1:0]       read_select;
   logic [DEPTH:0]         head_select;
@@ -62,11 +72,19 @@ module lane_desc_queue #(
   logic [DEPTH:0]         head_hold;
   logic [DEPTH:0]         head_pop;
 
+  logic [DEPTH-1:0]       decode_select;
+  logic [COUNT_WIDTH-1:0] decode_count;
+  logic [COUNT_WIDTH-1:0] decode_count_hold;
+  logic [COUNT_WIDTH-1:0] decode_count_pop;
+
   assign count_hold      = count + COUNT_WIDTH'(push);
   assign count_pop       = count_hold - 1'b1;
   assign read_select_pop = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
   assign head_hold       = count_hold == '0 ? (DEPTH+1)'(1) << DEPTH : {1'b0, read_select};
   assign head_pop        = count_pop == '0 ? (DEPTH+1)'(1) << DEPTH : {1'b0, read_select_pop};
+
+  assign decode_count_hold = decode_count + COUNT_WIDTH'(push);
+  assign decode_count_pop  = decode_count_hold - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,18 +103,33 @@ module lane_desc_queue #(
         head_select <= head_pop;
         count       <= count_pop;
         valid       <= count_pop != '0;
-        full        <= 1'b0;
       end else begin
         head_select <= head_hold;
         count       <= count_hold;
         valid       <= count_hold != '0;
-        full        <= count_hold == COUNT_WIDTH'(DEPTH);
       end
+      full <= (!pop && count_hold == COUNT_WIDTH'(DEPTH))
+           || (!decode_pop && decode_count_hold == COUNT_WIDTH'(DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decode_select <= DEPTH'(1);
+      decode_count  <= '0;
+      decode_valid  <= 1'b0;
+    end else if (decode_pop) begin
+      decode_select <= {decode_select[DEPTH-2:0], decode_select[DEPTH-1]};
+      decode_count  <= decode_count_pop;
+      decode_valid  <= decode_count_pop != '0;
+    end else begin
+      decode_count  <= decode_count_hold;
+      decode_valid  <= decode_count_hold != '0;
     end
   end
 
   // Room for a push in the next cycle, whatever pops in this one
-  assign room_next = count_hold < COUNT_WIDTH'(DEPTH);
+  assign room_next = count_hold < COUNT_WIDTH'(DEPTH) && decode_count_hold < COUNT_WIDTH'(DEPTH);
 
   // ===================================================================
   // Entry storage
@@ -166,10 +199,25 @@ module lane_desc_queue #(
     end
   end
 
-  assign span_keep       = head[F_KEEP +: 16];
-  assign row_mask        = head[F_MASK +: 4];
-  assign row_range_error = head[F_RANGE_ERROR +: 4];
-  assign column_last     = head[F_LAST];
-  assign column_error    = head[F_ERROR];
+  assign span_keep   = head[F_KEEP +: 16];
+  assign column_last = head[F_LAST];
+
+  logic [ENTRY_WIDTH-1:0] decode_head;
+
+  always_comb begin
+    decode_head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      decode_head = decode_head | ({ENTRY_WIDTH{decode_select[index]}} & entry[index]);
+    end
+    for (int span = 0; span < 16; span++) begin
+      decode_length[span] = decode_head[F_LENGTH + 15*span +: 15];
+    end
+  end
+
+  assign decode_keep     = decode_head[F_KEEP +: 16];
+  assign row_mask        = decode_head[F_MASK +: 4];
+  assign row_range_error = decode_head[F_RANGE_ERROR +: 4];
+  assign decode_last     = decode_head[F_LAST];
+  assign column_error    = decode_head[F_ERROR];
 
 endmodule

@@ -96,17 +96,22 @@ module sce_lane #(
   logic         beat_moves;
   logic         ingress_busy;
 
-  logic              queue_valid;
   logic              queue_full;
   logic              queue_room_next;
+  logic              queue_valid;
   logic              queue_pop;
   logic [15:0][13:0] span_address;
   logic [15:0][14:0] span_length;
   logic [15:0]       span_keep;
   logic [15:0]       head_keep;
+  logic              column_last;
+  logic              decode_valid;
+  logic              decode_pop;
+  logic [15:0][14:0] decode_length;
+  logic [15:0]       decode_keep;
   logic [3:0]        row_mask;
   logic [3:0]        row_range_error;
-  logic              column_last;
+  logic              decode_last;
   logic              column_error;
 
   lane_ingress u_ingress (
@@ -148,17 +153,22 @@ module sce_lane #(
     .push_range_error (beat_range_error),
     .push_last        (beat_last),
     .push_error       (beat_error),
-    .pop              (queue_pop),
-    .valid            (queue_valid),
     .full             (queue_full),
     .room_next        (queue_room_next),
+    .pop              (queue_pop),
+    .valid            (queue_valid),
     .span_address     (span_address),
     .span_length      (span_length),
     .span_keep        (span_keep),
     .head_keep        (head_keep),
+    .column_last      (column_last),
+    .decode_pop       (decode_pop),
+    .decode_valid     (decode_valid),
+    .decode_length    (decode_length),
+    .decode_keep      (decode_keep),
     .row_mask         (row_mask),
     .row_range_error  (row_range_error),
-    .column_last      (column_last),
+    .decode_last      (decode_last),
     .column_error     (column_error)
   );
 
@@ -197,14 +207,14 @@ module sce_lane #(
     .beat_outside     (beat_outside),
     .beat_keep        (beat_keep),
     .beat_range_error (beat_range_error),
-    .queue_valid      (queue_valid),
-    .span_length      (span_length),
-    .span_keep        (span_keep),
+    .queue_valid      (decode_valid),
+    .span_length      (decode_length),
+    .span_keep        (decode_keep),
     .row_mask         (row_mask),
     .row_range_error  (row_range_error),
-    .column_last      (column_last),
+    .column_last      (decode_last),
     .column_error     (column_error),
-    .queue_pop        (queue_pop),
+    .queue_pop        (decode_pop),
     .offsets_done     (offsets_done),
     .advance          (advance),
     .pair_valid       (pair_valid),
@@ -312,7 +322,8 @@ module sce_lane #(
   // The walk starts on a beat that enters the empty descriptor queue.
   logic                   queue_bypass;
 
-  assign queue_pop     = offsets_done && spans_done;
+  assign queue_pop     = spans_done;
+  assign decode_pop    = offsets_done;
   assign queue_bypass  = beat_push && !queue_valid;
   assign reads_pending = queue_valid || span_busy || scheduler_busy;
 
@@ -523,7 +534,7 @@ module sce_lane #(
   logic lane_busy;
 
   assign offsets_open = offsets_valid || pair_valid;
-  assign lane_busy    = ingress_busy || queue_valid || decoder_busy || offsets_open
+  assign lane_busy    = ingress_busy || queue_valid || decode_valid || decoder_busy || offsets_open
                      || span_busy || scheduler_busy || bank_busy || crossbar_busy
                      || packer_busy || egress_busy;
 
