@@ -90,8 +90,6 @@ module lane_bank_scheduler #(
   logic [3:0] position;
   logic [3:0] credit;
   logic       credit_one;
-  logic       credit_two;
-  logic       span_over;
 
   // Join test
   // The last window of the current span shares a cycle with the first
@@ -110,7 +108,7 @@ module lane_bank_scheduler #(
 
   assign next_span  = head_valid[0] && !head_marker[0];
   assign after_span = head_valid[1] && !head_marker[1];
-  assign join_base  = span_valid && span_last && next_span && credit_two;
+  assign join_base  = span_valid && span_last && next_span && credit_one;
   assign fits_whole = {1'b0, span_bytes} + {1'b0, head_first_bytes[0]} <= 6'd16;
   assign fits_lead  = {1'b0, span_bytes} + {2'b0, head_lead_bytes[0]} <= 6'd16;
 
@@ -131,29 +129,30 @@ module lane_bank_scheduler #(
   logic [4:0] join_bytes;
   logic [4:0] issue_bytes;
   logic [4:0] position_sum;
+  logic       hold;
   logic       reserve;
   logic       exact_end;
 
-  // With one credit left, only a piece that ends within the word in
-  // progress may go, so the flush that may follow still has its credit.
-  // A marker needs one credit at most.
-  assign span_over = {1'b0, position} + span_bytes > 5'd16;
-
+  // A chunk completes one word at most, so one credit lets it go. With
+  // no credit left, a word in progress is held by an empty chunk at its
+  // position, so that the packer neither sends it short nor flushes it
+  // without a credit.
   assign issue_marker = !span_valid && head_valid[0] && head_marker[0] && (credit_one || exact_end);
-  assign issue_data   = span_valid && (credit_two || (credit_one && !span_over));
+  assign issue_data   = span_valid && credit_one;
   assign issue        = issue_marker || issue_data;
+  assign hold         = !issue && !credit_one && position != 4'd0;
   assign join_bytes   = join_whole ? head_first_bytes[0] : (join_lead ? {1'b0, head_lead_bytes[0]} : 5'd0);
   assign issue_bytes  = span_bytes + join_bytes;
   assign position_sum = {1'b0, position} + issue_bytes;
 
   // A data word is reserved for each word the packer will send: one for a
   // chunk that completes a word, one for a marker, and one for the flush
-  // of a partial word in a cycle without a chunk. A marker right behind a
-  // chunk that ends exactly on a word needs none, because the packer
-  // sends the column end with that word.
+  // of a partial word in a cycle with neither a chunk nor a hold. A
+  // marker right behind a chunk that ends exactly on a word needs none,
+  // because the packer sends the column end with that word.
   assign reserve = (issue_marker && !exact_end)
                 || (issue_data && position_sum[4])
-                || (!issue && position != 4'd0);
+                || (!issue && credit_one && position != 4'd0);
 
   // Next span state
   // The span behind a column-end marker loads as the marker issues. A span
@@ -288,13 +287,11 @@ module lane_bank_scheduler #(
       exact_end  <= 1'b0;
       credit     <= 4'(CREDITS);
       credit_one <= 1'b1;
-      credit_two <= 1'b1;
     end else begin
-      position   <= issue_data ? position_sum[3:0] : 4'd0;
+      position   <= issue_data ? position_sum[3:0] : (hold ? position : 4'd0);
       exact_end  <= issue_data && position_sum == 5'd16;
       credit     <= credit_next;
       credit_one <= credit_next >= 4'd1;
-      credit_two <= credit_next >= 4'd2;
     end
   end
 
@@ -322,7 +319,7 @@ module lane_bank_scheduler #(
       chunk_first  <= 1'b0;
       chunk_second <= 1'b0;
     end else begin
-      chunk_valid  <= issue;
+      chunk_valid  <= issue || hold;
       chunk_first  <= issue_data;
       chunk_second <= issue_data && (join_whole || join_lead);
     end
@@ -330,7 +327,7 @@ module lane_bank_scheduler #(
 
   sce_clock_gate u_chunk_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (issue || hold),
     .test_enable (scan_en),
     .gated_clk   (chunk_clock)
   );
@@ -338,7 +335,7 @@ module lane_bank_scheduler #(
   always_ff @(posedge chunk_clock) begin
     chunk_marker          <= issue_marker;
     chunk_position        <= position;
-    chunk_bytes           <= issue_marker ? 5'd0 : issue_bytes;
+    chunk_bytes           <= issue_data ? issue_bytes : 5'd0;
     chunk_second_position <= position + span_bytes[3:0];
     first_lead_bank       <= span_lead_bank;
     first_lead_row        <= span_lead_row;
