@@ -82,7 +82,7 @@ LANE_KEYS = lane \
         --in $(LANE_FILES) $(LANE_SOURCES) $(LANE_SDC) $(SYNTH_SCRIPT) --set '$(LANE_SYNTH_COMMAND)' \
     --stage 1_2_yosys --out $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc --in $(LANE_SDC) \
     --stage floorplan --out $(LANE_BUILD)/floorplan/floorplan.tcl $(LANE_BUILD)/floorplan \
-        --in $(ROOT)/flow/floorplan.py --set '$(LANE_CELL_LIBS) $(LANE_MACRO_LEF)' \
+        --in $(ROOT)/flow/floorplan.py --set '$(LANE_CELL_LIBS) $(LANE_MACRO_LEF) $(LANE_CORE)' \
     --flow '$(LANE_FLOW)' --results $(LANE_RESULTS) --logs $(LANE_LOGS) \
     --stage final --out $(LANE_FINAL)/sce_lane.gds $(LANE_FINAL) $(LANE_BUILD)/clock_6_final.txt \
         --in $(addprefix $(ROOT)/flow/common/,export_layout.tcl placement_report.tcl clock_report.tcl \
@@ -113,11 +113,14 @@ $(LANE_RESULTS)/1_2_yosys.v: $(LANE_NETLIST) $(LANE_SDC)
 	cp $(LANE_NETLIST) $@
 	@$(STAGE_KEYS) record --only 1_2_yosys $(LANE_KEYS)
 
-# Floorplan sizes from the synthesized area
+# Floorplan from the synthesized area, in the core outline that the first
+# synthesis gave at 53% utilization and the top is built around
+LANE_CORE := 114.372 114.480
+
 $(LANE_BUILD)/floorplan/floorplan.tcl: $(LANE_NETLIST) $(ROOT)/flow/floorplan.py
 	rm -rf $(LANE_BUILD)/floorplan && mkdir -p $(LANE_BUILD)/floorplan
 	$(PYTHON) $(ROOT)/flow/floorplan.py --netlist $(LANE_NETLIST) \
-	    --liberty $(LANE_CELL_LIBS) --macro-lef $(LANE_MACRO_LEF) \
+	    --liberty $(LANE_CELL_LIBS) --macro-lef $(LANE_MACRO_LEF) --core $(LANE_CORE) \
 	    --out $(LANE_BUILD)/floorplan | tee $(LANE_BUILD)/floorplan/summary.txt
 	@$(STAGE_KEYS) record --only floorplan $(LANE_KEYS)
 

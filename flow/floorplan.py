@@ -113,13 +113,18 @@ def plan(args):
         raise SystemExit(f"floorplan.py: expected 8 instances of {MACRO_MASTER}, found {macros}")
 
     # Core from the utilization rule, near-square, then widened until the
-    # channels hold rows long enough for tap cells.
+    # channels hold rows long enough for tap cells. A given core keeps the
+    # outline that the top is built around.
     macro_area = macros * macro_width * macro_height
     core_area = cell_area / args.utilization + macro_area
     min_channel = MIN_ROW_SEGMENT + 2 * args.halo
     width = max(math.sqrt(core_area), 4 * macro_width + 2 * min_channel)
     width = snap_up(width, 2 * SITE_WIDTH)
     height = snap_up(core_area / width, ROW_HEIGHT)
+    if args.core:
+        width, height = args.core
+        if width < 4 * macro_width + 2 * min_channel:
+            raise SystemExit("floorplan.py: the given core leaves channels too narrow for tap cells")
     channel = (width - 4 * macro_width) / 2
     tiers_top = 2 * macro_height + TIER_GAP
     if height - tiers_top < 4 * args.halo:
@@ -329,6 +334,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--halo", type=float, default=1.5)
     parser.add_argument("--pin-margin", type=float, default=1.08)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="core outline in um, in place of the utilization rule")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
