@@ -1,6 +1,6 @@
 diff -ruN a/lane_align.sv b/lane_align.sv
 --- a/lane_align.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/lane_align.sv	2026-12-23 04:34:17.005786698 +0000
++++ b/lane_align.sv	2026-12-23 21:54:45.191345568 +0000
 @@ -0,0 +1,151 @@
 +// ---------------------------------------------------------------------
 +// lane_align.sv  Aligned-row logic at its points in the lane
@@ -154,8 +154,8 @@ diff -ruN a/lane_align.sv b/lane_align.sv
 +
 +endmodule
 diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
---- a/lane_arg_decoder.sv	2026-12-23 04:33:45.449200608 +0000
-+++ b/lane_arg_decoder.sv	2026-12-23 04:35:12.181963942 +0000
+--- a/lane_arg_decoder.sv	2026-12-23 21:54:45.186149227 +0000
++++ b/lane_arg_decoder.sv	2026-12-23 21:54:45.191792144 +0000
 @@ -8,6 +8,9 @@
    input  logic             rst_n,
    input  logic             scan_en,
@@ -202,8 +202,8 @@ diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
      pair_error      <= length_error;
    end
 diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
---- a/lane_bank_scheduler.sv	2026-12-23 04:33:45.449355960 +0000
-+++ b/lane_bank_scheduler.sv	2026-12-23 04:34:48.886841341 +0000
+--- a/lane_bank_scheduler.sv	2026-12-23 21:54:45.186324946 +0000
++++ b/lane_bank_scheduler.sv	2026-12-23 21:54:45.191882894 +0000
 @@ -26,6 +26,7 @@
    // verilator lint_on UNUSEDSIGNAL
    input  logic [1:0][4:0]       head_first_bytes,
@@ -262,29 +262,23 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
  
    logic [3:0] position;
    logic [3:0] credit;
-@@ -110,9 +147,9 @@
+@@ -108,9 +145,9 @@
  
    assign next_span  = head_valid[0] && !head_marker[0];
    assign after_span = head_valid[1] && !head_marker[1];
--  assign join_base  = span_valid && span_last && next_span && credit_two;
+-  assign join_base  = span_valid && span_last && next_span && credit_one;
 -  assign fits_whole = {1'b0, span_bytes} + {1'b0, head_first_bytes[0]} <= 6'd16;
 -  assign fits_lead  = {1'b0, span_bytes} + {2'b0, head_lead_bytes[0]} <= 6'd16;
-+  assign join_base  = span_valid && span_last_padded && next_span && credit_two;
++  assign join_base  = span_valid && span_last_padded && next_span && credit_one;
 +  assign fits_whole = {1'b0, span_bytes_padded} + {1'b0, head_bytes_padded} <= 6'd16;
 +  assign fits_lead  = {1'b0, span_bytes_padded} + {2'b0, head_lead_bytes[0]} <= 6'd16;
  
    assign clash_lead = span_lead_bank == head_lead_bank[0]
                     || (span_trail && span_trail_bank == head_lead_bank[0]);
-@@ -137,13 +174,13 @@
-   // With one credit left, only a piece that ends within the word in
-   // progress may go, so the flush that may follow still has its credit.
-   // A marker needs one credit at most.
--  assign span_over = {1'b0, position} + span_bytes > 5'd16;
-+  assign span_over = {1'b0, position} + span_bytes_padded > 5'd16;
- 
-   assign issue_marker = !span_valid && head_valid[0] && head_marker[0] && (credit_one || exact_end);
-   assign issue_data   = span_valid && (credit_two || (credit_one && !span_over));
+@@ -141,8 +178,8 @@
+   assign issue_data   = span_valid && credit_one;
    assign issue        = issue_marker || issue_data;
+   assign hold         = !issue && !credit_one && position != 4'd0;
 -  assign join_bytes   = join_whole ? head_first_bytes[0] : (join_lead ? {1'b0, head_lead_bytes[0]} : 5'd0);
 -  assign issue_bytes  = span_bytes + join_bytes;
 +  assign join_bytes   = join_whole ? head_bytes_padded : (join_lead ? {1'b0, head_lead_bytes[0]} : 5'd0);
@@ -292,7 +286,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign position_sum = {1'b0, position} + issue_bytes;
  
    // A data word is reserved for each word the packer will send: one for a
-@@ -170,7 +207,7 @@
+@@ -169,7 +206,7 @@
    logic ends_alone;
    logic ends_joined;
  
@@ -301,7 +295,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign ends_joined = issue_data && join_whole && head_single[0];
    assign load_direct = direct_valid && ((!span_valid && !head_valid[0])
                                       || (ends_alone && !head_valid[0])
-@@ -179,8 +216,8 @@
+@@ -178,8 +215,8 @@
    assign load_second = issue_data && join_whole && !head_single[0];
    assign load_shift  = issue_data && join_lead;
    assign load_after  = (ends_joined || issue_marker) && after_span;
@@ -312,7 +306,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign direct_take = load_direct;
  
    always_comb begin
-@@ -238,6 +275,42 @@
+@@ -237,6 +274,42 @@
      end
    end
  
@@ -355,7 +349,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    always_ff @(posedge clk) begin
      if (load_direct) begin
        span_lead_bank  <= direct_lead_bank;
-@@ -247,9 +320,8 @@
+@@ -246,9 +319,8 @@
        span_low        <= direct_low;
        span_end_low    <= direct_end_low;
        span_left       <= direct_windows;
@@ -366,7 +360,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
      end else if (load_first || load_after) begin
        int item;
        item = load_after ? 1 : 0;
-@@ -260,9 +332,8 @@
+@@ -259,9 +331,8 @@
        span_low        <= head_low[item];
        span_end_low    <= head_end_low[item];
        span_left       <= head_windows[item];
@@ -377,7 +371,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
      end else if (load_second || load_shift || step) begin
        span_lead_bank  <= next_lead_bank;
        span_lead_row   <= next_lead_row;
-@@ -271,9 +342,30 @@
+@@ -270,9 +341,30 @@
        span_low        <= next_low;
        span_end_low    <= next_end_low;
        span_left       <= next_left;
@@ -410,27 +404,27 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
      end
    end
  
-@@ -323,7 +415,7 @@
+@@ -320,7 +412,7 @@
        chunk_second <= 1'b0;
      end else begin
-       chunk_valid  <= issue;
+       chunk_valid  <= issue || hold;
 -      chunk_first  <= issue_data;
 +      chunk_first  <= issue_data && !pad_only;
        chunk_second <= issue_data && (join_whole || join_lead);
      end
    end
-@@ -339,7 +431,7 @@
+@@ -336,7 +428,7 @@
      chunk_marker          <= issue_marker;
      chunk_position        <= position;
-     chunk_bytes           <= issue_marker ? 5'd0 : issue_bytes;
+     chunk_bytes           <= issue_data ? issue_bytes : 5'd0;
 -    chunk_second_position <= position + span_bytes[3:0];
 +    chunk_second_position <= position + span_bytes_padded[3:0];
      first_lead_bank       <= span_lead_bank;
      first_lead_row        <= span_lead_row;
      first_trail_bank      <= span_trail_bank;
 diff -ruN a/lane_config.sv b/lane_config.sv
---- a/lane_config.sv	2026-12-23 04:33:45.449460435 +0000
-+++ b/lane_config.sv	2026-12-23 04:33:49.230642971 +0000
+--- a/lane_config.sv	2026-12-23 21:54:45.186443979 +0000
++++ b/lane_config.sv	2026-12-23 21:54:45.191953947 +0000
 @@ -10,7 +10,8 @@
    input  logic [3:0]  cfg_addr,
    input  logic [31:0] cfg_data,
@@ -465,8 +459,8 @@ diff -ruN a/lane_config.sv b/lane_config.sv
 +
  endmodule
 diff -ruN a/lane_files.f b/lane_files.f
---- a/lane_files.f	2026-12-23 04:33:45.450028171 +0000
-+++ b/lane_files.f	2026-12-23 04:33:49.230871921 +0000
+--- a/lane_files.f	2026-12-23 21:54:45.186616662 +0000
++++ b/lane_files.f	2026-12-23 21:54:45.192002979 +0000
 @@ -1,5 +1,6 @@
  rtl/sce_clock_gate.sv
  rtl/sce_bank_ram.sv
@@ -475,8 +469,8 @@ diff -ruN a/lane_files.f b/lane_files.f
  rtl/lane_ingress.sv
  rtl/lane_desc_queue.sv
 diff -ruN a/lane_prefix_sum.sv b/lane_prefix_sum.sv
---- a/lane_prefix_sum.sv	2026-12-23 04:33:45.450242142 +0000
-+++ b/lane_prefix_sum.sv	2026-12-23 04:35:12.182314760 +0000
+--- a/lane_prefix_sum.sv	2026-12-23 21:54:45.186763768 +0000
++++ b/lane_prefix_sum.sv	2026-12-23 21:54:45.192057381 +0000
 @@ -7,6 +7,9 @@
  
    input  logic [31:0] column_base,
@@ -540,8 +534,8 @@ diff -ruN a/lane_prefix_sum.sv b/lane_prefix_sum.sv
          if (pair_column_end) begin
            running <= column_base;
 diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
---- a/lane_span_queue.sv	2026-12-23 04:33:45.450290593 +0000
-+++ b/lane_span_queue.sv	2026-12-23 04:35:04.721789228 +0000
+--- a/lane_span_queue.sv	2026-12-23 21:54:45.186812970 +0000
++++ b/lane_span_queue.sv	2026-12-23 21:54:45.192110370 +0000
 @@ -8,6 +8,9 @@
    input  logic              rst_n,
    input  logic              scan_en,
@@ -678,8 +672,8 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
    end
  
 diff -ruN a/reference/lane_prefix_sum.sv b/reference/lane_prefix_sum.sv
---- a/reference/lane_prefix_sum.sv	2026-12-23 09:34:21.899947783 +0000
-+++ b/reference/lane_prefix_sum.sv	2026-12-23 09:34:25.431417709 +0000
+--- a/reference/lane_prefix_sum.sv	2026-12-23 21:54:45.186935810 +0000
++++ b/reference/lane_prefix_sum.sv	2026-12-23 21:54:45.192740019 +0000
 @@ -7,6 +7,9 @@
  
    input  logic [31:0] column_base,
@@ -722,8 +716,8 @@ diff -ruN a/reference/lane_prefix_sum.sv b/reference/lane_prefix_sum.sv
        end else if (fresh) begin
          running <= column_base;
 diff -ruN a/sce_lane.sv b/sce_lane.sv
---- a/sce_lane.sv	2026-12-23 04:33:45.451061038 +0000
-+++ b/sce_lane.sv	2026-12-23 04:35:21.638683857 +0000
+--- a/sce_lane.sv	2026-12-23 21:54:45.187153367 +0000
++++ b/sce_lane.sv	2026-12-23 21:54:45.192178537 +0000
 @@ -65,6 +65,7 @@
    // Configuration
    // ===================================================================
@@ -742,7 +736,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
    );
  
    // ===================================================================
-@@ -191,6 +193,7 @@
+@@ -201,6 +203,7 @@
      .clk              (clk_core),
      .rst_n            (rst_n),
      .scan_en          (scan_en),
@@ -750,7 +744,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .beat_data        (beat_data),
      .beat_mask        (beat_mask),
      .beat_used        (beat_used),
-@@ -221,6 +224,7 @@
+@@ -231,6 +234,7 @@
      .clk                (clk_core),
      .rst_n              (rst_n),
      .column_base        (column_base),
@@ -758,7 +752,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .pair_valid         (pair_valid),
      .pair_count         (pair_count),
      .pair_length_a      (pair_length_a),
-@@ -257,6 +261,7 @@
+@@ -267,6 +271,7 @@
    logic [1:0][4:0]        head_first_bytes;
    logic [1:0][3:0]        head_lead_bytes;
    logic [1:0]             head_first_trail;
@@ -766,7 +760,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
    logic                   direct_valid;
    logic [2:0]             direct_low;
    logic [3:0]             direct_end_low;
-@@ -268,6 +273,7 @@
+@@ -278,6 +283,7 @@
    logic                   direct_single;
    logic [4:0]             direct_first_bytes;
    logic                   direct_first_trail;
@@ -774,7 +768,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
    logic                   direct_take;
    logic [1:0]             pop_count;
    logic                   span_busy;
-@@ -322,6 +328,7 @@
+@@ -333,6 +339,7 @@
      .clk                (clk_core),
      .rst_n              (rst_n),
      .scan_en            (scan_en),
@@ -782,7 +776,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .queue_valid        (queue_valid),
      .queue_bypass       (queue_bypass),
      .beat_outside       (beat_outside),
-@@ -346,6 +353,7 @@
+@@ -357,6 +364,7 @@
      .head_first_bytes   (head_first_bytes),
      .head_lead_bytes    (head_lead_bytes),
      .head_first_trail   (head_first_trail),
@@ -790,7 +784,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .pop_count          (pop_count),
      .direct_valid       (direct_valid),
      .direct_low         (direct_low),
-@@ -358,6 +366,7 @@
+@@ -369,6 +377,7 @@
      .direct_single      (direct_single),
      .direct_first_bytes (direct_first_bytes),
      .direct_first_trail (direct_first_trail),
@@ -798,7 +792,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .direct_take        (direct_take),
      .busy               (span_busy)
    );
-@@ -383,6 +392,7 @@
+@@ -394,6 +403,7 @@
      .head_first_bytes   (head_first_bytes),
      .head_lead_bytes    (head_lead_bytes),
      .head_first_trail   (head_first_trail),
@@ -806,7 +800,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .pop_count          (pop_count),
      .direct_valid       (direct_valid),
      .direct_low         (direct_low),
-@@ -395,6 +405,7 @@
+@@ -406,6 +416,7 @@
      .direct_single      (direct_single),
      .direct_first_bytes (direct_first_bytes),
      .direct_first_trail (direct_first_trail),
