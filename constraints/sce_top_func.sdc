@@ -102,9 +102,11 @@ set_false_path -hold -from $reset_pins
 # =====================================================================
 # Crossings in the ingress FIFO, clk_noc to clk_core
 # =====================================================================
-# The write pointer is Gray coded and enters a two-flop synchronizer, so
-# it is bounded by one clk_core period and has no hold relation.
-set_max_delay -ignore_clock_latency $core_period \
+# The write pointer is Gray coded and enters a two-flop synchronizer. Its
+# bits must arrive within one cycle of each other, so every pointer path
+# is bounded by one clk_noc period, whichever clock captures it, and has
+# no hold relation.
+set_max_delay -ignore_clock_latency $noc_period \
     -from [get_cells {u_ingress_fifo.wr_gray*}] -to [get_cells {u_ingress_fifo.u_wr_gray_sync.meta*}]
 set_false_path -hold \
     -from [get_cells {u_ingress_fifo.wr_gray*}] -to [get_cells {u_ingress_fifo.u_wr_gray_sync.meta*}]
@@ -133,7 +135,7 @@ set_false_path -hold \
     -from [get_cells {u_egress_fifo.wr_gray*}] -to [get_cells {u_egress_fifo.u_wr_gray_sync.meta*}]
 
 # Gray read pointer back into the clk_core synchronizer.
-set_max_delay -ignore_clock_latency $core_period \
+set_max_delay -ignore_clock_latency $noc_period \
     -from [get_cells {u_egress_fifo.rd_gray*}] -to [get_cells {u_egress_fifo.u_rd_gray_sync.meta*}]
 set_false_path -hold \
     -from [get_cells {u_egress_fifo.rd_gray*}] -to [get_cells {u_egress_fifo.u_rd_gray_sync.meta*}]

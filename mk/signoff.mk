@@ -68,6 +68,7 @@ own-signoff-aligned:
 	    CHECK_LANE_CHAINS=$(BUILD)/aligned/sce_lane/final/scan_chains.txt \
 	    CHECK_TOP_CHAINS=$(BUILD)/aligned/sce_top/final/scan_chains.txt \
 	    CHECK_LANE_LEF=$(BUILD)/aligned/sce_lane/views/sce_lane.lef \
+	    CHECK_LANE_LIB=$(BUILD)/aligned/sce_lane/views/sce_lane_slow.lib \
 	    CHECK_START_LANE_DEF=$(BUILD)/sce_lane/final/sce_lane.def \
 	    CHECK_START_TOP_DEF=$(BUILD)/sce_top/final/sce_top.def \
 	    CHECK_UNCHANGED_START=$(BUILD)/sce_top/final/sce_top.def \

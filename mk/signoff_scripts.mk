@@ -57,12 +57,14 @@ CHECK_TOP_CHAINS := $(firstword $(wildcard $(BUILD)/sce_top/final/scan_chains.tx
                       $(BUILD)/sce_top/flow/results/asap7/sce_top/base/scan_chains.txt)
 CHECK_LANE_LEF   := $(firstword $(wildcard $(BUILD)/sce_lane/views/sce_lane.lef) \
                       $(BUILD)/sce_top/lane_abstract/sce_lane.lef)
+CHECK_LANE_LIB   := $(firstword $(wildcard $(BUILD)/sce_lane/views/sce_lane_slow.lib) \
+                      $(BUILD)/sce_top/lane_abstract/sce_lane_slow.lib)
 
 # =====================================================================
 # All checks
 # =====================================================================
-OWN_SIGNOFF_STEPS := scan-shift-lane scan-shift-top flat-timing clock-tree-check slvt-share floorplan-check-top \
-                     placed-cells
+OWN_SIGNOFF_STEPS := scan-shift-lane scan-shift-top flat-timing clock-tree-check pointer-bounds slvt-share \
+                     floorplan-check-top placed-cells
 
 # A layout made by an ECO names the DEFs it started from, and its macros
 # are held to theirs
@@ -82,7 +84,7 @@ endif
 OWN_SIGNOFF_STEPS += $(OWN_SIGNOFF_EXTRA)
 
 .PHONY: own-signoff own-signoff-inputs scan-shift-lane scan-shift-top flat-session flat-timing \
-        clock-tree-check slvt-share floorplan-check-top placed-cells macro-places layout-unchanged
+        clock-tree-check pointer-bounds slvt-share floorplan-check-top placed-cells macro-places layout-unchanged
 
 # Every step runs, and the last line counts them
 own-signoff: own-signoff-inputs
@@ -99,7 +101,7 @@ own-signoff: own-signoff-inputs
 own-signoff-inputs:
 	@for file in $(CHECK_LANE_NETLIST) $(CHECK_LANE_SPEF_slow) $(CHECK_LANE_SPEF_fast) $(CHECK_LANE_CHAINS) \
 	             $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF_slow) $(CHECK_TOP_SPEF_fast) $(CHECK_TOP_CHAINS) \
-	             $(CHECK_TOP_DEF) $(CHECK_LANE_DEF) $(CHECK_LANE_LEF); do \
+	             $(CHECK_TOP_DEF) $(CHECK_LANE_DEF) $(CHECK_LANE_LEF) $(CHECK_LANE_LIB); do \
 	  if [ -f $$file ]; then echo "input    $$(date -r $$file '+%F %T')  $$file"; \
 	  else echo "MISSING  $$file"; fi; \
 	done
@@ -185,6 +187,26 @@ clock-tree-check:
 	@$(call run_flat,func,slow,clock_tree,$(OWN_SIGNOFF)/clock_tree,); exit $$status
 
 # =====================================================================
+# Gray pointer bounds
+# =====================================================================
+# run_pointer MODE FOLDER EXTRA_SDC
+# Same conventions as run_flat, on the top's netlist with the lane's
+# slow view
+run_pointer = mkdir -p $(2); rm -f $(2)/$(1).txt; \
+    PLATFORM_DIR=$(PLATFORM_DIR) POINTER_MODE=$(1) POINTER_OUT=$(2) \
+    POINTER_SDC="$(ROOT)/constraints/sce_top_$(1).sdc $(3)" \
+    POINTER_NETLIST=$(CHECK_TOP_NETLIST) POINTER_LANE_LIB=$(CHECK_LANE_LIB) \
+    $(call timer_command,$(ROOT)/scripts/pointer_bounds.tcl) > $(2)/$(1).log 2>&1; \
+    status=$$?; \
+    cat $(2)/$(1).txt 2>/dev/null; \
+    [ $$status -eq 0 ] || echo "$(1): exit status $$status, see $(2)/$(1).log"
+
+pointer-bounds:
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(call run_pointer,$(mode),$(OWN_SIGNOFF)/pointer_bounds,); [ $$status -eq 0 ] || failed=1;) \
+	exit $$failed
+
+# =====================================================================
 # SLVT share and floorplan
 # =====================================================================
 slvt-share:
@@ -201,12 +223,13 @@ floorplan-check-top:
 # 1 and report the fault itself, since the real inputs may fail too. The
 # faults are a scan flop with its scan input tied low, 1.5 ns more
 # clock-to-output on one lane register, 200 ps more on one lane's root
-# clock buffer, every RVT cell of the lane made SLVT, one lane of the
-# top turned, and one SRAM of the lane moved 36 database units up, which
-# the unchanged-layout comparison must also see.
+# clock buffer, the ingress write pointer bounded by the clk_core
+# period, every RVT cell of the lane made SLVT, one lane of the top
+# turned, and one SRAM of the lane moved 36 database units up, which the
+# unchanged-layout comparison must also see.
 FAULT_DIR   := $(OWN_SIGNOFF)/faults
-FAULT_STEPS := fault-scan-shift fault-flat-timing fault-clock-tree fault-slvt-share fault-floorplan-top \
-               fault-macro-places fault-layout-unchanged
+FAULT_STEPS := fault-scan-shift fault-flat-timing fault-clock-tree fault-pointer-bounds fault-slvt-share \
+               fault-floorplan-top fault-macro-places fault-layout-unchanged
 
 .PHONY: own-signoff-faults $(FAULT_STEPS)
 
@@ -246,6 +269,15 @@ fault-clock-tree:
 	    > $(FAULT_DIR)/late_lane_clock.sdc
 	@{ $(call run_flat,func,slow,clock_tree,$(FAULT_DIR)/clock_tree,$(FAULT_DIR)/late_lane_clock.sdc); } > /dev/null; \
 	$(call expect_failure,$$status,$(FAULT_DIR)/clock_tree/func_slow.txt,^  latest .* u_lane5/)
+
+# A later set_max_delay on the same cells takes the place of the first
+fault-pointer-bounds:
+	@mkdir -p $(FAULT_DIR)
+	@printf '%s\n' '# Written by mk/signoff_scripts.mk: planted fault' \
+	    'set_max_delay -ignore_clock_latency 1176 -from [get_cells {u_ingress_fifo.wr_gray*}] -to [get_cells {u_ingress_fifo.u_wr_gray_sync.meta*}]' \
+	    > $(FAULT_DIR)/loose_pointer.sdc
+	@{ $(call run_pointer,func,$(FAULT_DIR)/pointer_bounds,$(FAULT_DIR)/loose_pointer.sdc); } > /dev/null; \
+	$(call expect_failure,$$status,$(FAULT_DIR)/pointer_bounds/func.txt,^ingress wr_gray .*FAIL)
 
 fault-slvt-share:
 	@mkdir -p $(FAULT_DIR)
