@@ -228,7 +228,7 @@ floorplan-check-top:
 # turned, and one SRAM of the lane moved 36 database units up, which the
 # unchanged-layout comparison must also see.
 FAULT_DIR   := $(OWN_SIGNOFF)/faults
-FAULT_STEPS := fault-scan-shift fault-flat-timing fault-clock-tree fault-pointer-bounds fault-slvt-share \
+FAULT_STEPS += fault-scan-shift fault-flat-timing fault-clock-tree fault-pointer-bounds fault-slvt-share \
                fault-floorplan-top fault-macro-places fault-layout-unchanged
 
 .PHONY: own-signoff-faults $(FAULT_STEPS)
