@@ -57,13 +57,14 @@ A low ``rst_core_n`` with ``rst_noc_n`` high resets the core domain and the
 lanes. The NoC side sees it through a two-stage synchronizer.
 
 * Ingress. ``s_axis_tready`` falls at the second or third ``clk_noc`` edge
-  after ``rst_core_n`` falls. Beats taken before that edge, and all beats
-  still in the ingress FIFO, are discarded, because the FIFO's core side
-  reads and drops every entry while it is in reset. ``s_axis_tready`` rises
-  again only after the core side has left reset and reported so through a
-  synchronizer. If a packet was cut, a packet tracker in the NoC domain,
-  reset only by ``rst_noc_n``, accepts and discards the rest of that packet
-  up to its ``s_axis_tlast``, so that parsing restarts at a header.
+  after ``rst_core_n`` falls. Beats taken after ``rst_core_n`` falls and
+  before that edge, and all beats still in the ingress FIFO, are discarded,
+  because the FIFO's core side reads and drops every entry while it is in
+  reset. ``s_axis_tready`` rises again only after the core side has left
+  reset and reported so through a synchronizer. If a packet was cut, a
+  packet tracker in the NoC domain, reset only by ``rst_noc_n``, accepts and
+  discards the rest of that packet up to its ``s_axis_tlast``, so that
+  parsing restarts at a header.
 * Egress. Words already in the egress FIFO, and a beat presented on
   ``m_axis_*``, are kept and delivered under the usual handshake. The egress
   FIFO is reset only by ``rst_noc_n``.
@@ -73,7 +74,7 @@ lanes. The NoC side sees it through a two-stage synchronizer.
   first beat written to the egress FIFO is a closing beat that carries, in
   each slot whose flag is set, a word with no bytes, kind offsets, last and
   error. The receiver discards such a column. No other word of a lane is
-  sent ahead of it.
+  sent ahead of it. If no flag is set, no closing beat is written.
 
 3 Top ports
 ===========
@@ -232,7 +233,8 @@ the lane's edge and every output comes from a register.
 Port                       Dir    Description
 =========================  =====  ==========================================
 ``clk_core``               in     Core clock
-``rst_core_n``             in     Synchronous reset, active low
+``rst_core_n``             in     Synchronous reset, active low, one cycle
+                                  at least
 ``in_valid``               in     Dispatch beat valid
 ``in_ready``               out    Dispatch beat accepted
 ``in_kind[1:0]``           in     0 fill, 1 descriptors, 2 descriptors
@@ -249,7 +251,8 @@ Port                       Dir    Description
 ``out_ready``              in     Egress word accepted
 ``out_kind``               out    0 data, 1 offsets
 ``out_last``               out    The column's last word
-``out_error``              out    The column ended with error
+``out_error``              out    The column ended with error, only with
+                                  ``out_last``
 ``out_bytes[4:0]``         out    Valid bytes, 1 to 16
 ``out_data[127:0]``        out    Word, byte 0 first
 ``scan_en``                in     Scan shift enable
@@ -260,7 +263,8 @@ Port                       Dir    Description
 
 A dispatch beat moves on a rising edge at which ``in_valid`` and
 ``in_ready`` are both high, and an egress word likewise with ``out_valid``
-and ``out_ready``. Each link sustains one transfer per cycle.
+and ``out_ready``. Each link sustains one transfer per cycle. Once
+``out_valid`` is high, the word holds until it moves or the lane is reset.
 
 4.1 Dispatch beats
 ------------------
@@ -278,13 +282,14 @@ ends the column with no more rows. An error notice (kind 3) carries no data.
 ``idle`` is high when the lane is out of reset and holds no beat,
 descriptor, read or word, and no column is open. It is low in the cycle
 after any dispatch beat moves. ``in_ready``, ``idle`` and ``out_valid`` are
-low while the lane is in reset and in the first cycle after it.
+low after every edge from the first at which the lane samples
+``rst_core_n`` low to the second at which it samples it high.
 
 A configuration write takes effect for every descriptors beat that moves on
 ``in_*`` after it. The top sends a write only while the lane's ``idle`` is
-high and no dispatch beat has moved to that lane in the four cycles before,
-so a write never meets a column in progress, and configuration is constant
-within a column.
+high and at least five edges after the last dispatch beat moved to that
+lane, so a write never meets a column in progress, and configuration is
+constant within a column.
 
 4.3 Conflicts inside a lane
 ---------------------------
@@ -306,8 +311,11 @@ Configuration write and queued descriptors          Cannot meet (section 4.2)
 Error notice                                        Sets the fill error flag. The
                                                     next column to end carries
                                                     error, and the flag clears
-Reset and a transfer in flight                      The transfer is lost. No port
-                                                    accepts a beat in reset
+Reset and a transfer in flight                      A descriptors beat or error
+                                                    notice is lost, and a fill
+                                                    beat may or may not be
+                                                    written. No port accepts a
+                                                    beat in reset
 ==================================================  ============================
 
 5 Lane registers
@@ -352,7 +360,8 @@ and first-byte figures of section 6 hold with either value.
 =============
 
 The figures below hold with ``BANKS`` = 8, no bank conflict and egress
-ready.
+ready. Each span reads its own 8-byte words, so two spans that read the same
+word make two reads on its bank.
 
 =======================================================  ======================
 Quantity                                                 Value
