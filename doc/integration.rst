@@ -64,21 +64,25 @@ the tester's reset pins reset the registers directly.
 A core reset alone is visible at the NoC ports as follows.
 
 * ``s_axis_tready`` falls at the second or third ``clk_noc`` edge after
-  ``rst_core_n`` falls. Beats taken before that edge, and every beat still in
-  the ingress FIFO, are discarded. After the reset, the rest of a packet that
-  was cut is accepted and discarded up to its ``s_axis_tlast``, so the sender
-  may simply finish it.
+  ``rst_core_n`` falls. Beats taken after ``rst_core_n`` falls and before
+  that edge, and all beats still in the ingress FIFO, are discarded. After
+  the reset, the rest of a packet that was cut is accepted and discarded up
+  to its ``s_axis_tlast``, so the sender may simply finish it.
 * Words already in the egress FIFO are delivered under the usual handshake,
   and a presented beat is held until it is taken.
 * One closing beat follows, with a word in the slot of every lane that had a
   column open. Such a slot has no valid bytes, kind offsets, and both last
-  and error set.
+  and error set. If no lane had a column open, no closing beat is sent.
 
 A column whose last word carries error must be discarded whole, which means
 every word of that lane since the lane's previous last word. This holds for
 the closing beat of a core reset and for every other error that the
 interface specification lists (malformed packets, spans outside the buffer,
-and the fill error flag).
+and the fill error flag). The fill error flag marks the next column of the
+lane to end, whichever rows it reads. A later column that reads rows which a
+cut fill left unwritten ends without error and carries their old bytes, so
+software sends a cut fill again before it relies on columns that read its
+rows.
 
 After a core reset, software must do the following before it relies on the
 engine again.
@@ -99,10 +103,10 @@ word as lost and sends it again after the steps above.
 
 A configuration packet takes effect for every descriptors packet behind it.
 The top holds it, and every packet behind it, until the target lane is idle
-and at least 4 cycles have passed since the lane's last dispatch beat. A
-lane is idle only when all its words have left for the egress FIFO, so a
-configuration packet can hold the whole ingress for as long as the egress is
-stalled. The NoC must therefore keep taking egress beats while a
+and at least five edges have passed since the lane's last dispatch beat
+moved. A lane is idle only when all its words have left for the egress FIFO,
+so a configuration packet can hold the whole ingress for as long as the
+egress is stalled. The NoC must therefore keep taking egress beats while a
 configuration packet waits, or the engine stops. To avoid long stalls,
 software sends configuration between columns and groups the writes to one
 lane together.
