@@ -96,17 +96,19 @@ others.
      - Constraint
      - Reason
    * - Between ``clk_core`` and ``clk_noc``
-     - Asynchronous clock groups
-     - Only the crossings above carry signals between the domains
+     - No clock groups
+     - Every crossing path is bounded by one of the rows below
    * - Gray pointer bits to the first synchronizer flop
      - 1.0 ns maximum, data path only
      - The bits of one pointer must arrive within one cycle of each other
    * - FIFO storage to the read side (parser register, ``m_axis_*`` ports)
-     - 1.0 ns maximum, data path only
+     - One ``clk_core`` period (1,176 ps) maximum from the ingress FIFO,
+       1.0 ns from the egress FIFO, data path only
      - An entry is written at least two read-side edges before its pointer
        makes it visible
    * - Reset pins and ``core_active`` to the first synchronizer flop
-     - False path
+     - One period of the receiving clock maximum, data path only, no hold
+       check
      - Assertion is asynchronous by definition, and release is retimed by
        the synchronizer
 
@@ -138,11 +140,11 @@ end, which a buffered M6 link covers in about 230 ps at SS (plan estimate),
 against the 764 ps that a lane leaves outside itself.
 
 A configuration write is sent to a lane only when the lane's ``idle`` is high
-and at least 4 cycles have passed since the last dispatch beat moved to that
-lane (change 3). ``idle`` falls in the cycle after a beat moves, so the
+and at least five edges after the last dispatch beat moved to that lane
+(change 3). ``idle`` falls in the cycle after a beat moves, so the
 top can still see it high in the cycle after a beat has moved, and a plan
-that registered ``idle`` at the top would see it high for one more. Four
-cycles cover both with two to spare. The delivered top reads the lane's
+that registered ``idle`` at the top would see it high for one more. Five
+edges cover both with two to spare. The delivered top reads the lane's
 ``idle`` register directly.
 A configuration packet waits at the parser until this holds, and the packets
 behind it wait too, so configuration is constant within a column.
