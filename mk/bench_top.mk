@@ -22,6 +22,7 @@ BENCH_TOP_RUNS := \
     "+test=backpressure +seed=2" \
     "+test=config_after_last" \
     "+test=core_reset" \
+    "+test=reset_drain" \
     "+test=noc_reset" \
     "+test=malformed" \
     "+test=unaligned_rows" \

@@ -124,8 +124,17 @@ module sce_top (
   );
 
   // The core side drops one entry a cycle while in reset, so a core
-  // reset empties the FIFO without moving a pointer out of turn.
-  assign ingress_pop = parser_pop | (core_reset & ~ingress_empty);
+  // reset empties the FIFO without moving a pointer out of turn. The
+  // drain is registered because core_reset asserts between edges, and
+  // the read side, which only the NoC reset clears, must take it in all
+  // of its flops at the same edge.
+  logic ingress_drain;
+
+  always_ff @(posedge clk_core) begin
+    ingress_drain <= core_reset;
+  end
+
+  assign ingress_pop = parser_pop | (ingress_drain & ~ingress_empty);
 
   /* verilator lint_off PINCONNECTEMPTY */
   sce_async_fifo #(.WIDTH(513), .DEPTH(8)) u_ingress_fifo (

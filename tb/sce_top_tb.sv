@@ -12,6 +12,8 @@ module sce_top_tb;
   localparam int  MAX_BEATS         = 32768;
   localparam int  MAX_EXPECT        = 262144;
   localparam int  RESET_CORE_CYCLES = 20;
+  localparam int  RESET_MIN_CYCLES  = 16;
+  localparam int  INGRESS_DEPTH     = 8;
   localparam int  WINDOW_MIN_CYCLES = 4000;
   localparam int  QUIET_LIMIT       = 20000;
   localparam int  ERROR_LIMIT       = 20;
@@ -628,6 +630,78 @@ module sce_top_tb;
   end
 
   // ===================================================================
+  // Core-edge monitor
+  // ===================================================================
+  // The core reset asserts between clk_core edges. Registers that it does
+  // not clear must still see their inputs change only at clk_core edges,
+  // or a reset falling close to an edge would catch some of their flops
+  // and miss others. With zero delays a change at any other time can only
+  // come from an asynchronous reset path.
+  realtime core_edge_time = 0.0;
+
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  task automatic check_core_edge(string what);
+    if ($realtime > 0.0 && $realtime != core_edge_time)
+      report_error($sformatf("%s changed %0.3f ns after the last clk_core edge", what,
+                             $realtime - core_edge_time));
+  endtask
+
+  // inputs of the ingress read side, the egress write side, the merge's
+  // open-column flags and the dispatch registers without reset
+  always @(dut.ingress_pop)  check_core_edge("ingress FIFO pop");
+  always @(dut.ingress_data) check_core_edge("ingress FIFO read data");
+  always @(dut.egress_push)  check_core_edge("egress FIFO push");
+  always @(dut.egress_data)  check_core_edge("egress FIFO write data");
+
+  always @(dut.u_merge.moved, dut.u_merge.closing)
+    check_core_edge("merge open-column update");
+
+  always @(dut.beat_load, dut.beat_data_load, dut.cfg_capture)
+    check_core_edge("dispatch data or configuration load");
+
+  // ===================================================================
+  // Ingress drain
+  // ===================================================================
+  // Whatever the reset, the ingress FIFO must be empty by the first edge
+  // that the parser takes out of reset, and the first beat it then reads
+  // must be the case's first header, written after the reset.
+  bit      core_side_reset = 1'b0;
+  bit      first_pop_open  = 1'b0;
+  int      drained_entries = 0;
+  realtime last_drain_time = 0.0;
+
+  always @(posedge clk_core) begin : drain_monitor
+    if (dut.core_reset) begin
+      if (!core_side_reset) begin
+        drained_entries = 0;
+        last_drain_time = 0.0;
+      end
+      core_side_reset = 1'b1;
+      first_pop_open  = 1'b0;
+      if (dut.ingress_pop && !dut.noc_reset_in_core) begin
+        drained_entries++;
+        last_drain_time = $realtime;
+      end
+    end else if (core_side_reset) begin
+      core_side_reset = 1'b0;
+      first_pop_open  = 1'b1;
+      if (!dut.ingress_empty || dut.u_ingress_fifo.rd_bin != dut.u_ingress_fifo.wr_bin)
+        report_error($sformatf("ingress FIFO holds %0d entries as the core side leaves reset",
+                               4'(dut.u_ingress_fifo.wr_bin - dut.u_ingress_fifo.rd_bin)));
+      else if (drained_entries > 0)
+        $display("INFO: %0.3f ns: %0d ingress entries dropped in the reset, the last %0.0f core cycles before it ended",
+                 $realtime, drained_entries, ($realtime - last_drain_time) / core_period);
+    end else if (first_pop_open && dut.ingress_pop) begin
+      first_pop_open = 1'b0;
+      if (dut.ingress_data !== ingress_mem[0][512:0])
+        report_error($sformatf("first ingress beat read after the reset has header %h, not the case's first",
+                               dut.ingress_data[31:0]));
+    end
+  end
+
+  // ===================================================================
   // Sequencing helpers
   // ===================================================================
   // Steps wait for an edge and then a little more, so that they read
@@ -746,6 +820,24 @@ module sce_top_tb;
     wait_for_ready();
   endtask
 
+  // Shortest allowed pulse, placed a quarter period after a clk_core edge
+  // so that it falls well away from both edges
+  task automatic pulse_core_reset_minimum();
+    @(posedge clk_core);
+    #(core_period / 4.0);
+    $display("INFO: %0.3f ns: rst_core_n asserted for %0d core cycles, %0d entries in the ingress FIFO",
+             $realtime, RESET_MIN_CYCLES, 4'(dut.u_ingress_fifo.wr_bin - dut.u_ingress_fifo.rd_bin));
+    rst_core_n       = 1'b0;
+    core_cut_pending = 1'b1;
+    restart_pending  = 1'b1;
+    #(RESET_MIN_CYCLES * core_period);
+    header_expected  = 1'b0;
+    first_ready_open = 1'b1;
+    rst_core_n       = 1'b1;
+    $display("INFO: %0.3f ns: rst_core_n released", $realtime);
+    wait_for_ready();
+  endtask
+
   // ===================================================================
   // Runs
   // ===================================================================
@@ -765,6 +857,40 @@ module sce_top_tb;
       next_cycle();
     while (packet_open || offer_valid);
     cut_with_core_reset(1'b0);
+    noc_cycles(40);
+    ready_hold = 1'b0;
+  endtask
+
+  // The egress is held until the ingress FIFO has been full for eight
+  // NoC cycles inside a packet with a long column open, and the minimum
+  // pulse must then drain all eight entries.
+  task automatic run_reset_drain();
+    int full_cycles;
+    int tries;
+    driver_enable = 1'b1;
+    wait_for_beat(0, beat_count / 2);
+
+    full_cycles = 0;
+    tries       = 0;
+    ready_hold  = 1'b1;
+    forever begin
+      next_cycle();
+      full_cycles = dut.ingress_full ? full_cycles + 1 : 0;
+      if (full_cycles >= 8) begin
+        if (long_column_open() && ingress_ready_to_cut(1'b1, 4))
+          break;
+        ready_hold = 1'b0;
+        noc_cycles(20);
+        ready_hold  = 1'b1;
+        full_cycles = 0;
+      end
+      if (++tries > 20000)
+        bench_fail("ingress FIFO never full inside a packet with a long column open");
+    end
+    if (4'(dut.u_ingress_fifo.wr_bin - dut.u_ingress_fifo.rd_bin) != INGRESS_DEPTH)
+      bench_fail("ingress FIFO not full at the cut");
+
+    pulse_core_reset_minimum();
     noc_cycles(40);
     ready_hold = 1'b0;
   endtask
@@ -969,6 +1095,9 @@ module sce_top_tb;
       "core_reset": begin
         case_name = "top_reset_traffic";
       end
+      "reset_drain": begin
+        case_name = "top_reset_traffic";
+      end
       "noc_reset": begin
         case_name     = "top_reset_traffic";
         ready_percent = 80;
@@ -1018,9 +1147,10 @@ module sce_top_tb;
     reset_end_time   = $realtime;
 
     case (test_name)
-      "core_reset": run_core_reset();
-      "noc_reset":  run_noc_reset();
-      default:      driver_enable = 1'b1;
+      "core_reset":  run_core_reset();
+      "reset_drain": run_reset_drain();
+      "noc_reset":   run_noc_reset();
+      default:       driver_enable = 1'b1;
     endcase
 
     // every beat sent and every expected column seen
