@@ -79,17 +79,17 @@ bench-lane-aligned-base: $(ALIGNED_LANE_BENCH)/obj/Vsce_lane_tb
 # =====================================================================
 # Top bench
 # =====================================================================
-# bench_top.mk's runs, models and period, on the patched copy. The loop
-# is bench_top.mk's, with the case folder as an argument.
+# bench_top.mk's runs, models, probes and period, on the patched copy.
+# The loop is bench_top.mk's, with the case folder as an argument.
 ALIGNED_TOP_BENCH := build/bench/aligned_top
 
 $(ALIGNED_TOP_BENCH)/obj/Vsce_top_tb: $(ALIGNED_SOURCES)
 	rm -rf $(ALIGNED_TOP_BENCH)/obj && mkdir -p $(ALIGNED_TOP_BENCH)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-	    --timescale 1ns/1ps -j 8 --top-module sce_top_tb \
+	    --timescale 1ns/1ps -j $(BENCH_TOP_JOBS) --top-module sce_top_tb \
 	    --Mdir $(ALIGNED_TOP_BENCH)/obj -o Vsce_top_tb \
 	    $(BENCH_TOP_MODELS) -f $(ALIGNED_LANE_FILES) -f $(ALIGNED_TOP_FILES) \
-	    $(ALIGNED_TB)/axis_checker.sv $(ALIGNED_TB)/sce_top_tb.sv \
+	    $(ALIGNED_TB)/axis_checker.sv $(ALIGNED_TB)/sce_top_tb.sv $(ALIGNED_TB)/sce_top_probes.sv \
 	    > $(ALIGNED_TOP_BENCH)/build.log 2>&1 || { tail -30 $(ALIGNED_TOP_BENCH)/build.log; exit 1; }
 
 # run_top_bench LOG_DIR, EXTRA_PLUSARGS

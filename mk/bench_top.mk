@@ -10,12 +10,18 @@ BENCH_TOP_BINARY := $(BENCH_TOP_DIR)/obj/Vsce_top_tb
 BENCH_TOP_LISTS  := $(ROOT)/rtl/lane_files.f $(ROOT)/rtl/top_files.f
 BENCH_TOP_TB     := $(ROOT)/tb/axis_checker.sv $(ROOT)/tb/sce_top_tb.sv
 BENCH_TOP_PERIOD := 1.176
+BENCH_TOP_JOBS   ?= 8
+
+# Monitors bound into sce_top. They read its internal nets, which the
+# sign-off bench may not, so sign-off builds the testbench without them.
+BENCH_TOP_PROBES := $(ROOT)/tb/sce_top_probes.sv
 
 # Behavioural models of the two kit cells in the RTL. Sign-off brings its
 # own, so they stay out of the design's file lists.
 BENCH_TOP_MODELS ?= $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
 
-# One entry per run, as sign-off lists them
+# Sign-off's twelve runs in its order, and reset_drain, which relies on
+# the probes and stays out of sign-off's list
 BENCH_TOP_RUNS := \
     "+test=workload" \
     "+test=backpressure +seed=1" \
@@ -36,12 +42,12 @@ BENCH_TOP_SOURCES = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(BENCH_TOP_LIST
 # =====================================================================
 # Build
 # =====================================================================
-$(BENCH_TOP_BINARY): $(BENCH_TOP_LISTS) $(wildcard $(addprefix $(ROOT)/,$(BENCH_TOP_SOURCES))) $(BENCH_TOP_TB) $(BENCH_TOP_MODELS)
+$(BENCH_TOP_BINARY): $(BENCH_TOP_LISTS) $(wildcard $(addprefix $(ROOT)/,$(BENCH_TOP_SOURCES))) $(BENCH_TOP_TB) $(BENCH_TOP_PROBES) $(BENCH_TOP_MODELS)
 	rm -rf $(BENCH_TOP_DIR)/obj && mkdir -p $(BENCH_TOP_DIR)
 	cd $(ROOT) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-	    --timescale 1ns/1ps -j 8 --top-module sce_top_tb \
+	    --timescale 1ns/1ps -j $(BENCH_TOP_JOBS) --top-module sce_top_tb \
 	    --Mdir $(BENCH_TOP_DIR)/obj -o Vsce_top_tb \
-	    $(BENCH_TOP_MODELS) -f rtl/lane_files.f -f rtl/top_files.f $(BENCH_TOP_TB) \
+	    $(BENCH_TOP_MODELS) -f rtl/lane_files.f -f rtl/top_files.f $(BENCH_TOP_TB) $(BENCH_TOP_PROBES) \
 	    > $(BENCH_TOP_DIR)/build.log 2>&1 || { tail -30 $(BENCH_TOP_DIR)/build.log; exit 1; }
 
 # =====================================================================

@@ -13,7 +13,7 @@ module sce_top_tb;
   localparam int  MAX_EXPECT        = 262144;
   localparam int  RESET_CORE_CYCLES = 20;
   localparam int  RESET_MIN_CYCLES  = 16;
-  localparam int  INGRESS_DEPTH     = 8;
+  localparam int  STALL_CYCLES      = 8;
   localparam int  WINDOW_MIN_CYCLES = 4000;
   localparam int  QUIET_LIMIT       = 20000;
   localparam int  ERROR_LIMIT       = 20;
@@ -630,78 +630,6 @@ module sce_top_tb;
   end
 
   // ===================================================================
-  // Core-edge monitor
-  // ===================================================================
-  // The core reset asserts between clk_core edges. Registers that it does
-  // not clear must still see their inputs change only at clk_core edges,
-  // or a reset falling close to an edge would catch some of their flops
-  // and miss others. With zero delays a change at any other time can only
-  // come from an asynchronous reset path.
-  realtime core_edge_time = 0.0;
-
-  always @(posedge clk_core)
-    core_edge_time = $realtime;
-
-  task automatic check_core_edge(string what);
-    if ($realtime > 0.0 && $realtime != core_edge_time)
-      report_error($sformatf("%s changed %0.3f ns after the last clk_core edge", what,
-                             $realtime - core_edge_time));
-  endtask
-
-  // inputs of the ingress read side, the egress write side, the merge's
-  // open-column flags and the dispatch registers without reset
-  always @(dut.ingress_pop)  check_core_edge("ingress FIFO pop");
-  always @(dut.ingress_data) check_core_edge("ingress FIFO read data");
-  always @(dut.egress_push)  check_core_edge("egress FIFO push");
-  always @(dut.egress_data)  check_core_edge("egress FIFO write data");
-
-  always @(dut.u_merge.moved, dut.u_merge.closing)
-    check_core_edge("merge open-column update");
-
-  always @(dut.beat_load, dut.beat_data_load, dut.cfg_capture)
-    check_core_edge("dispatch data or configuration load");
-
-  // ===================================================================
-  // Ingress drain
-  // ===================================================================
-  // Whatever the reset, the ingress FIFO must be empty by the first edge
-  // that the parser takes out of reset, and the first beat it then reads
-  // must be the case's first header, written after the reset.
-  bit      core_side_reset = 1'b0;
-  bit      first_pop_open  = 1'b0;
-  int      drained_entries = 0;
-  realtime last_drain_time = 0.0;
-
-  always @(posedge clk_core) begin : drain_monitor
-    if (dut.core_reset) begin
-      if (!core_side_reset) begin
-        drained_entries = 0;
-        last_drain_time = 0.0;
-      end
-      core_side_reset = 1'b1;
-      first_pop_open  = 1'b0;
-      if (dut.ingress_pop && !dut.noc_reset_in_core) begin
-        drained_entries++;
-        last_drain_time = $realtime;
-      end
-    end else if (core_side_reset) begin
-      core_side_reset = 1'b0;
-      first_pop_open  = 1'b1;
-      if (!dut.ingress_empty || dut.u_ingress_fifo.rd_bin != dut.u_ingress_fifo.wr_bin)
-        report_error($sformatf("ingress FIFO holds %0d entries as the core side leaves reset",
-                               4'(dut.u_ingress_fifo.wr_bin - dut.u_ingress_fifo.rd_bin)));
-      else if (drained_entries > 0)
-        $display("INFO: %0.3f ns: %0d ingress entries dropped in the reset, the last %0.0f core cycles before it ended",
-                 $realtime, drained_entries, ($realtime - last_drain_time) / core_period);
-    end else if (first_pop_open && dut.ingress_pop) begin
-      first_pop_open = 1'b0;
-      if (dut.ingress_data !== ingress_mem[0][512:0])
-        report_error($sformatf("first ingress beat read after the reset has header %h, not the case's first",
-                               dut.ingress_data[31:0]));
-    end
-  end
-
-  // ===================================================================
   // Sequencing helpers
   // ===================================================================
   // Steps wait for an edge and then a little more, so that they read
@@ -825,8 +753,10 @@ module sce_top_tb;
   task automatic pulse_core_reset_minimum();
     @(posedge clk_core);
     #(core_period / 4.0);
-    $display("INFO: %0.3f ns: rst_core_n asserted for %0d core cycles, %0d entries in the ingress FIFO",
-             $realtime, RESET_MIN_CYCLES, 4'(dut.u_ingress_fifo.wr_bin - dut.u_ingress_fifo.rd_bin));
+    if (s_axis_tready)
+      bench_fail("s_axis_tready high at the cut, so the ingress FIFO is not full");
+    $display("INFO: %0.3f ns: rst_core_n asserted for %0d core cycles with s_axis_tready low",
+             $realtime, RESET_MIN_CYCLES);
     rst_core_n       = 1'b0;
     core_cut_pending = 1'b1;
     restart_pending  = 1'b1;
@@ -861,34 +791,36 @@ module sce_top_tb;
     ready_hold = 1'b0;
   endtask
 
-  // The egress is held until the ingress FIFO has been full for eight
-  // NoC cycles inside a packet with a long column open, and the minimum
-  // pulse must then drain all eight entries.
+  // The egress is held until s_axis_tready has stayed low with a beat
+  // offered for eight NoC cycles, inside a packet with a long column
+  // open, and the minimum pulse must then drain the full ingress FIFO.
+  // Ready is low outside a reset only while the write side sees the FIFO
+  // full, and a read reaches that side within three NoC edges, so eight
+  // cycles mean that the core side has stopped reading with all eight
+  // entries written.
   task automatic run_reset_drain();
-    int full_cycles;
+    int stalled_cycles;
     int tries;
     driver_enable = 1'b1;
     wait_for_beat(0, beat_count / 2);
 
-    full_cycles = 0;
-    tries       = 0;
-    ready_hold  = 1'b1;
+    stalled_cycles = 0;
+    tries          = 0;
+    ready_hold     = 1'b1;
     forever begin
       next_cycle();
-      full_cycles = dut.ingress_full ? full_cycles + 1 : 0;
-      if (full_cycles >= 8) begin
+      stalled_cycles = s_axis_tvalid && !s_axis_tready ? stalled_cycles + 1 : 0;
+      if (stalled_cycles >= STALL_CYCLES) begin
         if (long_column_open() && ingress_ready_to_cut(1'b1, 4))
           break;
         ready_hold = 1'b0;
         noc_cycles(20);
-        ready_hold  = 1'b1;
-        full_cycles = 0;
+        ready_hold     = 1'b1;
+        stalled_cycles = 0;
       end
       if (++tries > 20000)
-        bench_fail("ingress FIFO never full inside a packet with a long column open");
+        bench_fail("ingress never stalled inside a packet with a long column open");
     end
-    if (4'(dut.u_ingress_fifo.wr_bin - dut.u_ingress_fifo.rd_bin) != INGRESS_DEPTH)
-      bench_fail("ingress FIFO not full at the cut");
 
     pulse_core_reset_minimum();
     noc_cycles(40);
