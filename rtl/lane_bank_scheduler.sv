@@ -132,6 +132,10 @@ module lane_bank_scheduler #(
   logic       hold;
   logic       reserve;
   logic       exact_end;
+  logic [5:0] end_alone;
+  logic [5:0] end_whole;
+  logic [5:0] end_lead;
+  logic       completes;
 
   // A chunk completes one word at most, so one credit lets it go. With
   // no credit left, a word in progress is held by an empty chunk at its
@@ -149,9 +153,16 @@ module lane_bank_scheduler #(
   // chunk that completes a word, one for a marker, and one for the flush
   // of a partial word in a cycle with neither a chunk nor a hold. A
   // marker right behind a chunk that ends exactly on a word needs none,
-  // because the packer sends the column end with that word.
+  // because the packer sends the column end with that word. The word end
+  // is summed for each join outcome beside the join test, which then
+  // only chooses, to keep the credit path short.
+  assign end_alone = {2'b0, position} + {1'b0, span_bytes};
+  assign end_whole = end_alone + {1'b0, head_first_bytes[0]};
+  assign end_lead  = end_alone + {2'b0, head_lead_bytes[0]};
+  assign completes = join_whole ? end_whole >= 6'd16 : (join_lead ? end_lead >= 6'd16 : end_alone >= 6'd16);
+
   assign reserve = (issue_marker && !exact_end)
-                || (issue_data && position_sum[4])
+                || (issue_data && completes)
                 || (!issue && credit_one && position != 4'd0);
 
   // Next span state
@@ -277,9 +288,13 @@ module lane_bank_scheduler #(
   end
 
   // Output position and credits
-  logic [3:0] credit_next;
+  // Both outcomes of the reserve are formed from the returned credit,
+  // and the reserve, late in the cycle, only chooses.
+  logic [3:0] credit_kept;
+  logic [3:0] credit_spent;
 
-  assign credit_next = credit - 4'(reserve) + 4'(credit_return);
+  assign credit_kept  = credit + 4'(credit_return);
+  assign credit_spent = credit_kept - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -290,8 +305,8 @@ module lane_bank_scheduler #(
     end else begin
       position   <= issue_data ? position_sum[3:0] : (hold ? position : 4'd0);
       exact_end  <= issue_data && position_sum == 5'd16;
-      credit     <= credit_next;
-      credit_one <= credit_next >= 4'd1;
+      credit     <= reserve ? credit_spent : credit_kept;
+      credit_one <= reserve ? credit_kept >= 4'd2 : credit_kept >= 4'd1;
     end
   end
 
