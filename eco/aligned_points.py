@@ -8,9 +8,12 @@
 # the ports of the patched lane's kept modules (rtl/lane_align.sv),
 # built from its netlist. Names are the RTL's.
 
-from eco_netlist import is_leaf, is_output
+from eco_netlist import Unsupported, is_leaf, is_output
 
 ENTRIES = 6
+
+# Registers that each low-bit module's sum reaches in the prefix sum
+SUM_REGISTERS = {"u_low_a": ("offsets_a",), "u_low_b": ("offsets_b", "running")}
 F_LOW = 1
 F_LEAD_BYTES = 47
 
@@ -146,7 +149,15 @@ def pads(points):
         for name in ("u_low_a", "u_low_b"):
             raw = points.port(f"u_prefix_sum.{name}", "sum")[bit]
             low = points.port(f"u_prefix_sum.{name}", "low")[bit]
-            for net, inverted in primary(points, raw):
+            # Where the routed adder folds the sum bit into its registers'
+            # input gates, no net carries it, and those inputs are rebuilt
+            try:
+                nets = primary(points, raw)
+            except Unsupported:
+                for register in SUM_REGISTERS[name]:
+                    points.rewire_data(f"u_prefix_sum.{register}[{bit}]")
+                continue
+            for net, inverted in nets:
                 redirect(points, net, low, set(), inverted)
 
     points.part("row end into the entries")
@@ -183,6 +194,11 @@ def scheduler_registers(points):
     points.rewire_data("u_bank_scheduler.span_last")
     points.rewire_data("u_bank_scheduler.chunk_first")
     for name in ("u_bank_scheduler.phase[0]", "u_bank_scheduler.phase[1]", "u_bank_scheduler.span_row_end"):
+        points.rewire_data(name)
+
+    # The routed credit logic shares cells with the word-end sums, which
+    # the moved loads above do not reach whole
+    for name in [f"u_bank_scheduler.credit[{bit}]" for bit in range(4)] + ["u_bank_scheduler.credit_one"]:
         points.rewire_data(name)
 
 

@@ -1,6 +1,6 @@
 diff -ruN a/lane_align.sv b/lane_align.sv
 --- a/lane_align.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/lane_align.sv	2026-12-23 21:54:45.191345568 +0000
++++ b/lane_align.sv	2026-12-23 22:22:19.175720130 +0000
 @@ -0,0 +1,151 @@
 +// ---------------------------------------------------------------------
 +// lane_align.sv  Aligned-row logic at its points in the lane
@@ -154,8 +154,8 @@ diff -ruN a/lane_align.sv b/lane_align.sv
 +
 +endmodule
 diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
---- a/lane_arg_decoder.sv	2026-12-23 21:54:45.186149227 +0000
-+++ b/lane_arg_decoder.sv	2026-12-23 21:54:45.191792144 +0000
+--- a/lane_arg_decoder.sv	2026-12-23 22:22:19.170507358 +0000
++++ b/lane_arg_decoder.sv	2026-12-23 22:22:19.176029459 +0000
 @@ -8,6 +8,9 @@
    input  logic             rst_n,
    input  logic             scan_en,
@@ -202,8 +202,8 @@ diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
      pair_error      <= length_error;
    end
 diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
---- a/lane_bank_scheduler.sv	2026-12-23 21:54:45.186324946 +0000
-+++ b/lane_bank_scheduler.sv	2026-12-23 21:54:45.191882894 +0000
+--- a/lane_bank_scheduler.sv	2026-12-23 22:22:19.170666005 +0000
++++ b/lane_bank_scheduler.sv	2026-12-23 22:22:19.353877678 +0000
 @@ -26,6 +26,7 @@
    // verilator lint_on UNUSEDSIGNAL
    input  logic [1:0][4:0]       head_first_bytes,
@@ -275,7 +275,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
  
    assign clash_lead = span_lead_bank == head_lead_bank[0]
                     || (span_trail && span_trail_bank == head_lead_bank[0]);
-@@ -141,8 +178,8 @@
+@@ -145,8 +182,8 @@
    assign issue_data   = span_valid && credit_one;
    assign issue        = issue_marker || issue_data;
    assign hold         = !issue && !credit_one && position != 4'd0;
@@ -286,7 +286,18 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign position_sum = {1'b0, position} + issue_bytes;
  
    // A data word is reserved for each word the packer will send: one for a
-@@ -169,7 +206,7 @@
+@@ -156,8 +193,8 @@
+   // because the packer sends the column end with that word. The word end
+   // is summed for each join outcome beside the join test, which then
+   // only chooses, to keep the credit path short.
+-  assign end_alone = {2'b0, position} + {1'b0, span_bytes};
+-  assign end_whole = end_alone + {1'b0, head_first_bytes[0]};
++  assign end_alone = {2'b0, position} + {1'b0, span_bytes_padded};
++  assign end_whole = end_alone + {1'b0, head_bytes_padded};
+   assign end_lead  = end_alone + {2'b0, head_lead_bytes[0]};
+   assign completes = join_whole ? end_whole >= 6'd16 : (join_lead ? end_lead >= 6'd16 : end_alone >= 6'd16);
+ 
+@@ -180,7 +217,7 @@
    logic ends_alone;
    logic ends_joined;
  
@@ -295,7 +306,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign ends_joined = issue_data && join_whole && head_single[0];
    assign load_direct = direct_valid && ((!span_valid && !head_valid[0])
                                       || (ends_alone && !head_valid[0])
-@@ -178,8 +215,8 @@
+@@ -189,8 +226,8 @@
    assign load_second = issue_data && join_whole && !head_single[0];
    assign load_shift  = issue_data && join_lead;
    assign load_after  = (ends_joined || issue_marker) && after_span;
@@ -306,7 +317,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign direct_take = load_direct;
  
    always_comb begin
-@@ -237,6 +274,42 @@
+@@ -248,6 +285,42 @@
      end
    end
  
@@ -349,7 +360,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    always_ff @(posedge clk) begin
      if (load_direct) begin
        span_lead_bank  <= direct_lead_bank;
-@@ -246,9 +319,8 @@
+@@ -257,9 +330,8 @@
        span_low        <= direct_low;
        span_end_low    <= direct_end_low;
        span_left       <= direct_windows;
@@ -360,7 +371,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
      end else if (load_first || load_after) begin
        int item;
        item = load_after ? 1 : 0;
-@@ -259,9 +331,8 @@
+@@ -270,9 +342,8 @@
        span_low        <= head_low[item];
        span_end_low    <= head_end_low[item];
        span_left       <= head_windows[item];
@@ -371,7 +382,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
      end else if (load_second || load_shift || step) begin
        span_lead_bank  <= next_lead_bank;
        span_lead_row   <= next_lead_row;
-@@ -270,9 +341,30 @@
+@@ -281,9 +352,30 @@
        span_low        <= next_low;
        span_end_low    <= next_end_low;
        span_left       <= next_left;
@@ -404,7 +415,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
      end
    end
  
-@@ -320,7 +412,7 @@
+@@ -335,7 +427,7 @@
        chunk_second <= 1'b0;
      end else begin
        chunk_valid  <= issue || hold;
@@ -413,7 +424,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
        chunk_second <= issue_data && (join_whole || join_lead);
      end
    end
-@@ -336,7 +428,7 @@
+@@ -351,7 +443,7 @@
      chunk_marker          <= issue_marker;
      chunk_position        <= position;
      chunk_bytes           <= issue_data ? issue_bytes : 5'd0;
@@ -423,8 +434,8 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
      first_lead_row        <= span_lead_row;
      first_trail_bank      <= span_trail_bank;
 diff -ruN a/lane_config.sv b/lane_config.sv
---- a/lane_config.sv	2026-12-23 21:54:45.186443979 +0000
-+++ b/lane_config.sv	2026-12-23 21:54:45.191953947 +0000
+--- a/lane_config.sv	2026-12-23 22:22:19.170833128 +0000
++++ b/lane_config.sv	2026-12-23 22:22:19.176867097 +0000
 @@ -10,7 +10,8 @@
    input  logic [3:0]  cfg_addr,
    input  logic [31:0] cfg_data,
@@ -459,8 +470,8 @@ diff -ruN a/lane_config.sv b/lane_config.sv
 +
  endmodule
 diff -ruN a/lane_files.f b/lane_files.f
---- a/lane_files.f	2026-12-23 21:54:45.186616662 +0000
-+++ b/lane_files.f	2026-12-23 21:54:45.192002979 +0000
+--- a/lane_files.f	2026-12-23 22:22:19.171034355 +0000
++++ b/lane_files.f	2026-12-23 22:22:19.177059658 +0000
 @@ -1,5 +1,6 @@
  rtl/sce_clock_gate.sv
  rtl/sce_bank_ram.sv
@@ -469,8 +480,8 @@ diff -ruN a/lane_files.f b/lane_files.f
  rtl/lane_ingress.sv
  rtl/lane_desc_queue.sv
 diff -ruN a/lane_prefix_sum.sv b/lane_prefix_sum.sv
---- a/lane_prefix_sum.sv	2026-12-23 21:54:45.186763768 +0000
-+++ b/lane_prefix_sum.sv	2026-12-23 21:54:45.192057381 +0000
+--- a/lane_prefix_sum.sv	2026-12-23 22:22:19.171200216 +0000
++++ b/lane_prefix_sum.sv	2026-12-23 22:22:19.177277566 +0000
 @@ -7,6 +7,9 @@
  
    input  logic [31:0] column_base,
@@ -534,8 +545,8 @@ diff -ruN a/lane_prefix_sum.sv b/lane_prefix_sum.sv
          if (pair_column_end) begin
            running <= column_base;
 diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
---- a/lane_span_queue.sv	2026-12-23 21:54:45.186812970 +0000
-+++ b/lane_span_queue.sv	2026-12-23 21:54:45.192110370 +0000
+--- a/lane_span_queue.sv	2026-12-23 22:22:19.171254197 +0000
++++ b/lane_span_queue.sv	2026-12-23 22:22:19.177480767 +0000
 @@ -8,6 +8,9 @@
    input  logic              rst_n,
    input  logic              scan_en,
@@ -672,8 +683,8 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
    end
  
 diff -ruN a/reference/lane_prefix_sum.sv b/reference/lane_prefix_sum.sv
---- a/reference/lane_prefix_sum.sv	2026-12-23 21:54:45.186935810 +0000
-+++ b/reference/lane_prefix_sum.sv	2026-12-23 21:54:45.192740019 +0000
+--- a/reference/lane_prefix_sum.sv	2026-12-23 22:22:19.171406712 +0000
++++ b/reference/lane_prefix_sum.sv	2026-12-23 22:22:19.177792951 +0000
 @@ -7,6 +7,9 @@
  
    input  logic [31:0] column_base,
@@ -716,8 +727,8 @@ diff -ruN a/reference/lane_prefix_sum.sv b/reference/lane_prefix_sum.sv
        end else if (fresh) begin
          running <= column_base;
 diff -ruN a/sce_lane.sv b/sce_lane.sv
---- a/sce_lane.sv	2026-12-23 21:54:45.187153367 +0000
-+++ b/sce_lane.sv	2026-12-23 21:54:45.192178537 +0000
+--- a/sce_lane.sv	2026-12-23 22:22:19.171649817 +0000
++++ b/sce_lane.sv	2026-12-23 22:22:19.177975423 +0000
 @@ -65,6 +65,7 @@
    // Configuration
    // ===================================================================
