@@ -196,10 +196,5 @@ def scheduler_registers(points):
     for name in ("u_bank_scheduler.phase[0]", "u_bank_scheduler.phase[1]", "u_bank_scheduler.span_row_end"):
         points.rewire_data(name)
 
-    # The routed credit logic shares cells with the word-end sums, which
-    # the moved loads above do not reach whole
-    for name in [f"u_bank_scheduler.credit[{bit}]" for bit in range(4)] + ["u_bank_scheduler.credit_one"]:
-        points.rewire_data(name)
-
 
 ROUNDS = [operands_and_row_ends, pads, scheduler_registers]

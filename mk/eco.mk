@@ -46,7 +46,10 @@ eco-edits-lane: $(ECO_LANE_EDITS)
 $(BUILD)/sce_lane/final/sce_lane.v:
 	$(MAKE) --no-print-directory gds-lane
 
-$(ECO_LANE_NETLIST):
+# The revision's synthesis, whenever its patched sources are newer. The
+# name here is absolute and that of mk/aligned.mk relative, so make
+# takes them for two files and the date rule must be repeated.
+$(ECO_LANE_NETLIST): $(ALIGNED_SOURCES) $(ALIGNED_SDC) $(SYNTH_SCRIPT)
 	$(MAKE) --no-print-directory synth-lane-aligned
 
 # =====================================================================
