@@ -124,12 +124,13 @@ set_false_path -hold -from $reset_pins
 # =====================================================================
 # Crossings in the ingress FIFO, clk_noc to clk_core
 # =====================================================================
+# Gray pointer bound, as in the functional mode
+set pointer_bound 1000
+
 # The write pointer is Gray coded and enters a two-flop synchronizer. Its
 # bits must arrive within one cycle of each other, so every pointer path
 # keeps the functional clk_noc period as its bound, whichever clock
 # captures it, and has no hold relation.
-set pointer_bound 1000
-
 set_max_delay -ignore_clock_latency $pointer_bound \
     -from [get_cells {u_ingress_fifo.wr_gray*}] -to [get_cells {u_ingress_fifo.u_wr_gray_sync.meta*}]
 set_false_path -hold \
