@@ -136,8 +136,10 @@ eco-top: views-lane-aligned
 	rm -rf $(ECO_TOP_WORK) && mkdir -p $(ECO_TOP_RESULTS)
 	cp $(TOP_RESULTS)/5_route.odb $(ECO_TOP_RESULTS)/5_3_base.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_TOP_RESULTS)/5_3_base.sdc
+	$(TOP_FLOW) WORK_HOME=$(ECO_TOP_WORK) FLOW_VARIANT=aligned run RUN_SCRIPT=$(ROOT)/flow/sce_top/eco_aligned.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_base ECO_REPORT=$(ECO_TOP_BUILD)/base_slacks.txt ECO_MEASURE=1
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/sce_top/eco_aligned.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_REPORT=$(ECO_TOP_BUILD)/eco_report.txt
+	    ECO_REPORT=$(ECO_TOP_BUILD)/eco_report.txt ECO_BASE_SLACKS=$(ECO_TOP_BUILD)/base_slacks.txt
 	cp $(ECO_TOP_RESULTS)/5_3_base.sdc $(ECO_TOP_RESULTS)/5_route.sdc
 	$(ECO_TOP_FLOW) do-finish
 	$(ECO_TOP_FLOW) do-gds

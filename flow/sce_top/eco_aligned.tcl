@@ -4,9 +4,14 @@
 # The top's RTL is the same in both revisions, so its ECO is the base's
 # routed top (5_3_base.odb) timed with the aligned lane's views, which
 # the flow's settings name. Only timing misses that the new views cause
-# are repaired, with every net but those at the lanes' pins held.
+# are repaired, with every net but those at the lanes' pins held. The
+# base top is signed off at the flow's own slack, which may lie below 0
+# where sign-off's extraction reads it above, so the stage repairs only
+# where the new views read worse than the base's views did.
 #
-# ECO_REPORT  file for the slacks and counts
+# ECO_REPORT       file for the slacks and counts
+# ECO_MEASURE      if set, only the slacks are written, to ECO_REPORT
+# ECO_BASE_SLACKS  the slacks that the stage wrote with the base's views
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_base.odb 5_3_base.sdc
@@ -43,10 +48,31 @@ proc eco_slacks {label} {
 }
 
 eco_extract
+if {[env_var_exists_and_non_empty ECO_MEASURE]} {
+    lassign [eco_slacks "With the base lane's views"] setup hold
+    puts $report "slacks $setup $hold"
+    close $report
+    puts [exec cat $::env(ECO_REPORT)]
+    return
+}
 lassign [eco_slacks "With the aligned lane's views"] setup hold
 
+# One picosecond in hand for the extraction's rounding
+if {![env_var_exists_and_non_empty ECO_BASE_SLACKS]} {
+    error "eco_aligned: ECO_BASE_SLACKS is not set"
+}
+set handle [open $::env(ECO_BASE_SLACKS)]
+if {![regexp -line {^slacks (\S+) (\S+)$} [read $handle] -> base_setup base_hold]} {
+    error "eco_aligned: no slacks in $::env(ECO_BASE_SLACKS)"
+}
+close $handle
+set setup_floor [expr {min(0.0, $base_setup) - 1e-12}]
+set hold_floor [expr {min(0.0, $base_hold) - 1e-12}]
+puts $report [format "%-34s setup %8.1f ps   hold %8.1f ps" "With the base lane's views" \
+    [expr {$base_setup * 1e12}] [expr {$base_hold * 1e12}]]
+
 set cells_before [llength [$block getInsts]]
-if {$setup < 0 || $hold < 0} {
+if {$setup < $setup_floor || $hold < $hold_floor} {
     # Only the nets at the lanes' pins may take repairs
     set held {}
     foreach net [$block getNets] {
