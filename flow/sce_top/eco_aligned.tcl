@@ -24,7 +24,7 @@ if {![env_var_exists_and_non_empty ECO_REPORT]} {
 }
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
-puts $report "Top with the aligned lane's views (flow/sce_top/eco_aligned.tcl)"
+puts $report "Base top timed with a lane's views (flow/sce_top/eco_aligned.tcl)"
 puts $report ""
 
 # =====================================================================
@@ -53,7 +53,7 @@ if {[env_var_exists_and_non_empty ECO_MEASURE]} {
     puts $report "slacks $setup $hold"
     close $report
     puts [exec cat $::env(ECO_REPORT)]
-    return
+    exit
 }
 lassign [eco_slacks "With the aligned lane's views"] setup hold
 
