@@ -11,9 +11,10 @@
 # extracted wires of the routed layout, buffers the scan_en port, has
 # repair_design mend slew, capacitance and fanout on the nets of the
 # scan enable tree with the flow's margins, repairs the tree's hold as
-# the shift mode times it, legalizes the new and resized cells with all
-# others held, routes the touched nets again, fills the rows and counts
-# anew. Every other net is kept from the repair by dont_touch for its
+# the shift mode times it, repairs hold into the lanes' pins with a
+# wider margin, legalizes the new and resized cells with all others
+# held, routes the touched nets again, fills the rows and counts anew.
+# Every other net is kept from the repair by dont_touch for its
 # length: a first trial of this stage let repair_design see the whole
 # design, and its margins on extracted wires had it repair 638 nets,
 # where the tree alone takes 504, which took the worst setup slack (a
@@ -202,6 +203,35 @@ set_input_delay {*}[at_mean_arrival clk_noc] -min 0 -add_delay [get_ports scan_e
 set_false_path -hold -from [get_clocks clk_noc] -through [get_ports scan_en] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_noc]
 repair_timing -hold -hold_margin 10 -verbose
+
+# Hold into the lanes' pins
+# Sign-off's extraction reads hold into the lanes' pins about 25 ps worse
+# than the flow's (runs/top_boundary_hold.rst), more than the flow's hold
+# margin of 20 ps. The nets into the lanes' input pins are repaired for
+# hold again with a margin of 40 ps, with every other net held.
+set lane_hold_margin 40
+foreach name [dict keys $tree] {
+    [$block findNet $name] setDoNotTouch 1
+}
+set lane_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sce_lane"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        $net setDoNotTouch 0
+        lappend lane_nets $net
+    }
+}
+set cells_lane_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $lane_hold_margin -verbose
+puts $report [format "%-36s %d" "Nets into the lanes' input pins" [llength [lsort -unique $lane_nets]]]
+puts $report [format "%-36s %d" "Hold buffers into the lanes' pins" \
+    [expr {[llength [$block getInsts]] - $cells_lane_hold}]]
+puts $report ""
+foreach name [dict keys $tree] {
+    [$block findNet $name] setDoNotTouch 0
+}
 
 foreach net $others {
     $net setDoNotTouch 0
