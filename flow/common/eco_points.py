@@ -35,6 +35,25 @@ PORT_MAP = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)
 MODULE_INSTANCE = re.compile(r"^\s*(lane_\w+|\w+)(?:\$\d+)?\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 
 
+def scan_only(netlist, outputs, instance, depth=0):
+    """A buffer or inverter whose output reaches scan pins alone, such as
+    a hold buffer between two flops of a chain."""
+    cell, pins = netlist.cells[instance]
+    if not cell.startswith(("BUF", "INV", "HB")) or depth > 8:
+        return False
+    loads = [load for pin, net in pins.items() if is_output(outputs, cell, pin)
+             for load in netlist.loads.get(net, [])]
+    if not loads:
+        return False
+    for load, pin in loads:
+        load_cell = netlist.cells[load][0]
+        if pin in SCAN_PINS and load_cell.startswith("SDF"):
+            continue
+        if not scan_only(netlist, outputs, load, depth + 1):
+            return False
+    return True
+
+
 def module_ports(path, pattern):
     """Port nets of the kept module instances, least significant bit
     first, by instance and port."""
@@ -292,6 +311,8 @@ class Session:
             net = self.resolve_source(eco, source)
             for load, pin in netlist.loads.get(net, []):
                 if pin in SCAN_PINS and netlist.cells[load][0].startswith("SDF"):
+                    continue
+                if scan_only(netlist, self.outputs, load):
                     continue
                 if load in keep:
                     continue
