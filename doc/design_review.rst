@@ -38,8 +38,9 @@ named as in the testbenches, and runs/ holds the records of the flow runs.
      - Four 3-byte rows wait in the packer for the next descriptor beat,
        which can come 8 to 256 cycles later behind other lanes' packets, so
        the first byte leaves at cycle 17 or later against 14.
-     - The packer sends a partial word when no gathered bytes follow in the
-       next cycle.
+     - The packer sends a partial word when neither gathered bytes nor a
+       hold follow in the next cycle. The scheduler sends a hold only while
+       no data-word credit is left (T2).
      - Lane run short_rows, with idle gaps and with beats of four rows of
        four 1- to 3-byte spans. Every row's first byte leaves within 14
        cycles.
@@ -176,8 +177,9 @@ Specification.
        can be taken by some flops and not by others.
      - Change 1. Both FIFOs are reset only by the NoC reset, the ingress
        FIFO's core side discards its entries during a core reset, and the
-       NoC side sees that reset only through synchronizers.
-     - Top run core_reset.
+       NoC side sees that reset only through synchronizers. The drain is
+       registered on ``clk_core`` (T3).
+     - Top runs core_reset and reset_drain.
    * - S3
      - high
      - After a core reset, the words of a cut column are followed by the
@@ -205,3 +207,71 @@ Specification.
      - Change 7. Each lane queues eight descriptor beats (four gave 982,
        six 990).
      - Top run workload, 1,000 at 2540aca.
+
+3 Review of release 1.2
+=======================
+
+The cases below were reported against release 1.2, whose workloads had
+hidden them: the lane workload was one long column and the top's used
+columns of 16 rows. Each was fixed in the RTL, the constraints or the
+hand-off step, and both revisions were laid out and signed off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - A column's last offsets word waits in the egress for the column's
+       data, which holds the offsets path. The descriptor queue popped a
+       beat only when both paths were done with it, so the span walk
+       stopped after the next column's first beat, and every column end
+       cost two egress cycles with short rows.
+     - Change 9. The span walk and the row decode read the descriptor
+       queue with a pointer each, and an entry is free once both have
+       passed it.
+     - Lane run workload, whose sweep now holds columns of 40 and 24
+       aligned 16-byte rows: 967.0 words per 1,000 cycles before T1 and T2
+       were fixed, 1,000 after.
+   * - T2
+     - high
+     - With one data-word credit left the scheduler issued only a window
+       that ended in the word in progress, and the packer sent the bytes in
+       hand as a short word. Rows off an 8-byte boundary then split a word
+       at every credit pause, with two short words in each column.
+     - Change 10. One credit lets any window go, and with none left the
+       scheduler holds the word in progress by an empty chunk.
+     - Lane run workload, whose sweep now holds columns of 64-byte rows 5
+       bytes past an 8-byte boundary. It fails on any column with a short
+       data word before its last: 64 columns before, none after.
+   * - T3
+     - high
+     - The ingress FIFO's drain took the core reset straight from its
+       synchronizer, which asserts between clock edges, into read-side
+       registers that only the NoC reset clears, so a reset near an edge
+       could move some of them and not the others.
+     - The drain comes from a ``clk_core`` register fed by the synchronized
+       core reset (section 11 of the specification).
+     - Top run reset_drain, with the probes of the project's own top bench:
+       the inputs of registers that the core reset does not clear may
+       change only at ``clk_core`` edges. It failed before the fix.
+   * - T4
+     - medium
+     - The ingress write pointer and the egress read pointer, launched on
+       ``clk_noc``, were bounded by the ``clk_core`` period (1,176 ps).
+     - All four Gray pointer paths are bounded by 1.0 ns in both mode
+       files.
+     - ``make pointer-bounds`` (part of ``make own-signoff``), which failed
+       on the old bound.
+   * - T5
+     - medium
+     - The hand-off SDC sourced a helper of the sign-off installation to
+       build every port budget, so an integrator's timer stopped there.
+     - ``make handoff`` writes each level's SDC in a timing session as
+       plain values.
+     - ``make handoff-sdc-check``, which failed on the copied files.

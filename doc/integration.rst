@@ -222,7 +222,9 @@ Liberty             Timing models of ``sce_top`` and ``sce_lane``, one file
 Netlist             Verilog of each routed level, the lanes as instances
 SPEF                Extracted parasitics of each level, one file per corner
 SDC                 Functional and shift constraints of each level, with the
-                    port budgets of section 6
+                    port budgets of section 6, written as plain SDC for the
+                    routed netlist, each budget counted from a register
+                    clock pin at the mean clock arrival
 Loop trace          The cycle-by-cycle comparison of the restructured offset
                     loop against its reference on the sustained workload
 ==================  ============================================================

@@ -59,8 +59,8 @@ lanes. The NoC side sees it through a two-stage synchronizer.
 * Ingress. ``s_axis_tready`` falls at the second or third ``clk_noc`` edge
   after ``rst_core_n`` falls. Beats taken after ``rst_core_n`` falls and
   before that edge, and all beats still in the ingress FIFO, are discarded,
-  because the FIFO's core side reads and drops every entry while it is in
-  reset. ``s_axis_tready`` rises again only after the core side has left
+  because the FIFO's core side reads and drops every entry from the first
+  ``clk_core`` edge after ``rst_core_n`` falls until it has left reset. ``s_axis_tready`` rises again only after the core side has left
   reset and reported so through a synchronizer. If a packet was cut, a
   packet tracker in the NoC domain, reset only by ``rst_noc_n``, accepts and
   discards the rest of that packet up to its ``s_axis_tlast``, so that

@@ -187,20 +187,23 @@ Unit                     Function
 ``lane_ingress``         Port registers, fill writes of one bank row a cycle,
                          descriptor split
 ``lane_config``          Configuration registers on the ``cfg_*`` port
-``lane_desc_queue``      Eight descriptor beats awaiting decode (change 7)
+``lane_desc_queue``      Eight descriptor beats, read by the span walk and
+                         the row decode with a pointer each (changes 7, 9)
 ``lane_arg_decoder``     Up to four spans a row, row length as the sum of span
                          lengths, two rows a cycle
 ``lane_prefix_sum``      Two offsets a cycle and the running offset loop
 ``lane_span_queue``      Splits spans into 8-byte reads with bank, row and
                          byte range
 ``lane_bank_scheduler``  At most one read per bank per cycle, splits a word's
-                         reads around conflicts
+                         reads around conflicts, holds the word in progress
+                         while no data-word credit is left (change 10)
 ``lane_bank_array``      ``BANKS`` instances of ``sce_bank_ram``, word w in
                          bank w mod ``BANKS``, row w div ``BANKS``
 ``lane_byte_crossbar``   Gathers up to 16 bytes from the 8 x 64 read bits into
                          one word, in two stages
 ``lane_packer``          Packs gathered bytes into data words, sends a partial
-                         word when no gathered bytes follow in the next cycle
+                         word when neither gathered bytes nor a hold follow in
+                         the next cycle
 ``lane_egress``          Four offsets a word, interleaves offsets and data
                          words on ``out_*``
 =======================  ======================================================
@@ -287,49 +290,52 @@ level replaced them, and the lane came out below 24,000 cells, so
 ``BANKS`` stays at 8. The requirements count cells as placed, so the table
 below gives each level's logic cells in its final layout, with the top's
 lanes as macros and not counted in its cells, from ``make placed-cells``
-on lane run 9 and top run T10. Tap, fill and decap cells are counted
+on lane run 19 and top run T19. Tap, fill and decap cells are counted
 apart and are not logic cells. Macro areas are the SRAM Liberty's.
 
 ======================  ==========  ==========  ===========  =============
 Placed cells            Lane        Top         Engine       Share of the
                                                              engine
 ======================  ==========  ==========  ===========  =============
-From synthesis          19,020      23,466      175,626      72.2%
-Repair buffers          2,104       21,446      38,278       15.7%
-Hold buffers            2,092       1,905       18,641       7.7%
-Port buffers            703         1,679       7,303        3.0%
-Clock tree buffers      324         622         3,214        1.3%
-Scan buffers            18          12          156          0.1%
-Logic cells             24,261      49,130      243,218      100%
+From synthesis          20,029      23,513      183,745      72.9%
+Repair buffers          2,772       19,147      41,323       16.4%
+Hold buffers            1,657       3,470       16,726       6.6%
+Port buffers            703         1,698       7,322        2.9%
+Clock tree buffers      264         657         2,769        1.1%
+Scan buffers            11          13          101          0.0%
+Logic cells             25,436      48,498      251,986      100%
 Tap cells               1,700       6,808       20,408
-Fill cells              12,089      39,248      135,960
-Decap cells             12,494      194,064     294,016
+Fill cells              12,449      40,088      139,680
+Decap cells             12,243      193,843     291,787
 ======================  ==========  ==========  ===========  =============
 
-The engine holds 243,218 logic cells as placed, 19.2% above the
+The engine holds 251,986 logic cells as placed, 23.5% above the
 requirements' about 204,000, which were eight lanes of 24,000 and a top
-of 12,000. The lanes are on their estimate: 24,261 placed from 19,231 at
-synthesis, the flow adding 5,241 buffers, of which 2,092 repair hold. The
-difference lies at the top. Its synthesis gives 23,433 cells, because it
-holds two 8-entry FIFOs of 1,088 and 513 bits, which are 12,808 storage
-flops, so it is twice the requirements' 12,000 but within its planned
-size of 24,000. Its layout then adds 25,664 buffers, 21,446 of them for
-slew and timing on the FIFO buses and the lane wires, which run up to
-500 um across the spine. The lane's eight-beat descriptor queue adds
+of 12,000. The lanes are near their estimate: 25,436 placed from 20,191
+at synthesis, the flow adding 5,407 buffers, of which 1,657 repair hold.
+The difference lies at the top. Its synthesis gives 23,483 cells, because
+it holds two 8-entry FIFOs of 1,088 and 513 bits, which are 12,808
+storage flops, so it is twice the requirements' 12,000 but within its
+planned size of 24,000. Its layout then adds 24,985 buffers, 19,147 of
+them for slew and timing on the FIFO buses and the lane wires, which run
+up to 500 um across the spine, and 3,470 for hold, of which 1,496 are on
+the nets into the lanes' pins. The lane's eight-beat descriptor queue adds
 about 3,900 flops to each lane (change 7), which the lane's own estimate
-took in. Change 4 removed the per-lane skid registers and the FIFO's
-output register (about 4,000 cells), and the storage is clock-gated by
-entry, so it needs no enable multiplexer.
+took in, and its second read port (change 9) about 970 cells. Change 4
+removed the per-lane skid registers and the FIFO's output register (about
+4,000 cells), and the storage is clock-gated by entry, so it needs no
+enable multiplexer.
 
-At synthesis, on the RTL of commit 2540aca in the flow of run T10, the
-counts were these.
+At synthesis, on the RTL of commit fc9e2bd in the flow of runs 19 and
+T19, the counts were these. The lane's area is that of its standard
+cells without scan.
 
 =========  ==================  ==========  ======================  ===========
 Level      Cells               Flops       Standard-cell area      Macros
 =========  ==================  ==========  ======================  ===========
-Lane       19,231              7,038       3,436 um2               8 x 688 um2
-Top        23,433              13,838      5,210 um2               8 lanes
-Engine     177,281             70,142      32,698 um2              64
+Lane       20,199              7,050       3,571 um2               8 x 688 um2
+Top        23,491              13,839      not counted apart       8 lanes
+Engine     185,083             70,239                              64
 =========  ==================  ==========  ======================  ===========
 
 The lane's first synthesis, before the descriptor queue grew to eight
@@ -347,7 +353,8 @@ footprints. Eight macros cover 5,618 um2, so 2,500 to 3,500 um2 of cells need
 a core of 10,335 to 12,222 um2, which is 102 to 111 um square. The lane core
 is planned at 108 x 108 um (400 rows), where 53% holds 3,204 um2 of cells.
 The side is derived again from the first synthesis, and the top outline
-follows it.
+follows it. The outline has been kept since (change 11), so the lane of the
+current RTL, with 4,087.6 um2 of cells, starts at 54.7%.
 
 In the lower-row orientation (R0) the macros stand in two tiers of four
 along the south edge, 84 um high. Each tier is two face-to-face pairs (MY on
@@ -570,7 +577,10 @@ that never sees ``in_last``.
 A core reset alone resets the lanes and the core-side logic, and leaves both
 FIFOs to the NoC reset (change 1). While the core domain is in reset, the
 ingress FIFO's core side pops and discards one entry a cycle, so the FIFO
-empties without moving a pointer out of turn. The NoC side sees the core
+empties without moving a pointer out of turn. The drain is taken from a
+``clk_core`` register fed by the synchronized core reset, because the
+reset asserts between clock edges and the read side, which only the NoC
+reset clears, must take every pop at one edge in all of its flops. The NoC side sees the core
 reset only through synchronized signals. The ``rst_core_n`` pin, synchronized
 into ``clk_noc``, lowers ``s_axis_tready`` at the second or third ``clk_noc``
 edge, and ``core_active``, synchronized the same way, keeps it low until the
@@ -588,7 +598,8 @@ receiver can then separate the cut column from the next one.
 
 The minimum reset pulse of 16 ``clk_core`` cycles (interface specification,
 section 2) covers the pin synchronizer, the fall of ``s_axis_tready`` and the
-core side's emptying of a full ingress FIFO.
+core side's emptying of a full ingress FIFO, with 10 cycles to spare (top
+run reset_drain).
 
 12 Aligned-row revision
 =======================
@@ -760,16 +771,17 @@ write of ``ALIGN_ROWS`` in its stimulus cleared, 156 cycles or 1.5% more.
 Its 2,045 pad bytes make 114 more output words, it issues 137 pad pieces,
 and 59 joins are refused because the padded chunk would pass 16 bytes.
 These counts come from a probe bound to a scratch copy of the patched
-lane, which is not part of ``make``. With the bit clear, every base lane
+lane of release 1.2, which is not part of ``make``, and were not measured
+again on the current RTL. With the bit clear, every base lane
 run gives the base's cycle count, words and first-byte figures exactly.
 
 12.4 Size
 ---------
 
 The ECO may add or move at most 250 cells in a lane and 60 at the top. The
-patched lane synthesizes to 19,524 cells and 7,045 registers
+patched lane synthesizes to 20,397 cells and 7,057 registers
 (``make synth-lane-aligned``, with the modules of section 12.2 kept
-apart), against 19,231 and 7,038 for the base.
+apart), against 20,199 and 7,050 for the base.
 
 Three methods were built (runs/aligned_eco.rst). Copying the fan-in cone
 of each changed register input (trials A1 to A5) came to 652 cells at
@@ -825,38 +837,38 @@ Placement C needs the scheduler's phase and pad all the same, because
 the pad moves the word boundaries on which the scheduler reserves data
 word credits, and it adds the pad's tag through two stages. A8 was built,
 being the cheapest and the one that keeps joins across a padded row end.
-The table gives its parts, the cells planned for each by hand and the
-cells built (``make eco-edits-lane``: ``flow/common/eco_points.py`` runs
-the points that ``eco/aligned_points.py`` names on the routed base
-netlist).
+The table gives its parts, the cells planned for each by hand on the
+routed lane of release 1.2 and the cells built on the routed lane of run
+19 (``make eco-edits-lane``: ``flow/common/eco_points.py`` runs the
+points that ``eco/aligned_points.py`` names on the routed base netlist).
 
 ===========================  =======================================  =======  =====  =====
 Part                         Point in the routed lane                 Planned  Flops  Built
 ===========================  =======================================  =======  =====  =====
 ``ALIGN_ROWS``               New flop ``align_rows``                  4        1      5
-Rounding in the offsets      As the last row of the rounding table    13       0      19
+Rounding in the offsets      As the last row of the rounding table    13       0      17
 path
-Row ends of the two picks    New flops ``select_end``                 43       2      43
+Row ends of the two picks    New flops ``select_end``                 43       2      46
 Row-end flag in the entries  Data inputs of ``stored[47]``; the       6        0      6
                              head's loads of ``stored[47]`` move to
                              ``stored[1]``
-Pads in the scheduler        Loads of ``span_bytes`` and              73       4      101
+Pads in the scheduler        Loads of ``span_bytes`` and              73       4      102
                              ``span_last``, and of the head's first-
                              byte nets; data inputs of
                              ``span_bytes``, ``span_last`` and
                              ``chunk_first``; new flops ``phase``,
                              ``span_row_end``, ``pad_only``
-Total                                                                 139      7      174
+Total                                                                 139      7      176
 ===========================  =======================================  =======  =====  =====
 
 The scheduler's plan was 23 cells for the pad of the span in hand and its
 spill, 15 for the head span's pad, 9 for the pad piece, 8 for the phase,
 9 for the row-end state and the head's flags, and 9 inverters for moved
 loads in the other polarity. The modules built from the patched lane's
-netlist came out larger than the hand count (the span's pad took 42
-cells), and 23 inverters were needed where a load reads the other
-polarity. The stage's repair then leaves 180 cells added and 1 moved
-(section 12.6). The limit is met.
+netlist came out larger than the hand count (the span's pad took 40
+cells on run 19). The stage's repair then leaves 206 cells added and 10
+moved, 216 in all (section 12.6, run A15). The limit is met. On release
+1.2's base lane the same points built 174 cells and the stage left 181.
 
 12.5 Verification
 -----------------
@@ -911,7 +923,8 @@ configuration write cannot come in the first cycle after a reset, since
 ``idle`` is low then, so the earliest is the fourth.
 
 The revision's lane bench has the base's eleven runs and aligned, and
-the top bench keeps its twelve runs on the revision's cases. Its
+the top bench keeps its twelve runs and reset_drain on the revision's
+cases. Its
 workload run also fails when a lane moves fewer words than core cycles
 in the window. Both benches also run the base cases on the patched RTL.
 The base RTL fails all twelve lane runs and ten of the twelve top runs on
@@ -985,7 +998,9 @@ The edits are made in three rounds, each on the routed netlist as the
 rounds before it left it. The first sets the adders' low operand bits,
 adds ``align_rows`` and the row-end flops and moves the head's loads of
 the entries' bit 47 to bit 1. The second gives the offsets their low bits
-and the entries their row-end flag, and moves the loads of the span
+(where synthesis has folded a sum bit into its registers' input gates and
+no routed net carries it, those inputs are rebuilt) and the entries their
+row-end flag, and moves the loads of the span
 state's byte count and last flag, and of the head's first-byte nets, to
 the padded values. A moved load follows its net through inverters and
 buffers, and a cell whose output reaches only the span state's own
@@ -1018,13 +1033,17 @@ undecided verdict. Every claim of equal function in the edits is proved
 by z3 before a net is reused, after random patterns had let twelve wrong
 reuses through in an earlier form.
 
-Without the swap ahead of the repair, the same edits took 47 cells of
-repair buffers (the swap first took 31, and with no buffers for the
-margin alone 7 to 9).
+On release 1.2's base lane, without the swap ahead of the repair, the
+same edits took 47 cells of repair buffers (the swap first took 31, and
+with no buffers for the margin alone 7 to 9). On run 19 the repair adds
+30 cells, and 10 old cells move.
 
 The top's part (``make gds-top-aligned``) is the base's routed top timed
-with the aligned lane's views and merged with its GDS. It needs no fix, so
-it adds no cell and its DEF and netlist are the base's byte for byte.
+with the aligned lane's views and merged with its GDS. It first times the
+same database with the base lane's views and repairs only where the
+aligned views read worse, because the flow's own slack may lie below 0
+where sign-off reads the base above it. It needs no fix, so it adds no
+cell and its DEF and netlist are the base's.
 ``make equiv-top-aligned`` proves that netlist equivalent to the patched
 copy's top with the lanes compared at their pins. Sign-off's frozen check
 starts from the base top's routed netlist and keeps its ports, logic,
@@ -1036,56 +1055,61 @@ The lane's figures in sign-off and the trials are in runs/aligned_eco.rst.
 ======================
 
 The figures below were measured by the runs named. They come from the
-release build of release 1.2, one ``make signoff`` of c7186c8 from a
-fresh clone (base: lane run 15 and top run T16, which gave release 1.0's
-figures; aligned: lane run A8 and top run TA6; runs/README.rst) and the
+development build of commit accca15 (base: lane run 19 and top run T19;
+aligned: lane run A15 and top run TA8; runs/README.rst) and the
 project's scripts on them, or from release 1.0's build where the target
-is outside ``make signoff`` (the scan enable tree, the loop trace) on the
-same RTL. The SRAM
-has a typical timing view only, so every slack through it rests on that
+was not measured again (the scan enable tree of the lane). The SRAM has
+a typical timing view only, so every slack through it rests on that
 view with its 10% derate and is an estimate.
 
 =======================================  ==========================================  =======================
 Figure                                   Run                                         Result
 =======================================  ==========================================  =======================
-Cells of each level and of the engine    ``make placed-cells``, lane run 15, T16     243,223 placed
-Words per 1,000 cycles                   Lane and top testbench runs workload        1,000 and 1,000
+Cells of each level and of the engine    ``make placed-cells``, lane run 19, T19     251,986 placed
+Words per 1,000 cycles                   Lane testbench run workload, whose sweep    1,000 and 1,000
+                                         holds columns of 40 and 24 aligned
+                                         16-byte rows and of 64-byte rows at
+                                         5 + 72k; top testbench run workload
+Data words short inside a column         Lane testbench run workload                 none (64 columns
+                                                                                     before the fix)
 First-byte latency                       Lane testbench runs workload, short_rows    7, and 14 at worst
+Reset drain at one edge                  Top run reset_drain with the probes of      pass (fails on the
+                                         ``make bench-top``                          unregistered drain)
 Region densities of the lane             First lane placement, runs/                 65.0%, 65.1%, 65.0%
-Flat insertion delay and skew            ``make clock-tree-check``, top run T16      514.8 ps, 53.1 ps
-Flat setup and hold, func mode           ``make flat-timing``, top run T16           +76.6 ps, +2.8 ps
-Static IR drop                           Sign-off, lane run 15 and top run T16       0.56%, 1.35%
-Scan shift through every chain           ``make own-signoff``, top run T16           42 of 42 chains
-Scan enable tree, latest arrival, SS     ``make scan-enable-tree-top``, ``-lane``    1.57 ns, 2.11 ns
+Flat insertion delay and skew            ``make clock-tree-check``, top run T19      534.0 ps, 79.4 ps
+Flat setup and hold, func mode           ``make flat-timing``, top run T19           +13.5 ps, +9.7 ps
+Gray pointer bounds, both modes          ``make pointer-bounds``, top run T19        1.0 ns, 4 of 4 paths
+Static IR drop                           Sign-off, lane run 19 and top run T19       0.33%, 1.35%
+Scan shift through every chain           ``make own-signoff``, top run T19           42 of 42 chains
+Scan enable tree, latest arrival, SS     T19's repair stage (top), ``make            1.42 ns, 2.11 ns
+                                         scan-enable-tree-lane`` (release 1.0)
+Hand-off SDC read in a fresh session     ``make handoff-sdc-check``                  pass, 8 files
 Loop trace                               ``make loop-trace``                         identical
-Loop setup at SS                         ``make loop-timing``, lane runs 15, A8      +109.0 ps, +270.2 ps
+Loop setup at SS                         ``make loop-timing``, lane runs 19, A15     +125.8 ps, +231.2 ps
 Aligned rev., words per 1,000 cycles     Lane and top runs workload, patched RTL,    1,000 and 1,000
                                          ``ALIGN_ROWS`` set and clear                (both values)
 Aligned rev., first-byte latency         Lane runs workload, short_rows, patched     7, and 14 at worst
                                          RTL, ``ALIGN_ROWS`` set and clear           (both values)
 Aligned rev., base cases on patched RTL  ``make bench-lane-aligned-base``,           base cycles, all runs
                                          ``bench-top-aligned-base``                  pass
-Aligned rev., function groups            Sign-off runs A8 and TA6, design to         pass at both levels
+Aligned rev., function groups            Sign-off runs A15 and TA8, design to        pass at both levels
                                          mutants
-Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +293, 7 registers
-Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned`` (A8),           equivalent, equivalent
-                                         ``equiv-top-aligned`` (TA6)
-Aligned rev., lane setup and hold        Sign-off run A8                             +24.8 ps SS, +11.9 ps FF
-Aligned rev., ECO cells added or moved   Sign-off run A8, goals; top:                181 (limit 250); 0
+Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +198, 7 registers
+Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned`` (A15),          equivalent, equivalent
+                                         ``equiv-top-aligned`` (TA8)
+Aligned rev., lane setup and hold        Sign-off run A15                            +29.8 ps SS, +11.1 ps FF
+Aligned rev., ECO cells added or moved   Sign-off run A15, goals; top:               216 (limit 250); 0
                                          ``layout-unchanged``
-Aligned rev., flat setup and hold        ``make flat-timing``, TA6                   +24.5 ps, +2.7 ps
-Aligned rev., own scripts                ``make own-signoff-aligned``                10 of 10
+Aligned rev., flat setup and hold        ``make flat-timing``, TA8                   +13.5 ps, +9.3 ps
+Aligned rev., own scripts                ``make own-signoff-aligned``                11 of 11
 =======================================  ==========================================  =======================
 
 Sign-off runs for ``sce_lane`` and ``sce_top``: all four, both levels of
-both revisions, pass on the release build (lane runs 15 and A8, top runs
-T16 and TA6), so ``signoff/pending`` holds no row. Sign-off's lock check
-is not applicable in a fresh clone, which has no lock folder beside it,
-and passed in the development build's run of A8. The flat figures above read
-sign-off's own extraction, which puts the lanes' clock pins about 21 ps
-later than the flow's. The review of the plan, and the test or
-run that covers each of its findings, is kept in the String Construction
-Engine Design Review.
+both revisions, pass (lane runs 19 and A15, top runs T19 and TA8), so
+``signoff/pending`` holds no row. The flat
+figures above read sign-off's own extraction. The review of the plan,
+and the test or run that covers each of its findings, is kept in the
+String Construction Engine Design Review.
 
 14 Changes from the plan
 ========================
@@ -1128,4 +1152,16 @@ No.  Change                                          Reason
      lengths in the offsets path's adders. No pad    162 with 7. The latter was built, and adds or
      count travels to the packer (sections 12.2,     moves 181 (section 12.4).
      12.4).
+9    The span walk and the row decode read the       While a column's last offsets word waited for
+     descriptor queue with a pointer each, and an    its data, the shared head held the next
+     entry is free once both have passed it          column's first beat, and every column end cost
+     (section 4.1).                                  two egress cycles with short rows.
+10   A chunk completes one word at most and issues   With one credit left only a window inside the
+     with one data-word credit. With none left,      word in progress could issue, and the packer
+     the scheduler holds the word in progress by an  sent the bytes in hand as a short word at every
+     empty chunk (section 4.1).                      such pause.
+11   The lane keeps the core outline of its first    The second read port of the descriptor queue
+     synthesis (114.372 x 114.48 um) and starts at   grew the lane to about 4,085 um2 of cells, for
+     54.7% utilization (section 7.1).                which the 53% rule gave a die of 13,466 um2,
+                                                     over the 13,300 um2 goal and the top's slots.
 ===  ==============================================  ================================================
