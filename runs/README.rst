@@ -6,9 +6,10 @@ Layout runs
 ================
 
 The lane partition ``sce_lane`` is built from its RTL to GDS and to the
-views that the top reads by ``make views-lane``. Its latest build, from the
-RTL of 2540aca with the eight-beat descriptor queue, holds 19,218 cells and
-7,038 registers in a core of 114.372 x 114.48 um and passes sign-off.
+views that the top reads by ``make views-lane``. Its latest build, run 19
+from the RTL of fc9e2bd with the descriptor queue's second read port and
+the scheduler's hold, holds 20,191 cells and 7,050 registers at synthesis
+in a core of 114.372 x 114.48 um and passes sign-off.
 
 The picture ``sce_lane.png`` (``make lane-picture``) shows the placement
 of that layout's final database with the routing and the power grid left
@@ -60,7 +61,21 @@ Run  Date        Commit      Stage reached          WNS ps   TNS   Hold ps  Over
 13   2026-12-22  a63ff2d     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 14   2026-12-23  c44f040     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
 15   2026-12-23  c7186c8     make signoff, passed   +104.2   0     +10.8    2         0    4,433.1
+16   2026-12-23  8ffcb38     GDS, 53% rule          +68.0    0     +12.4    n/a       0    4,586.1
+17   2026-12-23  6c06504     GDS, outline kept      +56.9    0     +7.1     n/a       0    4,613.2
+18   2026-12-23  acea3b5+    GDS, credit choice     +54.6    0     +11.4    n/a       0    n/a
+19   2026-12-23  efc0e99     Sign-off, passed       +98.2    0     +10.8    n/a       0    4,567.3
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
+
+Runs 16 to 19 are the lane of the mended RTL (lane_rate_relayout.rst).
+Runs 16 and 17 were built from the working trees that 8ffcb38 and
+6c06504 then committed, and run 18 from a working tree that had the
+first half of efc0e99's scheduler change (the ``+``). Run 16's die of 13,466 um2 missed the 13,300 um2 goal, so run 17
+keeps the outline. Run 19's sign-off (``make signoff-lane`` in the
+development build of accca15, whose lane inputs are those of efc0e99)
+passed: setup +104.4 ps at SS, hold +11.1 ps at FF. Its area column is
+sign-off's cell area, the others the flow's report. The router's
+overflow was not read for these runs.
 
 Run 15 is the lane of the release build of release 1.2, one uninterrupted
 ``make signoff`` from a fresh clone of c7186c8 on an empty build folder
@@ -123,16 +138,19 @@ Record                          Runs           Subject
 ``lane_clock_tree.rst``         2, 3, 7, 8     Insertion delay within 190 ps with the clock gates
 ``lane_scan_order.rst``         5, 6           Scan chains ordered by clock leaf, hold buffers
 ``lane_signoff.rst``            4, 5, 8        Sign-off failures and the passing run
+``lane_rate_relayout.rst``      16 to 19,      Column ends, credit pauses, the reset drain and the
+                                T17 to T19,    new layouts of both revisions
+                                A9 to A15,
+                                TA7, TA8
 ==============================  =============  ====================================================
 
 1.3 Files
 ---------
 
 ``signoff.csv`` holds the figures that sign-off recorded on the base's
-runs 15 and T16 and the aligned revision's runs A8 and TA6 of the release
-build of c7186c8. The base's equal those of runs 14 and T15 (c44f040),
-13 and T14 (a63ff2d) and 12 and T13 of release 1.0. Later runs are held
-to them within 2%. ``sce_lane_signoff.txt``,
+runs 19 and T19 and the aligned revision's runs A15 and TA8 of the
+development build of accca15. Release 1.2's figures (runs 15, T16, A8
+and TA6) are in that file at the tag ``release-1.2``. ``sce_lane_signoff.txt``,
 ``sce_top_signoff.txt``, ``sce_lane_aligned_signoff.txt`` and
 ``sce_top_aligned_signoff.txt`` hold the verdict, check lines and main
 items of those runs (``make signoff-excerpts``), and ``own_signoff.txt``
@@ -176,7 +194,19 @@ T13  2026-12-22  992264a     make signoff, passed   +59.3    0     +16.6    4   
 T14  2026-12-22  a63ff2d     make signoff, passed   +59.3    0     +16.6    4         0    7,426
 T15  2026-12-23  c44f040     make signoff, passed   +59.3    0     +16.6    4         0    7,426
 T16  2026-12-23  c7186c8     make signoff, passed   +59.3    0     +16.6    4         0    7,426
+T17  2026-12-23  ee65eb2     GDS                    +66.8    0     +17.6    n/a       0    n/a
+T18  2026-12-23  eddb05d     Sign-off, failed       +16.4    0     -10.4    n/a       0    n/a
+T19  2026-12-23  fc9e2bd     Sign-off, passed       +16.1    0     +13.9    n/a       0    n/a
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
+
+T17 to T19 are the top of the mended RTL (lane_rate_relayout.rst). T17
+took the views of an earlier lane build of that work. T18 is on run
+19's views, and its sign-off failed hold at FF by 35.3 ps into lane 4's
+``in_data[125]``, 131 endpoints at lanes' input pins, and the exceptions
+check on a shift-mode pointer bound. T19 adds 1,496 hold buffers on the
+nets into the lanes' pins in the routed repair stage, and its sign-off
+passed: setup +40.1 ps at SS, hold +11.5 ps at FF. ``sce_top.png`` shows
+T19. WNS there is the worst group's (clk_noc).
 
 T1 is the previous flow with a 60 um spine. The WNS of T2 to T4 is that
 after the clock tree's repair, where those runs stopped being useful. T6
@@ -249,14 +279,24 @@ Record                          Runs           Subject
 ``offset_loop.rst``             9              Offset loop trace, timing and placement
 ``aligned_eco.rst``             A1 to A8,      Aligned-row ECO on the lane, its trials and sign-off
                                 TA1 to TA6
+``lane_rate_relayout.rst``      A9 to A15,     The ECO made again on the new base
+                                TA7, TA8
 ==============================  =============  ====================================================
 
 3 Aligned-row revision
 ======================
 
 The revision is made by ``make gds-lane-aligned`` on the routed lane of
-run 10 (run 11's DEF) and by ``make gds-top-aligned`` on the top of T11.
-The lane's trials A1 to A8 are in ``aligned_eco.rst``. A8, the current
+run 19 and by ``make gds-top-aligned`` on the top of T19. A15 is the
+current stage: the third form on the new base, whose edits at the
+change's points come to 176 cells and 7 flops, and which adds 206 cells
+and moves 10 (216 against the limit of 250). Its sign-off run passed
+with 29 checks (setup +29.8 ps at SS, hold +11.1 ps at FF). TA8, its
+top, adds no cell: its sign-off run passed with 30 checks, and its DEF is
+the base top's byte for byte. Runs A9 to A14 and TA7 are in
+``lane_rate_relayout.rst``, and ``sce_lane_aligned.png`` shows A15.
+
+The lane's trials A1 to A8 are in ``aligned_eco.rst``. A8, release 1.2's
 stage, is the third form of the change: the pad made at issue in the bank
 scheduler and the rounding at the offsets path's adders. Its edits at
 the change's points come to 174 cells and 7 flops, and the stage adds
@@ -271,7 +311,7 @@ reads the lane's pass, and the frozen check, started from the base top's
 routed netlist, and the cell goal pass with 0 changes and 0 cells added.
 TA5, the release build of release 1.1, was open behind A7's lane.
 ``sce_lane_aligned.png`` (``make lane-picture-aligned``) shows the
-aligned lane of A8 with the ECO's new cells in red, the old cells that
+aligned lane of the current stage with the ECO's new cells in red, the old cells that
 took the SLVT twin in yellow, and ``lane_config`` in dark green, the
 decoder and prefix sum in cyan and the span queue and scheduler in dark
 magenta.
