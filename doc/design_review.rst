@@ -168,7 +168,7 @@ Specification.
        after a dispatch beat moves, so a configuration packet right behind a
        descriptor packet overtakes its descriptors.
      - Change 3. The top writes configuration only when ``idle`` is high and
-       at least 4 cycles have passed since the lane's last dispatch beat.
+       at least five edges after the last dispatch beat moved to that lane.
      - Top run config_after_last, with the packets back to back.
    * - S2
      - high

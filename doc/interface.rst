@@ -308,11 +308,8 @@ Two reads on one bank in one cycle                  The later read in row order
                                                     moves to the next cycle. Byte
                                                     order is kept
 Configuration write and queued descriptors          Cannot meet (section 4.2)
-Configuration write and a beat at the same edge     The beat takes the old or the
-                                                    new value. A write of
-                                                    ``ALIGN_ROWS`` may reach the
-                                                    beat's offsets and not its
-                                                    data (section 5.1)
+Configuration write and a beat at the same edge     Not allowed. The top never
+                                                    sends both (section 4.2)
 Error notice                                        Sets the fill error flag. The
                                                     next column to end carries
                                                     error, and the flag clears

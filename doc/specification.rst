@@ -636,9 +636,9 @@ timing.
 
 The bit is taken like every configuration write: it applies to every
 descriptors beat that moves on ``in_*`` after the write, and the top sends a
-write only to an idle lane, four cycles after its last dispatch beat
-(section 3.2). The bit is therefore constant within a column. A core or NoC
-reset clears it. The top forwards a configuration packet's address and 32
+write only to an idle lane, at least five edges after the last dispatch
+beat moved to it (section 3.2). The bit is therefore constant within a
+column. A core or NoC reset clears it. The top forwards a configuration packet's address and 32
 data bits to the lane unchanged (``top_dispatch`` registers the header's
 bits 35:32 and 95:64 and drives them on ``cfg_addr`` and ``cfg_data``), so
 the top's RTL needs no change. With ``ALIGN_ROWS`` at 0 the patched lane is
@@ -1127,9 +1127,9 @@ No.  Change                                          Reason
      (section 11).                                   edge, not the first.
 2    Open-column flags and a closing beat after a    After a core reset the receiver could not tell
      core reset (section 11).                        a cut column from the next one.
-3    A configuration write also waits 4 cycles       ``idle`` falls a cycle after a beat moves, so
-     after the lane's last dispatch beat             the top could see it high behind a beat and a
-     (section 3.2).                                  write could overtake descriptors.
+3    A configuration write also waits at least five  ``idle`` falls a cycle after a beat moves, so
+     edges after the last dispatch beat moved to     the top could see it high behind a beat and a
+     the lane (section 3.2).                         write could overtake descriptors.
 4    No skid registers at the merge, a shared        The planned top exceeded its planned size of
      ``out_ready`` with two free entries, 1,088-bit  24,000 cells. This saves about 4,000 cells.
      egress entries and no output register
