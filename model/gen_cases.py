@@ -180,7 +180,15 @@ def linear_rows(case, count, lengths, start):
     return rows, address
 
 
-def lane_workload(case):
+# Columns of 40 one-span rows (length, first address, stride) in which
+# the last window of a row and the first window of the next never fit in
+# 16 bytes together. The aligned revision adds 61-byte rows, 64 bytes
+# with the pad.
+UNEVEN_ROWS = [(64, 3, 77), (32, 5, 45), (16, 3, 29), (48, 7, 61)]
+ALIGNED_UNEVEN_ROWS = UNEVEN_ROWS + [(61, 3, 77)]
+
+
+def lane_workload(case, uneven_rows=UNEVEN_ROWS):
     case.fill_rows(0, BANK_ROWS)
 
     # columns from idle for the first-byte figure
@@ -191,11 +199,18 @@ def lane_workload(case):
         rows, address = linear_rows(case, case.random.randint(1, 8), [16, 32], address)
         case.column(rows, garbage=False)
 
-    # sustained sweep, cut by short columns of aligned 16-byte rows and by
-    # columns of 64-byte rows 5 bytes past an 8-byte boundary
+    # sustained sweep, cut by the columns of uneven rows, by short columns
+    # of aligned 16-byte rows and by columns of 64-byte rows 5 bytes past
+    # an 8-byte boundary. The testbench's 4,096-cycle window opens at the
+    # 600th word, so the sweep ahead of the cuts is kept just long enough
+    # to reach it, and the uneven rows come first. The last columns at
+    # 5 + 72k fall past the window's end.
     case.config(REGISTER_COLUMN_BASE, 0x00100000)
-    rows, address = linear_rows(case, 300, [16, 32, 48, 64], address)
+    rows, address = linear_rows(case, 210, [16, 32, 48, 64], address)
     case.column(rows, garbage=False)
+    for _ in range(3):
+        for length, first, stride in uneven_rows:
+            case.column([[(first + stride * row, length)] for row in range(40)], garbage=False)
     for count in [40] * 20 + [24] * 20:
         case.column([[(16 * row, 16)] for row in range(count)], garbage=False)
     for _ in range(60):
@@ -791,12 +806,20 @@ def top_cases():
     """Cases that only the top testbench runs use, keyed by folder suffix."""
 
     def sustained(case):
-        # long conflict-free columns on every lane, round robin
+        # Long conflict-free columns on every lane, round robin, with twelve
+        # rounds of 64-byte rows at 3 + 77k halfway. Those columns keep
+        # the case's 16 rows, because in columns of 40 rows two lanes fell
+        # below one word a cycle even with rows at 5 + 72k, which a lane
+        # alone sends at full rate.
         for lane in range(LANES):
             case.fill(lane, 0, 64)
         limit = 64 * case.row_bytes
         addresses = [0] * LANES
-        for _ in range(46):
+        for round_number in range(46):
+            if round_number == 23:
+                for _ in range(12):
+                    for lane in range(LANES):
+                        case.column(lane, [[(3 + 77 * row, 64)] for row in range(16)])
             for lane in range(LANES):
                 rows = []
                 for _ in range(16):
@@ -937,11 +960,11 @@ def aligned_lane_case(build):
 
 
 def lane_aligned_workload(case):
-    # The sustained workload with ALIGN_ROWS set (its rows are multiples of
-    # 16 bytes, so the figure is that of the base), then a sweep of rows of
-    # every length modulo 4, checked but outside the measured window.
+    # The sustained workload with ALIGN_ROWS set, its uneven rows joined by
+    # 61-byte rows that the pad brings to 64 bytes, then a sweep of rows
+    # of every length modulo 4, checked but outside the measured window.
     lane_align(case)
-    lane_workload(case)
+    lane_workload(case, ALIGNED_UNEVEN_ROWS)
     rows = []
     address = 0
     for _ in range(400):
