@@ -24,31 +24,19 @@ module lane_span_queue #(
   output logic [1:0]        head_valid,
   output logic [1:0]        head_marker,
   output logic [1:0][2:0]   head_low,
-  output logic [1:0][3:0]   head_end_low,
-  output logic [1:0][9:0]   head_windows,
-  output logic [1:0][2:0]   head_lead_bank,
-  output logic [1:0][7:0]   head_lead_row,
-  output logic [1:0][2:0]   head_trail_bank,
-  output logic [1:0][7:0]   head_trail_row,
+  output logic [1:0][2:0]   head_bank,
+  output logic [1:0][7:0]   head_row,
+  output logic [1:0][14:0]  head_length,
   output logic [1:0]        head_single,
-  output logic [1:0]        head_two,
-  output logic [1:0][4:0]   head_first_bytes,
-  output logic [1:0][3:0]   head_lead_bytes,
-  output logic [1:0]        head_first_trail,
   input  logic [1:0]        pop_count,
 
   // Span handed straight to the scheduler
   output logic              direct_valid,
   output logic [2:0]        direct_low,
-  output logic [3:0]        direct_end_low,
-  output logic [9:0]        direct_windows,
-  output logic [2:0]        direct_lead_bank,
-  output logic [7:0]        direct_lead_row,
-  output logic [2:0]        direct_trail_bank,
-  output logic [7:0]        direct_trail_row,
+  output logic [2:0]        direct_bank,
+  output logic [7:0]        direct_row,
+  output logic [14:0]       direct_length,
   output logic              direct_single,
-  output logic [4:0]        direct_first_bytes,
-  output logic              direct_first_trail,
   input  logic              direct_take,
 
   output logic              busy
@@ -57,20 +45,13 @@ module lane_span_queue #(
   localparam int DEPTH = 6;
 
   // Entry layout
-  localparam int F_MARKER      = 0;
-  localparam int F_LOW         = 1;
-  localparam int F_END_LOW     = 4;
-  localparam int F_WINDOWS     = 8;
-  localparam int F_LEAD_BANK   = 18;
-  localparam int F_LEAD_ROW    = 21;
-  localparam int F_TRAIL_BANK  = 29;
-  localparam int F_TRAIL_ROW   = 32;
-  localparam int F_SINGLE      = 40;
-  localparam int F_TWO         = 41;
-  localparam int F_FIRST_BYTES = 42;
-  localparam int F_LEAD_BYTES  = 47;
-  localparam int F_FIRST_TRAIL = 51;
-  localparam int ENTRY_WIDTH   = 52;
+  localparam int F_MARKER    = 0;
+  localparam int F_LOW       = 1;
+  localparam int F_BANK      = 4;
+  localparam int F_ROW       = 7;
+  localparam int F_LENGTH    = 15;
+  localparam int F_SINGLE    = 30;
+  localparam int ENTRY_WIDTH = 31;
 
   logic advance;
 
@@ -232,47 +213,36 @@ module lane_span_queue #(
     end
   end
 
-  // Bank placement of the first window
-  // A span is read in 16-byte windows that start at its first word. With
-  // 8 banks the placement is bit slicing. Other bank counts divide by a
-  // constant, which takes a pipeline stage of its own.
+  // Bank placement of the first word
+  // With 8 banks the placement is bit slicing. Other bank counts divide
+  // by a constant, which takes a pipeline stage of its own.
   logic [1:0]       place_valid;
   logic [1:0]       place_marker;
   logic [1:0]       place_outside;
   logic [1:0][13:0] place_address;
   logic [1:0][14:0] place_length;
-  logic [1:0][2:0]  place_lead_bank;
-  logic [1:0][7:0]  place_lead_row;
-  logic [1:0][2:0]  place_trail_bank;
-  logic [1:0][7:0]  place_trail_row;
-  logic [1:0][2:0]  divide_lead_bank;
-  logic [1:0][7:0]  divide_lead_row;
-  logic [1:0][2:0]  divide_trail_bank;
-  logic [1:0][7:0]  divide_trail_row;
+  logic [1:0][2:0]  place_bank;
+  logic [1:0][7:0]  place_row;
+  logic [1:0][2:0]  divide_bank;
+  logic [1:0][7:0]  divide_row;
 
   always_comb begin
     for (int item = 0; item < 2; item++) begin
-      logic [10:0] lead_word;
-      logic [10:0] trail_word;
-      lead_word  = select_address[item][13:3];
-      trail_word = lead_word + 11'd1;
-      divide_lead_bank[item]  = 3'(lead_word % 11'(BANKS));
-      divide_lead_row[item]   = 8'(lead_word / 11'(BANKS));
-      divide_trail_bank[item] = 3'(trail_word % 11'(BANKS));
-      divide_trail_row[item]  = 8'(trail_word / 11'(BANKS));
+      logic [10:0] word;
+      word = select_address[item][13:3];
+      divide_bank[item] = 3'(word % 11'(BANKS));
+      divide_row[item]  = 8'(word / 11'(BANKS));
     end
   end
 
   if (BANKS == 8) begin : g_slice
-    assign place_valid      = select_valid;
-    assign place_marker     = select_marker;
-    assign place_outside    = select_outside;
-    assign place_address    = select_address;
-    assign place_length     = select_length;
-    assign place_lead_bank  = divide_lead_bank;
-    assign place_lead_row   = divide_lead_row;
-    assign place_trail_bank = divide_trail_bank;
-    assign place_trail_row  = divide_trail_row;
+    assign place_valid   = select_valid;
+    assign place_marker  = select_marker;
+    assign place_outside = select_outside;
+    assign place_address = select_address;
+    assign place_length  = select_length;
+    assign place_bank    = divide_bank;
+    assign place_row     = divide_row;
   end else begin : g_divide
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -284,14 +254,12 @@ module lane_span_queue #(
 
     always_ff @(posedge clk) begin
       if (advance) begin
-        place_marker     <= select_marker;
-        place_outside    <= select_outside;
-        place_address    <= select_address;
-        place_length     <= select_length;
-        place_lead_bank  <= divide_lead_bank;
-        place_lead_row   <= divide_lead_row;
-        place_trail_bank <= divide_trail_bank;
-        place_trail_row  <= divide_trail_row;
+        place_marker  <= select_marker;
+        place_outside <= select_outside;
+        place_address <= select_address;
+        place_length  <= select_length;
+        place_bank    <= divide_bank;
+        place_row     <= divide_row;
       end
     end
   end
@@ -299,36 +267,15 @@ module lane_span_queue #(
   // Entries
   logic [1:0][ENTRY_WIDTH-1:0] item_entry;
 
-  // The first window's fields come from short compares on the length,
-  // beside the full sum for the later windows.
   always_comb begin
     for (int item = 0; item < 2; item++) begin
-      logic [2:0]  low;
-      logic [13:0] last;
-      logic [3:0]  end_low;
-      logic [9:0]  windows;
-      logic [5:0]  short_end;
-      logic        single;
-      low       = place_address[item][2:0];
-      last      = 14'({12'd0, low} + place_length[item] - 15'd1);
-      end_low   = last[3:0];
-      windows   = last[13:4];
-      short_end = {1'b0, place_length[item][4:0]} + {3'd0, low};
-      single    = place_length[item][14:5] == 10'd0 && short_end <= 6'd16;
       item_entry[item] = '0;
-      item_entry[item][F_MARKER]           = place_marker[item];
-      item_entry[item][F_LOW +: 3]         = low;
-      item_entry[item][F_END_LOW +: 4]     = end_low;
-      item_entry[item][F_WINDOWS +: 10]    = windows;
-      item_entry[item][F_LEAD_BANK +: 3]   = place_lead_bank[item];
-      item_entry[item][F_LEAD_ROW +: 8]    = place_lead_row[item];
-      item_entry[item][F_TRAIL_BANK +: 3]  = place_trail_bank[item];
-      item_entry[item][F_TRAIL_ROW +: 8]   = place_trail_row[item];
-      item_entry[item][F_SINGLE]           = single;
-      item_entry[item][F_TWO]              = windows == 10'd1;
-      item_entry[item][F_FIRST_BYTES +: 5] = single ? place_length[item][4:0] : 5'(5'd16 - {2'b0, low});
-      item_entry[item][F_LEAD_BYTES +: 4]  = 4'(4'd8 - {1'b0, low});
-      item_entry[item][F_FIRST_TRAIL]      = !single || short_end > 6'd8;
+      item_entry[item][F_MARKER]       = place_marker[item];
+      item_entry[item][F_LOW +: 3]     = place_address[item][2:0];
+      item_entry[item][F_BANK +: 3]    = place_bank[item];
+      item_entry[item][F_ROW +: 8]     = place_row[item];
+      item_entry[item][F_LENGTH +: 15] = place_length[item];
+      item_entry[item][F_SINGLE]       = place_length[item] <= 15'd16;
     end
   end
 
@@ -393,16 +340,11 @@ module lane_span_queue #(
     assign entry[index] = stored;
   end
 
-  assign direct_low         = item_entry[0][F_LOW +: 3];
-  assign direct_end_low     = item_entry[0][F_END_LOW +: 4];
-  assign direct_windows     = item_entry[0][F_WINDOWS +: 10];
-  assign direct_lead_bank   = item_entry[0][F_LEAD_BANK +: 3];
-  assign direct_lead_row    = item_entry[0][F_LEAD_ROW +: 8];
-  assign direct_trail_bank  = item_entry[0][F_TRAIL_BANK +: 3];
-  assign direct_trail_row   = item_entry[0][F_TRAIL_ROW +: 8];
-  assign direct_single      = item_entry[0][F_SINGLE];
-  assign direct_first_bytes = item_entry[0][F_FIRST_BYTES +: 5];
-  assign direct_first_trail = item_entry[0][F_FIRST_TRAIL];
+  assign direct_low    = item_entry[0][F_LOW +: 3];
+  assign direct_bank   = item_entry[0][F_BANK +: 3];
+  assign direct_row    = item_entry[0][F_ROW +: 8];
+  assign direct_length = item_entry[0][F_LENGTH +: 15];
+  assign direct_single = item_entry[0][F_SINGLE];
 
   // Head entries
   // The read pointer is one-hot, so the head is a plain AND-OR of the
@@ -416,19 +358,12 @@ module lane_span_queue #(
       for (int index = 0; index < DEPTH; index++) begin
         head = head | ({ENTRY_WIDTH{select[index]}} & entry[index]);
       end
-      head_marker[item]      = head[F_MARKER];
-      head_low[item]         = head[F_LOW +: 3];
-      head_end_low[item]     = head[F_END_LOW +: 4];
-      head_windows[item]     = head[F_WINDOWS +: 10];
-      head_lead_bank[item]   = head[F_LEAD_BANK +: 3];
-      head_lead_row[item]    = head[F_LEAD_ROW +: 8];
-      head_trail_bank[item]  = head[F_TRAIL_BANK +: 3];
-      head_trail_row[item]   = head[F_TRAIL_ROW +: 8];
-      head_single[item]      = head[F_SINGLE];
-      head_two[item]         = head[F_TWO];
-      head_first_bytes[item] = head[F_FIRST_BYTES +: 5];
-      head_lead_bytes[item]  = head[F_LEAD_BYTES +: 4];
-      head_first_trail[item] = head[F_FIRST_TRAIL];
+      head_marker[item] = head[F_MARKER];
+      head_low[item]    = head[F_LOW +: 3];
+      head_bank[item]   = head[F_BANK +: 3];
+      head_row[item]    = head[F_ROW +: 8];
+      head_length[item] = head[F_LENGTH +: 15];
+      head_single[item] = head[F_SINGLE];
     end
   end
 

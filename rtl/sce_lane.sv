@@ -256,28 +256,16 @@ module sce_lane #(
   logic [1:0]             head_valid;
   logic [1:0]             head_marker;
   logic [1:0][2:0]        head_low;
-  logic [1:0][3:0]        head_end_low;
-  logic [1:0][9:0]        head_windows;
-  logic [1:0][2:0]        head_lead_bank;
-  logic [1:0][7:0]        head_lead_row;
-  logic [1:0][2:0]        head_trail_bank;
-  logic [1:0][7:0]        head_trail_row;
+  logic [1:0][2:0]        head_bank;
+  logic [1:0][7:0]        head_row;
+  logic [1:0][14:0]       head_length;
   logic [1:0]             head_single;
-  logic [1:0]             head_two;
-  logic [1:0][4:0]        head_first_bytes;
-  logic [1:0][3:0]        head_lead_bytes;
-  logic [1:0]             head_first_trail;
   logic                   direct_valid;
   logic [2:0]             direct_low;
-  logic [3:0]             direct_end_low;
-  logic [9:0]             direct_windows;
-  logic [2:0]             direct_lead_bank;
-  logic [7:0]             direct_lead_row;
-  logic [2:0]             direct_trail_bank;
-  logic [7:0]             direct_trail_row;
+  logic [2:0]             direct_bank;
+  logic [7:0]             direct_row;
+  logic [14:0]            direct_length;
   logic                   direct_single;
-  logic [4:0]             direct_first_bytes;
-  logic                   direct_first_trail;
   logic                   direct_take;
   logic [1:0]             pop_count;
   logic                   span_busy;
@@ -346,29 +334,17 @@ module sce_lane #(
     .head_valid         (head_valid),
     .head_marker        (head_marker),
     .head_low           (head_low),
-    .head_end_low       (head_end_low),
-    .head_windows       (head_windows),
-    .head_lead_bank     (head_lead_bank),
-    .head_lead_row      (head_lead_row),
-    .head_trail_bank    (head_trail_bank),
-    .head_trail_row     (head_trail_row),
+    .head_bank          (head_bank),
+    .head_row           (head_row),
+    .head_length        (head_length),
     .head_single        (head_single),
-    .head_two           (head_two),
-    .head_first_bytes   (head_first_bytes),
-    .head_lead_bytes    (head_lead_bytes),
-    .head_first_trail   (head_first_trail),
     .pop_count          (pop_count),
     .direct_valid       (direct_valid),
     .direct_low         (direct_low),
-    .direct_end_low     (direct_end_low),
-    .direct_windows     (direct_windows),
-    .direct_lead_bank   (direct_lead_bank),
-    .direct_lead_row    (direct_lead_row),
-    .direct_trail_bank  (direct_trail_bank),
-    .direct_trail_row   (direct_trail_row),
+    .direct_bank        (direct_bank),
+    .direct_row         (direct_row),
+    .direct_length      (direct_length),
     .direct_single      (direct_single),
-    .direct_first_bytes (direct_first_bytes),
-    .direct_first_trail (direct_first_trail),
     .direct_take        (direct_take),
     .busy               (span_busy)
   );
@@ -383,29 +359,17 @@ module sce_lane #(
     .head_valid         (head_valid),
     .head_marker        (head_marker),
     .head_low           (head_low),
-    .head_end_low       (head_end_low),
-    .head_windows       (head_windows),
-    .head_lead_bank     (head_lead_bank),
-    .head_lead_row      (head_lead_row),
-    .head_trail_bank    (head_trail_bank),
-    .head_trail_row     (head_trail_row),
+    .head_bank          (head_bank),
+    .head_row           (head_row),
+    .head_length        (head_length),
     .head_single        (head_single),
-    .head_two           (head_two),
-    .head_first_bytes   (head_first_bytes),
-    .head_lead_bytes    (head_lead_bytes),
-    .head_first_trail   (head_first_trail),
     .pop_count          (pop_count),
     .direct_valid       (direct_valid),
     .direct_low         (direct_low),
-    .direct_end_low     (direct_end_low),
-    .direct_windows     (direct_windows),
-    .direct_lead_bank   (direct_lead_bank),
-    .direct_lead_row    (direct_lead_row),
-    .direct_trail_bank  (direct_trail_bank),
-    .direct_trail_row   (direct_trail_row),
+    .direct_bank        (direct_bank),
+    .direct_row         (direct_row),
+    .direct_length      (direct_length),
     .direct_single      (direct_single),
-    .direct_first_bytes (direct_first_bytes),
-    .direct_first_trail (direct_first_trail),
     .direct_take        (direct_take),
     .credit_return      (credit_return),
     .read_valid         (read_valid),
