@@ -1,7 +1,7 @@
 diff -ruN a/lane_align.sv b/lane_align.sv
 --- a/lane_align.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/lane_align.sv	2026-12-23 22:22:19.175720130 +0000
-@@ -0,0 +1,151 @@
++++ b/lane_align.sv	2026-12-24 03:28:13.906698566 +0000
+@@ -0,0 +1,155 @@
 +// ---------------------------------------------------------------------
 +// lane_align.sv  Aligned-row logic at its points in the lane
 +// ---------------------------------------------------------------------
@@ -79,12 +79,12 @@ diff -ruN a/lane_align.sv b/lane_align.sv
 +// Pad of the span in hand
 +// =====================================================================
 +// The phase is the column's byte count modulo 4 before the chunk. The
-+// last window of a span that ends its row takes the pad to the next
++// last piece of a span that ends its row takes the pad to the next
 +// multiple of 4 as bytes of its own, which the crossbar gives as zeros
 +// since no read covers them. Where real bytes and pad would pass 16, the
-+// window goes without its pad (spill) and the pad follows as a piece of
-+// its own. The phase after the window is what the next span's pad
-+// counts from.
++// piece fills the chunk (spill) and the rest of the pad follows as a
++// piece of its own. The phase after the piece is what the next span's
++// pad counts from.
 +module lane_align_span_pad (
 +  input  logic [1:0] phase,
 +  input  logic [4:0] span_bytes,
@@ -93,69 +93,73 @@ diff -ruN a/lane_align.sv b/lane_align.sv
 +  output logic [4:0] bytes,
 +  output logic       last,
 +  output logic       spill,
-+  output logic [1:0] pad,
++  output logic [1:0] rest,
 +  output logic [1:0] phase_after
 +);
 +
 +  logic [1:0] sum;
-+  logic       ends;
++  logic [1:0] pad;
 +  logic [4:0] padded;
 +
 +  assign sum         = phase + span_bytes[1:0];
-+  assign ends        = span_last && span_row_end;
-+  assign pad         = ends ? 2'(-sum) : 2'd0;
++  assign pad         = span_last && span_row_end ? 2'(-sum) : 2'd0;
 +  assign padded      = span_bytes + {3'b000, pad};
 +  assign spill       = padded > 5'd16;
-+  assign bytes       = spill ? span_bytes : padded;
++  assign bytes       = spill ? 5'd16 : padded;
 +  assign last        = span_last && !spill;
-+  assign phase_after = ends && !spill ? 2'd0 : sum;
++  assign rest        = padded[1:0];
++  assign phase_after = phase + bytes[1:0];
 +
 +endmodule
 +
 +// =====================================================================
 +// Pad of the head span joined whole
 +// =====================================================================
-+// A head span of one window that ends its row and is joined behind the
-+// span in hand takes its pad at the chunk's end. Where that passes 16
-+// bytes the join does not fit and is not made.
++// A head span that ends its row and is joined whole behind the span in
++// hand takes its pad at the chunk's end. Where its bytes fit the space
++// and its pad does not, the join is refused, so that the span goes on
++// alone in the next cycle.
 +module lane_align_head_pad (
 +  input  logic [1:0] phase_after,
 +  input  logic [4:0] head_bytes,
 +  input  logic       head_single,
 +  input  logic       head_row_end,
-+  output logic [4:0] bytes
++  input  logic [4:0] space,
++  output logic [4:0] bytes,
++  output logic       refuse
 +);
 +
 +  logic [1:0] sum;
 +  logic [1:0] pad;
 +
-+  assign sum   = phase_after + head_bytes[1:0];
-+  assign pad   = head_single && head_row_end ? 2'(-sum) : 2'd0;
-+  assign bytes = head_bytes + {3'b000, pad};
++  assign sum    = phase_after + head_bytes[1:0];
++  assign pad    = head_single && head_row_end ? 2'(-sum) : 2'd0;
++  assign bytes  = head_bytes + {3'b000, pad};
++  assign refuse = head_single && head_bytes <= space && bytes > space;
 +
 +endmodule
 +
 +// =====================================================================
 +// Pad piece
 +// =====================================================================
-+// A window that spills issues as a window that is not the last, and the
-+// span state takes the pad as its last window's byte count.
++// A piece that spills issues as one that is not the last, and the span
++// state takes the rest of the pad as its last piece's byte count.
 +module lane_align_pad_load (
 +  input  logic [4:0] bytes_next,
 +  input  logic       last_next,
 +  input  logic       pad_step,
-+  input  logic [1:0] pad,
++  input  logic [1:0] rest,
 +  output logic [4:0] bytes_load,
 +  output logic       last_load
 +);
 +
-+  assign bytes_load = pad_step ? {3'b000, pad} : bytes_next;
++  assign bytes_load = pad_step ? {3'b000, rest} : bytes_next;
 +  assign last_load  = last_next || pad_step;
 +
 +endmodule
 diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
---- a/lane_arg_decoder.sv	2026-12-23 22:22:19.170507358 +0000
-+++ b/lane_arg_decoder.sv	2026-12-23 22:22:19.176029459 +0000
+--- a/lane_arg_decoder.sv	2026-12-24 03:25:27.598839157 +0000
++++ b/lane_arg_decoder.sv	2026-12-24 03:25:27.610174054 +0000
 @@ -8,6 +8,9 @@
    input  logic             rst_n,
    input  logic             scan_en,
@@ -202,42 +206,44 @@ diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
      pair_error      <= length_error;
    end
 diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
---- a/lane_bank_scheduler.sv	2026-12-23 22:22:19.170666005 +0000
-+++ b/lane_bank_scheduler.sv	2026-12-23 22:22:19.353877678 +0000
-@@ -26,6 +26,7 @@
-   // verilator lint_on UNUSEDSIGNAL
-   input  logic [1:0][4:0]       head_first_bytes,
-   input  logic [1:0]            head_first_trail,
+--- a/lane_bank_scheduler.sv	2026-12-24 03:31:22.515420204 +0000
++++ b/lane_bank_scheduler.sv	2026-12-24 03:31:25.985975471 +0000
+@@ -17,6 +17,7 @@
+   input  logic [1:0][7:0]       head_row,
+   input  logic [1:0][14:0]      head_length,
+   input  logic [1:0]            head_single,
 +  input  logic [1:0]            head_row_end,
    output logic [1:0]            pop_count,
  
    // Span handed over while idle
-@@ -40,6 +41,7 @@
+@@ -26,6 +27,7 @@
+   input  logic [7:0]            direct_row,
+   input  logic [14:0]           direct_length,
    input  logic                  direct_single,
-   input  logic [4:0]            direct_first_bytes,
-   input  logic                  direct_first_trail,
 +  input  logic                  direct_row_end,
    output logic                  direct_take,
  
    // Data word credits
-@@ -86,6 +88,41 @@
-   logic       span_last;
-   logic [4:0] span_bytes;
-   logic       span_trail;
-+  logic       span_row_end;
-+
+@@ -70,8 +72,36 @@
+   logic [4:0]  span_bytes;
+   logic [4:0]  span_reach;
+   logic [1:0]  span_words;
++  logic        span_row_end;
+ 
+-  assign span_reach = {2'b0, span_low} + span_bytes;
 +  // Row pads
 +  // The phase is the column's byte count modulo 4 after the chunks
-+  // issued. The span in hand and a head span joined whole take their
-+  // row's pad as bytes of the chunk; a window whose pad spills past 16
-+  // bytes leaves it to a piece of its own, which reads nothing.
++  // issued. The last piece of a span that ends its row takes the row's
++  // pad as bytes of the chunk, which read nothing. Where the pad passes
++  // 16 bytes, the chunk is filled and the rest follows as a piece of its
++  // own. The piece's words are counted with its pad, which at worst
++  // refuses a join that the banks could have taken.
 +  logic [1:0] phase;
 +  logic [4:0] span_bytes_padded;
 +  logic       span_last_padded;
 +  logic       span_spill;
-+  logic [1:0] span_pad;
++  logic [1:0] span_rest;
 +  logic [1:0] phase_after;
-+  logic [4:0] head_bytes_padded;
 +  logic       pad_only;
 +
 +  lane_align_span_pad u_span_pad (
@@ -248,76 +254,106 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
 +    .bytes        (span_bytes_padded),
 +    .last         (span_last_padded),
 +    .spill        (span_spill),
-+    .pad          (span_pad),
++    .rest         (span_rest),
 +    .phase_after  (phase_after)
 +  );
 +
-+  lane_align_head_pad u_head_pad (
-+    .phase_after  (phase_after),
-+    .head_bytes   (head_first_bytes[0]),
-+    .head_single  (head_single[0]),
-+    .head_row_end (head_row_end[0]),
-+    .bytes        (head_bytes_padded)
-+  );
++  assign span_reach = {2'b0, span_low} + span_bytes_padded;
+   assign span_words = span_reach > 5'd16 ? 2'd3 : (span_reach > 5'd8 ? 2'd2 : 2'd1);
  
    logic [3:0] position;
-   logic [3:0] credit;
-@@ -108,9 +145,9 @@
+@@ -104,10 +134,10 @@
  
    assign next_span  = head_valid[0] && !head_marker[0];
    assign after_span = head_valid[1] && !head_marker[1];
 -  assign join_base  = span_valid && span_last && next_span && credit_one;
--  assign fits_whole = {1'b0, span_bytes} + {1'b0, head_first_bytes[0]} <= 6'd16;
--  assign fits_lead  = {1'b0, span_bytes} + {2'b0, head_lead_bytes[0]} <= 6'd16;
 +  assign join_base  = span_valid && span_last_padded && next_span && credit_one;
-+  assign fits_whole = {1'b0, span_bytes_padded} + {1'b0, head_bytes_padded} <= 6'd16;
-+  assign fits_lead  = {1'b0, span_bytes_padded} + {2'b0, head_lead_bytes[0]} <= 6'd16;
+   assign head_bytes = head_single[0] ? head_length[0][4:0] : 5'd16;
+   assign head_end   = {3'b0, head_low[0]} + {1'b0, head_bytes};
+-  assign space      = 5'd16 - span_bytes;
++  assign space      = 5'd16 - span_bytes_padded;
+   assign distance   = 3'((4'(head_bank[0]) + 4'(BANKS) - 4'(span_bank)) % 4'(BANKS));
+   assign room_none  = {1'b0, distance} < {1'b0, span_words};
+   assign room_one   = !room_none && 4'(distance) == 4'(BANKS - 1);
+@@ -125,13 +155,28 @@
+     end
+   end
  
-   assign clash_lead = span_lead_bank == head_lead_bank[0]
-                    || (span_trail && span_trail_bank == head_lead_bank[0]);
-@@ -145,8 +182,8 @@
++  // A head span that ends its row takes its pad when joined whole. A
++  // join that fits without the pad and not with it is not made.
++  logic [4:0] head_bytes_padded;
++  logic       head_refuse;
++
++  lane_align_head_pad u_head_pad (
++    .phase_after  (phase_after),
++    .head_bytes   (head_bytes),
++    .head_single  (head_single[0]),
++    .head_row_end (head_row_end[0]),
++    .space        (space),
++    .bytes        (head_bytes_padded),
++    .refuse       (head_refuse)
++  );
++
+   assign reach_short = reach < space;
+   assign take        = reach_short ? reach : space;
+-  assign joined      = join_base && !room_none && space != 5'd0;
+-  assign join_whole  = joined && head_single[0] && head_bytes <= space
++  assign joined      = join_base && !room_none && space != 5'd0 && !head_refuse;
++  assign join_whole  = joined && head_single[0] && head_bytes_padded <= space
+                     && !(room_one && head_end > 6'd8) && !(room_two && head_end > 6'd16);
+   assign join_part   = joined && !join_whole;
+-  assign join_bytes  = join_whole ? head_bytes : take;
++  assign join_bytes  = join_whole ? head_bytes_padded : take;
+ 
+   // Issue
+   logic       issue_marker;
+@@ -155,7 +200,7 @@
    assign issue_data   = span_valid && credit_one;
    assign issue        = issue_marker || issue_data;
    assign hold         = !issue && !credit_one && position != 4'd0;
--  assign join_bytes   = join_whole ? head_first_bytes[0] : (join_lead ? {1'b0, head_lead_bytes[0]} : 5'd0);
--  assign issue_bytes  = span_bytes + join_bytes;
-+  assign join_bytes   = join_whole ? head_bytes_padded : (join_lead ? {1'b0, head_lead_bytes[0]} : 5'd0);
-+  assign issue_bytes  = span_bytes_padded + join_bytes;
+-  assign issue_bytes  = span_bytes + (joined ? join_bytes : 5'd0);
++  assign issue_bytes  = span_bytes_padded + (joined ? join_bytes : 5'd0);
    assign position_sum = {1'b0, position} + issue_bytes;
  
    // A data word is reserved for each word the packer will send: one for a
-@@ -156,8 +193,8 @@
-   // because the packer sends the column end with that word. The word end
-   // is summed for each join outcome beside the join test, which then
-   // only chooses, to keep the credit path short.
+@@ -165,11 +210,12 @@
+   // because the packer sends the column end with that word. A joined
+   // chunk completes its word unless the next span's bytes or the banks'
+   // reach stop it short, and each of these ends is summed beside the
+-  // join test, to keep the credit path short.
 -  assign end_alone = {2'b0, position} + {1'b0, span_bytes};
--  assign end_whole = end_alone + {1'b0, head_first_bytes[0]};
+-  assign end_head  = end_alone + {1'b0, head_bytes};
++  // join test, to keep the credit path short. A head span's pad may
++  // pass the banks' reach, since it reads nothing.
 +  assign end_alone = {2'b0, position} + {1'b0, span_bytes_padded};
-+  assign end_whole = end_alone + {1'b0, head_bytes_padded};
-   assign end_lead  = end_alone + {2'b0, head_lead_bytes[0]};
-   assign completes = join_whole ? end_whole >= 6'd16 : (join_lead ? end_lead >= 6'd16 : end_alone >= 6'd16);
++  assign end_head  = end_alone + {1'b0, head_bytes_padded};
+   assign end_reach = end_alone + {1'b0, reach};
+-  assign completes = joined ? end_head >= 6'd16 && end_reach >= 6'd16 : end_alone >= 6'd16;
++  assign completes = join_whole ? end_head >= 6'd16 : (joined ? end_reach >= 6'd16 : end_alone >= 6'd16);
  
-@@ -180,7 +217,7 @@
+   assign reserve = (issue_marker && !exact_end)
+                 || (issue_data && completes)
+@@ -189,7 +235,7 @@
    logic ends_alone;
    logic ends_joined;
  
--  assign ends_alone  = issue_data && span_last && !join_whole && !join_lead;
-+  assign ends_alone  = issue_data && span_last_padded && !join_whole && !join_lead;
-   assign ends_joined = issue_data && join_whole && head_single[0];
+-  assign ends_alone  = issue_data && span_last && !joined;
++  assign ends_alone  = issue_data && span_last_padded && !joined;
+   assign ends_joined = issue_data && join_whole;
    assign load_direct = direct_valid && ((!span_valid && !head_valid[0])
                                       || (ends_alone && !head_valid[0])
-@@ -189,8 +226,8 @@
-   assign load_second = issue_data && join_whole && !head_single[0];
-   assign load_shift  = issue_data && join_lead;
+@@ -197,8 +243,8 @@
+   assign load_first  = (!span_valid && next_span) || (ends_alone && next_span);
+   assign load_part   = issue_data && join_part;
    assign load_after  = (ends_joined || issue_marker) && after_span;
 -  assign step        = issue_data && !span_last;
--  assign clear       = issue_data && span_last && !load_first && !load_second && !load_shift && !load_after && !load_direct;
+-  assign clear       = issue_data && span_last && !load_first && !load_part && !load_after && !load_direct;
 +  assign step        = issue_data && !span_last_padded;
-+  assign clear       = issue_data && span_last_padded && !load_first && !load_second && !load_shift && !load_after && !load_direct;
++  assign clear       = issue_data && span_last_padded && !load_first && !load_part && !load_after && !load_direct;
    assign direct_take = load_direct;
  
    always_comb begin
-@@ -248,6 +285,42 @@
+@@ -258,30 +304,85 @@
      end
    end
  
@@ -333,13 +369,13 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
 +    span_last_next  = span_last;
 +    if (load_direct) begin
 +      span_last_next  = direct_single;
-+      span_bytes_next = direct_first_bytes;
++      span_bytes_next = direct_single ? direct_length[4:0] : 5'd16;
 +    end else if (load_first || load_after) begin
 +      span_last_next  = head_single[load_after ? 1 : 0];
-+      span_bytes_next = head_first_bytes[load_after ? 1 : 0];
-+    end else if (load_second || load_shift || step) begin
-+      span_last_next  = next_last;
-+      span_bytes_next = next_last ? {1'b0, next_end_low} + 5'd1 : 5'd16;
++      span_bytes_next = head_single[load_after ? 1 : 0] ? head_length[load_after ? 1 : 0][4:0] : 5'd16;
++    end else if (load_part || step) begin
++      span_last_next  = next_left <= 15'd16;
++      span_bytes_next = next_left <= 15'd16 ? next_left[4:0] : 5'd16;
 +    end
 +  end
 +
@@ -347,7 +383,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
 +    .bytes_next (span_bytes_next),
 +    .last_next  (span_last_next),
 +    .pad_step   (issue_data && span_spill),
-+    .pad        (span_pad),
++    .rest       (span_rest),
 +    .bytes_load (span_bytes_load),
 +    .last_load  (span_last_load)
 +  );
@@ -359,38 +395,44 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
 +
    always_ff @(posedge clk) begin
      if (load_direct) begin
-       span_lead_bank  <= direct_lead_bank;
-@@ -257,9 +330,8 @@
-       span_low        <= direct_low;
-       span_end_low    <= direct_end_low;
-       span_left       <= direct_windows;
--      span_last       <= direct_single;
--      span_bytes      <= direct_first_bytes;
-       span_trail      <= direct_first_trail;
-+      span_row_end    <= direct_row_end;
+-      span_bank  <= direct_bank;
+-      span_row   <= direct_row;
+-      span_low   <= direct_low;
+-      span_left  <= direct_length;
+-      span_last  <= direct_single;
+-      span_bytes <= direct_single ? direct_length[4:0] : 5'd16;
++      span_bank    <= direct_bank;
++      span_row     <= direct_row;
++      span_low     <= direct_low;
++      span_left    <= direct_length;
++      span_row_end <= direct_row_end;
      end else if (load_first || load_after) begin
        int item;
        item = load_after ? 1 : 0;
-@@ -270,9 +342,8 @@
-       span_low        <= head_low[item];
-       span_end_low    <= head_end_low[item];
-       span_left       <= head_windows[item];
--      span_last       <= head_single[item];
--      span_bytes      <= head_first_bytes[item];
-       span_trail      <= head_first_trail[item];
-+      span_row_end    <= head_row_end[item];
-     end else if (load_second || load_shift || step) begin
-       span_lead_bank  <= next_lead_bank;
-       span_lead_row   <= next_lead_row;
-@@ -281,9 +352,30 @@
-       span_low        <= next_low;
-       span_end_low    <= next_end_low;
-       span_left       <= next_left;
--      span_last       <= next_last;
--      span_bytes      <= next_last ? {1'b0, next_end_low} + 5'd1 : 5'd16;
-       span_trail      <= !next_last || next_end_low[3];
-+      if (load_second || load_shift) begin
-+        span_row_end  <= head_row_end[0];
+-      span_bank  <= head_bank[item];
+-      span_row   <= head_row[item];
+-      span_low   <= head_low[item];
+-      span_left  <= head_length[item];
+-      span_last  <= head_single[item];
+-      span_bytes <= head_single[item] ? head_length[item][4:0] : 5'd16;
++      span_bank    <= head_bank[item];
++      span_row     <= head_row[item];
++      span_low     <= head_low[item];
++      span_left    <= head_length[item];
++      span_row_end <= head_row_end[item];
+     end else if (load_part || step) begin
+-      span_bank  <= next_bank;
+-      span_row   <= next_row;
+-      span_low   <= next_low;
+-      span_left  <= next_left;
+-      span_last  <= next_left <= 15'd16;
+-      span_bytes <= next_left <= 15'd16 ? next_left[4:0] : 5'd16;
++      span_bank    <= next_bank;
++      span_row     <= next_row;
++      span_low     <= next_low;
++      span_left    <= next_left;
++      if (load_part) begin
++        span_row_end <= head_row_end[0];
 +      end
 +    end
 +  end
@@ -415,27 +457,33 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
      end
    end
  
-@@ -335,7 +427,7 @@
+@@ -334,7 +435,7 @@
        chunk_second <= 1'b0;
      end else begin
        chunk_valid  <= issue || hold;
 -      chunk_first  <= issue_data;
 +      chunk_first  <= issue_data && !pad_only;
-       chunk_second <= issue_data && (join_whole || join_lead);
+       chunk_second <= issue_data && joined;
      end
    end
-@@ -351,7 +443,7 @@
+@@ -350,12 +451,12 @@
      chunk_marker          <= issue_marker;
      chunk_position        <= position;
      chunk_bytes           <= issue_data ? issue_bytes : 5'd0;
 -    chunk_second_position <= position + span_bytes[3:0];
 +    chunk_second_position <= position + span_bytes_padded[3:0];
-     first_lead_bank       <= span_lead_bank;
-     first_lead_row        <= span_lead_row;
-     first_trail_bank      <= span_trail_bank;
+     first_bank            <= span_bank;
+     first_row             <= span_row;
+     first_row_next        <= span_row + 8'd1;
+     first_low             <= span_low;
+-    first_high            <= span_reach - 5'd1;
++    first_high            <= {2'b0, span_low} + span_bytes - 5'd1;
+     second_bank           <= head_bank[0];
+     second_row            <= head_row[0];
+     second_row_next       <= head_row[0] + 8'd1;
 diff -ruN a/lane_config.sv b/lane_config.sv
---- a/lane_config.sv	2026-12-23 22:22:19.170833128 +0000
-+++ b/lane_config.sv	2026-12-23 22:22:19.176867097 +0000
+--- a/lane_config.sv	2026-12-24 03:25:27.599009737 +0000
++++ b/lane_config.sv	2026-12-24 03:25:27.611422081 +0000
 @@ -10,7 +10,8 @@
    input  logic [3:0]  cfg_addr,
    input  logic [31:0] cfg_data,
@@ -470,8 +518,8 @@ diff -ruN a/lane_config.sv b/lane_config.sv
 +
  endmodule
 diff -ruN a/lane_files.f b/lane_files.f
---- a/lane_files.f	2026-12-23 22:22:19.171034355 +0000
-+++ b/lane_files.f	2026-12-23 22:22:19.177059658 +0000
+--- a/lane_files.f	2026-12-24 03:25:27.599219089 +0000
++++ b/lane_files.f	2026-12-24 03:25:27.611617277 +0000
 @@ -1,5 +1,6 @@
  rtl/sce_clock_gate.sv
  rtl/sce_bank_ram.sv
@@ -480,8 +528,8 @@ diff -ruN a/lane_files.f b/lane_files.f
  rtl/lane_ingress.sv
  rtl/lane_desc_queue.sv
 diff -ruN a/lane_prefix_sum.sv b/lane_prefix_sum.sv
---- a/lane_prefix_sum.sv	2026-12-23 22:22:19.171200216 +0000
-+++ b/lane_prefix_sum.sv	2026-12-23 22:22:19.177277566 +0000
+--- a/lane_prefix_sum.sv	2026-12-24 03:25:27.599439562 +0000
++++ b/lane_prefix_sum.sv	2026-12-24 03:25:27.611868647 +0000
 @@ -7,6 +7,9 @@
  
    input  logic [31:0] column_base,
@@ -545,8 +593,8 @@ diff -ruN a/lane_prefix_sum.sv b/lane_prefix_sum.sv
          if (pair_column_end) begin
            running <= column_base;
 diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
---- a/lane_span_queue.sv	2026-12-23 22:22:19.171254197 +0000
-+++ b/lane_span_queue.sv	2026-12-23 22:22:19.177480767 +0000
+--- a/lane_span_queue.sv	2026-12-24 03:25:27.599498131 +0000
++++ b/lane_span_queue.sv	2026-12-24 03:27:27.409121961 +0000
 @@ -8,6 +8,9 @@
    input  logic              rst_n,
    input  logic              scan_en,
@@ -557,23 +605,33 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
    // Queued beat, or the beat entering the empty queue
    input  logic              queue_valid,
    input  logic              queue_bypass,
-@@ -35,6 +38,7 @@
-   output logic [1:0][4:0]   head_first_bytes,
-   output logic [1:0][3:0]   head_lead_bytes,
-   output logic [1:0]        head_first_trail,
+@@ -28,6 +31,7 @@
+   output logic [1:0][7:0]   head_row,
+   output logic [1:0][14:0]  head_length,
+   output logic [1:0]        head_single,
 +  output logic [1:0]        head_row_end,
    input  logic [1:0]        pop_count,
  
    // Span handed straight to the scheduler
-@@ -49,6 +53,7 @@
+@@ -37,6 +41,7 @@
+   output logic [7:0]        direct_row,
+   output logic [14:0]       direct_length,
    output logic              direct_single,
-   output logic [4:0]        direct_first_bytes,
-   output logic              direct_first_trail,
 +  output logic              direct_row_end,
    input  logic              direct_take,
  
    output logic              busy
-@@ -223,8 +228,23 @@
+@@ -51,7 +56,8 @@
+   localparam int F_ROW       = 7;
+   localparam int F_LENGTH    = 15;
+   localparam int F_SINGLE    = 30;
+-  localparam int ENTRY_WIDTH = 31;
++  localparam int F_ROW_END   = 31;
++  localparam int ENTRY_WIDTH = 32;
+ 
+   logic advance;
+ 
+@@ -204,8 +210,23 @@
      end
    end
  
@@ -597,94 +655,57 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
        select_marker  <= item_marker;
        select_outside <= pick_outside;
        select_address <= pick_address;
-@@ -241,6 +261,7 @@
+@@ -221,6 +242,7 @@
    logic [1:0]       place_outside;
    logic [1:0][13:0] place_address;
    logic [1:0][14:0] place_length;
 +  logic [1:0]       place_end;
-   logic [1:0][2:0]  place_lead_bank;
-   logic [1:0][7:0]  place_lead_row;
-   logic [1:0][2:0]  place_trail_bank;
-@@ -269,6 +290,7 @@
-     assign place_outside    = select_outside;
-     assign place_address    = select_address;
-     assign place_length     = select_length;
-+    assign place_end        = select_end;
-     assign place_lead_bank  = divide_lead_bank;
-     assign place_lead_row   = divide_lead_row;
-     assign place_trail_bank = divide_trail_bank;
-@@ -288,6 +310,7 @@
-         place_outside    <= select_outside;
-         place_address    <= select_address;
-         place_length     <= select_length;
-+        place_end        <= select_end;
-         place_lead_bank  <= divide_lead_bank;
-         place_lead_row   <= divide_lead_row;
-         place_trail_bank <= divide_trail_bank;
-@@ -309,6 +332,7 @@
-       logic [9:0]  windows;
-       logic [5:0]  short_end;
-       logic        single;
-+      logic [3:0]  lead_bytes;
-       low       = place_address[item][2:0];
-       last      = 14'({12'd0, low} + place_length[item] - 15'd1);
-       end_low   = last[3:0];
-@@ -327,7 +351,11 @@
-       item_entry[item][F_SINGLE]           = single;
-       item_entry[item][F_TWO]              = windows == 10'd1;
-       item_entry[item][F_FIRST_BYTES +: 5] = single ? place_length[item][4:0] : 5'(5'd16 - {2'b0, low});
--      item_entry[item][F_LEAD_BYTES +: 4]  = 4'(4'd8 - {1'b0, low});
-+      // The lead-byte count's bit 0 equals the low address bit 0, so
-+      // the entry holds the row-end flag there and the head forms the
-+      // bit again.
-+      lead_bytes                           = 4'(4'd8 - {1'b0, low});
-+      item_entry[item][F_LEAD_BYTES +: 4]  = {lead_bytes[3:1], place_end[item]};
-       item_entry[item][F_FIRST_TRAIL]      = !single || short_end > 6'd8;
+   logic [1:0][2:0]  place_bank;
+   logic [1:0][7:0]  place_row;
+   logic [1:0][2:0]  divide_bank;
+@@ -241,6 +263,7 @@
+     assign place_outside = select_outside;
+     assign place_address = select_address;
+     assign place_length  = select_length;
++    assign place_end     = select_end;
+     assign place_bank    = divide_bank;
+     assign place_row     = divide_row;
+   end else begin : g_divide
+@@ -258,6 +281,7 @@
+         place_outside <= select_outside;
+         place_address <= select_address;
+         place_length  <= select_length;
++        place_end     <= select_end;
+         place_bank    <= divide_bank;
+         place_row     <= divide_row;
+       end
+@@ -276,6 +300,7 @@
+       item_entry[item][F_ROW +: 8]     = place_row[item];
+       item_entry[item][F_LENGTH +: 15] = place_length[item];
+       item_entry[item][F_SINGLE]       = place_length[item] <= 15'd16;
++      item_entry[item][F_ROW_END]      = place_end[item];
      end
    end
-@@ -403,18 +431,27 @@
-   assign direct_single      = item_entry[0][F_SINGLE];
-   assign direct_first_bytes = item_entry[0][F_FIRST_BYTES +: 5];
-   assign direct_first_trail = item_entry[0][F_FIRST_TRAIL];
-+  assign direct_row_end     = item_entry[0][F_LEAD_BYTES];
+ 
+@@ -345,6 +370,7 @@
+   assign direct_row    = item_entry[0][F_ROW +: 8];
+   assign direct_length = item_entry[0][F_LENGTH +: 15];
+   assign direct_single = item_entry[0][F_SINGLE];
++  assign direct_row_end = item_entry[0][F_ROW_END];
  
    // Head entries
    // The read pointer is one-hot, so the head is a plain AND-OR of the
--  // entries on the scheduler loop.
-+  // entries on the scheduler loop. Each entry's lead-byte bit 0 is
-+  // formed from its low address bit 0, and its row-end flag goes to the
-+  // head apart.
-   always_comb begin
-     for (int item = 0; item < 2; item++) begin
-       logic [ENTRY_WIDTH-1:0] head;
-+      logic                   row_end;
-       logic [DEPTH-1:0]       select;
--      select = item == 0 ? read_select : {read_select[DEPTH-2:0], read_select[DEPTH-1]};
--      head   = '0;
-+      select  = item == 0 ? read_select : {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-+      head    = '0;
-+      row_end = 1'b0;
-       for (int index = 0; index < DEPTH; index++) begin
--        head = head | ({ENTRY_WIDTH{select[index]}} & entry[index]);
-+        logic [ENTRY_WIDTH-1:0] value;
-+        value               = entry[index];
-+        value[F_LEAD_BYTES] = value[F_LOW];
-+        head    = head | ({ENTRY_WIDTH{select[index]}} & value);
-+        row_end = row_end | (select[index] & entry[index][F_LEAD_BYTES]);
-       end
-       head_marker[item]      = head[F_MARKER];
-       head_low[item]         = head[F_LOW +: 3];
-@@ -429,6 +466,7 @@
-       head_first_bytes[item] = head[F_FIRST_BYTES +: 5];
-       head_lead_bytes[item]  = head[F_LEAD_BYTES +: 4];
-       head_first_trail[item] = head[F_FIRST_TRAIL];
-+      head_row_end[item]     = row_end;
+@@ -364,6 +390,7 @@
+       head_row[item]    = head[F_ROW +: 8];
+       head_length[item] = head[F_LENGTH +: 15];
+       head_single[item] = head[F_SINGLE];
++      head_row_end[item] = head[F_ROW_END];
      end
    end
  
 diff -ruN a/reference/lane_prefix_sum.sv b/reference/lane_prefix_sum.sv
---- a/reference/lane_prefix_sum.sv	2026-12-23 22:22:19.171406712 +0000
-+++ b/reference/lane_prefix_sum.sv	2026-12-23 22:22:19.177792951 +0000
+--- a/reference/lane_prefix_sum.sv	2026-12-24 03:25:27.599666657 +0000
++++ b/reference/lane_prefix_sum.sv	2026-12-24 03:25:27.612749286 +0000
 @@ -7,6 +7,9 @@
  
    input  logic [31:0] column_base,
@@ -727,8 +748,8 @@ diff -ruN a/reference/lane_prefix_sum.sv b/reference/lane_prefix_sum.sv
        end else if (fresh) begin
          running <= column_base;
 diff -ruN a/sce_lane.sv b/sce_lane.sv
---- a/sce_lane.sv	2026-12-23 22:22:19.171649817 +0000
-+++ b/sce_lane.sv	2026-12-23 22:22:19.177975423 +0000
+--- a/sce_lane.sv	2026-12-24 03:25:27.599986486 +0000
++++ b/sce_lane.sv	2026-12-24 03:27:27.409856988 +0000
 @@ -65,6 +65,7 @@
    // Configuration
    // ===================================================================
@@ -763,23 +784,22 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .pair_valid         (pair_valid),
      .pair_count         (pair_count),
      .pair_length_a      (pair_length_a),
-@@ -267,6 +271,7 @@
-   logic [1:0][4:0]        head_first_bytes;
-   logic [1:0][3:0]        head_lead_bytes;
-   logic [1:0]             head_first_trail;
+@@ -260,12 +264,14 @@
+   logic [1:0][7:0]        head_row;
+   logic [1:0][14:0]       head_length;
+   logic [1:0]             head_single;
 +  logic [1:0]             head_row_end;
    logic                   direct_valid;
    logic [2:0]             direct_low;
-   logic [3:0]             direct_end_low;
-@@ -278,6 +283,7 @@
+   logic [2:0]             direct_bank;
+   logic [7:0]             direct_row;
+   logic [14:0]            direct_length;
    logic                   direct_single;
-   logic [4:0]             direct_first_bytes;
-   logic                   direct_first_trail;
 +  logic                   direct_row_end;
    logic                   direct_take;
    logic [1:0]             pop_count;
    logic                   span_busy;
-@@ -333,6 +339,7 @@
+@@ -321,6 +327,7 @@
      .clk                (clk_core),
      .rst_n              (rst_n),
      .scan_en            (scan_en),
@@ -787,34 +807,34 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .queue_valid        (queue_valid),
      .queue_bypass       (queue_bypass),
      .beat_outside       (beat_outside),
-@@ -357,6 +364,7 @@
-     .head_first_bytes   (head_first_bytes),
-     .head_lead_bytes    (head_lead_bytes),
-     .head_first_trail   (head_first_trail),
+@@ -338,6 +345,7 @@
+     .head_row           (head_row),
+     .head_length        (head_length),
+     .head_single        (head_single),
 +    .head_row_end       (head_row_end),
      .pop_count          (pop_count),
      .direct_valid       (direct_valid),
      .direct_low         (direct_low),
-@@ -369,6 +377,7 @@
+@@ -345,6 +353,7 @@
+     .direct_row         (direct_row),
+     .direct_length      (direct_length),
      .direct_single      (direct_single),
-     .direct_first_bytes (direct_first_bytes),
-     .direct_first_trail (direct_first_trail),
 +    .direct_row_end     (direct_row_end),
      .direct_take        (direct_take),
      .busy               (span_busy)
    );
-@@ -394,6 +403,7 @@
-     .head_first_bytes   (head_first_bytes),
-     .head_lead_bytes    (head_lead_bytes),
-     .head_first_trail   (head_first_trail),
+@@ -363,6 +372,7 @@
+     .head_row           (head_row),
+     .head_length        (head_length),
+     .head_single        (head_single),
 +    .head_row_end       (head_row_end),
      .pop_count          (pop_count),
      .direct_valid       (direct_valid),
      .direct_low         (direct_low),
-@@ -406,6 +416,7 @@
+@@ -370,6 +380,7 @@
+     .direct_row         (direct_row),
+     .direct_length      (direct_length),
      .direct_single      (direct_single),
-     .direct_first_bytes (direct_first_bytes),
-     .direct_first_trail (direct_first_trail),
 +    .direct_row_end     (direct_row_end),
      .direct_take        (direct_take),
      .credit_return      (credit_return),
