@@ -1,7 +1,7 @@
 diff -ruN a/lane_align.sv b/lane_align.sv
 --- a/lane_align.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/lane_align.sv	2026-12-24 03:28:13.906698566 +0000
-@@ -0,0 +1,155 @@
++++ b/lane_align.sv	2026-12-24 03:36:56.636402557 +0000
+@@ -0,0 +1,160 @@
 +// ---------------------------------------------------------------------
 +// lane_align.sv  Aligned-row logic at its points in the lane
 +// ---------------------------------------------------------------------
@@ -117,25 +117,30 @@ diff -ruN a/lane_align.sv b/lane_align.sv
 +// =====================================================================
 +// A head span that ends its row and is joined whole behind the span in
 +// hand takes its pad at the chunk's end. Where its bytes fit the space
-+// and its pad does not, the join is refused, so that the span goes on
-+// alone in the next cycle.
++// and its padded bytes do not, the clash test is given the head span's
++// bank for the span in hand, so that the join is not made and the head
++// span goes on alone in the next cycle.
 +module lane_align_head_pad (
 +  input  logic [1:0] phase_after,
 +  input  logic [4:0] head_bytes,
 +  input  logic       head_single,
 +  input  logic       head_row_end,
++  input  logic [2:0] head_bank,
 +  input  logic [4:0] space,
++  input  logic [2:0] span_bank,
 +  output logic [4:0] bytes,
-+  output logic       refuse
++  output logic [2:0] bank
 +);
 +
 +  logic [1:0] sum;
 +  logic [1:0] pad;
++  logic       refuse;
 +
 +  assign sum    = phase_after + head_bytes[1:0];
 +  assign pad    = head_single && head_row_end ? 2'(-sum) : 2'd0;
 +  assign bytes  = head_bytes + {3'b000, pad};
 +  assign refuse = head_single && head_bytes <= space && bytes > space;
++  assign bank   = refuse ? head_bank : span_bank;
 +
 +endmodule
 +
@@ -206,8 +211,8 @@ diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
      pair_error      <= length_error;
    end
 diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
---- a/lane_bank_scheduler.sv	2026-12-24 03:31:22.515420204 +0000
-+++ b/lane_bank_scheduler.sv	2026-12-24 03:31:25.985975471 +0000
+--- a/lane_bank_scheduler.sv	2026-12-24 03:36:56.450044271 +0000
++++ b/lane_bank_scheduler.sv	2026-12-24 03:36:56.832454425 +0000
 @@ -17,6 +17,7 @@
    input  logic [1:0][7:0]       head_row,
    input  logic [1:0][14:0]      head_length,
@@ -262,43 +267,46 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign span_words = span_reach > 5'd16 ? 2'd3 : (span_reach > 5'd8 ? 2'd2 : 2'd1);
  
    logic [3:0] position;
-@@ -104,10 +134,10 @@
+@@ -104,11 +134,31 @@
  
    assign next_span  = head_valid[0] && !head_marker[0];
    assign after_span = head_valid[1] && !head_marker[1];
 -  assign join_base  = span_valid && span_last && next_span && credit_one;
 +  assign join_base  = span_valid && span_last_padded && next_span && credit_one;
    assign head_bytes = head_single[0] ? head_length[0][4:0] : 5'd16;
-   assign head_end   = {3'b0, head_low[0]} + {1'b0, head_bytes};
--  assign space      = 5'd16 - span_bytes;
 +  assign space      = 5'd16 - span_bytes_padded;
-   assign distance   = 3'((4'(head_bank[0]) + 4'(BANKS) - 4'(span_bank)) % 4'(BANKS));
-   assign room_none  = {1'b0, distance} < {1'b0, span_words};
-   assign room_one   = !room_none && 4'(distance) == 4'(BANKS - 1);
-@@ -125,13 +155,28 @@
-     end
-   end
- 
++
 +  // A head span that ends its row takes its pad when joined whole. A
-+  // join that fits without the pad and not with it is not made.
++  // join that fits the space without the pad and not with it is not
++  // made: the clash test then sees the span in hand in the head span's
++  // bank. The pad may pass the banks' reach, since it reads nothing.
 +  logic [4:0] head_bytes_padded;
-+  logic       head_refuse;
++  logic [2:0] clash_bank;
 +
 +  lane_align_head_pad u_head_pad (
 +    .phase_after  (phase_after),
 +    .head_bytes   (head_bytes),
 +    .head_single  (head_single[0]),
 +    .head_row_end (head_row_end[0]),
++    .head_bank    (head_bank[0]),
 +    .space        (space),
++    .span_bank    (span_bank),
 +    .bytes        (head_bytes_padded),
-+    .refuse       (head_refuse)
++    .bank         (clash_bank)
 +  );
 +
+   assign head_end   = {3'b0, head_low[0]} + {1'b0, head_length[0][4:0]};
+-  assign space      = 5'd16 - span_bytes;
+-  assign distance   = 3'((4'(head_bank[0]) + 4'(BANKS) - 4'(span_bank)) % 4'(BANKS));
++  assign distance   = 3'((4'(head_bank[0]) + 4'(BANKS) - 4'(clash_bank)) % 4'(BANKS));
+   assign room_none  = {1'b0, distance} < {1'b0, span_words};
+   assign room_one   = !room_none && 4'(distance) == 4'(BANKS - 1);
+   assign room_two   = !room_none && 4'(distance) == 4'(BANKS - 2);
+@@ -128,10 +178,10 @@
    assign reach_short = reach < space;
    assign take        = reach_short ? reach : space;
--  assign joined      = join_base && !room_none && space != 5'd0;
+   assign joined      = join_base && !room_none && space != 5'd0;
 -  assign join_whole  = joined && head_single[0] && head_bytes <= space
-+  assign joined      = join_base && !room_none && space != 5'd0 && !head_refuse;
 +  assign join_whole  = joined && head_single[0] && head_bytes_padded <= space
                      && !(room_one && head_end > 6'd8) && !(room_two && head_end > 6'd16);
    assign join_part   = joined && !join_whole;
@@ -307,7 +315,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
  
    // Issue
    logic       issue_marker;
-@@ -155,7 +200,7 @@
+@@ -155,7 +205,7 @@
    assign issue_data   = span_valid && credit_one;
    assign issue        = issue_marker || issue_data;
    assign hold         = !issue && !credit_one && position != 4'd0;
@@ -316,15 +324,16 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign position_sum = {1'b0, position} + issue_bytes;
  
    // A data word is reserved for each word the packer will send: one for a
-@@ -165,11 +210,12 @@
+@@ -165,11 +215,13 @@
    // because the packer sends the column end with that word. A joined
    // chunk completes its word unless the next span's bytes or the banks'
    // reach stop it short, and each of these ends is summed beside the
 -  // join test, to keep the credit path short.
 -  assign end_alone = {2'b0, position} + {1'b0, span_bytes};
 -  assign end_head  = end_alone + {1'b0, head_bytes};
-+  // join test, to keep the credit path short. A head span's pad may
-+  // pass the banks' reach, since it reads nothing.
++  // join test, to keep the credit path short. A whole join completes
++  // by the head span's end alone, since its pad may pass the banks'
++  // reach.
 +  assign end_alone = {2'b0, position} + {1'b0, span_bytes_padded};
 +  assign end_head  = end_alone + {1'b0, head_bytes_padded};
    assign end_reach = end_alone + {1'b0, reach};
@@ -333,7 +342,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
  
    assign reserve = (issue_marker && !exact_end)
                  || (issue_data && completes)
-@@ -189,7 +235,7 @@
+@@ -189,7 +241,7 @@
    logic ends_alone;
    logic ends_joined;
  
@@ -342,7 +351,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign ends_joined = issue_data && join_whole;
    assign load_direct = direct_valid && ((!span_valid && !head_valid[0])
                                       || (ends_alone && !head_valid[0])
-@@ -197,8 +243,8 @@
+@@ -197,8 +249,8 @@
    assign load_first  = (!span_valid && next_span) || (ends_alone && next_span);
    assign load_part   = issue_data && join_part;
    assign load_after  = (ends_joined || issue_marker) && after_span;
@@ -353,7 +362,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign direct_take = load_direct;
  
    always_comb begin
-@@ -258,30 +304,85 @@
+@@ -258,30 +310,85 @@
      end
    end
  
@@ -457,7 +466,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
      end
    end
  
-@@ -334,7 +435,7 @@
+@@ -334,7 +441,7 @@
        chunk_second <= 1'b0;
      end else begin
        chunk_valid  <= issue || hold;
@@ -466,7 +475,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
        chunk_second <= issue_data && joined;
      end
    end
-@@ -350,12 +451,12 @@
+@@ -350,12 +457,12 @@
      chunk_marker          <= issue_marker;
      chunk_position        <= position;
      chunk_bytes           <= issue_data ? issue_bytes : 5'd0;

@@ -106,7 +106,7 @@ module lane_bank_scheduler #(
   assign after_span = head_valid[1] && !head_marker[1];
   assign join_base  = span_valid && span_last && next_span && credit_one;
   assign head_bytes = head_single[0] ? head_length[0][4:0] : 5'd16;
-  assign head_end   = {3'b0, head_low[0]} + {1'b0, head_bytes};
+  assign head_end   = {3'b0, head_low[0]} + {1'b0, head_length[0][4:0]};
   assign space      = 5'd16 - span_bytes;
   assign distance   = 3'((4'(head_bank[0]) + 4'(BANKS) - 4'(span_bank)) % 4'(BANKS));
   assign room_none  = {1'b0, distance} < {1'b0, span_words};
