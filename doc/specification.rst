@@ -192,11 +192,15 @@ Unit                     Function
 ``lane_arg_decoder``     Up to four spans a row, row length as the sum of span
                          lengths, two rows a cycle
 ``lane_prefix_sum``      Two offsets a cycle and the running offset loop
-``lane_span_queue``      Splits spans into 8-byte reads with bank, row and
-                         byte range
-``lane_bank_scheduler``  At most one read per bank per cycle, splits a word's
-                         reads around conflicts, holds the word in progress
-                         while no data-word credit is left (change 10)
+``lane_span_queue``      Six entries of 31 bits, each a column-end marker or
+                         a span's first word (bank, row and byte), its length
+                         and a flag for 16 bytes or less
+``lane_bank_scheduler``  Reads the next 16 bytes of the span in hand each
+                         cycle, up to three words. The last piece of a span
+                         takes the next span's first bytes, up to 16 in all,
+                         as far as the banks after its own words reach
+                         (change 12). Holds the word in progress while no
+                         data-word credit is left (change 10)
 ``lane_bank_array``      ``BANKS`` instances of ``sce_bank_ram``, word w in
                          bank w mod ``BANKS``, row w div ``BANKS``
 ``lane_byte_crossbar``   Gathers up to 16 bytes from the 8 x 64 read bits into
@@ -217,7 +221,7 @@ cycle, so no read runs in that cycle. A fill beat waits in the lane until
 every read of the descriptors accepted before it has issued, to avoid
 overwriting bytes that a queued descriptor still needs. With 8 banks the
 split of a byte address into bank, row and byte is bit slicing. With 6 or 7
-banks the span split divides by a constant in one more stage.
+banks the span placement divides by a constant in one more stage.
 
 4.3 Latency
 -----------
@@ -227,7 +231,7 @@ first data byte does not wait for its offset. The table gives the stage of
 each step for a descriptor accepted on ``in_*`` in cycle 0 by an idle lane
 with no bank conflict and ``out_ready`` high. The plan put a bank address
 register beside each macro and a descriptor queue stage ahead of the span
-split. The delivered lane starts the span walk as a beat enters the empty
+walk. The delivered lane starts the span walk as a beat enters the empty
 queue, and each macro takes its pins from the chunk decode, since the macro
 registers its own inputs. That saves two cycles.
 
@@ -250,7 +254,7 @@ The requirement is 14 cycles. The margin is derived below.
 Item                                                           Cycles
 =============================================================  ==========
 Stages above                                                   7
-Division stage of the span split with 6 or 7 banks             1
+Division stage of the span placement with 6 or 7 banks         1
 An offsets word taking the egress port ahead of the data word  1
 Two spans joined per cycle, fourth row of a beat of sixteen    3
 one-byte spans
@@ -650,12 +654,13 @@ the base lane.
 The pad is made where ``lane_bank_scheduler`` forms each chunk's byte
 count and positions. ``lane_span_queue`` marks the last kept span of each
 row, and the scheduler keeps the phase, the column's byte count modulo 4
-over the chunks issued. The last window of a span that ends its row
+over the chunks issued. The last piece of a span that ends its row
 counts the row's pad as bytes of the chunk, and a span joined behind it
 starts after the pad. No bank read covers the pad's lanes, so the byte
-crossbar gives them as zeros, and ``lane_byte_crossbar``, ``lane_packer``
-and the chunk's read limits are unchanged. The offsets path rounds in the
-adders of the pair sum and of the prefix sum.
+crossbar gives them as zeros. ``lane_byte_crossbar`` and ``lane_packer``
+are unchanged, and each piece's first and last byte count real bytes
+only. The offsets path rounds in the adders of the pair sum and of the
+prefix sum.
 
 The new logic sits in small modules of ``rtl/lane_align.sv``, which the
 patch adds. Each takes base signals and gives the value that replaces
@@ -678,19 +683,22 @@ Unit                      Module                    Change
 ``lane_span_queue``       ``lane_align_row_end``    Marks each pick that ends its row, in new
                                                     flops ``select_end``, while ``ALIGN_ROWS``
                                                     is set
-``lane_span_queue``                                 Each entry holds the row-end flag in bit 0
-                                                    of its lead-byte count, which equals the
-                                                    low address bit 0; the head forms that
-                                                    bit again and reads the flag apart
+``lane_span_queue``                                 Each entry holds the row-end flag in a new
+                                                    bit 31, which the head and the span handed
+                                                    straight to the scheduler pass on
 ``lane_bank_scheduler``   ``lane_align_span_pad``   The pad of the span in hand, its padded
-                                                    byte count in the join tests, the issue
-                                                    count and the second piece's position,
-                                                    and the spill
+                                                    byte count in the piece's word count, the
+                                                    join tests, the issue count, the credits
+                                                    and the second piece's position, and the
+                                                    spill
 ``lane_bank_scheduler``   ``lane_align_head_pad``   The pad of a head span joined whole, in
-                                                    its byte count for the join test and the
-                                                    issue count
-``lane_bank_scheduler``   ``lane_align_pad_load``   A window that spills loads its pad as a
-                                                    piece of its own, which reads nothing
+                                                    its byte count for the join test, the
+                                                    issue count and the credits, and the bank
+                                                    that refuses a join that fits only
+                                                    without the pad
+``lane_bank_scheduler``   ``lane_align_pad_load``   A piece that spills loads the rest of its
+                                                    pad as a piece of its own, which reads
+                                                    nothing
 ``sce_lane``                                        Wiring of ``align_rows`` and of the row
                                                     ends
 ========================  ========================  ==========================================
@@ -708,48 +716,62 @@ whose bits 1:0 are row a's). Bits 1:0 of every offset stay those of
 base's.
 
 The scheduler's pad is the amount that takes the phase, plus the bytes
-of the window, to a multiple of 4. Where a window's bytes and its pad
-would pass 16, which happens only where the pad passes the end of the
-span's last 16-byte window, the window issues as one that is not the
-last, without its pad, and the span state takes the pad as a last
-window of its own (``pad_only``). That piece reads nothing, so its
-chunk's first-piece read flag is clear, and the next span's first window
-can be joined behind it. A head span of one window that ends its row and
-is joined whole behind the span in hand takes its pad at the chunk's end,
-and where that passes 16 bytes the join is not made, as for any join that
-does not fit. A column-end marker and a core reset clear the phase. The
-column's last row is padded, so the marker finds it at 0 in an aligned
-column, and the next column starts at 0 after an unaligned one.
+of the last piece of a span that ends its row, to a multiple of 4. Where
+the piece's bytes and its pad pass 16 (a spill), the piece takes as much
+of the pad as fills the chunk to 16 bytes and issues as one that is not
+the last. The span state then takes the rest of the pad, 1 to 3 bytes,
+as a last piece of its own (``pad_only``). That piece reads nothing, so
+its chunk's first-piece read flag is clear, and the next span's first
+bytes can be joined behind it. A piece's word count for the join test
+includes its pad, which can only refuse a join that the banks could
+take.
+
+A head span of 16 bytes or less that ends its row and is joined whole
+takes its pad at the chunk's end. A join that fits the space without the
+pad and not with it is refused by the clash test, which refuses a join
+wherever the head span's first word falls in a bank of the piece. For
+such a join ``lane_align_head_pad`` gives that test the head span's bank
+in place of the piece's (output ``bank``), so the head span goes on alone
+in the next cycle. The reach test takes the head span's end from its
+length, so it counts real bytes only, and the pad, which reads nothing,
+can pass the banks' reach. A whole join therefore completes its word by
+the head span's padded end alone. A column-end marker and a core reset
+clear the phase. The column's last row is padded, so the marker finds it
+at 0 in an aligned column, and the next column starts at 0 after an
+unaligned one.
 
 ``lane_prefix_sum`` needs no new register, and ``lane_byte_crossbar``,
-``lane_packer``, ``lane_egress`` and the top are unchanged. The new
-registers, all plain flops on ``clk_core`` without a clock gate, are
-these 7:
+``lane_packer``, ``lane_egress`` and the top are unchanged. The entries'
+row-end bits take their entry's gated clock, and the other new registers
+are plain flops on ``clk_core`` without a clock gate. The new registers
+are these 13:
 
 * ``u_config.align_rows``
 * ``u_span_queue.select_end[1:0]`` (the pick ends its row)
+* ``u_span_queue.g_entry[*].stored[31]`` (the entry's row-end flag, six
+  entries)
 * ``u_bank_scheduler.phase[1:0]`` (column's byte count modulo 4)
 * ``u_bank_scheduler.span_row_end`` (the span in hand ends its row)
 * ``u_bank_scheduler.pad_only`` (the span state holds a pad piece)
 
 Registers whose input logic changes, by name: ``u_arg_decoder.pair_sum[1:0]``;
 ``u_prefix_sum.offsets_a``, ``offsets_b`` and ``running``, through the
-adders' operands and bits 1:0; the entries' ``u_span_queue.g_entry[*].stored[47]``
-(the row-end flag in place of the lead-byte count's bit 0);
-``u_bank_scheduler.span_bytes`` and ``span_last`` (the pad piece's load),
-``chunk_first``, and every register behind the join tests and the issue
-count (``chunk_bytes``, ``chunk_second``, ``chunk_second_position``,
-``position``, ``exact_end``, the credits and the span state).
+adders' operands and bits 1:0; ``u_bank_scheduler.span_bytes`` and
+``span_last`` (the pad piece's load), ``chunk_first``, and every register
+behind the join tests and the issue count (``chunk_bytes``,
+``chunk_second``, ``chunk_second_position``, ``second_high``,
+``position``, ``exact_end``, the credits, the span state and the span
+queue's ``read_select`` and ``count``).
 
 12.3 Latency and throughput
 ---------------------------
 
 No stage is added. The offsets path rounds in its adders, and the pad is
-counted in the chunk that ends its row, or issues as a piece of its own
-that the next span's first window can join. The figures below were
-measured on the patched RTL (``make bench-lane-aligned``,
-``bench-lane-aligned-base``, ``bench-top-aligned`` and
-``bench-top-aligned-base``).
+counted in the chunk that ends its row. Where it passes 16 bytes, its rest
+issues as a piece of its own that the next span's first bytes can join.
+The figures below were measured on the patched RTL (``make
+bench-lane-aligned``, ``bench-lane-aligned-base``, ``bench-top-aligned``
+and ``bench-top-aligned-base``).
 
 ======================================  ===================  ==================
 Figure                                  ``ALIGN_ROWS`` = 1   ``ALIGN_ROWS`` = 0
@@ -762,12 +784,13 @@ First byte at worst, short_rows         14                   14
 (tiny-span beats)
 ======================================  ===================  ==================
 
-The workload's rows are multiples of 16 bytes, so its pads are empty.
-Pads cost cycles in three ways: a pad piece takes an issue cycle where
-the next span cannot join it, a join that fits without the pad may not
-fit with it, and the pad bytes are output words of their own. The lane
-run aligned takes 10,424 cycles with the bit set, and 10,268 with every
-write of ``ALIGN_ROWS`` in its stimulus cleared, 156 cycles or 1.5% more.
+Inside the measured window only the workload's 61-byte rows have a pad,
+which brings them to 64 bytes. Pads cost cycles in three ways: a pad
+piece takes an issue cycle where the next span cannot join it, a join
+that fits the space or the banks without the pad may not fit with it,
+and the pad bytes are output words of their own. The lane run aligned
+takes 10,424 cycles with the bit set, and 10,268 with every write of
+``ALIGN_ROWS`` in its stimulus cleared, 156 cycles or 1.5% more.
 Its 2,045 pad bytes make 114 more output words, it issues 137 pad pieces,
 and 59 joins are refused because the padded chunk would pass 16 bytes.
 These counts come from a probe bound to a scratch copy of the patched
@@ -849,16 +872,17 @@ Part                         Point in the routed lane                 Planned  F
 Rounding in the offsets      As the last row of the rounding table    13       0      17
 path
 Row ends of the two picks    New flops ``select_end``                 43       2      46
-Row-end flag in the entries  Data inputs of ``stored[47]``; the       6        0      6
-                             head's loads of ``stored[47]`` move to
-                             ``stored[1]``
+Row-end flag in the entries  New flops ``stored[31]`` of the six       6        6      6
+                             entries
 Pads in the scheduler        Loads of ``span_bytes`` and              73       4      102
-                             ``span_last``, and of the head's first-
-                             byte nets; data inputs of
-                             ``span_bytes``, ``span_last`` and
-                             ``chunk_first``; new flops ``phase``,
+                             ``span_last``, of the head span's byte
+                             count and of the span's bank in the
+                             clash test; data inputs of
+                             ``span_bytes``, ``span_last``,
+                             ``chunk_first``, ``first_high`` and the
+                             credits; new flops ``phase``,
                              ``span_row_end``, ``pad_only``
-Total                                                                 139      7      176
+Total                                                                 139      13     176
 ===========================  =======================================  =======  =====  =====
 
 The scheduler's plan was 23 cells for the pad of the span in hand and its
@@ -882,32 +906,37 @@ base case played with ``ALIGN_ROWS`` set before its first beat, the top's
 config_after_last changing the bit right behind a column's descriptors
 packet, its config setting and clearing it with reserved bits, and a lane
 run aligned with rows of every length from 0 to 40 in one to four spans,
-zero-length rows, pads past a window's end, spans at the buffer's end and
-outside it, back-to-back writes and columns with the bit clear. For the
-hazards of the pad at issue it also holds the cases below.
+zero-length rows, pads ending near or past the end of a pair of words
+from the span's first word, spans at the buffer's end and outside it,
+back-to-back writes and columns with the bit clear. For the hazards of
+the pad at issue it also holds the cases below.
 
 ==========================================  =============================================
 Hazard                                      Case
 ==========================================  =============================================
 Pad across a word boundary                  Lane aligned: 96 rows of a short span and a
-                                            span of two or three windows in one bank,
-                                            each followed by a row of 13 to 15 bytes
+                                            span of three to six words from the same
+                                            bank, each followed by a row of 13 to 15
+                                            bytes
 Pad at a column's end                       Lane aligned: 18 columns, 12 of them ending
-                                            in a pad piece right before the column-end
-                                            marker; top config_after_last
+                                            in a row built to leave a pad piece right
+                                            before the column-end marker; top
+                                            config_after_last
 Row end inside a chunk that would join      Lane aligned: 80 row pairs, joined behind
 the next row's first bytes                  the pad, refused at 16 bytes, joined behind
                                             a pad piece, refused by the next row's own
-                                            pad, and a lead-word join behind the pad;
-                                            top unaligned_rows
-Core reset in mid-pad, access in the        Lane reset: the lane is cut while a pad piece
-first cycle after it                        is held (twice) and on the cycle a spilled
-                                            window issues, and a beat is offered in the
-                                            first cycle after the reset; top core_reset
-                                            and noc_reset on spill rows
+                                            pad, and a long span's first bytes joined
+                                            behind the pad; top unaligned_rows
+Core reset in mid-pad, access in the        Lane reset: the lane is cut at cycles chosen
+first cycle after it                        for a held pad piece (twice) and for the
+                                            issue of a piece that spills, and a beat is
+                                            offered in the first cycle after the reset;
+                                            top core_reset and noc_reset on rows built
+                                            to spill
 Bit set right behind a column with the      Lane aligned: 30 changes at the first idle
 bit clear                                   cycle, each column starting with a short
-                                            span and the set ones ending in a pad piece
+                                            span and the set ones ending in a row built
+                                            to leave a pad piece
 ==========================================  =============================================
 
 The lane testbench takes a reset placed by the prelude (``OP_RESET``),
@@ -995,22 +1024,23 @@ ingress port register.
 ---------------
 
 The edits are made in three rounds, each on the routed netlist as the
-rounds before it left it. The first sets the adders' low operand bits,
-adds ``align_rows`` and the row-end flops and moves the head's loads of
-the entries' bit 47 to bit 1. The second gives the offsets their low bits
-(where synthesis has folded a sum bit into its registers' input gates and
-no routed net carries it, those inputs are rebuilt) and the entries their
-row-end flag, and moves the loads of the span
-state's byte count and last flag, and of the head's first-byte nets, to
-the padded values. A moved load follows its net through inverters and
-buffers, and a cell whose output reaches only the span state's own
-registers, such as their hold path, keeps the base value. Synthesis had
-shared the two halves of the head's AND-OR for bit 0 with one adder cell,
-which takes the padded value on both pins. The third round gives the span
-state its pad-piece load and makes the scheduler's new registers, whose
-inputs read the control as the second round changed it. A self-check
-compares every register input of the edited netlist with the patched
-lane's on random patterns and finds none that differs.
+rounds before it left it. The first sets the adders' low operand bits
+and adds ``align_rows`` and the picks' row-end flops. The second gives
+the offsets their low bits (where synthesis has folded a sum bit into its
+registers' input gates and no routed net carries it, those inputs are
+rebuilt) and the entries their row-end flops. It moves the loads of the
+span state's byte count and last flag, and of the head span's byte
+count, to the padded values, and the clash test's load of the span's
+bank to the bank that ``lane_align_head_pad`` gives. A moved load follows
+its net through inverters and buffers, and a cell whose output reaches
+only the span state's own registers, such as their hold path, keeps the
+base value. Synthesis had shared the two halves of the head's AND-OR for
+bit 0 with one adder cell, which takes the padded value on both pins. The
+third round gives the span state its pad-piece load and makes the
+scheduler's new registers, whose inputs read the control as the second
+round changed it. A self-check compares every register input of the
+edited netlist with the patched lane's on random patterns and finds none
+that differs.
 
 The lane's ECO (``make gds-lane-aligned``) runs on the base's routed
 database. It applies the edits of section 12.4, places each new cell by
@@ -1156,7 +1186,7 @@ No.  Change                                          Reason
      descriptor queue with a pointer each, and an    its data, the shared head held the next
      entry is free once both have passed it          column's first beat, and every column end cost
      (section 4.1).                                  two egress cycles with short rows.
-10   A chunk completes one word at most and issues   With one credit left only a window inside the
+10   A chunk completes one word at most and issues   With one credit left only a chunk inside the
      with one data-word credit. With none left,      word in progress could issue, and the packer
      the scheduler holds the word in progress by an  sent the bytes in hand as a short word at every
      empty chunk (section 4.1).                      such pause.
@@ -1164,4 +1194,12 @@ No.  Change                                          Reason
      synthesis (114.372 x 114.48 um) and starts at   grew the lane to about 4,085 um2 of cells, for
      54.7% utilization (section 7.1).                which the 53% rule gave a die of 13,466 um2,
                                                      over the 13,300 um2 goal and the top's slots.
+12   The bank scheduler reads the next 16 bytes of   The scheduler read 16-byte windows counted from
+     the span in hand each cycle from any byte, and  a span's first word, so a cycle carried fewer
+     the last piece of a span takes the next span's  than 16 bytes wherever a row's last window and
+     first bytes as far as the banks after its own   the next row's first did not fit in 16 bytes
+     words reach. The span queue's entries shrink    together. Rows of 64 bytes at 3 + 77k gave 943
+     from 52 bits to 31 (section 4.1).               words per 1,000 cycles, and rows of 32 bytes at
+                                                     5 + 45k 910. The lane workload, which holds such
+                                                     rows, now gives 1,000 (975.6 before).
 ===  ==============================================  ================================================
