@@ -14,8 +14,7 @@ ENTRIES = 6
 
 # Registers that each low-bit module's sum reaches in the prefix sum
 SUM_REGISTERS = {"u_low_a": ("offsets_a",), "u_low_b": ("offsets_b", "running")}
-F_LOW = 1
-F_LEAD_BYTES = 47
+F_ROW_END = 31
 
 
 # =====================================================================
@@ -112,8 +111,8 @@ def primary(points, new_net):
 # Rounds
 # =====================================================================
 def operands_and_row_ends(points):
-    """Round 1: the set low bits of the offsets path's adders, the row-end
-    registers, and the head's lead-byte bit 0 from the low address bit."""
+    """Round 1: the set low bits of the offsets path's adders and the
+    row-end registers."""
     points.part("ALIGN_ROWS")
     points.build(points.new_output("u_config.align_rows"))
 
@@ -131,13 +130,6 @@ def operands_and_row_ends(points):
     points.part("row ends")
     for item in range(2):
         points.build(points.new_output(f"u_span_queue.select_end[{item}]"))
-
-    # The entries hold the row-end flag in the lead-byte count's bit 0,
-    # which equals the low address bit 0
-    points.part("lead-byte bit at the head")
-    for index in range(ENTRIES):
-        entry = f"u_span_queue.g_entry[{index}].stored"
-        points.move(points.output(f"{entry}[{F_LEAD_BYTES}]"), points.output(f"{entry}[{F_LOW}]"))
 
 
 def pads(points):
@@ -162,7 +154,7 @@ def pads(points):
 
     points.part("row end into the entries")
     for index in range(ENTRIES):
-        points.rewire_data(f"u_span_queue.g_entry[{index}].stored[{F_LEAD_BYTES}]")
+        points.build(points.new_output(f"u_span_queue.g_entry[{index}].stored[{F_ROW_END}]"))
 
     # The scheduler's new registers take their data inputs in round 3,
     # on the control nets as changed here
@@ -174,25 +166,27 @@ def pads(points):
     for bit in range(5):
         redirect(points, points.output(f"u_bank_scheduler.span_bytes[{bit}]"), padded[bit], span_state,
                  inverted=True)
-    limits = {f"u_bank_scheduler.first_high[{bit}]" for bit in range(4)}
     redirect(points, points.output("u_bank_scheduler.span_last"),
-             points.port("u_bank_scheduler.u_span_pad", "last")[0], span_state | limits, inverted=True)
-    head = points.port("u_bank_scheduler.u_head_pad", "head_bytes")
-    head_padded = points.port("u_bank_scheduler.u_head_pad", "bytes")
-    for bit in range(5):
-        for net, inverted in primary(points, head[bit]):
-            redirect(points, net, head_padded[bit], span_state, inverted)
-            redirect_halves(points, net, head_padded[bit], inverted)
+             points.port("u_bank_scheduler.u_span_pad", "last")[0], span_state, inverted=True)
+
 
 
 def scheduler_registers(points):
-    """Round 3: the pad piece's load, the chunk's read flag and the new
-    registers of the scheduler."""
+    """Round 3: the pad piece's load, the chunk's read flag and read
+    limit, the credits, and the new registers of the scheduler."""
     points.part("scheduler pads")
     for bit in range(5):
         points.rewire_data(f"u_bank_scheduler.span_bytes[{bit}]")
+        points.rewire_data(f"u_bank_scheduler.first_high[{bit}]")
     points.rewire_data("u_bank_scheduler.span_last")
     points.rewire_data("u_bank_scheduler.chunk_first")
+    for bit in range(5):
+        points.rewire_data(f"u_bank_scheduler.chunk_bytes[{bit}]")
+    for bit in range(4):
+        points.rewire_data(f"u_bank_scheduler.position[{bit}]")
+        points.rewire_data(f"u_bank_scheduler.credit[{bit}]")
+    for name in ("u_bank_scheduler.exact_end", "u_bank_scheduler.credit_one"):
+        points.rewire_data(name)
     for name in ("u_bank_scheduler.phase[0]", "u_bank_scheduler.phase[1]", "u_bank_scheduler.span_row_end"):
         points.rewire_data(name)
 
