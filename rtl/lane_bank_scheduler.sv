@@ -60,7 +60,8 @@ module lane_bank_scheduler #(
   // Current span
   // The span in hand is read 16 bytes a cycle from its next byte, which
   // sits at byte low of the word at bank and row. Such a piece reads up
-  // to three words, in three banks in a row.
+  // to three words, in three banks in a row. Nets marked keep stay whole
+  // through synthesis, so that a netlist ECO can take them as points.
   logic        span_valid;
   logic [2:0]  span_bank;
   logic [7:0]  span_row;
@@ -68,7 +69,7 @@ module lane_bank_scheduler #(
   logic [14:0] span_left;
   logic        span_last;
   logic [4:0]  span_bytes;
-  logic [4:0]  span_reach;
+  (* keep *) logic [4:0]  span_reach;
   logic [1:0]  span_words;
 
   assign span_reach = {2'b0, span_low} + span_bytes;
@@ -90,7 +91,7 @@ module lane_bank_scheduler #(
   logic [4:0] head_bytes;
   logic [5:0] head_end;
   logic [4:0] space;
-  logic [2:0] distance;
+  (* keep *) logic [2:0] distance;
   logic       room_none;
   logic       room_one;
   logic       room_two;
@@ -99,7 +100,8 @@ module lane_bank_scheduler #(
   logic [4:0] take;
   logic [4:0] join_bytes;
   logic       joined;
-  logic       join_whole;
+  (* keep *) logic       join_whole;
+  (* keep *) logic [5:0] join_sum;
   logic       join_part;
 
   assign next_span  = head_valid[0] && !head_marker[0];
@@ -128,7 +130,8 @@ module lane_bank_scheduler #(
   assign reach_short = reach < space;
   assign take        = reach_short ? reach : space;
   assign joined      = join_base && !room_none && space != 5'd0;
-  assign join_whole  = joined && head_single[0] && head_bytes <= space
+  assign join_sum    = {1'b0, span_bytes} + {1'b0, head_bytes};
+  assign join_whole  = joined && head_single[0] && join_sum <= 6'd16
                     && !(room_one && head_end > 6'd8) && !(room_two && head_end > 6'd16);
   assign join_part   = joined && !join_whole;
   assign join_bytes  = join_whole ? head_bytes : take;
@@ -137,13 +140,14 @@ module lane_bank_scheduler #(
   logic       issue_marker;
   logic       issue_data;
   logic       issue;
-  logic [4:0] issue_bytes;
+  (* keep *) logic [4:0] issue_bytes;
   logic [4:0] position_sum;
   logic       hold;
   logic       reserve;
   logic       exact_end;
   logic [5:0] end_alone;
-  logic [5:0] end_head;
+  (* keep *) logic [5:0] end_head;
+  (* keep *) logic       head_complete;
   logic [5:0] end_reach;
   logic       completes;
 
@@ -167,9 +171,10 @@ module lane_bank_scheduler #(
   // reach stop it short, and each of these ends is summed beside the
   // join test, to keep the credit path short.
   assign end_alone = {2'b0, position} + {1'b0, span_bytes};
-  assign end_head  = end_alone + {1'b0, head_bytes};
+  assign end_head  = {2'b0, position} + join_sum;
   assign end_reach = end_alone + {1'b0, reach};
-  assign completes = joined ? end_head >= 6'd16 && end_reach >= 6'd16 : end_alone >= 6'd16;
+  assign head_complete = end_head >= 6'd16;
+  assign completes     = join_whole ? head_complete : (joined ? end_reach >= 6'd16 : end_alone >= 6'd16);
 
   assign reserve = (issue_marker && !exact_end)
                 || (issue_data && completes)
