@@ -979,7 +979,7 @@ def lane_aligned_workload(case):
     case.column(rows, garbage=False)
 
 
-RESET_WAITS = (4, 2, 2, 1)
+RESET_WAITS = (4, 3, 3, 5)
 
 
 def lane_aligned_reset(case, prelude):
@@ -987,13 +987,14 @@ def lane_aligned_reset(case, prelude):
     # first cuts the base prelude's open column, the others each cut a
     # stream of spill rows started on an idle lane. Their waits put the
     # second and third resets on a cycle in which the scheduler holds a
-    # pad piece, and the last on the issue of a spilled window, whose pad
-    # piece would otherwise follow the reset. The waits must be checked
-    # again after a change to the lane's timing. After the first two
-    # resets ALIGN_ROWS is written at the first idle cycle, and after the
-    # others a beat is offered in the first cycle. The last reset also
-    # clears a COLUMN_BASE write, a notice and the bit, so the first
-    # columns after it are in the base format, then the bit is set again.
+    # pad piece, and the last on the issue of a piece that spills, whose
+    # pad piece would otherwise follow the reset. The waits must be found
+    # again after a change to the lane's timing or to these rows. After
+    # the first two resets ALIGN_ROWS is written at the first idle cycle,
+    # and after the others a beat is offered in the first cycle. The last
+    # reset also clears a COLUMN_BASE write, a notice and the bit, so the
+    # first columns after it are in the base format, then the bit is set
+    # again.
     lane_align(prelude)
     lane_reset(case, prelude)
     limit = 32 * prelude.row_bytes
@@ -1027,14 +1028,14 @@ def split_row(case, total, spans):
     return row
 
 
-# Spans placed by bank and by their 16-byte windows, which the scheduler
-# issues one a cycle from the span's first word. A row's last window
-# spills when its bytes and the row's pad pass 16. It then goes without
-# the pad, which follows as a piece of its own. These are the first
-# words and last window ends of two-window spans that spill alone in a
-# row.
-SPILL_WINDOWS = [(low, end) for low in range(8) for end in range(13, 16)
-                 if end + 1 + (low - end - 1) % 4 > 16]
+# Spans placed by bank. The scheduler reads a span in pieces of 16 bytes
+# from its first byte, so a span that starts afresh ends in a piece of
+# its length modulo 16 (16 for a multiple of 16). Behind a lead span of
+# 1 to 3 bytes in its own bank and row, which it cannot join, the span
+# starts afresh at a phase of the lead's length. These are the lead
+# lengths and last-piece lengths whose padded end passes 16 (a spill).
+SPILL_ENDS = [(lead, end) for lead in range(1, 4) for end in range(14, 17)
+              if end + (-(lead + end)) % 4 > 16]
 
 
 def word_span(case, bank, low, length, limit=None):
@@ -1050,20 +1051,25 @@ def window_span(case, bank, low, windows, end, limit=None):
 
 
 def spill_row(case, limit=None, bank=None):
-    """A row of one two-window span that spills, its lead word in the
-    given bank."""
-    low, end = case.random.choice(SPILL_WINDOWS)
+    """A lead span, then a span of two pieces in the lead's bank whose
+    last piece spills. The pad piece lies four banks on from the given
+    bank."""
+    lead, end = case.random.choice(SPILL_ENDS)
     bank = case.random.randrange(8) if bank is None else bank
-    return [window_span(case, bank, low, 2, end, limit)]
+    return [word_span(case, bank, case.random.randint(0, 8 - lead), lead, limit),
+            word_span(case, bank, case.random.randrange(8), 16 + end, limit)]
 
 
-def guarded_spill_rows(case, limit=None):
-    """A short row, then a spill row in the same bank. The bank clash
-    keeps the spill row from a lead-word join, which would move its
-    windows by a word and end the spill."""
-    guard = case.random.randrange(8)
-    return [[word_span(case, guard, case.random.randint(0, 5), case.random.randint(1, 3), limit)],
-            spill_row(case, limit, guard)]
+def pad_rest(row):
+    """Bytes of the pad piece that a spill row leaves."""
+    lead, end = row[0][1], row[1][1] - 16
+    return end + (-(lead + end)) % 4 - 16
+
+
+def pad_join_bank(case, bank):
+    """A bank two to five on from the pad piece of a spill row in the
+    given bank, clear of the pad piece's words and of the banks' reach."""
+    return (bank + 4 + case.random.randint(2, 5)) % 8
 
 
 def short_span(case, apart_from, limit=None):
@@ -1104,7 +1110,7 @@ def word_end_rows(case, count, limit=None):
 
 
 def join_rows(case, count, limit=None):
-    """Pairs of rows whose first ends in a padded window that the second
+    """Pairs of rows whose first ends in a padded piece that the second
     row's first bytes, in other banks, could join in the base revision."""
     rows = []
     for index in range(count):
@@ -1113,36 +1119,31 @@ def join_rows(case, count, limit=None):
         if style == 0:
             # joined behind the pad
             length = case.random.randint(5, 11)
-            first = word_span(case, bank, case.random.randint(0, 16 - length), length, limit)
+            first = [word_span(case, bank, case.random.randint(0, 16 - length), length, limit)]
         elif style == 1:
-            # 13 to 15 bytes padded to 16, so the join is refused
+            # 13 to 15 bytes padded to 16, so no join is tried
             length = case.random.randint(13, 15)
-            first = word_span(case, bank, case.random.randint(0, 16 - length), length, limit)
-        elif style == 2:
-            # spill, the next row joined behind the pad piece
-            low, end = case.random.choice(SPILL_WINDOWS)
-            first = window_span(case, bank, low, 2, end, limit)
-        elif style == 3:
-            # the next row's own pad passes 16 bytes, so the join is refused
-            length = case.random.randint(9, 11)
-            first = word_span(case, bank, case.random.randint(0, 16 - length), length, limit)
+            first = [word_span(case, bank, case.random.randint(0, 16 - length), length, limit)]
+        elif style in (2, 3):
+            # spill, the next row joined behind the pad piece or refused
+            first = spill_row(case, limit, bank)
         else:
-            # padded window, then the lead word of a long span
+            # padded piece, then the first bytes of a long span
             length = case.random.randint(3, 7)
-            first = word_span(case, bank, case.random.randint(0, 16 - length), length, limit)
+            first = [word_span(case, bank, case.random.randint(0, 16 - length), length, limit)]
+
         if style == 2:
-            # The short span keeps clear of the spilled window's banks and
-            # of the two after them, which the pad piece holds for its
-            # join test.
-            bank = (bank + case.random.choice((1, 6, 7))) % 8
-            second = word_span(case, bank, case.random.randint(0, 5), case.random.randint(1, 3), limit)
+            second = word_span(case, pad_join_bank(case, bank), case.random.randint(0, 5), case.random.randint(1, 3), limit)
         elif style == 3:
-            second = word_span(case, (bank + 4) % 8, case.random.randint(0, 3), case.random.randint(5, 7), limit)
+            # The row fits the space behind the pad piece, and its own pad
+            # takes it to 16 bytes, which does not.
+            length = case.random.randint(13, 16 - pad_rest(first))
+            second = word_span(case, pad_join_bank(case, bank), case.random.randint(0, 16 - length), length, limit)
         elif style == 4:
             second = word_span(case, (bank + 4) % 8, case.random.randint(0, 7), case.random.randint(20, 40), limit)
         else:
             second = short_span(case, bank, limit)
-        rows += [[first], [second]]
+        rows += [first, [second]]
     return rows
 
 
@@ -1170,16 +1171,16 @@ def lane_aligned(case):
     case.column([[]] * 4)
     case.column([])
 
-    # a span's pad beyond its last window, from every start in a word and
-    # every end near the window's end, alone and behind a short span
-    for windows in (0, 1, 3):
+    # a span's pad beyond its last piece, from every start in a word and
+    # every last piece of 12 to 16 bytes, alone and behind a short span in
+    # its bank, which it cannot join
+    for pieces in (1, 2, 4):
         for low in range(8):
-            for end in range(11, 16):
-                length = 16 * windows + end - low + 1
-                address = 8 * case.random.randrange((size - length) // 8) + low
-                span = (address, length)
-                rows = [[span], [case.random_span(case.random.randint(1, 3)), span]]
-                case.column(rows + odd_rows(2))
+            for end in range(12, 17):
+                bank = case.random.randrange(8)
+                span = word_span(case, bank, low, 16 * (pieces - 1) + end)
+                lead = word_span(case, bank, case.random.randint(0, 5), case.random.randint(1, 3))
+                case.column([[span], [lead, span]] + odd_rows(2))
 
     # spans that end at the end of the buffer, the longest ones included
     edges = [
@@ -1225,10 +1226,10 @@ def lane_aligned(case):
     for index in range(0, len(rows), 16):
         case.column(rows[index:index + 16])
 
-    # the last row's pad at the column's end, in its last window or, where
-    # that window spills, as a pad piece right before the column-end marker
+    # the last row's pad at the column's end, in its last piece or, where
+    # that piece spills, as a pad piece right before the column-end marker
     for index in range(18):
-        case.column(odd_rows(index % 4) + (guarded_spill_rows(case) if index % 3 else odd_rows(1)))
+        case.column(odd_rows(index % 4) + ([spill_row(case)] if index % 3 else odd_rows(1)))
 
     # a row's end inside a chunk that the next row's first bytes could join
     rows = join_rows(case, 80)
@@ -1242,7 +1243,7 @@ def lane_aligned(case):
     for index in range(12):
         lane_align(case, index % 2)
         first = short_span(case, case.random.randrange(8))
-        case.column([[first]] + odd_rows(case.random.randint(0, 3)) + guarded_spill_rows(case))
+        case.column([[first]] + odd_rows(case.random.randint(0, 3)) + [spill_row(case)])
 
     # the bit clear with reserved bits set, then clear: the base format
     lane_align(case, 0xFFFFFFFE)
@@ -1294,7 +1295,7 @@ def top_aligned_after_last(case):
     # set, and the short column starts with a row of one short span.
     for round_number in range(4):
         for lane in range(LANES):
-            case.column(lane, rows(40, 64) + guarded_spill_rows(case, limit))
+            case.column(lane, rows(40, 64) + [spill_row(case, limit)])
             case.config(lane, REGISTER_CONTROL, (round_number + lane + 1) % 2)
             if (lane + round_number) % 3 == 0:
                 case.config(lane, REGISTER_COLUMN_BASE, case.random.getrandbits(32))
@@ -1355,15 +1356,17 @@ def top_aligned_unaligned_rows(case):
     # pads across the end of an output word, row ends that the next row's
     # first bytes could join, and a pad piece right before the column end
     for lane in range(LANES):
-        case.column(lane, word_end_rows(case, 6, limit) + join_rows(case, 10, limit) + guarded_spill_rows(case, limit))
+        case.column(lane, word_end_rows(case, 6, limit) + join_rows(case, 10, limit) + [spill_row(case, limit)])
 
 
 def top_aligned_reset_traffic(case):
     # The base case's columns of 28 rows, every other row one whose last
-    # window spills, so that the core and NoC resets are likely to find
-    # lanes that hold a pad piece
+    # piece spills, so that the core and NoC resets are likely to find
+    # lanes that hold a pad piece. The rows between keep to one span,
+    # because with one or two reset_drain found no cycle with the ingress
+    # stalled inside a packet and a long column open.
     def row(index, limit):
-        return spill_row(case, limit) if index % 2 else random_row(case, limit)
+        return spill_row(case, limit) if index % 2 else random_row(case, limit)[:1]
     reset_columns(case, row)
 
 
