@@ -98,7 +98,6 @@ module lane_bank_scheduler #(
   logic [4:0] reach;
   logic       reach_short;
   logic [4:0] take;
-  logic [4:0] join_bytes;
   logic       joined;
   (* keep *) logic       join_whole;
   (* keep *) logic [5:0] join_sum;
@@ -134,21 +133,19 @@ module lane_bank_scheduler #(
   assign join_whole  = joined && head_single[0] && join_sum <= 6'd16
                     && !(room_one && head_end > 6'd8) && !(room_two && head_end > 6'd16);
   assign join_part   = joined && !join_whole;
-  assign join_bytes  = join_whole ? head_bytes : take;
 
   // Issue
   logic       issue_marker;
   logic       issue_data;
   logic       issue;
   (* keep *) logic [4:0] issue_bytes;
-  logic [4:0] position_sum;
   logic       hold;
   logic       reserve;
   logic       exact_end;
   logic [5:0] end_alone;
   (* keep *) logic [5:0] end_head;
-  (* keep *) logic       head_complete;
   logic [5:0] end_reach;
+  (* keep *) logic [5:0] chunk_end;
   logic       completes;
 
   // A chunk completes one word at most, so one credit lets it go. With
@@ -159,22 +156,40 @@ module lane_bank_scheduler #(
   assign issue_data   = span_valid && credit_one;
   assign issue        = issue_marker || issue_data;
   assign hold         = !issue && !credit_one && position != 4'd0;
-  assign issue_bytes  = span_bytes + (joined ? join_bytes : 5'd0);
-  assign position_sum = {1'b0, position} + issue_bytes;
+
+  // Chunk end
+  // The chunk's byte count and its end in the output word are summed for
+  // each way the join can end, beside the join test, which then only
+  // chooses. A chunk that takes the whole space ends 16 bytes on.
+  logic [4:0] reach_bytes;
+
+  assign end_alone   = {2'b0, position} + {1'b0, span_bytes};
+  assign end_head    = {2'b0, position} + join_sum;
+  assign end_reach   = end_alone + {1'b0, reach};
+  assign reach_bytes = span_bytes + reach;
+
+  always_comb begin
+    if (!joined) begin
+      chunk_end   = end_alone;
+      issue_bytes = span_bytes;
+    end else if (join_whole) begin
+      chunk_end   = end_head;
+      issue_bytes = join_sum[4:0];
+    end else if (reach_short) begin
+      chunk_end   = end_reach;
+      issue_bytes = reach_bytes;
+    end else begin
+      chunk_end   = {2'b01, position};
+      issue_bytes = 5'd16;
+    end
+  end
 
   // A data word is reserved for each word the packer will send: one for a
   // chunk that completes a word, one for a marker, and one for the flush
   // of a partial word in a cycle with neither a chunk nor a hold. A
   // marker right behind a chunk that ends exactly on a word needs none,
-  // because the packer sends the column end with that word. A joined
-  // chunk completes its word unless the next span's bytes or the banks'
-  // reach stop it short, and each of these ends is summed beside the
-  // join test, to keep the credit path short.
-  assign end_alone = {2'b0, position} + {1'b0, span_bytes};
-  assign end_head  = {2'b0, position} + join_sum;
-  assign end_reach = end_alone + {1'b0, reach};
-  assign head_complete = end_head >= 6'd16;
-  assign completes     = join_whole ? head_complete : (joined ? end_reach >= 6'd16 : end_alone >= 6'd16);
+  // because the packer sends the column end with that word.
+  assign completes = chunk_end >= 6'd16;
 
   assign reserve = (issue_marker && !exact_end)
                 || (issue_data && completes)
@@ -306,8 +321,8 @@ module lane_bank_scheduler #(
       credit     <= 4'(CREDITS);
       credit_one <= 1'b1;
     end else begin
-      position   <= issue_data ? position_sum[3:0] : (hold ? position : 4'd0);
-      exact_end  <= issue_data && position_sum == 5'd16;
+      position   <= issue_data ? chunk_end[3:0] : (hold ? position : 4'd0);
+      exact_end  <= issue_data && chunk_end == 6'd16;
       credit     <= reserve ? credit_spent : credit_kept;
       credit_one <= reserve ? credit_kept >= 4'd2 : credit_kept >= 4'd1;
     end
