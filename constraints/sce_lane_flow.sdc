@@ -12,6 +12,11 @@ create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold  8  [get_clocks clk_core]
 
+# The bank scheduler's registers and the span queue's pop state are held
+# 150 ps short in placement and repair, so that the aligned revision's
+# ECO, which adds the row pad ahead of the join test, finds that room.
+set_clock_uncertainty -setup 185 [get_pins {u_bank_scheduler.*/CLK u_span_queue.count*/CLK u_span_queue.read_select*/CLK}]
+
 # =====================================================================
 # Mode
 # =====================================================================

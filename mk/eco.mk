@@ -56,11 +56,14 @@ $(ECO_LANE_NETLIST): $(ALIGNED_SOURCES) $(ALIGNED_SDC) $(SYNTH_SCRIPT)
 # Layout
 # =====================================================================
 # The ECO on the routed base (5_route.odb), then the flow's finishing
-# steps in the revision's folder
+# steps in the revision's folder. The base's flow holds the scheduler's
+# registers 150 ps short (constraints/sce_lane_flow.sdc); the ECO repairs
+# against the plain constraints, without those lines, since the margin
+# was kept for it.
 eco-lane: $(ECO_LANE_EDITS) gds-lane
 	rm -rf $(ECO_LANE_WORK) && mkdir -p $(ECO_LANE_RESULTS)
 	cp $(LANE_RESULTS)/5_route.odb $(ECO_LANE_RESULTS)/5_3_base.odb
-	cp $(LANE_RESULTS)/5_route.sdc $(ECO_LANE_RESULTS)/5_3_base.sdc
+	grep -v '^set_clock_uncertainty -setup 185.0000 \[get_pins' $(LANE_RESULTS)/5_route.sdc > $(ECO_LANE_RESULTS)/5_3_base.sdc
 	$(ECO_LANE_FLOW) run RUN_SCRIPT=$(ROOT)/flow/common/eco_logic.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_EDITS=$(ECO_LANE_EDITS) ECO_CHAINS_IN=$(LANE_RESULTS)/scan_chains.txt \
 	    ECO_CHAINS_OUT=$(ECO_LANE_RESULTS)/scan_chains.txt ECO_REPORT=$(ECO_LANE_BUILD)/eco_report.txt ECO_NAME=eco \
