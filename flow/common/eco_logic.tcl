@@ -273,6 +273,48 @@ if {[llength $waiting]} {
     error "eco_logic: [llength $waiting] new cells connect to no placed cell"
 }
 
+# The first places follow the order of the edits, so a chain of new
+# cells can stretch towards loads far off. Each new cell then moves to
+# the mean of the centres of its nets, a few times over, so that chains
+# draw together and no net of many loads weighs more than one of few.
+proc eco_net_centres {inst} {
+    set centres {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set xs {}
+        set ys {}
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $inst} continue
+            lassign [$cell getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                set box [$pin getBBox]
+                lappend xs [$box xMin]
+                lappend ys [$box yMin]
+            }
+        }
+        if {[llength $xs]} {
+            lappend centres [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        }
+    }
+    return $centres
+}
+
+for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $new_cells {
+        set centres [eco_net_centres $inst]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $centres {lindex $point 0}]] / [llength $centres]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $centres {lindex $point 1}]] / [llength $centres]}]
+        $inst setLocation $x $y
+    }
+}
+
 # =====================================================================
 # Clock and scan of the new flops
 # =====================================================================
