@@ -8,7 +8,11 @@
 # the ports of the patched lane's kept modules (rtl/lane_align.sv),
 # built from its netlist. Names are the RTL's.
 
+from collections import namedtuple
+
 from eco_netlist import Unsupported, is_leaf, is_output
+
+Net = namedtuple("Net", "value")
 
 ENTRIES = 6
 
@@ -49,11 +53,11 @@ def points_base(instance):
     return instance.split("$")[0]
 
 
-def redirect(points, net, target, keep, inverted=False, cache=None):
+def redirect(points, net, target, keep, inverted=False, cache=None, skip=frozenset()):
     """Every load of a routed net takes the target in its own polarity,
     through the inverters and buffers behind the net, except a cell whose
-    output reaches only the registers in keep. Those hold the base value,
-    such as a register's hold path."""
+    output reaches only the registers in keep, such as a register's hold
+    path, and a cell in skip. Those hold the base value."""
     netlist = points.session.netlist
     cache = {} if cache is None else cache
     for load, pin in list(netlist.loads.get(net.value, [])):
@@ -61,36 +65,14 @@ def redirect(points, net, target, keep, inverted=False, cache=None):
         if is_leaf(cell):
             continue
         if cell.startswith(("INV", "BUF")):
-            redirect(points, points.pin(load, "Y"), target, keep, inverted ^ cell.startswith("INV"), cache)
+            redirect(points, points.pin(load, "Y"), target, keep, inverted ^ cell.startswith("INV"), cache, skip)
+            continue
+        if load in skip:
             continue
         reached = {name for name, pin_name in endpoints(points, load, cache) if pin_name == "D"}
         if reached and reached <= keep:
             continue
         points.rewire_cell(load, pin, points.new(target, inverted))
-
-
-def redirect_halves(points, net, target, inverted=False):
-    """A cell that reads both inputs of the two-input AND or NAND driving
-    the net, in one AND group, takes the target on both pins: synthesis
-    shares the two halves of the head's AND-OR that way."""
-    netlist = points.session.netlist
-    cell, pins = netlist.cells[points.driver(net)]
-    if not cell.startswith(("AND2", "NAND2")):
-        return
-    halves = (pins["A"], pins["B"])
-    polarity = inverted ^ cell.startswith("NAND")
-    readers = {}
-    for half in halves:
-        for load, pin in netlist.loads.get(half, []):
-            readers.setdefault(load, []).append(pin)
-    for load, load_pins in readers.items():
-        load_cell = netlist.cells[load][0]
-        if len(load_pins) != 2 or load == points.driver(net):
-            continue
-        if not load_cell.startswith(("AO", "AND")) or load_pins[0][0] != load_pins[1][0]:
-            raise ValueError(f"{load} ({load_cell}) reads both halves of {net.value} outside an AND group")
-        for pin in load_pins:
-            points.rewire_cell(load, pin, points.new(target, polarity))
 
 
 def primary(points, new_net):
@@ -156,39 +138,63 @@ def pads(points):
     for index in range(ENTRIES):
         points.build(points.new_output(f"u_span_queue.g_entry[{index}].stored[{F_ROW_END}]"))
 
-    # The scheduler's new registers take their data inputs in round 3,
-    # on the control nets as changed here
-    points.part("scheduler pads")
+    # The scheduler's new registers take their data inputs in round 5,
+    # on the nets as the rounds before leave them
+    points.part("span pad")
     for name in ("u_bank_scheduler.phase[0]", "u_bank_scheduler.phase[1]", "u_bank_scheduler.span_row_end"):
         points.later(name)
     span_state = {f"u_bank_scheduler.span_bytes[{bit}]" for bit in range(5)} | {"u_bank_scheduler.span_last"}
     padded = points.port("u_bank_scheduler.u_span_pad", "bytes")
+    # The adder of the span's reach, a kept net, reads the real count
+    reach_nets = [Net(name) for name in points.session.netlist.drivers
+                  if name.lstrip("\\").startswith("u_bank_scheduler.span_reach[")]
+    if len(reach_nets) != 5:
+        raise Unsupported(f"{len(reach_nets)} nets of u_bank_scheduler.span_reach, not 5")
+    reach = points.cone(reach_nets)
     for bit in range(5):
         redirect(points, points.output(f"u_bank_scheduler.span_bytes[{bit}]"), padded[bit], span_state,
-                 inverted=True)
+                 inverted=True, skip=reach)
     redirect(points, points.output("u_bank_scheduler.span_last"),
              points.port("u_bank_scheduler.u_span_pad", "last")[0], span_state, inverted=True)
 
 
+def head_pad(points):
+    """Round 3: the pad of a head span joined whole in the two spans' byte
+    sum, on the net that round 2 gave the span's padded count."""
+    points.part("head pad")
+    sources = points.port("u_bank_scheduler.u_sum_pad", "sum_in")
+    targets = points.port("u_bank_scheduler.u_sum_pad", "sum")
+    for source, target in zip(sources, targets):
+        for net, inverted in primary(points, source):
+            redirect(points, net, target, set(), inverted)
+
+
+def clash_test(points):
+    """Round 4: the clash test's distance, which the head span's pad sets
+    to none where the two spans' bytes fit 16 and the pad does not. It
+    reads the byte sum without the pad, whose loads round 3 moved."""
+    points.part("head pad")
+    sources = points.port("u_bank_scheduler.u_head_pad", "distance_in")
+    targets = points.port("u_bank_scheduler.u_head_pad", "distance")
+    for source, target in zip(sources, targets):
+        for net, inverted in primary(points, source):
+            redirect(points, net, target, set(), inverted)
+
 
 def scheduler_registers(points):
-    """Round 3: the pad piece's load, the chunk's read flag and read
-    limit, the credits, and the new registers of the scheduler."""
-    points.part("scheduler pads")
+    """Round 5: the pad piece's load, the chunk's read flag and the new
+    registers of the scheduler."""
+    points.part("pad piece load")
     for bit in range(5):
         points.rewire_data(f"u_bank_scheduler.span_bytes[{bit}]")
-        points.rewire_data(f"u_bank_scheduler.first_high[{bit}]")
     points.rewire_data("u_bank_scheduler.span_last")
+    points.part("read flag")
     points.rewire_data("u_bank_scheduler.chunk_first")
-    for bit in range(5):
-        points.rewire_data(f"u_bank_scheduler.chunk_bytes[{bit}]")
-    for bit in range(4):
-        points.rewire_data(f"u_bank_scheduler.position[{bit}]")
-        points.rewire_data(f"u_bank_scheduler.credit[{bit}]")
-    for name in ("u_bank_scheduler.exact_end", "u_bank_scheduler.credit_one"):
+    points.part("phase")
+    for name in ("u_bank_scheduler.phase[0]", "u_bank_scheduler.phase[1]"):
         points.rewire_data(name)
-    for name in ("u_bank_scheduler.phase[0]", "u_bank_scheduler.phase[1]", "u_bank_scheduler.span_row_end"):
-        points.rewire_data(name)
+    points.part("row end of the span")
+    points.rewire_data("u_bank_scheduler.span_row_end")
 
 
-ROUNDS = [operands_and_row_ends, pads, scheduler_registers]
+ROUNDS = [operands_and_row_ends, pads, head_pad, clash_test, scheduler_registers]

@@ -1,7 +1,7 @@
 diff -ruN a/lane_align.sv b/lane_align.sv
 --- a/lane_align.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/lane_align.sv	2026-12-24 03:36:56.636402557 +0000
-@@ -0,0 +1,160 @@
++++ b/lane_align.sv	2026-12-24 04:31:21.261498118 +0000
+@@ -0,0 +1,196 @@
 +// ---------------------------------------------------------------------
 +// lane_align.sv  Aligned-row logic at its points in the lane
 +// ---------------------------------------------------------------------
@@ -78,8 +78,7 @@ diff -ruN a/lane_align.sv b/lane_align.sv
 +// =====================================================================
 +// Pad of the span in hand
 +// =====================================================================
-+// The phase is the column's byte count modulo 4 before the chunk. The
-+// last piece of a span that ends its row takes the pad to the next
++// The last piece of a span that ends its row takes the pad to the next
 +// multiple of 4 as bytes of its own, which the crossbar gives as zeros
 +// since no read covers them. Where real bytes and pad would pass 16, the
 +// piece fills the chunk (spill) and the rest of the pad follows as a
@@ -116,31 +115,68 @@ diff -ruN a/lane_align.sv b/lane_align.sv
 +// Pad of the head span joined whole
 +// =====================================================================
 +// A head span that ends its row and is joined whole behind the span in
-+// hand takes its pad at the chunk's end. Where its bytes fit the space
-+// and its padded bytes do not, the clash test is given the head span's
-+// bank for the span in hand, so that the join is not made and the head
-+// span goes on alone in the next cycle.
++// hand takes its pad at the chunk's end. Where the two spans' bytes fit
++// 16 and the pad does not, the clash test is given no distance between
++// the banks, so that the join is not made and the head span goes on
++// alone in the next cycle.
 +module lane_align_head_pad (
 +  input  logic [1:0] phase_after,
 +  input  logic [4:0] head_bytes,
 +  input  logic       head_single,
 +  input  logic       head_row_end,
-+  input  logic [2:0] head_bank,
-+  input  logic [4:0] space,
-+  input  logic [2:0] span_bank,
-+  output logic [4:0] bytes,
-+  output logic [2:0] bank
++  input  logic [5:0] join_sum,
++  input  logic [2:0] distance_in,
++  output logic [1:0] pad,
++  output logic [2:0] distance
 +);
 +
 +  logic [1:0] sum;
-+  logic [1:0] pad;
 +  logic       refuse;
 +
-+  assign sum    = phase_after + head_bytes[1:0];
-+  assign pad    = head_single && head_row_end ? 2'(-sum) : 2'd0;
-+  assign bytes  = head_bytes + {3'b000, pad};
-+  assign refuse = head_single && head_bytes <= space && bytes > space;
-+  assign bank   = refuse ? head_bank : span_bank;
++  assign sum      = phase_after + head_bytes[1:0];
++  assign pad      = head_single && head_row_end ? 2'(-sum) : 2'd0;
++  assign refuse   = join_sum <= 6'd16 && join_sum + {4'b0000, pad} > 6'd16;
++  assign distance = refuse ? 3'd0 : distance_in;
++
++endmodule
++
++// =====================================================================
++// Byte sum of a whole join with the head span's pad
++// =====================================================================
++module lane_align_sum_pad (
++  input  logic [5:0] sum_in,
++  input  logic [1:0] pad,
++  output logic [5:0] sum
++);
++
++  assign sum = sum_in + {4'b0000, pad};
++
++endmodule
++
++// =====================================================================
++// Phase
++// =====================================================================
++module lane_align_phase (
++  input  logic [1:0] phase,
++  input  logic [1:0] position,
++  input  logic [1:0] chunk_end,
++  input  logic       issue_data,
++  input  logic       issue_marker,
++  output logic [1:0] phase_next
++);
++
++  logic [1:0] offset;
++
++  assign offset = phase - position;
++
++  always_comb begin
++    phase_next = phase;
++    if (issue_marker) begin
++      phase_next = 2'd0;
++    end else if (issue_data) begin
++      phase_next = chunk_end + offset;
++    end
++  end
 +
 +endmodule
 +
@@ -164,7 +200,7 @@ diff -ruN a/lane_align.sv b/lane_align.sv
 +endmodule
 diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
 --- a/lane_arg_decoder.sv	2026-12-24 03:25:27.598839157 +0000
-+++ b/lane_arg_decoder.sv	2026-12-24 03:25:27.610174054 +0000
++++ b/lane_arg_decoder.sv	2026-12-24 04:00:24.567842137 +0000
 @@ -8,6 +8,9 @@
    input  logic             rst_n,
    input  logic             scan_en,
@@ -211,8 +247,8 @@ diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
      pair_error      <= length_error;
    end
 diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
---- a/lane_bank_scheduler.sv	2026-12-24 03:36:56.450044271 +0000
-+++ b/lane_bank_scheduler.sv	2026-12-24 03:36:56.832454425 +0000
+--- a/lane_bank_scheduler.sv	2026-12-24 04:24:54.917429905 +0000
++++ b/lane_bank_scheduler.sv	2026-12-24 04:31:21.260515778 +0000
 @@ -17,6 +17,7 @@
    input  logic [1:0][7:0]       head_row,
    input  logic [1:0][14:0]      head_length,
@@ -229,20 +265,17 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    output logic                  direct_take,
  
    // Data word credits
-@@ -70,8 +72,36 @@
-   logic [4:0]  span_bytes;
-   logic [4:0]  span_reach;
+@@ -73,6 +75,32 @@
    logic [1:0]  span_words;
-+  logic        span_row_end;
  
--  assign span_reach = {2'b0, span_low} + span_bytes;
+   assign span_reach = {2'b0, span_low} + span_bytes;
++
 +  // Row pads
-+  // The phase is the column's byte count modulo 4 after the chunks
-+  // issued. The last piece of a span that ends its row takes the row's
-+  // pad as bytes of the chunk, which read nothing. Where the pad passes
-+  // 16 bytes, the chunk is filled and the rest follows as a piece of its
-+  // own. The piece's words are counted with its pad, which at worst
-+  // refuses a join that the banks could have taken.
++  // The phase is the column's byte count modulo 4 before the chunk. The
++  // last piece of a span that ends its row takes the row's pad as bytes
++  // of the chunk, which read nothing. Where the pad passes 16 bytes, the
++  // chunk is filled and the rest follows as a piece of its own.
++  logic       span_row_end;
 +  logic [1:0] phase;
 +  logic [4:0] span_bytes_padded;
 +  logic       span_last_padded;
@@ -262,87 +295,83 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
 +    .rest         (span_rest),
 +    .phase_after  (phase_after)
 +  );
-+
-+  assign span_reach = {2'b0, span_low} + span_bytes_padded;
    assign span_words = span_reach > 5'd16 ? 2'd3 : (span_reach > 5'd8 ? 2'd2 : 2'd1);
  
    logic [3:0] position;
-@@ -104,11 +134,31 @@
+@@ -101,15 +129,34 @@
+   logic       joined;
+   (* keep *) logic       join_whole;
+   (* keep *) logic [5:0] join_sum;
++  logic [5:0] join_sum_unpadded;
+   logic       join_part;
  
    assign next_span  = head_valid[0] && !head_marker[0];
    assign after_span = head_valid[1] && !head_marker[1];
 -  assign join_base  = span_valid && span_last && next_span && credit_one;
 +  assign join_base  = span_valid && span_last_padded && next_span && credit_one;
    assign head_bytes = head_single[0] ? head_length[0][4:0] : 5'd16;
+   assign head_end   = {3'b0, head_low[0]} + {1'b0, head_length[0][4:0]};
+-  assign space      = 5'd16 - span_bytes;
+-  assign distance   = 3'((4'(head_bank[0]) + 4'(BANKS) - 4'(span_bank)) % 4'(BANKS));
 +  assign space      = 5'd16 - span_bytes_padded;
-+
 +  // A head span that ends its row takes its pad when joined whole. A
-+  // join that fits the space without the pad and not with it is not
-+  // made: the clash test then sees the span in hand in the head span's
-+  // bank. The pad may pass the banks' reach, since it reads nothing.
-+  logic [4:0] head_bytes_padded;
-+  logic [2:0] clash_bank;
++  // join that fits without the pad and not with it is not made: the
++  // clash test then sees no distance between the banks. The pad may pass
++  // the banks' reach, since it reads nothing.
++  logic [2:0] bank_distance;
++  logic [1:0] head_pad;
++
++  assign bank_distance = 3'((4'(head_bank[0]) + 4'(BANKS) - 4'(span_bank)) % 4'(BANKS));
 +
 +  lane_align_head_pad u_head_pad (
 +    .phase_after  (phase_after),
 +    .head_bytes   (head_bytes),
 +    .head_single  (head_single[0]),
 +    .head_row_end (head_row_end[0]),
-+    .head_bank    (head_bank[0]),
-+    .space        (space),
-+    .span_bank    (span_bank),
-+    .bytes        (head_bytes_padded),
-+    .bank         (clash_bank)
++    .join_sum     (join_sum_unpadded),
++    .distance_in  (bank_distance),
++    .pad          (head_pad),
++    .distance     (distance)
 +  );
-+
-   assign head_end   = {3'b0, head_low[0]} + {1'b0, head_length[0][4:0]};
--  assign space      = 5'd16 - span_bytes;
--  assign distance   = 3'((4'(head_bank[0]) + 4'(BANKS) - 4'(span_bank)) % 4'(BANKS));
-+  assign distance   = 3'((4'(head_bank[0]) + 4'(BANKS) - 4'(clash_bank)) % 4'(BANKS));
    assign room_none  = {1'b0, distance} < {1'b0, span_words};
    assign room_one   = !room_none && 4'(distance) == 4'(BANKS - 1);
    assign room_two   = !room_none && 4'(distance) == 4'(BANKS - 2);
-@@ -128,10 +178,10 @@
+@@ -129,7 +176,14 @@
    assign reach_short = reach < space;
    assign take        = reach_short ? reach : space;
    assign joined      = join_base && !room_none && space != 5'd0;
--  assign join_whole  = joined && head_single[0] && head_bytes <= space
-+  assign join_whole  = joined && head_single[0] && head_bytes_padded <= space
+-  assign join_sum    = {1'b0, span_bytes} + {1'b0, head_bytes};
++  assign join_sum_unpadded = {1'b0, span_bytes_padded} + {1'b0, head_bytes};
++
++  // A head span joined whole ends the chunk with its pad
++  lane_align_sum_pad u_sum_pad (
++    .sum_in  (join_sum_unpadded),
++    .pad     (head_pad),
++    .sum     (join_sum)
++  );
+   assign join_whole  = joined && head_single[0] && join_sum <= 6'd16
                      && !(room_one && head_end > 6'd8) && !(room_two && head_end > 6'd16);
    assign join_part   = joined && !join_whole;
--  assign join_bytes  = join_whole ? head_bytes : take;
-+  assign join_bytes  = join_whole ? head_bytes_padded : take;
+@@ -163,15 +217,15 @@
+   // chooses. A chunk that takes the whole space ends 16 bytes on.
+   logic [4:0] reach_bytes;
  
-   // Issue
-   logic       issue_marker;
-@@ -155,7 +205,7 @@
-   assign issue_data   = span_valid && credit_one;
-   assign issue        = issue_marker || issue_data;
-   assign hold         = !issue && !credit_one && position != 4'd0;
--  assign issue_bytes  = span_bytes + (joined ? join_bytes : 5'd0);
-+  assign issue_bytes  = span_bytes_padded + (joined ? join_bytes : 5'd0);
-   assign position_sum = {1'b0, position} + issue_bytes;
+-  assign end_alone   = {2'b0, position} + {1'b0, span_bytes};
++  assign end_alone   = {2'b0, position} + {1'b0, span_bytes_padded};
+   assign end_head    = {2'b0, position} + join_sum;
+   assign end_reach   = end_alone + {1'b0, reach};
+-  assign reach_bytes = span_bytes + reach;
++  assign reach_bytes = span_bytes_padded + reach;
  
-   // A data word is reserved for each word the packer will send: one for a
-@@ -165,11 +215,13 @@
-   // because the packer sends the column end with that word. A joined
-   // chunk completes its word unless the next span's bytes or the banks'
-   // reach stop it short, and each of these ends is summed beside the
--  // join test, to keep the credit path short.
--  assign end_alone = {2'b0, position} + {1'b0, span_bytes};
--  assign end_head  = end_alone + {1'b0, head_bytes};
-+  // join test, to keep the credit path short. A whole join completes
-+  // by the head span's end alone, since its pad may pass the banks'
-+  // reach.
-+  assign end_alone = {2'b0, position} + {1'b0, span_bytes_padded};
-+  assign end_head  = end_alone + {1'b0, head_bytes_padded};
-   assign end_reach = end_alone + {1'b0, reach};
--  assign completes = joined ? end_head >= 6'd16 && end_reach >= 6'd16 : end_alone >= 6'd16;
-+  assign completes = join_whole ? end_head >= 6'd16 : (joined ? end_reach >= 6'd16 : end_alone >= 6'd16);
- 
-   assign reserve = (issue_marker && !exact_end)
-                 || (issue_data && completes)
-@@ -189,7 +241,7 @@
+   always_comb begin
+     if (!joined) begin
+       chunk_end   = end_alone;
+-      issue_bytes = span_bytes;
++      issue_bytes = span_bytes_padded;
+     end else if (join_whole) begin
+       chunk_end   = end_head;
+       issue_bytes = join_sum[4:0];
+@@ -209,7 +263,7 @@
    logic ends_alone;
    logic ends_joined;
  
@@ -351,7 +380,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign ends_joined = issue_data && join_whole;
    assign load_direct = direct_valid && ((!span_valid && !head_valid[0])
                                       || (ends_alone && !head_valid[0])
-@@ -197,8 +249,8 @@
+@@ -217,8 +271,8 @@
    assign load_first  = (!span_valid && next_span) || (ends_alone && next_span);
    assign load_part   = issue_data && join_part;
    assign load_after  = (ends_joined || issue_marker) && after_span;
@@ -362,7 +391,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign direct_take = load_direct;
  
    always_comb begin
-@@ -258,30 +310,85 @@
+@@ -278,30 +332,96 @@
      end
    end
  
@@ -447,14 +476,25 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
 +  end
 +
 +  // Phase and pad piece
-+  // A column-end marker closes the column, whose last row is padded, so
-+  // it starts the next column at 0 whatever the revision of the one
-+  // before.
++  // The phase moves by each data chunk's bytes, which take the output
++  // position from its value to the chunk's end, and a column-end marker
++  // clears it.
++  logic [1:0] phase_next;
++
++  lane_align_phase u_phase (
++    .phase        (phase),
++    .position     (position[1:0]),
++    .chunk_end    (chunk_end[1:0]),
++    .issue_data   (issue_data),
++    .issue_marker (issue_marker),
++    .phase_next   (phase_next)
++  );
++
 +  always_ff @(posedge clk) begin
-+    if (!rst_n || issue_marker) begin
++    if (!rst_n) begin
 +      phase <= 2'd0;
-+    end else if (issue) begin
-+      phase <= phase + issue_bytes[1:0];
++    end else begin
++      phase <= phase_next;
 +    end
 +  end
 +
@@ -466,7 +506,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
      end
    end
  
-@@ -334,7 +441,7 @@
+@@ -354,7 +474,7 @@
        chunk_second <= 1'b0;
      end else begin
        chunk_valid  <= issue || hold;
@@ -475,7 +515,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
        chunk_second <= issue_data && joined;
      end
    end
-@@ -350,12 +457,12 @@
+@@ -370,7 +490,7 @@
      chunk_marker          <= issue_marker;
      chunk_position        <= position;
      chunk_bytes           <= issue_data ? issue_bytes : 5'd0;
@@ -484,15 +524,9 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
      first_bank            <= span_bank;
      first_row             <= span_row;
      first_row_next        <= span_row + 8'd1;
-     first_low             <= span_low;
--    first_high            <= span_reach - 5'd1;
-+    first_high            <= {2'b0, span_low} + span_bytes - 5'd1;
-     second_bank           <= head_bank[0];
-     second_row            <= head_row[0];
-     second_row_next       <= head_row[0] + 8'd1;
 diff -ruN a/lane_config.sv b/lane_config.sv
 --- a/lane_config.sv	2026-12-24 03:25:27.599009737 +0000
-+++ b/lane_config.sv	2026-12-24 03:25:27.611422081 +0000
++++ b/lane_config.sv	2026-12-24 04:00:24.566374018 +0000
 @@ -10,7 +10,8 @@
    input  logic [3:0]  cfg_addr,
    input  logic [31:0] cfg_data,
@@ -528,7 +562,7 @@ diff -ruN a/lane_config.sv b/lane_config.sv
  endmodule
 diff -ruN a/lane_files.f b/lane_files.f
 --- a/lane_files.f	2026-12-24 03:25:27.599219089 +0000
-+++ b/lane_files.f	2026-12-24 03:25:27.611617277 +0000
++++ b/lane_files.f	2026-12-24 04:00:24.566590023 +0000
 @@ -1,5 +1,6 @@
  rtl/sce_clock_gate.sv
  rtl/sce_bank_ram.sv
@@ -538,7 +572,7 @@ diff -ruN a/lane_files.f b/lane_files.f
  rtl/lane_desc_queue.sv
 diff -ruN a/lane_prefix_sum.sv b/lane_prefix_sum.sv
 --- a/lane_prefix_sum.sv	2026-12-24 03:25:27.599439562 +0000
-+++ b/lane_prefix_sum.sv	2026-12-24 03:25:27.611868647 +0000
++++ b/lane_prefix_sum.sv	2026-12-24 04:00:24.566802911 +0000
 @@ -7,6 +7,9 @@
  
    input  logic [31:0] column_base,
@@ -603,7 +637,7 @@ diff -ruN a/lane_prefix_sum.sv b/lane_prefix_sum.sv
            running <= column_base;
 diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
 --- a/lane_span_queue.sv	2026-12-24 03:25:27.599498131 +0000
-+++ b/lane_span_queue.sv	2026-12-24 03:27:27.409121961 +0000
++++ b/lane_span_queue.sv	2026-12-24 04:00:24.566949706 +0000
 @@ -8,6 +8,9 @@
    input  logic              rst_n,
    input  logic              scan_en,
@@ -714,7 +748,7 @@ diff -ruN a/lane_span_queue.sv b/lane_span_queue.sv
  
 diff -ruN a/reference/lane_prefix_sum.sv b/reference/lane_prefix_sum.sv
 --- a/reference/lane_prefix_sum.sv	2026-12-24 03:25:27.599666657 +0000
-+++ b/reference/lane_prefix_sum.sv	2026-12-24 03:25:27.612749286 +0000
++++ b/reference/lane_prefix_sum.sv	2026-12-24 04:00:24.567073789 +0000
 @@ -7,6 +7,9 @@
  
    input  logic [31:0] column_base,
@@ -758,7 +792,7 @@ diff -ruN a/reference/lane_prefix_sum.sv b/reference/lane_prefix_sum.sv
          running <= column_base;
 diff -ruN a/sce_lane.sv b/sce_lane.sv
 --- a/sce_lane.sv	2026-12-24 03:25:27.599986486 +0000
-+++ b/sce_lane.sv	2026-12-24 03:27:27.409856988 +0000
++++ b/sce_lane.sv	2026-12-24 04:00:24.567139612 +0000
 @@ -65,6 +65,7 @@
    // Configuration
    // ===================================================================
