@@ -32,9 +32,9 @@ gds   = "$build/final/sce_lane.gds"
 [frozen]
 start  = "build/sce_lane/final/sce_lane.def"
 keep   = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["u_config.align_rows*", "u_span_queue.select_end*", "u_bank_scheduler.phase*",
-          "u_bank_scheduler.span_row_end*", "u_bank_scheduler.pad_only*"]
-reason = "the revision's new flops, each clocked from the nearest leaf of its clock"
+except = ["u_config.align_rows*", "u_span_queue.select_end*", "u_span_queue.g_entry*stored*31*",
+          "u_bank_scheduler.phase*", "u_bank_scheduler.span_row_end*", "u_bank_scheduler.pad_only*"]
+reason = "the revision's new flops, each clocked from the nearest leaf of its clock or from its entry's clock gate"
 
 [[goal]]
 figure = "eco_cells"
