@@ -188,7 +188,7 @@ UNEVEN_ROWS = [(64, 3, 77), (32, 5, 45), (16, 3, 29), (48, 7, 61)]
 ALIGNED_UNEVEN_ROWS = UNEVEN_ROWS + [(61, 3, 77)]
 
 
-def lane_workload(case, uneven_rows=UNEVEN_ROWS):
+def lane_workload(case, uneven_rows=UNEVEN_ROWS, walk_rows=True):
     case.fill_rows(0, BANK_ROWS)
 
     # columns from idle for the first-byte figure
@@ -219,6 +219,16 @@ def lane_workload(case, uneven_rows=UNEVEN_ROWS):
     case.column(rows, garbage=False)
     rows, address = linear_rows(case, 60, [16, 32], address)
     case.column(rows, garbage=False)
+
+    # rows of two 1-byte spans
+    # Each span sits alone in a word of the bank after the previous span's,
+    # so the span walk sets the pace at two spans a cycle and a beat of
+    # eight spans takes four cycles. A cycle lost between beats leaves the
+    # packer without bytes, which shows as a short data word before the
+    # column's last.
+    if walk_rows:
+        rows = [[(8 * (2 * row + span) + case.random.randrange(8), 1) for span in range(2)] for row in range(128)]
+        case.column(rows, garbage=False)
 
 
 def lane_conflicts(case):
@@ -964,7 +974,7 @@ def lane_aligned_workload(case):
     # 61-byte rows that the pad brings to 64 bytes, then a sweep of rows
     # of every length modulo 4, checked but outside the measured window.
     lane_align(case)
-    lane_workload(case, ALIGNED_UNEVEN_ROWS)
+    lane_workload(case, ALIGNED_UNEVEN_ROWS, walk_rows=False)
     rows = []
     address = 0
     for _ in range(400):
