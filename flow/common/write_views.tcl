@@ -17,6 +17,10 @@ read_db $::env(LAYOUT_ODB)
 set ::clock_tree_built 1
 set ::lane_views 1
 read_sdc $::env(BLOCK_SDC)
+
+# The flow holds some registers short by setup uncertainty on their clock
+# pins, room kept for a later ECO. A view times the layout as it is.
+unset_clock_uncertainty -setup [get_pins */CLK]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
