@@ -65,7 +65,19 @@ Run  Date        Commit      Stage reached          WNS ps   TNS   Hold ps  Over
 17   2026-12-23  6c06504     GDS, outline kept      +56.9    0     +7.1     n/a       0    4,613.2
 18   2026-12-23  acea3b5+    GDS, credit choice     +54.6    0     +11.4    n/a       0    n/a
 19   2026-12-23  efc0e99     Sign-off, passed       +98.2    0     +10.8    n/a       0    4,567.3
+20   2026-12-24  03aee06     GDS, any-byte reads    +91.7    0     +10.5    n/a       0    n/a
+21   2026-12-24  778ef85     Sign-off, record only  +79.5    0     +13.1    n/a       0    n/a
+22   2026-12-24  50be2cf     GDS, kept nets         +81.5    0     +13.6    n/a       0    n/a
+23   2026-12-24  32edded     GDS, chosen chunk end  +44.8    0     +12.8    n/a       0    n/a
+24   2026-12-24  6776f9e     Sign-off, passed       +72.7    0     +6.3     n/a       0    4,497.4
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
+
+Runs 20 to 24 are the lane of the scheduler that reads from any byte
+(lane_row_ends.rst). Run 21's sign-off failed only its record check,
+whose figures were not yet renewed, and run 24's flow figures are under
+the flow constraints, which hold the scheduler 150 ps short. Run 24's
+sign-off (``make signoff-lane``) passed: setup +84.1 ps at SS, hold +2.6
+ps at FF.
 
 Runs 16 to 19 are the lane of the mended RTL (lane_rate_relayout.rst).
 Runs 16 and 17 were built from the working trees that 8ffcb38 and
@@ -142,14 +154,18 @@ Record                          Runs           Subject
                                 T17 to T19,    new layouts of both revisions
                                 A9 to A15,
                                 TA7, TA8
+``lane_row_ends.rst``           20 to 24,      Row ends off a shared window, the scheduler that
+                                T20 to T23,    reads from any byte and the new layouts of both
+                                A16 to A25,    revisions
+                                TA9, TA10
 ==============================  =============  ====================================================
 
 1.3 Files
 ---------
 
 ``signoff.csv`` holds the figures that sign-off recorded on the base's
-runs 19 and T19 and the aligned revision's runs A15 and TA8 of the
-development build of accca15. Release 1.2's figures (runs 15, T16, A8
+runs 24 and T23 and the aligned revision's runs A25 and TA10 of the
+development build of 7dd4f97. Release 1.2's figures (runs 15, T16, A8
 and TA6) are in that file at the tag ``release-1.2``. ``sce_lane_signoff.txt``,
 ``sce_top_signoff.txt``, ``sce_lane_aligned_signoff.txt`` and
 ``sce_top_aligned_signoff.txt`` hold the verdict, check lines and main
@@ -197,6 +213,10 @@ T16  2026-12-23  c7186c8     make signoff, passed   +59.3    0     +16.6    4   
 T17  2026-12-23  ee65eb2     GDS                    +66.8    0     +17.6    n/a       0    n/a
 T18  2026-12-23  eddb05d     Sign-off, failed       +16.4    0     -10.4    n/a       0    n/a
 T19  2026-12-23  fc9e2bd     Sign-off, passed       +16.1    0     +13.9    n/a       0    n/a
+T20  2026-12-24  778ef85     GDS, sign-off stopped  +55.1    0     +17.9    n/a       0    n/a
+T21  2026-12-24  50be2cf     GDS, not read          n/a      n/a   n/a      n/a       0    n/a
+T22  2026-12-24  32edded     GDS, not read          n/a      n/a   n/a      n/a       0    n/a
+T23  2026-12-24  6776f9e     Sign-off, passed       +3.1     0     +16.5    n/a       0    n/a
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
 T17 to T19 are the top of the mended RTL (lane_rate_relayout.rst). T17
@@ -205,8 +225,14 @@ took the views of an earlier lane build of that work. T18 is on run
 ``in_data[125]``, 131 endpoints at lanes' input pins, and the exceptions
 check on a shift-mode pointer bound. T19 adds 1,496 hold buffers on the
 nets into the lanes' pins in the routed repair stage, and its sign-off
-passed: setup +40.1 ps at SS, hold +11.5 ps at FF. ``sce_top.png`` shows
-T19. WNS there is the worst group's (clk_noc).
+passed: setup +40.1 ps at SS, hold +11.5 ps at FF.
+
+T20 to T23 are the top on the lanes of the scheduler that reads from any
+byte (lane_row_ends.rst). T23's routed repair stage adds 1,543 hold
+buffers on the nets into the lanes' pins, and its sign-off passed: setup
++18.7 ps at SS, hold +12.6 ps at FF, where the flow read +3.1 ps on one
+net into lane 3's ``in_data[8]``. ``sce_top.png`` shows T23. WNS in the
+table is that of clk_core.
 
 T1 is the previous flow with a 60 um spine. The WNS of T2 to T4 is that
 after the clock tree's repair, where those runs stopped being useful. T6
@@ -281,20 +307,25 @@ Record                          Runs           Subject
                                 TA1 to TA6
 ``lane_rate_relayout.rst``      A9 to A15,     The ECO made again on the new base
                                 TA7, TA8
+``lane_row_ends.rst``           A16 to A25,    The ECO on the scheduler that reads from any byte
+                                TA9, TA10
 ==============================  =============  ====================================================
 
 3 Aligned-row revision
 ======================
 
 The revision is made by ``make gds-lane-aligned`` on the routed lane of
-run 19 and by ``make gds-top-aligned`` on the top of T19. A15 is the
-current stage: the third form on the new base, whose edits at the
-change's points come to 176 cells and 7 flops, and which adds 206 cells
-and moves 10 (216 against the limit of 250). Its sign-off run passed
-with 29 checks (setup +29.8 ps at SS, hold +11.1 ps at FF). TA8, its
-top, adds no cell: its sign-off run passed with 30 checks, and its DEF is
-the base top's byte for byte. Runs A9 to A14 and TA7 are in
-``lane_rate_relayout.rst``, and ``sce_lane_aligned.png`` shows A15.
+run 24 and by ``make gds-top-aligned`` on the top of T23. A25 is the
+current stage: its edits at the change's points come to 194 cells and
+13 flops, and the stage adds 212 cells and moves 3 (215 against the
+limit of 250). Its sign-off run passed with 29 checks (setup +28.2 ps at
+SS, hold +3.6 ps at FF). TA9, its top, adds no cell, and its sign-off failed the lanes' minimum
+period on views that carried the flow's scheduler margin. TA10, the same
+top on views without it, passed with 30 checks (setup +18.6 ps at SS,
+hold +12.6 ps at FF), and its DEF is the base top's byte for byte. Runs
+A16 to A24 are in ``lane_row_ends.rst``, and ``sce_lane_aligned.png``
+shows A25. The ECO of A15 and TA8 (``lane_rate_relayout.rst``), on the
+scheduler that read windows, is kept in ``eco/previous``.
 
 The lane's trials A1 to A8 are in ``aligned_eco.rst``. A8, release 1.2's
 stage, is the third form of the change: the pad made at issue in the bank
