@@ -244,7 +244,7 @@ hand-off step, and both revisions were laid out and signed off again.
        that ended in the word in progress, and the packer sent the bytes in
        hand as a short word. Rows off an 8-byte boundary then split a word
        at every credit pause, with two short words in each column.
-     - Change 10. One credit lets any window go, and with none left the
+     - Change 10. One credit lets any chunk go, and with none left the
        scheduler holds the word in progress by an empty chunk.
      - Lane run workload, whose sweep now holds columns of 64-byte rows 5
        bytes past an 8-byte boundary. It fails on any column with a short
@@ -275,3 +275,47 @@ hand-off step, and both revisions were laid out and signed off again.
      - ``make handoff`` writes each level's SDC in a timing session as
        plain values.
      - ``make handoff-sdc-check``, which failed on the copied files.
+
+4 Review of the mended build
+============================
+
+The cases below were reported against the build that mended T1 to T5.
+The first was fixed in the RTL, the aligned revision's patch and ECO were
+brought to the new RTL, and both revisions were laid out and signed off
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - high
+     - The scheduler read a span in 16-byte windows counted from its
+       first word and joined the next span only where the two windows'
+       bytes fit in 16. Wherever a row's last window and the next row's
+       first did not, a cycle carried fewer than 16 bytes: 64-byte rows at
+       3 + 77k gave 943 words per 1,000 cycles, 32-byte rows at 5 + 45k
+       910.
+     - Change 12. The scheduler reads the next 16 bytes of a span from any
+       byte, and the last piece of a span takes the next span's first bytes
+       as far as the banks reach.
+     - Lane run workload, whose sweep now holds columns of 64-, 32-, 16-
+       and 48-byte rows at 3 + 77k, 5 + 45k, 3 + 29k and 7 + 61k: 975.6
+       words per 1,000 cycles before, 1,000 after. The aligned workload
+       adds 61-byte rows at 3 + 77k (964.4 before, 1,000 after), and the
+       top's sustained run eight lanes on the 64-byte rows (991 before,
+       1,000 after).
+   * - U2
+     - medium
+     - The lane started at 54.7% utilization against the target of 53%,
+       and the floorplan check's range had been widened to 55.5% so that
+       it passed.
+     - The check's range is 51.5 to 54.5% again. The span queue's entries
+       of change 12 take 31 bits in place of 52, and the lane starts at
+       53.6% in the kept outline.
+     - ``make floorplan-check-lane`` (part of CI), start_utilization.

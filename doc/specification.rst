@@ -264,7 +264,7 @@ Margin to the requirement                                      2
 
 The lane testbench run workload measures 7 cycles from an idle lane, and the
 run short_rows measures 14 cycles at worst over beats of sixteen one- to
-three-byte spans (commit 2540aca). With 6 banks the same beats take 15
+three-byte spans (commit 778ef85). With 6 banks the same beats take 15
 cycles, which is outside sign-off and listed as a miss of the six-bank
 build.
 
@@ -294,52 +294,52 @@ level replaced them, and the lane came out below 24,000 cells, so
 ``BANKS`` stays at 8. The requirements count cells as placed, so the table
 below gives each level's logic cells in its final layout, with the top's
 lanes as macros and not counted in its cells, from ``make placed-cells``
-on lane run 19 and top run T19. Tap, fill and decap cells are counted
+on lane run 24 and top run T23. Tap, fill and decap cells are counted
 apart and are not logic cells. Macro areas are the SRAM Liberty's.
 
 ======================  ==========  ==========  ===========  =============
 Placed cells            Lane        Top         Engine       Share of the
                                                              engine
 ======================  ==========  ==========  ===========  =============
-From synthesis          20,029      23,513      183,745      72.9%
-Repair buffers          2,772       19,147      41,323       16.4%
-Hold buffers            1,657       3,470       16,726       6.6%
-Port buffers            703         1,698       7,322        2.9%
-Clock tree buffers      264         657         2,769        1.1%
-Scan buffers            11          13          101          0.0%
-Logic cells             25,436      48,498      251,986      100%
+From synthesis          19,727      23,348      181,164      71.9%
+Repair buffers          2,580       22,294      42,934       17.0%
+Hold buffers            1,738       3,370       17,274       6.9%
+Port buffers            702         1,686       7,302        2.9%
+Clock tree buffers      293         650         2,994        1.2%
+Scan buffers            29          13          245          0.1%
+Logic cells             25,069      51,361      251,913      100%
 Tap cells               1,700       6,808       20,408
-Fill cells              12,449      40,088      139,680
-Decap cells             12,243      193,843     291,787
+Fill cells              12,601      41,671      142,479
+Decap cells             12,447      194,492     294,068
 ======================  ==========  ==========  ===========  =============
 
-The engine holds 251,986 logic cells as placed, 23.5% above the
+The engine holds 251,913 logic cells as placed, 23.5% above the
 requirements' about 204,000, which were eight lanes of 24,000 and a top
-of 12,000. The lanes are near their estimate: 25,436 placed from 20,191
-at synthesis, the flow adding 5,407 buffers, of which 1,657 repair hold.
-The difference lies at the top. Its synthesis gives 23,483 cells, because
-it holds two 8-entry FIFOs of 1,088 and 513 bits, which are 12,808
-storage flops, so it is twice the requirements' 12,000 but within its
-planned size of 24,000. Its layout then adds 24,985 buffers, 19,147 of
-them for slew and timing on the FIFO buses and the lane wires, which run
-up to 500 um across the spine, and 3,470 for hold, of which 1,496 are on
-the nets into the lanes' pins. The lane's eight-beat descriptor queue adds
-about 3,900 flops to each lane (change 7), which the lane's own estimate
-took in, and its second read port (change 9) about 970 cells. Change 4
-removed the per-lane skid registers and the FIFO's output register (about
-4,000 cells), and the storage is clock-gated by entry, so it needs no
-enable multiplexer.
+of 12,000. The lanes are near their estimate: 25,069 placed from 19,894
+at synthesis, the flow adding 5,342 buffers, of which 1,738 repair hold.
+The difference lies at the top. Its synthesis gives about 23,400 cells,
+because it holds two 8-entry FIFOs of 1,088 and 513 bits, which are
+12,808 storage flops, so it is twice the requirements' 12,000 but within
+its planned size of 24,000. Its layout then adds 28,013 buffers, 22,294
+of them for slew and timing on the FIFO buses and the lane wires, which
+run up to 500 um across the spine, and 3,370 for hold, part of them on
+the nets into the lanes' pins. The lane's eight-beat descriptor queue
+adds about 3,900 flops to each lane (change 7), which the lane's own
+estimate took in, and its second read port (change 9) about 970 cells.
+Change 4 removed the per-lane skid registers and the FIFO's output
+register (about 4,000 cells), and the storage is clock-gated by entry, so
+it needs no enable multiplexer.
 
-At synthesis, on the RTL of commit fc9e2bd in the flow of runs 19 and
-T19, the counts were these. The lane's area is that of its standard
-cells without scan.
+At synthesis, on the RTL of commit 6776f9e in the flow of runs 24 and
+T23, the counts were these. The lane's area is that of its standard
+cells with scan flops.
 
 =========  ==================  ==========  ======================  ===========
 Level      Cells               Flops       Standard-cell area      Macros
 =========  ==================  ==========  ======================  ===========
-Lane       20,199              7,050       3,571 um2               8 x 688 um2
-Top        23,491              13,839      not counted apart       8 lanes
-Engine     185,083             70,239                              64
+Lane       19,894              6,909       4,008 um2               8 x 688 um2
+Top        23,483              13,839      not counted apart       8 lanes
+Engine     182,635             69,111                              64
 =========  ==================  ==========  ======================  ===========
 
 The lane's first synthesis, before the descriptor queue grew to eight
@@ -357,8 +357,8 @@ footprints. Eight macros cover 5,618 um2, so 2,500 to 3,500 um2 of cells need
 a core of 10,335 to 12,222 um2, which is 102 to 111 um square. The lane core
 is planned at 108 x 108 um (400 rows), where 53% holds 3,204 um2 of cells.
 The side is derived again from the first synthesis, and the top outline
-follows it. The outline has been kept since (change 11), so the lane of the
-current RTL, with 4,087.6 um2 of cells, starts at 54.7%.
+follows it. The outline has been kept since (change 11), and the lane of
+the current RTL, with 4,008.2 um2 of cells, starts at 53.6%.
 
 In the lower-row orientation (R0) the macros stand in two tiers of four
 along the south edge, 84 um high. Each tier is two face-to-face pairs (MY on
@@ -687,15 +687,17 @@ Unit                      Module                    Change
                                                     bit 31, which the head and the span handed
                                                     straight to the scheduler pass on
 ``lane_bank_scheduler``   ``lane_align_span_pad``   The pad of the span in hand, its padded
-                                                    byte count in the piece's word count, the
-                                                    join tests, the issue count, the credits
-                                                    and the second piece's position, and the
-                                                    spill
-``lane_bank_scheduler``   ``lane_align_head_pad``   The pad of a head span joined whole, in
-                                                    its byte count for the join test, the
-                                                    issue count and the credits, and the bank
-                                                    that refuses a join that fits only
-                                                    without the pad
+                                                    byte count in the join tests, the chunk's
+                                                    end and byte count and the second piece's
+                                                    position, and the spill
+``lane_bank_scheduler``   ``lane_align_head_pad``   The pad of a head span joined whole, and
+                                                    the clash test's distance, which refuses a
+                                                    join that fits only without the pad
+``lane_bank_scheduler``   ``lane_align_sum_pad``    The head span's pad in the two spans' byte
+                                                    sum, which the whole-join test, the
+                                                    chunk's end and its byte count read
+``lane_bank_scheduler``   ``lane_align_phase``      The phase's next value, from the chosen
+                                                    chunk end less the position
 ``lane_bank_scheduler``   ``lane_align_pad_load``   A piece that spills loads the rest of its
                                                     pad as a piece of its own, which reads
                                                     nothing
@@ -722,21 +724,19 @@ of the pad as fills the chunk to 16 bytes and issues as one that is not
 the last. The span state then takes the rest of the pad, 1 to 3 bytes,
 as a last piece of its own (``pad_only``). That piece reads nothing, so
 its chunk's first-piece read flag is clear, and the next span's first
-bytes can be joined behind it. A piece's word count for the join test
-includes its pad, which can only refuse a join that the banks could
-take.
+bytes can be joined behind it. The piece's reads and its word count for
+the clash test take the real bytes only, from the span's reach.
 
 A head span of 16 bytes or less that ends its row and is joined whole
-takes its pad at the chunk's end. A join that fits the space without the
-pad and not with it is refused by the clash test, which refuses a join
-wherever the head span's first word falls in a bank of the piece. For
-such a join ``lane_align_head_pad`` gives that test the head span's bank
-in place of the piece's (output ``bank``), so the head span goes on alone
-in the next cycle. The reach test takes the head span's end from its
-length, so it counts real bytes only, and the pad, which reads nothing,
-can pass the banks' reach. A whole join therefore completes its word by
-the head span's padded end alone. A column-end marker and a core reset
-clear the phase. The column's last row is padded, so the marker finds it
+takes its pad at the chunk's end: ``lane_align_sum_pad`` adds it to the
+two spans' byte sum, from which the chunk's end and byte count are
+taken. A join whose bytes fit 16 and whose pad does not is refused by
+the clash test, to which ``lane_align_head_pad`` then gives no distance
+between the banks, so the head span goes on alone in the next cycle.
+The reach test takes the head span's end from its length, so it counts
+real bytes only, and the pad, which reads nothing, can pass the banks'
+reach. The phase moves by each data chunk's bytes, the chosen chunk end
+less the position, and a column-end marker and a core reset clear it. The column's last row is padded, so the marker finds it
 at 0 in an aligned column, and the next column starts at 0 after an
 unaligned one.
 
@@ -758,10 +758,17 @@ Registers whose input logic changes, by name: ``u_arg_decoder.pair_sum[1:0]``;
 ``u_prefix_sum.offsets_a``, ``offsets_b`` and ``running``, through the
 adders' operands and bits 1:0; ``u_bank_scheduler.span_bytes`` and
 ``span_last`` (the pad piece's load), ``chunk_first``, and every register
-behind the join tests and the issue count (``chunk_bytes``,
+behind the join tests and the chunk's end (``chunk_bytes``,
 ``chunk_second``, ``chunk_second_position``, ``second_high``,
 ``position``, ``exact_end``, the credits, the span state and the span
 queue's ``read_select`` and ``count``).
+
+The base scheduler keeps seven nets whole through synthesis, which are
+the points where the change enters its netlist: the span's reach
+(``span_reach``), the clash test's distance (``distance``), the
+whole-join flag and the two spans' byte sum (``join_whole``,
+``join_sum``), the chunk's byte count (``issue_bytes``), the whole
+join's end (``end_head``) and the chosen chunk end (``chunk_end``).
 
 12.3 Latency and throughput
 ---------------------------
@@ -789,110 +796,55 @@ which brings them to 64 bytes. Pads cost cycles in three ways: a pad
 piece takes an issue cycle where the next span cannot join it, a join
 that fits the space or the banks without the pad may not fit with it,
 and the pad bytes are output words of their own. The lane run aligned
-takes 10,424 cycles with the bit set, and 10,268 with every write of
-``ALIGN_ROWS`` in its stimulus cleared, 156 cycles or 1.5% more.
-Its 2,045 pad bytes make 114 more output words, it issues 137 pad pieces,
-and 59 joins are refused because the padded chunk would pass 16 bytes.
-These counts come from a probe bound to a scratch copy of the patched
-lane of release 1.2, which is not part of ``make``, and were not measured
-again on the current RTL. With the bit clear, every base lane
-run gives the base's cycle count, words and first-byte figures exactly.
+takes 10,402 cycles with the bit set. A probe bound to a scratch copy of
+the patched lane of commit 778ef85, which is not part of ``make``,
+counted in that run 168 pieces that spill, each leaving a pad piece, 22
+of them right before a column-end marker, 67 joins behind a pad piece
+and 74 whole joins refused by the head span's pad. The probe was not
+repeated on the patch's last form, whose refusal and phase take other
+nets to the same function (make bench-lane-aligned gives the same cycle
+counts). With the bit clear, every base lane run gives the base's cycle
+count, words and first-byte figures exactly.
 
 12.4 Size
 ---------
 
-The ECO may add or move at most 250 cells in a lane and 60 at the top. The
-patched lane synthesizes to 20,397 cells and 7,057 registers
+The ECO may add or move at most 250 cells in a lane and 60 at the top.
+The patched lane synthesizes to 20,156 cells and 6,922 registers
 (``make synth-lane-aligned``, with the modules of section 12.2 kept
-apart), against 20,199 and 7,050 for the base.
+apart), against 19,894 and 6,909 for the base.
 
-Three methods were built (runs/aligned_eco.rst). Copying the fan-in cone
-of each changed register input (trials A1 to A5) came to 652 cells at
-best. Edits at the points of the first form, which counted the pad in
-the span queue's entry fields and rounded each row with an incrementer,
-came to 356 (A7), because those two parts take 179 cells wherever the
-edits are made. The third form (A8) places the change where its edits
-cost least. Before it was built, the placements below were counted by
-hand on the routed lane's own nets, in the polarity that each has there
-(every register output is the complement, from the scan flop's QN pin),
-and A7's repair share of 16 cells was added to each total.
+The edits are built at the points that ``eco/aligned_points.py`` names,
+on the routed base netlist (``make eco-edits-lane``:
+``flow/common/eco_points.py`` builds only the logic in front of each
+point, from the patched netlist's cells, and stops at routed nets of the
+same function). The table gives the parts on the routed lane of run 24.
 
-The row lengths can be rounded in three places. An adder whose first
-operand has bits 1:0 set rounds its second operand for nothing
-(section 12.2), so the offsets path's two adders in series round both
-rows.
-
-================================  ============================================  =====
-Rounding of the row lengths       Point in the routed lane                      Cells
-================================  ============================================  =====
-Two 15-bit incrementers (A7)      Data inputs of ``length_row_a``,              66
-                                  ``length_row_b`` bits 16:0
-One incrementer on row a, row b   Loads of ``length_row_a`` bits 16:2 at the    36
-rounded in the pair adder         pair stage, the pair adder's row-a bits 1:0,
-                                  ``pair_sum[1:0]``
-Set low bits in the pair adder    The pair adder's loads of                     13
-and both prefix-sum adders        ``length_row_a[1:0]``, both adders' loads
-                                  of ``running[1:0]``, ``pair_sum[1:0]``, bits
-                                  1:0 of the sums into ``offsets_a``,
-                                  ``offsets_b`` and ``running``
-================================  ============================================  =====
-
-The pad can be made in three places. The table gives each placement with
-the cheapest rounding that goes with it, and A7 as built.
-
-=========  =======================================  ========  =====  ===========
-Placement  Pad                                      Cells     Flops  With repair
-=========  =======================================  ========  =====  ===========
-A7         In the span queue's entry fields at      276       7      299
-           placement, read limits in the
-           scheduler; incrementers
-B          As A7, with the set low bits             223       7      246
-C          In the crossbar's covered lanes, from    142       11     169
-           a pad that the scheduler forms and
-           sends with the chunk; no join across
-           a padded row end
-A8         In the scheduler's chunk byte count      139       7      162
-           at issue, from a phase and a row-end
-           flag
-=========  =======================================  ========  =====  ===========
-
-Placement C needs the scheduler's phase and pad all the same, because
-the pad moves the word boundaries on which the scheduler reserves data
-word credits, and it adds the pad's tag through two stages. A8 was built,
-being the cheapest and the one that keeps joins across a padded row end.
-The table gives its parts, the cells planned for each by hand on the
-routed lane of release 1.2 and the cells built on the routed lane of run
-19 (``make eco-edits-lane``: ``flow/common/eco_points.py`` runs the
-points that ``eco/aligned_points.py`` names on the routed base netlist).
-
-===========================  =======================================  =======  =====  =====
-Part                         Point in the routed lane                 Planned  Flops  Built
-===========================  =======================================  =======  =====  =====
-``ALIGN_ROWS``               New flop ``align_rows``                  4        1      5
-Rounding in the offsets      As the last row of the rounding table    13       0      17
-path
-Row ends of the two picks    New flops ``select_end``                 43       2      46
-Row-end flag in the entries  New flops ``stored[31]`` of the six       6        6      6
+===========================  =======================================  =====  =====
+Part                         Point in the routed lane                 Cells  Flops
+===========================  =======================================  =====  =====
+``ALIGN_ROWS``               New flop ``align_rows``                  5      1
+Rounding in the offsets      The adders' loads of ``length_row_a``    16     0
+path                         and ``running`` bits 1:0, the sums'
+                             bits 1:0
+Row ends of the two picks    New flops ``select_end``                 45     2
+Row-end flag in the entries  New flops ``stored[31]`` of the six      6      6
                              entries
-Pads in the scheduler        Loads of ``span_bytes`` and              73       4      102
-                             ``span_last``, of the head span's byte
-                             count and of the span's bank in the
-                             clash test; data inputs of
-                             ``span_bytes``, ``span_last``,
-                             ``chunk_first``, ``first_high`` and the
-                             credits; new flops ``phase``,
-                             ``span_row_end``, ``pad_only``
-Total                                                                 139      13     176
-===========================  =======================================  =======  =====  =====
+Pad of the span in hand      Loads of ``span_bytes``, but the reach   45     0
+                             adder, and of ``span_last``
+Pad of the head span         Loads of ``join_sum`` and of the clash   47     0
+                             test's ``distance``
+Pad piece, phase, row end    Data inputs of ``span_bytes``,           30     4
+                             ``span_last``, ``chunk_first``; new
+                             flops ``phase``, ``span_row_end``,
+                             ``pad_only``
+Total                                                                 194    13
+===========================  =======================================  =====  =====
 
-The scheduler's plan was 23 cells for the pad of the span in hand and its
-spill, 15 for the head span's pad, 9 for the pad piece, 8 for the phase,
-9 for the row-end state and the head's flags, and 9 inverters for moved
-loads in the other polarity. The modules built from the patched lane's
-netlist came out larger than the hand count (the span's pad took 40
-cells on run 19). The stage's repair then leaves 206 cells added and 10
-moved, 216 in all (section 12.6, run A15). The limit is met. On release
-1.2's base lane the same points built 174 cells and the stage left 181.
+About a third of the new cells are inverters: every register output is
+the complement (the scan flop's QN pin), and a moved load keeps its
+polarity. The stage's repair then leaves 212 cells added and 3 moved,
+215 in all (section 12.6, run A25). The limit is met.
 
 12.5 Verification
 -----------------
@@ -941,13 +893,15 @@ bit clear                                   cycle, each column starting with a s
 
 The lane testbench takes a reset placed by the prelude (``OP_RESET``),
 so that the reset case can cut the lane at a given cycle. The cut cycles
-were found with a probe of the scheduler's state on a scratch copy, and
-must be found again after a change to the lane's timing. A probe on a
-scratch copy counted each hazard in the runs: 137 pad pieces in the lane
-run aligned (54 before these cases), 19 of them right before a column's
-end, 294 joins behind a pad and 70 behind a pad piece, and in the lane
-run reset two cuts while a pad piece was held and one on a spill. A
-reset while a pad piece waits for a credit was not produced. A
+were found with a probe of the scheduler's state on a scratch copy of
+commit 778ef85's patch, and must be found again after a change to the
+lane's timing. That probe counted each hazard in the runs: 168 pad
+pieces in the lane run aligned, 22 of them right before a column's end,
+67 joins behind a pad piece and 74 whole joins refused by the head
+span's pad, and in the lane run reset two cuts while a pad piece was
+held and one on a spill. A reset while a pad piece waits for a credit
+was not produced, and no case makes a pad cross an output word's end
+under the scheduler that reads from any byte. A
 configuration write cannot come in the first cycle after a reset, since
 ``idle`` is low then, so the earliest is the fourth.
 
@@ -968,19 +922,20 @@ The revision has its own sign-off configuration,
 (designs ``designs/*_aligned.json``), with the same locked limits. Its
 function groups lock, design, bench, coverage and mutants are run by
 ``make signoff-ci-lane-aligned`` and ``signoff-ci-top-aligned``. Their
-results on the third form's RTL and cases are given below.
+results in sign-off runs A25 and TA10 are given below.
 
 =====================  ========================  ========================
 Group                  Lane                      Top
 =====================  ========================  ========================
-Lines covered          100% (763 of 763)         99.7%
-Branches covered       100% (243 of 243)         99.2%
-Mutants caught         30 of 30                  29 of 30
-Control mutants        20 of 20                  19 of 20
-caught
+Lines covered          100% (753 of 753)         99.7% (994 of 997)
+Branches covered       100% (269 of 269)         99.2% (377 of 380)
+Mutants caught         30 of 30                  29 of 30 (1 set aside)
+Control mutants        19 of 20 (1 proved        19 of 20
+caught                 equivalent)
 =====================  ========================  ========================
 
-All groups pass at both levels. A mutation of the scheduler's phase,
+All groups pass at both levels. The lane's survivor is the chunk clock
+gate's enable held at 1 (README, section 3). A mutation of the scheduler's phase,
 left uncleared by the core reset and applied by hand to a scratch copy,
 passes every lane run and fails the top's core_reset and noc_reset runs.
 The lane cannot show it, because the reset clears ``ALIGN_ROWS`` and the
@@ -1023,30 +978,38 @@ ingress port register.
 12.6 ECO layout
 ---------------
 
-The edits are made in three rounds, each on the routed netlist as the
-rounds before it left it. The first sets the adders' low operand bits
-and adds ``align_rows`` and the picks' row-end flops. The second gives
-the offsets their low bits (where synthesis has folded a sum bit into its
+The edits are made in five rounds, each on the routed netlist as the
+rounds before it left it, so that a round reads nets whose function the
+round before settled. The first sets the adders' low operand bits and
+adds ``align_rows`` and the picks' row-end flops. The second gives the
+offsets their low bits (where synthesis has folded a sum bit into its
 registers' input gates and no routed net carries it, those inputs are
-rebuilt) and the entries their row-end flops. It moves the loads of the
-span state's byte count and last flag, and of the head span's byte
-count, to the padded values, and the clash test's load of the span's
-bank to the bank that ``lane_align_head_pad`` gives. A moved load follows
-its net through inverters and buffers, and a cell whose output reaches
-only the span state's own registers, such as their hold path, keeps the
-base value. Synthesis had shared the two halves of the head's AND-OR for
-bit 0 with one adder cell, which takes the padded value on both pins. The
-third round gives the span state its pad-piece load and makes the
-scheduler's new registers, whose inputs read the control as the second
-round changed it. A self-check compares every register input of the
+rebuilt), adds the entries' row-end flops and moves the loads of the
+span state's byte count and last flag to the padded values. The loads
+of the span's reach adder keep the real count. The third moves the loads
+of the two spans' byte sum to the sum with the head span's pad, and the
+fourth those of the clash test's distance to the distance that
+``lane_align_head_pad`` gives. The fifth gives the span state its
+pad-piece load and makes the scheduler's new registers. A moved load
+follows its net through inverters and buffers, and a cell whose output
+reaches only the span state's own registers, such as their hold path,
+keeps the base value. A self-check compares every register input of the
 edited netlist with the patched lane's on random patterns and finds none
 that differs.
 
+The base lane's flow gives the scheduler's registers and the span
+queue's pop state 185 ps of setup uncertainty in place of 35
+(``constraints/sce_lane_flow.sdc``), so that the base is built with room
+for the pad ahead of the join test. Sign-off and the hand-off views read
+the mode files, which do not have it, and the ECO stage drops those
+lines from the routed base's constraints.
+
 The lane's ECO (``make gds-lane-aligned``) runs on the base's routed
 database. It applies the edits of section 12.4, places each new cell by
-its neighbours with every old cell locked, clocks each new flop from the
-nearest leaf of its clock and puts it on the nearest point of a scan
-chain. Before any repair, each logic cell on the worst path to every
+its neighbours with every old cell locked, then draws each new cell to
+the mean of its nets' centres, clocks each new flop from the nearest
+leaf of its clock or from its entry's clock gate and puts it on the
+nearest point of a scan chain. Before any repair, each logic cell on the worst path to every
 endpoint under 25 ps of setup slack, old or new, takes the SLVT cell of
 the same footprint, in rounds until no such path is left. ASAP7's
 threshold flavours share outlines and pins, so the swap moves no cell and
@@ -1063,10 +1026,7 @@ undecided verdict. Every claim of equal function in the edits is proved
 by z3 before a net is reused, after random patterns had let twelve wrong
 reuses through in an earlier form.
 
-On release 1.2's base lane, without the swap ahead of the repair, the
-same edits took 47 cells of repair buffers (the swap first took 31, and
-with no buffers for the margin alone 7 to 9). On run 19 the repair adds
-30 cells, and 10 old cells move.
+On run 24 the repair adds 5 cells, and 3 old cells move.
 
 The top's part (``make gds-top-aligned``) is the base's routed top timed
 with the aligned lane's views and merged with its GDS. It first times the
@@ -1079,14 +1039,15 @@ copy's top with the lanes compared at their pins. Sign-off's frozen check
 starts from the base top's routed netlist and keeps its ports, logic,
 netlist and clock tree.
 
-The lane's figures in sign-off and the trials are in runs/aligned_eco.rst.
+The trials of the present form are in runs/lane_row_ends.rst, and those
+of release 1.2's form in runs/aligned_eco.rst.
 
 13 Verification status
 ======================
 
 The figures below were measured by the runs named. They come from the
-development build of commit accca15 (base: lane run 19 and top run T19;
-aligned: lane run A15 and top run TA8; runs/README.rst) and the
+development build of commit 7dd4f97 (base: lane run 24 and top run
+T23; aligned: lane run A25 and top run TA10; runs/README.rst) and the
 project's scripts on them, or from release 1.0's build where the target
 was not measured again (the scan enable tree of the lane). The SRAM has
 a typical timing view only, so every slack through it rests on that
@@ -1095,49 +1056,53 @@ view with its 10% derate and is an estimate.
 =======================================  ==========================================  =======================
 Figure                                   Run                                         Result
 =======================================  ==========================================  =======================
-Cells of each level and of the engine    ``make placed-cells``, lane run 19, T19     251,986 placed
+Cells of each level and of the engine    ``make placed-cells``, lane run 24, T23     251,913 placed
 Words per 1,000 cycles                   Lane testbench run workload, whose sweep    1,000 and 1,000
                                          holds columns of 40 and 24 aligned
-                                         16-byte rows and of 64-byte rows at
-                                         5 + 72k; top testbench run workload
-Data words short inside a column         Lane testbench run workload                 none (64 columns
-                                                                                     before the fix)
+                                         16-byte rows, of 64-byte rows at
+                                         5 + 72k and of 64-, 32-, 16- and 48-byte
+                                         rows at 3 + 77k, 5 + 45k, 3 + 29k and
+                                         7 + 61k; top testbench run workload,
+                                         eight lanes of 64-byte rows at 3 + 77k
+Data words short inside a column         Lane testbench run workload                 none
 First-byte latency                       Lane testbench runs workload, short_rows    7, and 14 at worst
+Lane starting utilization                ``make floorplan-check-lane``               53.6% (54.7% before
+                                                                                     change 12)
 Reset drain at one edge                  Top run reset_drain with the probes of      pass (fails on the
                                          ``make bench-top``                          unregistered drain)
 Region densities of the lane             First lane placement, runs/                 65.0%, 65.1%, 65.0%
-Flat insertion delay and skew            ``make clock-tree-check``, top run T19      534.0 ps, 79.4 ps
-Flat setup and hold, func mode           ``make flat-timing``, top run T19           +13.5 ps, +9.7 ps
-Gray pointer bounds, both modes          ``make pointer-bounds``, top run T19        1.0 ns, 4 of 4 paths
-Static IR drop                           Sign-off, lane run 19 and top run T19       0.33%, 1.35%
-Scan shift through every chain           ``make own-signoff``, top run T19           42 of 42 chains
-Scan enable tree, latest arrival, SS     T19's repair stage (top), ``make            1.42 ns, 2.11 ns
+Flat insertion delay and skew            ``make clock-tree-check``, top run T23      517.8 ps, 49.8 ps
+Flat setup and hold, func mode           ``make flat-timing``, top run T23           +18.7 ps, +12.5 ps
+Gray pointer bounds, both modes          ``make pointer-bounds``, top run T23        1.0 ns, 4 of 4 paths
+Static IR drop                           Sign-off, lane run 24 and top run T23       0.37%, 1.35%
+Scan shift through every chain           ``make own-signoff``, top run T23           42 of 42 chains
+Scan enable tree, latest arrival, SS     The top's repair stage, ``make              1.40 ns, 2.11 ns
                                          scan-enable-tree-lane`` (release 1.0)
 Hand-off SDC read in a fresh session     ``make handoff-sdc-check``                  pass, 8 files
 Loop trace                               ``make loop-trace``                         identical
-Loop setup at SS                         ``make loop-timing``, lane runs 19, A15     +125.8 ps, +231.2 ps
+Loop setup at SS                         ``make loop-timing``, lane runs 24, A25     +95.3 ps, +114.0 ps
 Aligned rev., words per 1,000 cycles     Lane and top runs workload, patched RTL,    1,000 and 1,000
                                          ``ALIGN_ROWS`` set and clear                (both values)
 Aligned rev., first-byte latency         Lane runs workload, short_rows, patched     7, and 14 at worst
                                          RTL, ``ALIGN_ROWS`` set and clear           (both values)
 Aligned rev., base cases on patched RTL  ``make bench-lane-aligned-base``,           base cycles, all runs
                                          ``bench-top-aligned-base``                  pass
-Aligned rev., function groups            Sign-off runs A15 and TA8, design to        pass at both levels
+Aligned rev., function groups            Sign-off runs A25 and TA10, design to       pass at both levels
                                          mutants
-Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +198, 7 registers
-Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned`` (A15),          equivalent, equivalent
-                                         ``equiv-top-aligned`` (TA8)
-Aligned rev., lane setup and hold        Sign-off run A15                            +29.8 ps SS, +11.1 ps FF
-Aligned rev., ECO cells added or moved   Sign-off run A15, goals; top:               216 (limit 250); 0
+Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +262, 13 registers
+Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned`` (A25),          equivalent, equivalent
+                                         ``equiv-top-aligned`` (TA10)
+Aligned rev., lane setup and hold        Sign-off run A25                            +28.2 ps SS, +3.6 ps FF
+Aligned rev., ECO cells added or moved   Sign-off run A25, goals; top:               215 (limit 250); 0
                                          ``layout-unchanged``
-Aligned rev., flat setup and hold        ``make flat-timing``, TA8                   +13.5 ps, +9.3 ps
+Aligned rev., flat setup and hold        ``make flat-timing``, TA10                  +17.2 ps, +12.5 ps
 Aligned rev., own scripts                ``make own-signoff-aligned``                11 of 11
 =======================================  ==========================================  =======================
 
 Sign-off runs for ``sce_lane`` and ``sce_top``: all four, both levels of
-both revisions, pass (lane runs 19 and A15, top runs T19 and TA8), so
-``signoff/pending`` holds no row. The flat
-figures above read sign-off's own extraction. The review of the plan,
+both revisions, pass (lane runs 24 and A25, top runs T23 and TA10), so
+``signoff/pending`` holds no row. The flat figures above read sign-off's
+own extraction. The review of the plan,
 and the test or run that covers each of its findings, is kept in the
 String Construction Engine Design Review.
 
@@ -1191,9 +1156,11 @@ No.  Change                                          Reason
      the scheduler holds the word in progress by an  sent the bytes in hand as a short word at every
      empty chunk (section 4.1).                      such pause.
 11   The lane keeps the core outline of its first    The second read port of the descriptor queue
-     synthesis (114.372 x 114.48 um) and starts at   grew the lane to about 4,085 um2 of cells, for
-     54.7% utilization (section 7.1).                which the 53% rule gave a die of 13,466 um2,
+     synthesis (114.372 x 114.48 um), in which it    grew the lane to about 4,085 um2 of cells, for
+     starts at 53.6% utilization (section 7.1).      which the 53% rule gave a die of 13,466 um2,
                                                      over the 13,300 um2 goal and the top's slots.
+                                                     The entries of change 12 took it from 54.7% to
+                                                     53.6%.
 12   The bank scheduler reads the next 16 bytes of   The scheduler read 16-byte windows counted from
      the span in hand each cycle from any byte, and  a span's first word, so a cycle carried fewer
      the last piece of a span takes the next span's  than 16 bytes wherever a row's last window and
@@ -1202,4 +1169,10 @@ No.  Change                                          Reason
      from 52 bits to 31 (section 4.1).               words per 1,000 cycles, and rows of 32 bytes at
                                                      5 + 45k 910. The lane workload, which holds such
                                                      rows, now gives 1,000 (975.6 before).
+13   The scheduler keeps seven nets of its join      The aligned revision's pad enters the join
+     test through synthesis, and the lane's flow     test, where the new base had no net of its own
+     holds its registers 150 ps short (sections      for the ECO to reach, and its logic ahead of the
+     12.2, 12.6).                                    join test needed 65 to 110 repair buffers on a
+                                                     base laid out to the plain constraints, over
+                                                     the ECO's limit of 250 cells.
 ===  ==============================================  ================================================
