@@ -89,6 +89,16 @@ def primary(points, new_net):
     return result
 
 
+def redirect_port(points, instance, port_in, port_out):
+    """The loads of the routed nets of a kept module's input port take its
+    output port, bit by bit."""
+    sources = points.port(instance, port_in)
+    targets = points.port(instance, port_out)
+    for source, target in zip(sources, targets):
+        for net, inverted in primary(points, source):
+            redirect(points, net, target, set(), inverted)
+
+
 # =====================================================================
 # Rounds
 # =====================================================================
@@ -162,11 +172,7 @@ def head_pad(points):
     """Round 3: the pad of a head span joined whole in the two spans' byte
     sum, on the net that round 2 gave the span's padded count."""
     points.part("head pad")
-    sources = points.port("u_bank_scheduler.u_sum_pad", "sum_in")
-    targets = points.port("u_bank_scheduler.u_sum_pad", "sum")
-    for source, target in zip(sources, targets):
-        for net, inverted in primary(points, source):
-            redirect(points, net, target, set(), inverted)
+    redirect_port(points, "u_bank_scheduler.u_sum_pad", "sum_in", "sum")
 
 
 def clash_test(points):
@@ -174,11 +180,7 @@ def clash_test(points):
     to none where the two spans' bytes fit 16 and the pad does not. It
     reads the byte sum without the pad, whose loads round 3 moved."""
     points.part("head pad")
-    sources = points.port("u_bank_scheduler.u_head_pad", "distance_in")
-    targets = points.port("u_bank_scheduler.u_head_pad", "distance")
-    for source, target in zip(sources, targets):
-        for net, inverted in primary(points, source):
-            redirect(points, net, target, set(), inverted)
+    redirect_port(points, "u_bank_scheduler.u_head_pad", "distance_in", "distance")
 
 
 def scheduler_registers(points):
