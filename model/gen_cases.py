@@ -187,6 +187,23 @@ def linear_rows(case, count, lengths, start):
 UNEVEN_ROWS = [(64, 3, 77), (32, 5, 45), (16, 3, 29), (48, 7, 61)]
 ALIGNED_UNEVEN_ROWS = UNEVEN_ROWS + [(61, 3, 77)]
 
+# Columns of 40 rows in which every span starts an 8-byte word of its own
+# and the next span lies in the next word, so no word is read twice and
+# no two reads of a cycle meet on a bank. One-span rows of 4 to 8 bytes
+# need the offsets path to take a pair in every cycle, and rows of
+# several short spans need more than two spans a cycle. Each entry is
+# the list of (offset, length) of a row's spans and the row's stride.
+# The one-span rows run from 8 bytes down to 4, so that the 4-byte rows,
+# which need the offsets path's full rate, follow rows that do not hold
+# the offsets path behind a long column end.
+SHORT_SPAN_ROWS = [([(0, length)], 8) for length in range(8, 3, -1)] + [
+    ([(0, 20), (24, 4)], 32),
+    ([(0, 9), (16, 9)], 32),
+    ([(0, 4), (8, 4)], 16),
+    ([(8 * span, 4) for span in range(4)], 32),
+    ([(0, 5), (8, 1), (16, 7)], 24),
+]
+
 
 def lane_workload(case, uneven_rows=UNEVEN_ROWS, walk_rows=True):
     case.fill_rows(0, BANK_ROWS)
@@ -199,9 +216,9 @@ def lane_workload(case, uneven_rows=UNEVEN_ROWS, walk_rows=True):
         rows, address = linear_rows(case, case.random.randint(1, 8), [16, 32], address)
         case.column(rows, garbage=False)
 
-    # sustained sweep, cut by the columns of uneven rows, by short columns
-    # of aligned 16-byte rows and by columns of 64-byte rows 5 bytes past
-    # an 8-byte boundary. The testbench's 4,096-cycle window opens at the
+    # sustained sweep, cut by the columns of uneven rows and of short
+    # spans, by short columns of aligned 16-byte rows and by columns of
+    # 64-byte rows 5 bytes past an 8-byte boundary. The testbench's 4,096-cycle window opens at the
     # 600th word, so the sweep ahead of the cuts is kept just long enough
     # to reach it, and the uneven rows come first. The last columns at
     # 5 + 72k fall past the window's end.
@@ -211,6 +228,9 @@ def lane_workload(case, uneven_rows=UNEVEN_ROWS, walk_rows=True):
     for _ in range(3):
         for length, first, stride in uneven_rows:
             case.column([[(first + stride * row, length)] for row in range(40)], garbage=False)
+    for spans, stride in SHORT_SPAN_ROWS:
+        case.column([[(stride * row + offset, length) for offset, length in spans] for row in range(40)],
+                    garbage=False)
     for count in [40] * 20 + [24] * 20:
         case.column([[(16 * row, 16)] for row in range(count)], garbage=False)
     for _ in range(60):
