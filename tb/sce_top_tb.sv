@@ -801,11 +801,15 @@ module sce_top_tb;
   task automatic run_reset_drain();
     int stalled_cycles;
     int tries;
+    int attempts;
     driver_enable = 1'b1;
     wait_for_beat(0, beat_count / 2);
 
+    // Each stall that comes at the wrong moment is let go for a different
+    // number of cycles, so that the next stall falls elsewhere in a packet.
     stalled_cycles = 0;
     tries          = 0;
+    attempts       = 0;
     ready_hold     = 1'b1;
     forever begin
       next_cycle();
@@ -814,7 +818,7 @@ module sce_top_tb;
         if (long_column_open() && ingress_ready_to_cut(1'b1, 4))
           break;
         ready_hold = 1'b0;
-        noc_cycles(20);
+        noc_cycles(4 + 5 * (attempts++ % 8));
         ready_hold     = 1'b1;
         stalled_cycles = 0;
       end
