@@ -10,23 +10,15 @@ module lane_bank_scheduler #(
   input  logic                  scan_en,
 
   // Span queue head
-  input  logic [1:0]            head_valid,
-  input  logic [1:0]            head_marker,
-  input  logic [1:0][2:0]       head_low,
-  input  logic [1:0][2:0]       head_bank,
-  input  logic [1:0][7:0]       head_row,
-  input  logic [1:0][14:0]      head_length,
-  input  logic [1:0]            head_single,
-  output logic [1:0]            pop_count,
-
-  // Span handed over while idle
-  input  logic                  direct_valid,
-  input  logic [2:0]            direct_low,
-  input  logic [2:0]            direct_bank,
-  input  logic [7:0]            direct_row,
-  input  logic [14:0]           direct_length,
-  input  logic                  direct_single,
-  output logic                  direct_take,
+  input  logic [3:0]            head_valid,
+  input  logic [3:0]            head_marker,
+  input  logic [3:0][2:0]       head_low,
+  input  logic [3:0][2:0]       head_bank,
+  input  logic [3:0][7:0]       head_row,
+  input  logic [3:0][14:0]      head_length,
+  input  logic [3:0]            head_single,
+  input  logic [3:0]            head_outside,
+  output logic [2:0]            pop_count,
 
   // Data word credits
   input  logic                  credit_return,
@@ -57,11 +49,15 @@ module lane_bank_scheduler #(
     return {row, sum[2:0]};
   endfunction
 
+  // Heads that a chunk may join behind the span in hand, and pieces of
+  // a chunk: the span in hand's piece and one for each head joined
+  localparam int JOINS  = 3;
+  localparam int PIECES = JOINS + 1;
+
   // Current span
   // The span in hand is read 16 bytes a cycle from its next byte, which
   // sits at byte low of the word at bank and row. Such a piece reads up
-  // to three words, in three banks in a row. Nets marked keep stay whole
-  // through synthesis, so that a netlist ECO can take them as points.
+  // to three words, in three banks in a row.
   logic        span_valid;
   logic [2:0]  span_bank;
   logic [7:0]  span_row;
@@ -69,7 +65,7 @@ module lane_bank_scheduler #(
   logic [14:0] span_left;
   logic        span_last;
   logic [4:0]  span_bytes;
-  (* keep *) logic [4:0]  span_reach;
+  logic [4:0]  span_reach;
   logic [1:0]  span_words;
 
   assign span_reach = {2'b0, span_low} + span_bytes;
@@ -80,72 +76,97 @@ module lane_bank_scheduler #(
   logic       credit_one;
 
   // Join test
-  // The last piece of the span in hand leaves space for the first bytes
-  // of the next span. They are taken up to that space, as far as the
-  // banks behind the piece's own words reach, so that every bank is read
-  // once. The next span goes on from the byte after them, which is a
-  // word start when the banks' reach ends the join.
-  logic       next_span;
-  logic       after_span;
-  logic       join_base;
-  logic [4:0] head_bytes;
-  logic [5:0] head_end;
-  logic [4:0] space;
-  (* keep *) logic [2:0] distance;
-  logic       room_none;
-  logic       room_one;
-  logic       room_two;
-  logic [4:0] reach;
-  logic       reach_short;
-  logic [4:0] take;
-  logic       joined;
-  (* keep *) logic       join_whole;
-  (* keep *) logic [5:0] join_sum;
-  logic       join_part;
+  // The last piece of the span in hand leaves space for the spans behind
+  // it. Head spans are joined whole while their bytes fit in 16 and their
+  // words lie in banks after those of the pieces before them, up to one
+  // turn of the banks from the span in hand, so that every bank is read
+  // once. The first head that is not joined whole gives its first bytes
+  // up to the space left, as far as the banks reach, and goes on from the
+  // byte after them. The tests of each head are formed side by side; the
+  // chain only ANDs them.
+  logic [JOINS-1:0]      candidate;
+  logic [JOINS:0][4:0]   head_bytes;
+  logic [JOINS-1:0][5:0] head_end;
+  logic [JOINS-1:0][1:0] head_words;
+  logic [JOINS-1:0][2:0] distance;
+  logic [JOINS:0][5:0]   before_bytes;
+  logic [JOINS:0][3:0]   before_end;
+  logic [JOINS-1:0]      room;
+  logic [JOINS-1:0]      fits;
+  logic [JOINS-1:0]      joined;
+  logic [JOINS-1:0]      whole;
+  logic [JOINS-1:0]      part;
+  logic [JOINS-1:0][4:0] space;
+  logic [JOINS-1:0][4:0] reach;
+  logic [JOINS-1:0]      reach_short;
+  logic [JOINS-1:0][4:0] take;
+  logic                  join_base;
+  logic [2:0]            base_bank;
 
-  assign next_span  = head_valid[0] && !head_marker[0];
-  assign after_span = head_valid[1] && !head_marker[1];
-  assign join_base  = span_valid && span_last && next_span && credit_one;
-  assign head_bytes = head_single[0] ? head_length[0][4:0] : 5'd16;
-  assign head_end   = {3'b0, head_low[0]} + {1'b0, head_length[0][4:0]};
-  assign space      = 5'd16 - span_bytes;
-  assign distance   = 3'((4'(head_bank[0]) + 4'(BANKS) - 4'(span_bank)) % 4'(BANKS));
-  assign room_none  = {1'b0, distance} < {1'b0, span_words};
-  assign room_one   = !room_none && 4'(distance) == 4'(BANKS - 1);
-  assign room_two   = !room_none && 4'(distance) == 4'(BANKS - 2);
+  // With no span in hand the chunk starts at the first head, as a piece
+  // of no bytes in its bank.
+  assign join_base = credit_one && (!span_valid || span_last);
+  assign base_bank = span_valid ? span_bank : head_bank[0];
 
   always_comb begin
-    if (room_none) begin
-      reach = 5'd0;
-    end else if (room_one) begin
-      reach = 5'd8 - {2'b0, head_low[0]};
-    end else if (room_two) begin
-      reach = 5'd16 - {2'b0, head_low[0]};
-    end else begin
-      reach = 5'd16;
+    before_bytes[0] = span_valid ? {1'b0, span_bytes} : 6'd0;
+    before_end[0]   = span_valid ? {2'b0, span_words} : 4'd0;
+    for (int head = 0; head < JOINS; head++) begin
+      logic [3:0] left_banks;
+      candidate[head]  = head_valid[head] && !head_marker[head] && !head_outside[head];
+      head_bytes[head] = head_single[head] ? head_length[head][4:0] : 5'd16;
+      head_end[head]   = {3'b0, head_low[head]} + {1'b0, head_length[head][4:0]};
+      head_words[head] = head_end[head] > 6'd16 ? 2'd3 : (head_end[head] > 6'd8 ? 2'd2 : 2'd1);
+      distance[head]   = 3'((4'(head_bank[head]) + 4'(BANKS) - 4'(base_bank)) % 4'(BANKS));
+      left_banks       = 4'(BANKS) - {1'b0, distance[head]};
+      room[head]       = {1'b0, distance[head]} >= before_end[head];
+      space[head]      = 5'(6'd16 - before_bytes[head]);
+      if (left_banks == 4'd1) begin
+        reach[head] = 5'd8 - {2'b0, head_low[head]};
+      end else if (left_banks == 4'd2) begin
+        reach[head] = 5'd16 - {2'b0, head_low[head]};
+      end else begin
+        reach[head] = 5'd16;
+      end
+      reach_short[head] = reach[head] < space[head];
+      take[head]        = reach_short[head] ? reach[head] : space[head];
+      fits[head]        = head_single[head]
+                       && before_bytes[head] + {1'b0, head_bytes[head]} <= 6'd16
+                       && {1'b0, distance[head]} + {2'b0, head_words[head]} <= 4'(BANKS);
+      before_bytes[head + 1] = before_bytes[head] + {1'b0, head_bytes[head]};
+      before_end[head + 1]   = {1'b0, distance[head]} + {2'b0, head_words[head]};
+    end
+    for (int head = 0; head < JOINS; head++) begin
+      logic chain;
+      chain        = head == 0 ? join_base : whole[head - 1];
+      joined[head] = chain && candidate[head] && room[head] && before_bytes[head] < 6'd16;
+      whole[head]  = joined[head] && fits[head];
+      part[head]   = joined[head] && !fits[head];
     end
   end
 
-  assign reach_short = reach < space;
-  assign take        = reach_short ? reach : space;
-  assign joined      = join_base && !room_none && space != 5'd0;
-  assign join_sum    = {1'b0, span_bytes} + {1'b0, head_bytes};
-  assign join_whole  = joined && head_single[0] && join_sum <= 6'd16
-                    && !(room_one && head_end > 6'd8) && !(room_two && head_end > 6'd16);
-  assign join_part   = joined && !join_whole;
+  // The head that follows the chunk: the first head not joined whole. It
+  // either gives the chunk its first bytes or loads as the next span.
+  logic [JOINS:0] follow;
+  logic           any_part;
+
+  always_comb begin
+    for (int head = 0; head <= JOINS; head++) begin
+      follow[head] = (head == 0 || whole[head - 1]) && (head == JOINS || !whole[head]);
+    end
+  end
+
+  assign any_part = |part;
 
   // Issue
   logic       issue_marker;
   logic       issue_data;
   logic       issue;
-  (* keep *) logic [4:0] issue_bytes;
+  logic [4:0] issue_bytes;
   logic       hold;
   logic       reserve;
   logic       exact_end;
-  logic [5:0] end_alone;
-  (* keep *) logic [5:0] end_head;
-  logic [5:0] end_reach;
-  (* keep *) logic [5:0] chunk_end;
+  logic [5:0] chunk_end;
   logic       completes;
 
   // A chunk completes one word at most, so one credit lets it go. With
@@ -153,36 +174,27 @@ module lane_bank_scheduler #(
   // position, so that the packer neither sends it short nor flushes it
   // without a credit.
   assign issue_marker = !span_valid && head_valid[0] && head_marker[0] && (credit_one || exact_end);
-  assign issue_data   = span_valid && credit_one;
+  assign issue_data   = credit_one && (span_valid || candidate[0]);
   assign issue        = issue_marker || issue_data;
   assign hold         = !issue && !credit_one && position != 4'd0;
 
   // Chunk end
-  // The chunk's byte count and its end in the output word are summed for
-  // each way the join can end, beside the join test, which then only
-  // chooses. A chunk that takes the whole space ends 16 bytes on.
-  logic [4:0] reach_bytes;
-
-  assign end_alone   = {2'b0, position} + {1'b0, span_bytes};
-  assign end_head    = {2'b0, position} + join_sum;
-  assign end_reach   = end_alone + {1'b0, reach};
-  assign reach_bytes = span_bytes + reach;
-
+  // The chunk's byte count is that of its whole pieces, and where a head
+  // gives part of itself, either the bytes up to the banks' reach or the
+  // whole space.
   always_comb begin
-    if (!joined) begin
-      chunk_end   = end_alone;
-      issue_bytes = span_bytes;
-    end else if (join_whole) begin
-      chunk_end   = end_head;
-      issue_bytes = join_sum[4:0];
-    end else if (reach_short) begin
-      chunk_end   = end_reach;
-      issue_bytes = reach_bytes;
-    end else begin
-      chunk_end   = {2'b01, position};
-      issue_bytes = 5'd16;
+    issue_bytes = before_bytes[0][4:0];
+    for (int head = 0; head < JOINS; head++) begin
+      if (whole[head]) begin
+        issue_bytes = before_bytes[head + 1][4:0];
+      end
+      if (part[head]) begin
+        issue_bytes = reach_short[head] ? 5'(before_bytes[head] + {1'b0, reach[head]}) : 5'd16;
+      end
     end
   end
+
+  assign chunk_end = {2'b0, position} + {1'b0, issue_bytes};
 
   // A data word is reserved for each word the packer will send: one for a
   // chunk that completes a word, one for a marker, and one for the flush
@@ -196,105 +208,145 @@ module lane_bank_scheduler #(
                 || (!issue && credit_one && position != 4'd0);
 
   // Next span state
-  // The span behind a column-end marker loads as the marker issues. A span
-  // handed over from the queue input follows when nothing is queued: into
-  // an idle scheduler, after a marker, or after the span in hand ends with
-  // this issue, joined or not.
-  logic load_direct;
-  logic load_first;
-  logic load_part;
-  logic load_after;
-  logic step;
-  logic clear;
-  logic ends_alone;
-  logic ends_joined;
+  // The span behind a column-end marker loads as the marker issues, and
+  // the head that follows a chunk loads as the span in hand ends, unless
+  // it gave its first bytes to the chunk and goes on from the byte after
+  // them. A span outside the buffer is taken from the head alone, in a
+  // cycle with no span in hand.
+  logic           ends;
+  logic           skip;
+  logic [JOINS:0] next_select;
+  logic           next_span;
+  logic           load_next;
+  logic           load_part;
+  logic           step;
+  logic           clear;
 
-  assign ends_alone  = issue_data && span_last && !joined;
-  assign ends_joined = issue_data && join_whole;
-  assign load_direct = direct_valid && ((!span_valid && !head_valid[0])
-                                     || (ends_alone && !head_valid[0])
-                                     || ((ends_joined || issue_marker) && !head_valid[1]));
-  assign load_first  = (!span_valid && next_span) || (ends_alone && next_span);
-  assign load_part   = issue_data && join_part;
-  assign load_after  = (ends_joined || issue_marker) && after_span;
-  assign step        = issue_data && !span_last;
-  assign clear       = issue_data && span_last && !load_first && !load_part && !load_after && !load_direct;
-  assign direct_take = load_direct;
+  assign ends = issue_data && (!span_valid || span_last);
+  assign skip = !span_valid && head_valid[0] && head_outside[0];
 
   always_comb begin
-    if (load_after) begin
-      pop_count = 2'd2;
-    end else if (load_first || load_part || issue_marker || ends_joined) begin
-      pop_count = 2'd1;
+    if (!span_valid && head_marker[0]) begin
+      next_select = 4'b0010;
     end else begin
-      pop_count = 2'd0;
+      next_select = follow;
+    end
+  end
+
+  always_comb begin
+    next_span = 1'b0;
+    for (int item = 0; item <= JOINS; item++) begin
+      next_span = next_span | (next_select[item] && head_valid[item] && !head_marker[item] && !head_outside[item]);
+    end
+  end
+
+  assign load_part = issue_data && any_part;
+  assign load_next = next_span && ((ends && !any_part) || issue_marker);
+  assign step      = issue_data && span_valid && !span_last;
+  assign clear     = ends && !load_next && !load_part;
+
+  // Entries taken: those joined whole, the marker or the span outside
+  // the buffer, and the following head when it loads or gives bytes
+  always_comb begin
+    pop_count = 3'd0;
+    if (issue_marker || skip) begin
+      pop_count = 3'd1 + 3'(load_next);
+    end else if (ends) begin
+      for (int item = 0; item <= JOINS; item++) begin
+        if (follow[item]) begin
+          pop_count = 3'(item) + 3'(load_next || load_part);
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       span_valid <= 1'b0;
-    end else if (load_direct || load_first || load_part || load_after) begin
+    end else if (load_next || load_part) begin
       span_valid <= 1'b1;
     end else if (clear) begin
       span_valid <= 1'b0;
     end
   end
 
-  // Rest of the span, after a full piece or behind the joined bytes
-  // Each way the join can end is summed in parallel, and the join test
-  // only chooses.
+  // The following head's fields
+  logic [2:0]  follow_bank;
+  logic [7:0]  follow_row;
+  logic [2:0]  follow_low;
+  logic [14:0] follow_length;
+  logic        follow_single;
+  logic [4:0]  follow_space;
+  logic [4:0]  follow_reach;
+  logic        follow_short;
+  logic [2:0]  follow_distance;
+
+  always_comb begin
+    follow_bank     = '0;
+    follow_row      = '0;
+    follow_low      = '0;
+    follow_length   = '0;
+    follow_single   = '0;
+    follow_space    = '0;
+    follow_reach    = '0;
+    follow_short    = '0;
+    follow_distance = '0;
+    for (int item = 0; item <= JOINS; item++) begin
+      if (next_select[item]) begin
+        follow_bank   = follow_bank | head_bank[item];
+        follow_row    = follow_row | head_row[item];
+        follow_low    = follow_low | head_low[item];
+        follow_length = follow_length | head_length[item];
+        follow_single = follow_single | head_single[item];
+        if (item < JOINS) begin
+          follow_space    = follow_space | space[item];
+          follow_reach    = follow_reach | reach[item];
+          follow_short    = follow_short | reach_short[item];
+          follow_distance = follow_distance | distance[item];
+        end
+      end
+    end
+  end
+
+  // Rest of the span, after a full piece or behind the bytes it gave
   logic [4:0]  part_offset;
   logic [2:0]  next_bank;
   logic [7:0]  next_row;
   logic [2:0]  next_low;
   logic [14:0] next_left;
-  logic [14:0] left_space;
-  logic [14:0] left_one;
-  logic [14:0] left_two;
+  logic        room_one;
 
-  assign part_offset = {2'b0, head_low[0]} + space;
-  assign left_space  = head_length[0] - {10'd0, space};
-  assign left_one    = head_length[0] + {12'd0, head_low[0]} - 15'd8;
-  assign left_two    = head_length[0] + {12'd0, head_low[0]} - 15'd16;
+  assign part_offset = {2'b0, follow_low} + follow_space;
+  assign room_one    = 4'(follow_distance) == 4'(BANKS - 1);
 
   always_comb begin
     if (!load_part) begin
       {next_row, next_bank} = advance(span_bank, span_row, 2'd2);
       next_low              = span_low;
       next_left             = span_left - 15'd16;
-    end else if (reach_short && room_one) begin
-      {next_row, next_bank} = advance(head_bank[0], head_row[0], 2'd1);
+    end else if (follow_short && room_one) begin
+      {next_row, next_bank} = advance(follow_bank, follow_row, 2'd1);
       next_low              = 3'd0;
-      next_left             = left_one;
-    end else if (reach_short) begin
-      {next_row, next_bank} = advance(head_bank[0], head_row[0], 2'd2);
+      next_left             = follow_length + {12'd0, follow_low} - 15'd8;
+    end else if (follow_short) begin
+      {next_row, next_bank} = advance(follow_bank, follow_row, 2'd2);
       next_low              = 3'd0;
-      next_left             = left_two;
+      next_left             = follow_length + {12'd0, follow_low} - 15'd16;
     end else begin
-      {next_row, next_bank} = advance(head_bank[0], head_row[0], part_offset[4:3]);
+      {next_row, next_bank} = advance(follow_bank, follow_row, part_offset[4:3]);
       next_low              = part_offset[2:0];
-      next_left             = left_space;
+      next_left             = follow_length - {10'd0, follow_space};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_direct) begin
-      span_bank  <= direct_bank;
-      span_row   <= direct_row;
-      span_low   <= direct_low;
-      span_left  <= direct_length;
-      span_last  <= direct_single;
-      span_bytes <= direct_single ? direct_length[4:0] : 5'd16;
-    end else if (load_first || load_after) begin
-      int item;
-      item = load_after ? 1 : 0;
-      span_bank  <= head_bank[item];
-      span_row   <= head_row[item];
-      span_low   <= head_low[item];
-      span_left  <= head_length[item];
-      span_last  <= head_single[item];
-      span_bytes <= head_single[item] ? head_length[item][4:0] : 5'd16;
+    if (load_next) begin
+      span_bank  <= follow_bank;
+      span_row   <= follow_row;
+      span_low   <= follow_low;
+      span_left  <= follow_length;
+      span_last  <= follow_single;
+      span_bytes <= follow_single ? follow_length[4:0] : 5'd16;
     end else if (load_part || step) begin
       span_bank  <= next_bank;
       span_row   <= next_row;
@@ -330,32 +382,27 @@ module lane_bank_scheduler #(
 
   // Chunk register
   // Each piece keeps its first word's bank and row, the row after it for
-  // words past the last bank, its first byte and its last byte counted
-  // from the first word.
-  logic       chunk_first;
-  logic       chunk_second;
-  logic [3:0] chunk_second_position;
-  logic [2:0] first_bank;
-  logic [7:0] first_row;
-  logic [7:0] first_row_next;
-  logic [2:0] first_low;
-  logic [4:0] first_high;
-  logic [2:0] second_bank;
-  logic [7:0] second_row;
-  logic [7:0] second_row_next;
-  logic [2:0] second_low;
-  logic [4:0] second_high;
-  logic       chunk_clock;
+  // words past the last bank, its first byte, its last byte counted from
+  // the first word, and its place in the output word.
+  logic [PIECES-1:0]      piece_use;
+  logic [PIECES-1:0][2:0] piece_bank;
+  logic [PIECES-1:0][7:0] piece_row;
+  logic [PIECES-1:0][7:0] piece_row_next;
+  logic [PIECES-1:0][2:0] piece_low;
+  logic [PIECES-1:0][4:0] piece_high;
+  logic [PIECES-1:0][3:0] piece_base;
+  logic                   chunk_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chunk_valid  <= 1'b0;
-      chunk_first  <= 1'b0;
-      chunk_second <= 1'b0;
+      chunk_valid <= 1'b0;
+      piece_use   <= '0;
     end else begin
       chunk_valid  <= issue || hold;
-      chunk_first  <= issue_data;
-      chunk_second <= issue_data && joined;
+      piece_use[0] <= issue_data && span_valid;
+      for (int head = 0; head < JOINS; head++) begin
+        piece_use[head + 1] <= issue_data && joined[head];
+      end
     end
   end
 
@@ -367,56 +414,50 @@ module lane_bank_scheduler #(
   );
 
   always_ff @(posedge chunk_clock) begin
-    chunk_marker          <= issue_marker;
-    chunk_position        <= position;
-    chunk_bytes           <= issue_data ? issue_bytes : 5'd0;
-    chunk_second_position <= position + span_bytes[3:0];
-    first_bank            <= span_bank;
-    first_row             <= span_row;
-    first_row_next        <= span_row + 8'd1;
-    first_low             <= span_low;
-    first_high            <= span_reach - 5'd1;
-    second_bank           <= head_bank[0];
-    second_row            <= head_row[0];
-    second_row_next       <= head_row[0] + 8'd1;
-    second_low            <= head_low[0];
-    second_high           <= join_whole ? 5'(head_end - 6'd1) : {2'b0, head_low[0]} + take - 5'd1;
+    chunk_marker      <= issue_marker;
+    chunk_position    <= position;
+    chunk_bytes       <= issue_data ? issue_bytes : 5'd0;
+    piece_bank[0]     <= span_bank;
+    piece_row[0]      <= span_row;
+    piece_row_next[0] <= span_row + 8'd1;
+    piece_low[0]      <= span_low;
+    piece_high[0]     <= span_reach - 5'd1;
+    piece_base[0]     <= position;
+    for (int head = 0; head < JOINS; head++) begin
+      piece_bank[head + 1]     <= head_bank[head];
+      piece_row[head + 1]      <= head_row[head];
+      piece_row_next[head + 1] <= head_row[head] + 8'd1;
+      piece_low[head + 1]      <= head_low[head];
+      piece_high[head + 1]     <= fits[head] ? 5'(head_end[head] - 6'd1)
+                                             : {2'b0, head_low[head]} + take[head] - 5'd1;
+      piece_base[head + 1]     <= position + before_bytes[head][3:0];
+    end
   end
 
   // Word reads of the chunk
   // Word w of a piece lies w banks on from its first word. Its byte
   // count and position follow from the piece's first and last byte.
-  logic [1:0]           piece_use;
-  logic [1:0][2:0]      piece_bank;
-  logic [1:0][7:0]      piece_row;
-  logic [1:0][7:0]      piece_row_next;
-  logic [1:0][2:0]      word_use;
-  logic [1:0][2:0][2:0] word_start;
-  logic [1:0][2:0][3:0] word_count;
-  logic [1:0][2:0][3:0] word_position;
+  logic [PIECES-1:0][2:0]      word_use;
+  logic [PIECES-1:0][2:0][2:0] word_start;
+  logic [PIECES-1:0][2:0][3:0] word_count;
+  logic [PIECES-1:0][2:0][3:0] word_position;
 
   always_comb begin
-    for (int piece = 0; piece < 2; piece++) begin
+    for (int piece = 0; piece < PIECES; piece++) begin
       logic [2:0] low;
       logic [4:0] high;
-      logic [3:0] base;
-      piece_use[piece]      = piece == 0 ? chunk_first : chunk_second;
-      piece_bank[piece]     = piece == 0 ? first_bank : second_bank;
-      piece_row[piece]      = piece == 0 ? first_row : second_row;
-      piece_row_next[piece] = piece == 0 ? first_row_next : second_row_next;
-      low  = piece == 0 ? first_low : second_low;
-      high = piece == 0 ? first_high : second_high;
-      base = piece == 0 ? chunk_position : chunk_second_position;
+      low  = piece_low[piece];
+      high = piece_high[piece];
 
       word_use[piece][0]      = piece_use[piece];
       word_start[piece][0]    = low;
       word_count[piece][0]    = (high[4:3] != 2'd0 ? 4'd7 : {1'b0, high[2:0]}) - {1'b0, low} + 4'd1;
-      word_position[piece][0] = base;
+      word_position[piece][0] = piece_base[piece];
 
       word_use[piece][1]      = piece_use[piece] && high[4:3] != 2'd0;
       word_start[piece][1]    = 3'd0;
       word_count[piece][1]    = high[4] ? 4'd8 : {1'b0, high[2:0]} + 4'd1;
-      word_position[piece][1] = base + word_count[piece][0];
+      word_position[piece][1] = piece_base[piece] + word_count[piece][0];
 
       word_use[piece][2]      = piece_use[piece] && high[4];
       word_start[piece][2]    = 3'd0;
@@ -435,7 +476,7 @@ module lane_bank_scheduler #(
       read_rotate[bank]   = 3'd0;
       read_position[bank] = 4'd0;
       read_count[bank]    = 4'd0;
-      for (int piece = 0; piece < 2; piece++) begin
+      for (int piece = 0; piece < PIECES; piece++) begin
         logic [7:0] row;
         row = 3'(bank) < piece_bank[piece] ? piece_row_next[piece] : piece_row[piece];
         for (int word = 0; word < 3; word++) begin

@@ -28,6 +28,8 @@ module lane_egress #(
   input  logic         offsets_error,
   output logic [1:0]   offsets_state,
   output logic [1:0]   offsets_state_next,
+  output logic         offsets_word_take,
+  output logic         offsets_room,
 
   // Egress port
   output logic         out_valid,
@@ -142,7 +144,9 @@ module lane_egress #(
   // while the partial word is fresh, because a configuration write may
   // arrive between columns. A full word stays in the partial registers
   // until a further entry or the column end arrives, so that the last
-  // word of a column is never empty.
+  // word of a column is never empty. The word register may load in the
+  // cycle in which the port takes its word, so a column's last word
+  // follows the word before it without a gap.
   logic [3:0][31:0] partial;
   logic [2:0]       partial_count;
   logic             fresh;
@@ -170,7 +174,7 @@ module lane_egress #(
   logic             pending_last_next;
 
   assign consume = offsets_valid && offsets_take;
-  assign flush   = pending_last && !word_valid;
+  assign flush   = pending_last && (!word_valid || word_pop);
   assign total   = partial_count + 3'(offsets_count);
 
   always_comb begin
@@ -272,6 +276,12 @@ module lane_egress #(
   assign word_valid_next    = (word_valid && !word_pop) || word_load;
   assign offsets_state      = {pending_last, word_valid};
   assign offsets_state_next = {pending_last_next, word_valid_next};
+  assign offsets_word_take  = word_pop;
+
+  // A pair that fits the partial word without completing it or ending
+  // its column is taken while the word register still waits, so the next
+  // column's offsets start behind a column's last word.
+  assign offsets_room = total <= 3'd4 && !offsets_column_end;
 
   // ===================================================================
   // Word order

@@ -17,9 +17,12 @@ module lane_prefix_sum (
   input  logic        pair_column_end,
   input  logic        pair_error,
 
-  // Egress offsets state, now and in the next cycle
+  // Egress offsets state, now and in the next cycle, the port taking the
+  // offsets word in this cycle, and room for the pair beside that word
   input  logic [1:0]  egress_state,
   input  logic [1:0]  egress_state_next,
+  input  logic        egress_take,
+  input  logic        egress_room,
   // verilator lint_on UNUSEDSIGNAL
 
   output logic        advance,
@@ -38,15 +41,23 @@ module lane_prefix_sum (
   logic        fresh;
 
   // Hold enable
-  // The enable is registered from the egress next state, so it equals the
-  // egress state of this cycle and leaves only a flop on the loop.
+  // The offsets path advances while the egress holds no offsets word and
+  // no column end waits, and while it holds one word, in the cycle in
+  // which the port takes it or when the pair fits beside it. The empty
+  // state is registered from the egress next state, so the loop sees a
+  // flop, the take, which the egress forms from its own registers, and
+  // the room, which it forms from them and the pair's registers.
+  logic empty;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      advance <= 1'b1;
+      empty <= 1'b1;
     end else begin
-      advance <= egress_state_next == 2'b00;
+      empty <= egress_state_next == 2'b00;
     end
   end
+
+  assign advance = empty || (egress_state == 2'b01 && (egress_take || egress_room));
 
   // Running offset
   // The pair sum arrives from the decoder, so the loop is a two-input add.

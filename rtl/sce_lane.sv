@@ -194,6 +194,8 @@ module sce_lane #(
   logic        offsets_error;
   logic [1:0]  offsets_state;
   logic [1:0]  offsets_state_next;
+  logic        offsets_word_take;
+  logic        offsets_room;
 
   lane_arg_decoder #(
     .BANKS (BANKS)
@@ -240,6 +242,8 @@ module sce_lane #(
     .pair_error         (pair_error),
     .egress_state       (offsets_state),
     .egress_state_next  (offsets_state_next),
+    .egress_take        (offsets_word_take),
+    .egress_room        (offsets_room),
     .advance            (advance),
     .offsets_valid      (offsets_valid),
     .offsets_count      (offsets_count),
@@ -253,21 +257,15 @@ module sce_lane #(
   // Data path
   // ===================================================================
   logic                   spans_done;
-  logic [1:0]             head_valid;
-  logic [1:0]             head_marker;
-  logic [1:0][2:0]        head_low;
-  logic [1:0][2:0]        head_bank;
-  logic [1:0][7:0]        head_row;
-  logic [1:0][14:0]       head_length;
-  logic [1:0]             head_single;
-  logic                   direct_valid;
-  logic [2:0]             direct_low;
-  logic [2:0]             direct_bank;
-  logic [7:0]             direct_row;
-  logic [14:0]            direct_length;
-  logic                   direct_single;
-  logic                   direct_take;
-  logic [1:0]             pop_count;
+  logic [3:0]             head_valid;
+  logic [3:0]             head_marker;
+  logic [3:0][2:0]        head_low;
+  logic [3:0][2:0]        head_bank;
+  logic [3:0][7:0]        head_row;
+  logic [3:0][14:0]       head_length;
+  logic [3:0]             head_single;
+  logic [3:0]             head_outside;
+  logic [2:0]             pop_count;
   logic                   span_busy;
 
   logic                   credit_return;
@@ -338,14 +336,8 @@ module sce_lane #(
     .head_row           (head_row),
     .head_length        (head_length),
     .head_single        (head_single),
+    .head_outside       (head_outside),
     .pop_count          (pop_count),
-    .direct_valid       (direct_valid),
-    .direct_low         (direct_low),
-    .direct_bank        (direct_bank),
-    .direct_row         (direct_row),
-    .direct_length      (direct_length),
-    .direct_single      (direct_single),
-    .direct_take        (direct_take),
     .busy               (span_busy)
   );
 
@@ -363,14 +355,8 @@ module sce_lane #(
     .head_row           (head_row),
     .head_length        (head_length),
     .head_single        (head_single),
+    .head_outside       (head_outside),
     .pop_count          (pop_count),
-    .direct_valid       (direct_valid),
-    .direct_low         (direct_low),
-    .direct_bank        (direct_bank),
-    .direct_row         (direct_row),
-    .direct_length      (direct_length),
-    .direct_single      (direct_single),
-    .direct_take        (direct_take),
     .credit_return      (credit_return),
     .read_valid         (read_valid),
     .read_row           (read_row),
@@ -481,6 +467,8 @@ module sce_lane #(
     .offsets_error      (offsets_error),
     .offsets_state      (offsets_state),
     .offsets_state_next (offsets_state_next),
+    .offsets_word_take  (offsets_word_take),
+    .offsets_room       (offsets_room),
     .out_valid          (out_valid),
     .out_ready          (out_ready),
     .out_kind           (out_kind),
