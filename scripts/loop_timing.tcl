@@ -63,15 +63,19 @@ if {[catch {
 # Paths
 # =====================================================================
 set running  [get_cells {u_prefix_sum.running[*]*}]
-set advance  [get_cells u_prefix_sum.advance*]
+set empty    [get_cells u_prefix_sum.empty*]
+set egress   [get_cells {u_egress.word_valid* u_egress.word_last* u_egress.second_valid* u_egress.data_done* u_egress.pending_last* u_egress.partial_count*}]
 set decoder  [get_cells {u_arg_decoder.pair_sum[*]* u_arg_decoder.pair_length_a[*]*}]
+# The hold enable is the empty-state register, or the egress taking its
+# word or having room for the pair, formed from the egress's registers.
 set kinds [list \
     "into the loop"        [list -from $decoder -to $running] \
     "around the loop"      [list -from $running -to $running] \
     "out of the loop"      [list -from $running] \
-    "enable into the loop" [list -from $advance -to $running] \
-    "into the enable"      [list -to $advance] \
-    "out of the enable"    [list -from $advance]]
+    "enable into the loop" [list -from $empty -to $running] \
+    "take into the loop"   [list -from $egress -to $running] \
+    "into the enable"      [list -to $empty] \
+    "out of the enable"    [list -from $empty]]
 
 say "Offset loop, setup at SS, [file tail $run] (ps)"
 say [format "%-22s %-40s %-40s %9s" path startpoint endpoint slack]
