@@ -192,15 +192,22 @@ Unit                     Function
 ``lane_arg_decoder``     Up to four spans a row, row length as the sum of span
                          lengths, two rows a cycle
 ``lane_prefix_sum``      Two offsets a cycle and the running offset loop
-``lane_span_queue``      Six entries of 31 bits, each a column-end marker or
-                         a span's first word (bank, row and byte), its length
-                         and a flag for 16 bytes or less
+``lane_span_queue``      Up to four spans and a column-end marker a cycle
+                         from the walk, written straight into eight entries
+                         of 32 bits, each a marker or a span's first word
+                         (bank, row and byte), its length, a flag for 16
+                         bytes or less and one for a span outside the
+                         buffer (change 14)
 ``lane_bank_scheduler``  Reads the next 16 bytes of the span in hand each
                          cycle, up to three words. The last piece of a span
-                         takes the next span's first bytes, up to 16 in all,
-                         as far as the banks after its own words reach
-                         (change 12). Holds the word in progress while no
-                         data-word credit is left (change 10)
+                         joins up to three head spans, whole while their
+                         bytes fit 16 and their words lie in banks behind
+                         the pieces before them, and the first head not
+                         joined whole gives its first bytes as far as the
+                         banks reach (changes 12, 14). With no span in hand
+                         the chunk starts at the first head. Holds the word
+                         in progress while no data-word credit is left
+                         (change 10)
 ``lane_bank_array``      ``BANKS`` instances of ``sce_bank_ram``, word w in
                          bank w mod ``BANKS``, row w div ``BANKS``
 ``lane_byte_crossbar``   Gathers up to 16 bytes from the 8 x 64 read bits into
@@ -238,13 +245,13 @@ registers its own inputs. That saves two cycles.
 =====  ========================================================================
 Cycle  Data path step
 =====  ========================================================================
-1      Port register, span walk starts
-2      Selected spans and their byte placement
-3      Scheduler issue
-4      Chunk register drives the macro pins
-5      SRAM read with byte lanes
-6      First crossbar stage, one per group of four banks
-7      Second crossbar stage, packer and egress register, first word on
+1      Port register, span walk starts, spans and their byte placement
+       written into the span queue
+2      Scheduler issue from the first head
+3      Chunk register drives the macro pins
+4      SRAM read with byte lanes
+5      First crossbar stage, one per group of four banks
+6      Second crossbar stage, packer and egress register, first word on
        ``out_*``
 =====  ========================================================================
 
@@ -253,20 +260,22 @@ The requirement is 14 cycles. The margin is derived below.
 =============================================================  ==========
 Item                                                           Cycles
 =============================================================  ==========
-Stages above                                                   7
-Division stage of the span placement with 6 or 7 banks         1
+Stages above                                                   6
+Division of the span placement with 6 or 7 banks, in the walk  0
+cycle
 An offsets word taking the egress port ahead of the data word  1
-Two spans joined per cycle, fourth row of a beat of sixteen    3
-one-byte spans
-Planned worst case                                             12
-Margin to the requirement                                      2
+Four spans a cycle, fourth row of a beat of sixteen one-byte   3
+spans
+Planned worst case                                             10
+Margin to the requirement                                      4
 =============================================================  ==========
 
-The lane testbench run workload measures 7 cycles from an idle lane, and the
-run short_rows measures 14 cycles at worst over beats of sixteen one- to
-three-byte spans (commit 778ef85). With 6 banks the same beats take 15
-cycles, which is outside sign-off and listed as a miss of the six-bank
-build.
+The lane testbench run workload measures 6 cycles from an idle lane, and the
+run short_rows measures 13 cycles at worst over beats of sixteen one- to
+three-byte spans, with 8 banks and with 6 (commit 1732b8e). The plan's
+worst case is below what short_rows measures, because the packer waits
+for a whole word or the column's end before the first data word leaves.
+The six-bank build's 15 cycles of the earlier RTL are gone.
 
 5 Offset loop
 =============
@@ -279,8 +288,11 @@ from the egress ready state in the same cycle. That module is kept unchanged
 as the reference.
 
 The delivered RTL restructures the loop cycle-exactly. The pair sum is formed
-one stage earlier, so the loop contains a two-input add, and the hold enable
-comes from a register whose next value is computed a cycle ahead. The
+one stage earlier, so the loop contains a two-input add. The hold enable is
+a register whose next value is computed a cycle ahead (the egress holds no
+offsets word), ORed with the egress taking its one word in this cycle or
+having room for the pair beside it, both formed from the egress's
+registers (change 14). The
 prefix-sum unit is placed beside ``lane_egress`` so that the enable stays
 local. The loop is closed when it has positive slack at SS and ``make
 loop-trace`` finds the lane's output trace on the sustained workload
@@ -358,7 +370,12 @@ a core of 10,335 to 12,222 um2, which is 102 to 111 um square. The lane core
 is planned at 108 x 108 um (400 rows), where 53% holds 3,204 um2 of cells.
 The side is derived again from the first synthesis, and the top outline
 follows it. The outline has been kept since (change 11), and the lane of
-the current RTL, with 4,008.2 um2 of cells, starts at 53.6%.
+the RTL before change 14, with 4,008.2 um2 of cells, started at 53.6%.
+The RTL of change 14 has 4,360.9 um2 (trial synthesis, runs/
+lane_short_spans.rst) and starts at 58.3%, which misses the 53% target
+and the floorplan check's range of 51.5 to 54.5%. The outline stays,
+because the lane's die is held at 13,300 um2 and the top is built
+around it; the trial layout at 58.3% routed clean.
 
 In the lower-row orientation (R0) the macros stand in two tiers of four
 along the south edge, 84 um high. Each tier is two face-to-face pairs (MY on
@@ -607,6 +624,10 @@ run reset_drain).
 
 12 Aligned-row revision
 =======================
+
+This section describes the revision as built on the RTL before change
+14. Its RTL patch and ECO points read the scheduler that joined one head
+span; they have not been brought to the scheduler of change 14.
 
 The base revision ships without the aligned-row option, which awaits the
 customer's approval. It is planned as an ECO on the routed base databases of
@@ -1045,7 +1066,11 @@ of release 1.2's form in runs/aligned_eco.rst.
 13 Verification status
 ======================
 
-The figures below were measured by the runs named. They come from the
+The RTL of change 14 (commit 1732b8e) was not laid out in the project's
+build and has no sign-off run; its testbench figures are in section 4.3
+and runs/lane_short_spans.rst, and the aligned revision's patch of
+section 12 applies to the RTL before it. The figures below were measured
+by the runs named on the previous RTL. They come from the
 development build of commit 7dd4f97 (base: lane run 24 and top run
 T23; aligned: lane run A25 and top run TA10; runs/README.rst) and the
 project's scripts on them, or from release 1.0's build where the target
@@ -1175,4 +1200,12 @@ No.  Change                                          Reason
      12.2, 12.6).                                    join test needed 65 to 110 repair buffers on a
                                                      base laid out to the plain constraints, over
                                                      the ECO's limit of 250 cells.
+14   The offsets path advances in the cycle the      One-span rows of 4 to 8 bytes gave 659 to 969
+     port takes its offsets word and when a pair     words per 1,000 cycles, and rows of several short
+     fits beside it, and a column's last word loads  spans (20 + 4, 9 + 9, 4 + 4, four 4-byte and
+     as the word before it leaves. The span walk     5 + 1 + 7 bytes) 630 to 932. All give 1,000 on
+     writes up to four spans and a marker a cycle    commit 1732b8e (runs/lane_short_spans.rst). The
+     into eight entries, and the scheduler joins up  lane grew by about 350 um2 of cells and starts
+     to three head spans (sections 4.1, 4.3, 5).     at 58.3% in its kept outline; the seven kept nets
+                                                     of change 13 are gone with the join they served.
 ===  ==============================================  ================================================

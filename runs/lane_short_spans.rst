@@ -1,0 +1,101 @@
+=====================================================
+Short rows and rows of several short spans
+=====================================================
+
+1 Faults
+========
+
+Offsets path. The prefix sum held whenever the egress held an offsets
+word, also in the cycle in which the port took that word, because its
+enable was registered from the egress's next state. Two pairs then took
+three cycles, 1.33 rows a cycle, where one-span rows of L bytes need
+16 / (L + 4). At a column's end the last offsets word was formed in a
+cycle of its own, in which nothing could load for the port, since the
+next column's data words wait behind it.
+
+Data path. A chunk held the last piece of the span in hand and the first
+bytes of one head span only. A head span joined whole ended the chunk
+and the span behind it loaded for the next cycle, although its words lay
+in banks that no read of the cycle used, and the span walk let two spans
+a cycle leave a beat. Rows of four 4-byte spans got half a row a cycle
+where they need 0.8.
+
+2 Mends (commit 1732b8e)
+========================
+
+* ``lane_prefix_sum`` advances while the egress holds no offsets word,
+  and while it holds one word in the cycle the port takes it or when the
+  pair fits the partial word beside it without completing it.
+  ``lane_egress`` loads a column's last word in the cycle the port takes
+  the word before it. The reference form changes the same way.
+* ``lane_span_queue``: up to four spans and a column-end marker leave the
+  walk a cycle, as many as the queue has room for, and are written into
+  its eight entries in the same cycle. The select registers and the
+  direct hand-over to the scheduler are gone.
+* ``lane_bank_scheduler`` joins up to three head spans behind the span in
+  hand. Each head's tests (bank distance, room behind the pieces before
+  it, bytes, reach) are formed side by side and the chain only ANDs them.
+  The first head not joined whole gives its first bytes up to the space
+  left as far as the banks reach, or loads as the next span in hand. With
+  no span in hand the chunk starts at the first head, as a piece of no
+  bytes in that head's bank, so no cycle only loads a span.
+
+3 Tests before and after
+========================
+
+The lane workload's sweep holds ten new columns of 40 rows, every span in
+an 8-byte word of its own after the previous span's word (commit
+4916dc0). On the RTL before the mends the workload gave 975.3 egress
+words per 1,000 cycles and failed; on 1732b8e it gives 1,000, and every
+lane and top testbench run passes (``make bench-lane``, ``make
+bench-top``, ``make bench-lane-banks6``, ``make loop-trace``).
+
+The figures below, each from one row pattern alone in columns of 40 rows
+played as a workload case, come from a scratch probe outside ``make``
+(eight banks, ``ALIGN_ROWS`` clear). "Offsets only" is the RTL with the
+offsets-path mend alone.
+
+==========================================  ===========  ========  ========
+Rows (span offsets in the row, stride)      Reported     Offsets   Both
+                                            before       only      mends
+==========================================  ===========  ========  ========
+One span of 4 to 8 bytes, stride 8          659 to 969   1,000     1,000
+20 + 4 bytes (0, 24; 32)                    856          835       1,000
+9 + 9 bytes (0, 16; 32)                     932          918       1,000
+4 + 4 bytes (0, 8; 16)                      756          756       1,000
+Four 4-byte spans (0, 8, 16, 24; 32)        630          631       1,000
+5 + 1 + 7 bytes (0, 8, 16; 24)              719          721       1,000
+Three 12-byte spans (0, 16, 32; 48)         1,000        1,000     1,000
+==========================================  ===========  ========  ========
+
+"Reported before" are the figures given with the fault; the probe was not
+run on the RTL before both mends. The probe's columns differ in length
+and column base from the reported ones, which may explain 835 and 918
+against 856 and 932.
+
+Rows that need more than four spans a cycle stay below one word a cycle
+on 1732b8e: four 2-byte spans 737.8, three 2-byte spans 812.5, four
+1-byte spans 499.0. Rows of a 1-byte and a 3-byte span, which need four
+spans a cycle exactly, give 954.6: a chunk that starts with no span in
+hand holds three spans, and the column-end marker takes a cycle.
+
+A probe order of the new columns with the 4-byte one-span rows right
+behind the 48-byte uneven rows gave 999.8 (one cycle lost): the offsets
+path waits through the long column's end behind its last word, and the
+4-byte rows then need its full rate. The sweep plays the one-span rows
+from 8 bytes down to 4, which the workload passes. The effect remains
+for a 4-byte-row column behind a long data-bound column.
+
+4 Trial layout
+==============
+
+A lane layout of the RTL of 1732b8e was made in a scratch build folder
+(the flow of this tree, unchanged). Synthesis gave 22,827 cells and 6,988
+flops, 4,360.9 um2 with scan flops, which is 58.3% of the kept core less
+the macros. The layout routed with no router violation and no antenna
+violation. The flow's final report read setup +23.9 ps at SS (under the
+flow's constraints, which keep 150 ps on the scheduler) and hold +3.9 ps
+at FF, with 27,801 logic cells at 65.0% of the core.
+
+Its sign-off and the top's are reported in section 5 where they were
+run; the aligned revision was not built.
