@@ -69,9 +69,8 @@ named as in the testbenches, and runs/ holds the records of the flow runs.
        2,048 x ``BANKS`` bytes, and a span past it is an error. With 6 or 7
        banks the span split takes one more stage inside the latency margin.
      - The lane testbench built with ``BANKS`` = 6 (``make
-       bench-lane-banks6``), outside sign-off. Every run passes but
-       short_rows, whose tiny-span beats take 15 cycles there: a listed miss
-       of the six-bank build.
+       bench-lane-banks6``), outside sign-off. Every run passes; since
+       change 14 short_rows takes 13 cycles at worst there (15 before).
    * - R5
      - medium
      - Offsets words share the lane's one-word egress port, so 16-byte rows
@@ -319,3 +318,34 @@ again.
        of change 12 take 31 bits in place of 52, and the lane starts at
        53.6% in the kept outline.
      - ``make floorplan-check-lane`` (part of CI), start_utilization.
+   * - U3
+     - high
+     - The prefix sum held whenever the egress held an offsets word, also
+       in the cycle the port took it, and a column's last offsets word was
+       formed in a cycle of its own: one-span rows of 4 to 8 bytes gave 659
+       to 969 words per 1,000 cycles.
+     - Change 14. The prefix sum advances as the port takes the word and
+       when the pair fits beside it; the last word loads as the word
+       before it leaves. The reference form changes the same way.
+     - Lane run workload with one-span rows of 8 down to 4 bytes (975.3
+       words per 1,000 cycles before, with U4's rows, and 1,000 after),
+       ``make loop-trace`` and ``make loop-timing``.
+   * - U4
+     - high
+     - A chunk joined one head span at most and the walk let two spans a
+       cycle leave a beat: rows of 20 + 4, 9 + 9, 4 + 4, four 4-byte and
+       5 + 1 + 7 bytes gave 630 to 932.
+     - Change 14. The walk writes up to four spans a cycle into the span
+       queue and the scheduler joins up to three head spans. Rows that
+       need more than four spans a cycle stay short (interface
+       specification, section 6): open.
+     - Lane run workload with those rows, 1,000 after; the aligned
+       workload takes them with ``ALIGN_ROWS`` set, 1,000.
+   * - U5
+     - medium
+     - Change 14 adds about 350 um2 of cells, and the lane starts at
+       58.3% in its kept outline against the target of 53%.
+     - None yet: the outline is held by the lane's die limit and the top.
+       Open.
+     - ``make floorplan-check-lane`` and the model test of the placed
+       lane, which fail.

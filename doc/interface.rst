@@ -365,6 +365,13 @@ The figures below hold with ``BANKS`` = 8, no bank conflict and egress
 ready. Each span reads its own 8-byte words, so two spans that read the same
 word make two reads on its bank.
 
+A lane reads up to four spans a cycle. Rows that need more, which are
+rows of four spans under 12 bytes, of three spans under 8 bytes and of
+two spans of 4 bytes in all, get fewer than one egress word per cycle
+(rows of four 2-byte spans about 738 words per 1,000 cycles, of four
+1-byte spans about 499). This falls short of the one word per cycle that
+the requirements ask for and is listed as open.
+
 =======================================================  ======================
 Quantity                                                 Value
 =======================================================  ======================
