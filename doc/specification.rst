@@ -625,9 +625,16 @@ run reset_drain).
 12 Aligned-row revision
 =======================
 
-This section describes the revision as built on the RTL before change
-14. Its RTL patch and ECO points read the scheduler that joined one head
-span; they have not been brought to the scheduler of change 14.
+This section describes the revision as built and laid out on the RTL
+before change 14, whose scheduler joined one head span. The RTL patch
+has since been brought to the scheduler of change 14 (commit 1a8e383):
+each of the four picks carries its row-end flag, the join chain pads
+every head that ends its row from the phase and the bytes ahead of it,
+a head whose bytes fit and whose pad does not is not joined, and a pad
+that passes 16 bytes fills the chunk and leaves a piece that reads
+nothing. Its simulations pass (``make ci-aligned``). The ECO points of
+section 12.6 read the earlier scheduler and were not brought over, so
+the revision has no ECO, layout or sign-off on the RTL of change 14.
 
 The base revision ships without the aligned-row option, which awaits the
 customer's approval. It is planned as an ECO on the routed base databases of
