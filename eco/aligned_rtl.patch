@@ -406,7 +406,7 @@ diff -ruN a/lane_prefix_sum.sv b/lane_prefix_sum.sv
    // Row pair
    // verilator lint_off UNUSEDSIGNAL
    input  logic        pair_valid,
-@@ -61,7 +64,41 @@
+@@ -59,7 +62,41 @@
  
    // Running offset
    // The pair sum arrives from the decoder, so the loop is a two-input add.
@@ -449,7 +449,7 @@ diff -ruN a/lane_prefix_sum.sv b/lane_prefix_sum.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -81,7 +118,7 @@
+@@ -79,7 +116,7 @@
        offsets_column_end <= pair_column_end;
        offsets_error      <= pair_error;
        if (pair_valid) begin
@@ -538,7 +538,7 @@ diff -ruN a/reference/lane_prefix_sum.sv b/reference/lane_prefix_sum.sv
    // Row pair
    // verilator lint_off UNUSEDSIGNAL
    input  logic        pair_valid,
-@@ -39,6 +42,14 @@
+@@ -38,6 +41,14 @@
    logic [31:0] running;
    logic        fresh;
  
@@ -551,9 +551,9 @@ diff -ruN a/reference/lane_prefix_sum.sv b/reference/lane_prefix_sum.sv
 +  assign length_b = align_rows ? (32'(pair_length_b) + 32'd3) & ~32'd3 : 32'(pair_length_b);
 +
    // Hold enable
-   assign advance = egress_state == 2'b00 || (egress_state == 2'b01 && (egress_take || egress_room));
+   assign advance = egress_state == 2'b00 || (egress_state == 2'b01 && egress_take);
  
-@@ -61,12 +72,12 @@
+@@ -60,12 +71,12 @@
        offsets_column_end <= pair_column_end;
        offsets_error      <= pair_error;
        if (pair_valid) begin
@@ -590,7 +590,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
    );
  
    // ===================================================================
-@@ -203,6 +205,7 @@
+@@ -202,6 +204,7 @@
      .clk              (clk_core),
      .rst_n            (rst_n),
      .scan_en          (scan_en),
@@ -598,7 +598,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .beat_data        (beat_data),
      .beat_mask        (beat_mask),
      .beat_used        (beat_used),
-@@ -233,6 +236,7 @@
+@@ -232,6 +235,7 @@
      .clk                (clk_core),
      .rst_n              (rst_n),
      .column_base        (column_base),
@@ -606,7 +606,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .pair_valid         (pair_valid),
      .pair_count         (pair_count),
      .pair_length_a      (pair_length_a),
-@@ -265,6 +269,7 @@
+@@ -263,6 +267,7 @@
    logic [3:0][14:0]       head_length;
    logic [3:0]             head_single;
    logic [3:0]             head_outside;
@@ -614,7 +614,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
    logic [2:0]             pop_count;
    logic                   span_busy;
  
-@@ -319,6 +324,7 @@
+@@ -317,6 +322,7 @@
      .clk                (clk_core),
      .rst_n              (rst_n),
      .scan_en            (scan_en),
@@ -622,7 +622,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .queue_valid        (queue_valid),
      .queue_bypass       (queue_bypass),
      .beat_outside       (beat_outside),
-@@ -337,6 +343,7 @@
+@@ -335,6 +341,7 @@
      .head_length        (head_length),
      .head_single        (head_single),
      .head_outside       (head_outside),
@@ -630,7 +630,7 @@ diff -ruN a/sce_lane.sv b/sce_lane.sv
      .pop_count          (pop_count),
      .busy               (span_busy)
    );
-@@ -356,6 +363,7 @@
+@@ -354,6 +361,7 @@
      .head_length        (head_length),
      .head_single        (head_single),
      .head_outside       (head_outside),

@@ -29,7 +29,6 @@ module lane_egress #(
   output logic [1:0]   offsets_state,
   output logic [1:0]   offsets_state_next,
   output logic         offsets_word_take,
-  output logic         offsets_room,
 
   // Egress port
   output logic         out_valid,
@@ -277,11 +276,6 @@ module lane_egress #(
   assign offsets_state      = {pending_last, word_valid};
   assign offsets_state_next = {pending_last_next, word_valid_next};
   assign offsets_word_take  = word_pop;
-
-  // A pair that fits the partial word without completing it or ending
-  // its column is taken while the word register still waits, so the next
-  // column's offsets start behind a column's last word.
-  assign offsets_room = total <= 3'd4 && !offsets_column_end;
 
   // ===================================================================
   // Word order

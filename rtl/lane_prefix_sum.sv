@@ -17,12 +17,11 @@ module lane_prefix_sum (
   input  logic        pair_column_end,
   input  logic        pair_error,
 
-  // Egress offsets state, now and in the next cycle, the port taking the
-  // offsets word in this cycle, and room for the pair beside that word
+  // Egress offsets state, now and in the next cycle, and the port taking
+  // the offsets word in this cycle
   input  logic [1:0]  egress_state,
   input  logic [1:0]  egress_state_next,
   input  logic        egress_take,
-  input  logic        egress_room,
   // verilator lint_on UNUSEDSIGNAL
 
   output logic        advance,
@@ -42,11 +41,10 @@ module lane_prefix_sum (
 
   // Hold enable
   // The offsets path advances while the egress holds no offsets word and
-  // no column end waits, and while it holds one word, in the cycle in
-  // which the port takes it or when the pair fits beside it. The empty
-  // state is registered from the egress next state, so the loop sees a
-  // flop, the take, which the egress forms from its own registers, and
-  // the room, which it forms from them and the pair's registers.
+  // no column end waits, or in the cycle in which the port takes the one
+  // word it holds. The empty state is registered from the egress next
+  // state, so the loop sees a flop and the take, which the egress forms
+  // from its own registers.
   logic empty;
 
   always_ff @(posedge clk) begin
@@ -57,7 +55,7 @@ module lane_prefix_sum (
     end
   end
 
-  assign advance = empty || (egress_state == 2'b01 && (egress_take || egress_room));
+  assign advance = empty || (egress_state == 2'b01 && egress_take);
 
   // Running offset
   // The pair sum arrives from the decoder, so the loop is a two-input add.

@@ -195,7 +195,6 @@ module sce_lane #(
   logic [1:0]  offsets_state;
   logic [1:0]  offsets_state_next;
   logic        offsets_word_take;
-  logic        offsets_room;
 
   lane_arg_decoder #(
     .BANKS (BANKS)
@@ -243,7 +242,6 @@ module sce_lane #(
     .egress_state       (offsets_state),
     .egress_state_next  (offsets_state_next),
     .egress_take        (offsets_word_take),
-    .egress_room        (offsets_room),
     .advance            (advance),
     .offsets_valid      (offsets_valid),
     .offsets_count      (offsets_count),
@@ -468,7 +466,6 @@ module sce_lane #(
     .offsets_state      (offsets_state),
     .offsets_state_next (offsets_state_next),
     .offsets_word_take  (offsets_word_take),
-    .offsets_room       (offsets_room),
     .out_valid          (out_valid),
     .out_ready          (out_ready),
     .out_kind           (out_kind),

@@ -17,12 +17,11 @@ module lane_prefix_sum (
   input  logic        pair_column_end,
   input  logic        pair_error,
 
-  // Egress offsets state, now and in the next cycle, the port taking the
-  // offsets word in this cycle, and room for the pair beside that word
+  // Egress offsets state, now and in the next cycle, and the port taking
+  // the offsets word in this cycle
   input  logic [1:0]  egress_state,
   input  logic [1:0]  egress_state_next,
   input  logic        egress_take,
-  input  logic        egress_room,
   // verilator lint_on UNUSEDSIGNAL
 
   output logic        advance,
@@ -40,7 +39,7 @@ module lane_prefix_sum (
   logic        fresh;
 
   // Hold enable
-  assign advance = egress_state == 2'b00 || (egress_state == 2'b01 && (egress_take || egress_room));
+  assign advance = egress_state == 2'b00 || (egress_state == 2'b01 && egress_take);
 
   // Running offset
   always_ff @(posedge clk) begin
