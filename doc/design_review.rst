@@ -324,9 +324,8 @@ again.
        in the cycle the port took it, and a column's last offsets word was
        formed in a cycle of its own: one-span rows of 4 to 8 bytes gave 659
        to 969 words per 1,000 cycles.
-     - Change 14. The prefix sum advances as the port takes the word and
-       when the pair fits beside it; the last word loads as the word
-       before it leaves. The reference form changes the same way.
+     - Change 14. The prefix sum advances as the port takes the word;
+       the last word loads as the word before it leaves. The reference form changes the same way.
      - Lane run workload with one-span rows of 8 down to 4 bytes (975.3
        words per 1,000 cycles before, with U4's rows, and 1,000 after),
        ``make loop-trace`` and ``make loop-timing``.

@@ -290,9 +290,8 @@ as the reference.
 The delivered RTL restructures the loop cycle-exactly. The pair sum is formed
 one stage earlier, so the loop contains a two-input add. The hold enable is
 a register whose next value is computed a cycle ahead (the egress holds no
-offsets word), ORed with the egress taking its one word in this cycle or
-having room for the pair beside it, both formed from the egress's
-registers (change 14). The
+offsets word), ORed with the egress taking its one word in this cycle,
+which the egress forms from its own registers (change 14). The
 prefix-sum unit is placed beside ``lane_egress`` so that the enable stays
 local. The loop is closed when it has positive slack at SS and ``make
 loop-trace`` finds the lane's output trace on the sustained workload
@@ -1208,10 +1207,10 @@ No.  Change                                          Reason
                                                      base laid out to the plain constraints, over
                                                      the ECO's limit of 250 cells.
 14   The offsets path advances in the cycle the      One-span rows of 4 to 8 bytes gave 659 to 969
-     port takes its offsets word and when a pair     words per 1,000 cycles, and rows of several short
-     fits beside it, and a column's last word loads  spans (20 + 4, 9 + 9, 4 + 4, four 4-byte and
+     port takes its offsets word, and a column's     words per 1,000 cycles, and rows of several short
+     last word loads                                 spans (20 + 4, 9 + 9, 4 + 4, four 4-byte and
      as the word before it leaves. The span walk     5 + 1 + 7 bytes) 630 to 932. All give 1,000 on
-     writes up to four spans and a marker a cycle    commit 1732b8e (runs/lane_short_spans.rst). The
+     writes up to four spans and a marker a cycle    commit 1732b8e and its follow-up (runs/lane_short_spans.rst). The
      into eight entries, and the scheduler joins up  lane grew by about 350 um2 of cells and starts
      to three head spans (sections 4.1, 4.3, 5).     at 58.3% in its kept outline; the seven kept nets
                                                      of change 13 are gone with the join they served.

@@ -24,10 +24,12 @@ where they need 0.8.
 ========================
 
 * ``lane_prefix_sum`` advances while the egress holds no offsets word,
-  and while it holds one word in the cycle the port takes it or when the
-  pair fits the partial word beside it without completing it.
+  and while it holds one word in the cycle the port takes it.
   ``lane_egress`` loads a column's last word in the cycle the port takes
-  the word before it. The reference form changes the same way.
+  the word before it. The reference form changes the same way. 1732b8e
+  also let a pair into the partial word beside a waiting word; that
+  brought rows of 5 + 1 + 7 bytes alone to 977.8 and was taken out again
+  in the next RTL commit, which is the one laid out as run 26.
 * ``lane_span_queue``: up to four spans and a column-end marker leave the
   walk a cycle, as many as the queue has room for, and are written into
   its eight entries in the same cycle. The select registers and the

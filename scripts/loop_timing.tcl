@@ -64,10 +64,10 @@ if {[catch {
 # =====================================================================
 set running  [get_cells {u_prefix_sum.running[*]*}]
 set empty    [get_cells u_prefix_sum.empty*]
-set egress   [get_cells {u_egress.word_valid* u_egress.word_last* u_egress.second_valid* u_egress.data_done* u_egress.pending_last* u_egress.partial_count*}]
+set egress   [get_cells {u_egress.word_valid* u_egress.word_last* u_egress.second_valid* u_egress.data_done* u_egress.pending_last*}]
 set decoder  [get_cells {u_arg_decoder.pair_sum[*]* u_arg_decoder.pair_length_a[*]*}]
 # The hold enable is the empty-state register, or the egress taking its
-# word or having room for the pair, formed from the egress's registers.
+# word, which it forms from its own registers.
 set kinds [list \
     "into the loop"        [list -from $decoder -to $running] \
     "around the loop"      [list -from $running -to $running] \
