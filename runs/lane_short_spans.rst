@@ -48,38 +48,39 @@ where they need 0.8.
 The lane workload's sweep holds ten new columns of 40 rows, every span in
 an 8-byte word of its own after the previous span's word (commit
 4916dc0). On the RTL before the mends the workload gave 975.3 egress
-words per 1,000 cycles and failed; on 1732b8e it gives 1,000, and every
+words per 1,000 cycles and failed; on 0d58b79 it gives 1,000, and every
 lane and top testbench run passes (``make bench-lane``, ``make
 bench-top``, ``make bench-lane-banks6``, ``make loop-trace``).
 
 The figures below, each from one row pattern alone in columns of 40 rows
-played as a workload case, come from a scratch probe outside ``make``
-(eight banks, ``ALIGN_ROWS`` clear). "Offsets only" is the RTL with the
-offsets-path mend alone.
+played as a workload case, come from ``scripts/rate_probe.py`` on the
+lane testbench (eight banks) of the RTL of commit 0d58b79, with
+``ALIGN_ROWS`` clear and, on the aligned revision's patched testbench
+(``--aligned``), set. "Reported before" are the figures given with the
+fault; the probe was not run on the RTL before the mends.
 
 ==========================================  ===========  ========  ========
-Rows (span offsets in the row, stride)      Reported     Offsets   Both
-                                            before       only      mends
+Rows (span offsets in the row; stride)      Reported     0d58b79   0d58b79,
+                                            before                 aligned
 ==========================================  ===========  ========  ========
-One span of 4 to 8 bytes, stride 8          659 to 969   1,000     1,000
-20 + 4 bytes (0, 24; 32)                    856          835       1,000
-9 + 9 bytes (0, 16; 32)                     932          918       1,000
-4 + 4 bytes (0, 8; 16)                      756          756       1,000
-Four 4-byte spans (0, 8, 16, 24; 32)        630          631       1,000
-5 + 1 + 7 bytes (0, 8, 16; 24)              719          721       1,000
+One span of 4, 5, 6, 7, 8 bytes; 8          659 to 969   1,000     1,000
+20 + 4 bytes (0, 24; 32)                    856          1,000     1,000
+9 + 9 bytes (0, 16; 32)                     932          1,000     1,000
+4 + 4 bytes (0, 8; 16)                      756          1,000     1,000
+Four 4-byte spans (0, 8, 16, 24; 32)        630          1,000     1,000
+5 + 1 + 7 bytes (0, 8, 16; 24)              719          1,000     1,000
 Three 12-byte spans (0, 16, 32; 48)         1,000        1,000     1,000
+Four 2-byte spans (8j; 32)                  not given    737.8     737.8
+Three 2-byte spans (8j; 24)                 not given    812.5     912.1
+Four 1-byte spans (8j; 32)                  not given    499.0     499.0
+1 + 3 bytes (0, 8; 16)                      not given    954.6     954.6
 ==========================================  ===========  ========  ========
 
-"Reported before" are the figures given with the fault; the probe was not
-run on the RTL before both mends. The probe's columns differ in length
-and column base from the reported ones, which may explain 835 and 918
-against 856 and 932.
-
-Rows that need more than four spans a cycle stay below one word a cycle
-on 1732b8e: four 2-byte spans 737.8, three 2-byte spans 812.5, four
-1-byte spans 499.0. Rows of a 1-byte and a 3-byte span, which need four
-spans a cycle exactly, give 954.6: a chunk that starts with no span in
-hand holds three spans, and the column-end marker takes a cycle.
+The last four need more than four spans a cycle, or four exactly (1 + 3
+bytes: a chunk that starts with no span in hand holds three spans, and
+the column-end marker takes a cycle), and stay below one word a cycle.
+A scratch probe on the RTL with the offsets-path mend alone gave 835,
+918, 756, 631 and 721 for the five rows of several spans.
 
 A probe order of the new columns with the 4-byte one-span rows right
 behind the 48-byte uneven rows gave 999.8 (one cycle lost): the offsets

@@ -22,6 +22,9 @@ import gen_cases  # noqa: E402
 # Name: (the row's spans as (offset, length), the row's stride)
 PATTERNS = {
     "one4": ([(0, 4)], 8),
+    "one5": ([(0, 5)], 8),
+    "one6": ([(0, 6)], 8),
+    "one7": ([(0, 7)], 8),
     "one8": ([(0, 8)], 8),
     "p20_4": ([(0, 20), (24, 4)], 32),
     "p9_9": ([(0, 9), (16, 9)], 32),
@@ -37,7 +40,7 @@ PATTERNS = {
 
 
 def build_case(spans, stride, columns, aligned):
-    case = gen_cases.LaneCase(8, seed=7)
+    case = gen_cases.LaneCase(8, seed=7, aligned=aligned)
     if aligned:
         gen_cases.lane_align(case)
     case.fill_rows(0, gen_cases.BANK_ROWS)
