@@ -71,6 +71,7 @@ Run  Date        Commit      Stage reached          WNS ps   TNS   Hold ps  Over
 23   2026-12-24  32edded     GDS, chosen chunk end  +44.8    0     +12.8    n/a       0    n/a
 24   2026-12-24  6776f9e     Sign-off, passed       +72.7    0     +6.3     n/a       0    4,497.4
 25   2026-12-24  1732b8e     Sign-off, passed       +23.9    0     +3.9     n/a       0    4,862.4
+26   2026-12-24  0d58b79     Sign-off, passed       +34.7    0     +7.3     n/a       0    4,875.6
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
 Runs 20 to 24 are the lane of the scheduler that reads from any byte
@@ -80,11 +81,12 @@ the flow constraints, which hold the scheduler 150 ps short. Run 24's
 sign-off (``make signoff-lane``) passed: setup +84.1 ps at SS, hold +2.6
 ps at FF.
 
-Run 25 is the lane of the offsets path and scheduler of change 14
-(lane_short_spans.rst), laid out in a scratch build folder of the same
-files and signed off from this tree (``make signoff-lane``): setup +49.1
-ps at SS, hold +9.0 ps at FF. Its flow figures are under the flow
-constraints.
+Runs 25 and 26 are the lane of the offsets path and scheduler of change
+14 (lane_short_spans.rst), laid out in a scratch build folder of the
+same files and signed off from this tree (``make signoff-lane``). Run 25
+(1732b8e) read setup +49.1 ps at SS and hold +9.0 ps at FF, run 26
+(0d58b79, without the pair-room condition) +78.0 ps and +7.7 ps. Their
+flow figures are under the flow constraints.
 
 Runs 16 to 19 are the lane of the mended RTL (lane_rate_relayout.rst).
 Runs 16 and 17 were built from the working trees that 8ffcb38 and
@@ -165,7 +167,7 @@ Record                          Runs           Subject
                                 T20 to T23,    reads from any byte and the new layouts of both
                                 A16 to A25,    revisions
                                 TA9, TA10
-``lane_short_spans.rst``        25, T24        Short rows and rows of several short spans, four
+``lane_short_spans.rst``        25, 26, T24    Short rows and rows of several short spans, four
                                                spans a cycle
 ==============================  =============  ====================================================
 
@@ -318,7 +320,7 @@ Record                          Runs           Subject
                                 TA7, TA8
 ``lane_row_ends.rst``           A16 to A25,    The ECO on the scheduler that reads from any byte
                                 TA9, TA10
-``lane_short_spans.rst``        25, T24        Short rows and rows of several short spans, four
+``lane_short_spans.rst``        25, 26, T24    Short rows and rows of several short spans, four
                                                spans a cycle
 ==============================  =============  ====================================================
 

@@ -89,16 +89,25 @@ path waits through the long column's end behind its last word, and the
 from 8 bytes down to 4, which the workload passes. The effect remains
 for a 4-byte-row column behind a long data-bound column.
 
-4 Trial layout
-==============
+4 Layouts
+=========
 
-A lane layout of the RTL of 1732b8e was made in a scratch build folder
-(the flow of this tree, unchanged). Synthesis gave 22,827 cells and 6,988
-flops, 4,360.9 um2 with scan flops, which is 58.3% of the kept core less
-the macros. The layout routed with no router violation and no antenna
-violation. The flow's final report read setup +23.9 ps at SS (under the
-flow's constraints, which keep 150 ps on the scheduler) and hold +3.9 ps
-at FF, with 27,801 logic cells at 65.0% of the core.
+Both lanes were laid out in a scratch build folder of the same files
+(the flow of this tree, unchanged) and signed off from this tree.
 
-Its sign-off and the top's are reported in section 5 where they were
-run; the aligned revision was not built.
+===  ========  =======================  ========  =======  ========  =======  =============
+Run  Commit    Cells at synthesis,      Flow      Flow     Sign-off  Sign-    Result
+               start utilization        setup ps  hold ps  setup ps  off
+                                                                     hold ps
+===  ========  =======================  ========  =======  ========  =======  =============
+25   1732b8e   22,827, 58.3%            +23.9     +3.9     +49.1     +9.0     SIGNOFF PASS
+26   0d58b79   22,849, 58.4%            +34.7     +7.3     +78.0     +7.7     SIGNOFF PASS
+===  ========  =======================  ========  =======  ========  =======  =============
+
+Flow figures are under the flow's constraints, which keep 150 ps on the
+scheduler; sign-off's setup is at SS and hold at FF. Both routed with no
+router or antenna violation. Run 26 holds 28,017 logic cells at 65.2% of
+the core. Its offset loop reads +159.3 ps around the loop at SS (``make
+loop-timing``). The top T24 was laid out on run 26's views; its
+sign-off had not ended when this record was written. The aligned
+revision was not laid out.

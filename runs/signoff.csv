@@ -19,23 +19,23 @@ sce_lane-aligned,synth_cells,20156
 sce_lane-aligned,timed_endpoints,36158
 sce_lane-aligned,wire_length_um,268265
 sce_lane-base,bench_columns_with_short_words,0
-sce_lane-base,bench_cycles,12001
+sce_lane-base,bench_cycles,12003
 sce_lane-base,bench_data_words_per_kcycle,838.4
 sce_lane-base,bench_first_byte_cycles,6
 sce_lane-base,bench_offsets_words_per_kcycle,161.6
 sce_lane-base,bench_words_per_kcycle,1000
-sce_lane-base,cell_area_um2,4862.39
+sce_lane-base,cell_area_um2,4875.55
 sce_lane-base,core_area_um2,13093.3
 sce_lane-base,die_area_um2,13216.8
 sce_lane-base,excepted_endpoints,0
 sce_lane-base,exceptions,3
-sce_lane-base,hold_slack_ns,0.009019
+sce_lane-base,hold_slack_ns,0.007693
 sce_lane-base,period_ns,1.176
-sce_lane-base,power_mw,40.8168
-sce_lane-base,setup_slack_ns,0.049055
-sce_lane-base,synth_cells,22827
+sce_lane-base,power_mw,40.7957
+sce_lane-base,setup_slack_ns,0.078024
+sce_lane-base,synth_cells,22849
 sce_lane-base,timed_endpoints,36494
-sce_lane-base,wire_length_um,273614
+sce_lane-base,wire_length_um,281005
 sce_top-aligned,bench_cycles,6126
 sce_top-aligned,bench_data_words_per_kcycle,948
 sce_top-aligned,bench_offsets_words_per_kcycle,52
