@@ -12,7 +12,7 @@ LANE_RUNS   := workload conflicts backpressure short_rows config reset errors od
 LANE_MODELS := tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
 LANE_FLAGS  := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Irtl --top-module sce_lane_tb -j $(BENCH_JOBS)
 
-.PHONY: cases bench-lane bench-lane-banks6
+.PHONY: cases bench-lane bench-lane-banks6 rate-probe
 
 # =====================================================================
 # Cases
@@ -60,3 +60,8 @@ bench-lane-banks6: $(LANE_FILES)
 	  -f $(LANE_FILES) $(LANE_MODELS) build/bench/lane_banks6/sce_lane_tb.sv > build/bench/lane_banks6/build.log 2>&1 \
 	  || (tail -n 30 build/bench/lane_banks6/build.log; exit 1)
 	$(call run_lane_bench,build/bench/lane_banks6,+cases=build/bench/lane_banks6/cases)
+
+# Lane rate of single row patterns on the built lane testbench, for the
+# figures of runs/lane_short_spans.rst. It reports and does not judge.
+rate-probe: bench-lane
+	$(PYTHON) scripts/rate_probe.py
