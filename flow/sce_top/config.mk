@@ -97,9 +97,12 @@ endif
 export PRE_GLOBAL_ROUTE_TCL = $(ROOT)/flow/sce_top/pre_global_route.tcl
 # Sign-off's extraction read one lane input 10.6 ps worse for hold and
 # the scan enable's slew at the dispatch registers 12% over the flow's,
-# so both repairs keep a margin beyond that.
+# so both repairs keep a margin beyond that. On the lane of run 26 it
+# read lane 7's out_data into the egress FIFO 17 ps worse for setup than
+# the flow (T24: flow +5.9 ps, sign-off -11.2 ps), so setup repair keeps
+# 25 ps.
 export HOLD_SLACK_MARGIN    = 20
-export SETUP_SLACK_MARGIN   = 0
+export SETUP_SLACK_MARGIN   = 25
 export SLEW_MARGIN          = 20
 
 # =====================================================================
