@@ -108,6 +108,13 @@ Flow figures are under the flow's constraints, which keep 150 ps on the
 scheduler; sign-off's setup is at SS and hold at FF. Both routed with no
 router or antenna violation. Run 26 holds 28,017 logic cells at 65.2% of
 the core. Its offset loop reads +159.3 ps around the loop at SS (``make
-loop-timing``). The top T24 was laid out on run 26's views; its
-sign-off had not ended when this record was written. The aligned
-revision was not laid out.
+loop-timing``). The aligned revision was not laid out.
+
+The top was laid out twice on run 26's views. T24's flow read setup
++5.9 ps at SS and hold +17.7 ps at FF; its sign-off failed setup by 11.2
+ps at SS on lane 7's ``out_data[87]`` into the egress FIFO's entry 6
+(17 endpoints, 120 ps in all), every other check that had run passing
+(its DRC was stopped). Sign-off's extraction reads these spine wires
+about 17 ps worse than the flow, so T25's repair keeps 25 ps of setup
+(acf2a00): its flow reads setup +34.7 ps and hold +17.8 ps. Its sign-off
+had not ended when this record was written.
