@@ -243,13 +243,13 @@ passed: setup +40.1 ps at SS, hold +11.5 ps at FF.
 T24 and T25 are the top on lane run 26 (lane_short_spans.rst). T24's
 sign-off failed setup by 11.2 ps at SS on lane 7's ``out_data`` into the
 egress FIFO, 17 endpoints, where its flow read +5.9 ps; T25's flow keeps
-25 ps of setup margin in repair (acf2a00).
+25 ps of setup margin in repair (acf2a00). ``sce_top.png`` shows T25.
 
 T20 to T23 are the top on the lanes of the scheduler that reads from any
 byte (lane_row_ends.rst). T23's routed repair stage adds 1,543 hold
 buffers on the nets into the lanes' pins, and its sign-off passed: setup
 +18.7 ps at SS, hold +12.6 ps at FF, where the flow read +3.1 ps on one
-net into lane 3's ``in_data[8]``. ``sce_top.png`` shows T23. WNS in the
+net into lane 3's ``in_data[8]``. WNS in the
 table is that of clk_core.
 
 T1 is the previous flow with a 60 um spine. The WNS of T2 to T4 is that
