@@ -229,7 +229,7 @@ T21  2026-12-24  50be2cf     GDS, not read          n/a      n/a   n/a      n/a 
 T22  2026-12-24  32edded     GDS, not read          n/a      n/a   n/a      n/a       0    n/a
 T23  2026-12-24  6776f9e     Sign-off, passed       +3.1     0     +16.5    n/a       0    n/a
 T24  2026-12-24  0d58b79     Sign-off, setup fail   +5.9     0     +17.7    n/a       0    n/a
-T25  2026-12-24  acf2a00     GDS, sign-off running  +34.7    0     +17.8    n/a       0    n/a
+T25  2026-12-24  acf2a00     Sign-off, passed       +34.7    0     +17.8    n/a       0    n/a
 ===  ==========  ==========  =====================  =======  ====  =======  ========  ===  =========
 
 T17 to T19 are the top of the mended RTL (lane_rate_relayout.rst). T17
@@ -243,7 +243,8 @@ passed: setup +40.1 ps at SS, hold +11.5 ps at FF.
 T24 and T25 are the top on lane run 26 (lane_short_spans.rst). T24's
 sign-off failed setup by 11.2 ps at SS on lane 7's ``out_data`` into the
 egress FIFO, 17 endpoints, where its flow read +5.9 ps; T25's flow keeps
-25 ps of setup margin in repair (acf2a00). ``sce_top.png`` shows T25.
+25 ps of setup margin in repair (acf2a00), and its sign-off passed: setup
++14.5 ps at SS, hold +16.8 ps at FF. ``sce_top.png`` shows T25.
 
 T20 to T23 are the top on the lanes of the scheduler that reads from any
 byte (lane_row_ends.rst). T23's routed repair stage adds 1,543 hold

@@ -116,5 +116,6 @@ ps at SS on lane 7's ``out_data[87]`` into the egress FIFO's entry 6
 (17 endpoints, 120 ps in all), every other check that had run passing
 (its DRC was stopped). Sign-off's extraction reads these spine wires
 about 17 ps worse than the flow, so T25's repair keeps 25 ps of setup
-(acf2a00): its flow reads setup +34.7 ps and hold +17.8 ps. Its sign-off
-had not ended when this record was written.
+(acf2a00): its flow reads setup +34.7 ps and hold +17.8 ps, and its
+sign-off passed (29 checks; setup +14.5 ps at SS, hold +16.8 ps at FF;
+slowest lane 1,000 words per 1,000 cycles).

@@ -55,22 +55,22 @@ sce_top-aligned,setup_slack_ns,0.018569
 sce_top-aligned,synth_cells,23328
 sce_top-aligned,timed_endpoints,80751
 sce_top-aligned,wire_length_um,1.39638e+06
-sce_top-base,bench_cycles,6135
+sce_top-base,bench_cycles,6133
 sce_top-base,bench_data_words_per_kcycle,947
 sce_top-base,bench_offsets_words_per_kcycle,53
-sce_top-base,bench_steady_begin_ns,939.9
-sce_top-base,bench_steady_end_ns,6918.1
+sce_top-base,bench_steady_begin_ns,938.9
+sce_top-base,bench_steady_end_ns,6917.1
 sce_top-base,bench_words_per_kcycle,1000
-sce_top-base,cell_area_um2,8710.91
+sce_top-base,cell_area_um2,8847.58
 sce_top-base,core_area_um2,180587
 sce_top-base,die_area_um2,181533
 sce_top-base,excepted_endpoints,36552
 sce_top-base,exceptions,41
-sce_top-base,hold_slack_ns,0.012561
+sce_top-base,hold_slack_ns,0.016785
 sce_top-base,max_delays_ns,12.176
 sce_top-base,period_ns,1.176
-sce_top-base,power_mw,345.295
-sce_top-base,setup_slack_ns,0.018746
-sce_top-base,synth_cells,23328
+sce_top-base,power_mw,347.625
+sce_top-base,setup_slack_ns,0.014533
+sce_top-base,synth_cells,23510
 sce_top-base,timed_endpoints,80751
-sce_top-base,wire_length_um,1.39638e+06
+sce_top-base,wire_length_um,1.39685e+06
