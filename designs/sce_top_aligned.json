@@ -73,7 +73,8 @@
       "+test=config",
       "+test=dispatch_rate",
       "+test=config_wait",
-      "+test=noc_reset +noc_period_ns=4"
+      "+test=noc_reset +noc_period_ns=4",
+      "+test=short_spans"
     ]
   },
   "spec": "doc/specification.rst",

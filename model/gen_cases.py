@@ -941,6 +941,32 @@ def top_cases():
                 case.fill(lane_d, 14, 20)
             case.config(lane_a, REGISTER_CONTROL, 0)
 
+    def short_spans(case):
+        # The lane workload's columns of short spans on every lane, each
+        # lane's rows 8 bytes further on, then rows of one to four spans of
+        # 1 to 20 bytes, each span from a word of its own or a byte into
+        # it, so that the walk takes up to four spans a cycle and the
+        # scheduler joins up to three heads in every lane.
+        for lane in range(LANES):
+            case.fill(lane, 0, 32)
+        limit = 32 * case.row_bytes
+        for spans, stride in SHORT_SPAN_ROWS:
+            for lane in range(LANES):
+                case.column(lane, [[(8 * lane + stride * row + offset, length) for offset, length in spans]
+                                   for row in range(20)])
+        for _ in range(4):
+            for lane in range(LANES):
+                rows = []
+                for _ in range(case.random.randint(8, 32)):
+                    address = case.random.randrange(0, limit - 256)
+                    spans = []
+                    for _ in range(case.random.randint(1, 4)):
+                        length = case.random.randint(1, 20)
+                        spans.append((address + case.random.randrange(4), length))
+                        address += 8 * ((length + 10) // 8 + case.random.randint(0, 2))
+                    rows.append(spans)
+                case.column(lane, rows)
+
     return {
         "sustained": sustained,
         "config_after_last": config_after_last,
@@ -948,6 +974,7 @@ def top_cases():
         "unaligned_rows": unaligned_rows,
         "dispatch_rate": dispatch_rate,
         "config_wait": config_wait,
+        "short_spans": short_spans,
     }
 
 
