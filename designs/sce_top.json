@@ -72,8 +72,7 @@
       "+test=config",
       "+test=dispatch_rate",
       "+test=config_wait",
-      "+test=noc_reset +noc_period_ns=4",
-      "+test=short_spans"
+      "+test=noc_reset +noc_period_ns=4"
     ]
   },
   "spec": "doc/specification.rst",

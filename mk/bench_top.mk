@@ -20,7 +20,7 @@ BENCH_TOP_PROBES := $(ROOT)/tb/sce_top_probes.sv
 # own, so they stay out of the design's file lists.
 BENCH_TOP_MODELS ?= $(ROOT)/tb/models/fakeram_256x64.sv $(ROOT)/tb/models/ICGx1_ASAP7_75t_R.sv
 
-# Sign-off's thirteen runs in its order, and reset_drain, which relies on
+# Sign-off's twelve runs in its order, and reset_drain, which relies on
 # the probes and stays out of sign-off's list
 BENCH_TOP_RUNS := \
     "+test=workload" \
@@ -35,8 +35,7 @@ BENCH_TOP_RUNS := \
     "+test=config" \
     "+test=dispatch_rate" \
     "+test=config_wait" \
-    "+test=noc_reset +noc_period_ns=4" \
-    "+test=short_spans"
+    "+test=noc_reset +noc_period_ns=4"
 
 BENCH_TOP_SOURCES = $(shell sed -e 's://.*$$::' -e 's:\#.*$$::' $(BENCH_TOP_LISTS) 2>/dev/null)
 

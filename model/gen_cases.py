@@ -882,10 +882,42 @@ def top_cases():
         # columns of 28 rows, COLUMN_BASE written after the first round
         reset_columns(case, lambda index, limit: random_row(case, limit))
 
+    def short_span_rows(case):
+        # The lane workload's columns of short spans on every lane, each
+        # lane's rows 8 bytes further on, in the buffer's lower and upper
+        # half, then rows of one to four spans of 1 to 20 bytes, each
+        # starting in the word after the previous span's end or up to two
+        # words further, so that the walk takes up to four spans a cycle
+        # and the scheduler joins up to three heads across all banks.
+        upper = case.size // 2
+        for lane in range(LANES):
+            case.fill(lane, 0, 32)
+            case.fill(lane, upper // case.row_bytes, 32)
+        limit = 32 * case.row_bytes
+        for base in (0, upper):
+            for spans, stride in SHORT_SPAN_ROWS:
+                for lane in range(LANES):
+                    case.column(lane, [[(base + 8 * lane + stride * row + offset, length)
+                                        for offset, length in spans] for row in range(20)])
+        for _ in range(6):
+            for lane in range(LANES):
+                rows = []
+                for _ in range(case.random.randint(8, 32)):
+                    address = case.random.choice((0, upper)) + case.random.randrange(0, limit - 256)
+                    spans = []
+                    for _ in range(case.random.randint(1, 4)):
+                        length = case.random.randint(1, 20)
+                        spans.append((address, length))
+                        end = address + length
+                        address = 8 * ((end + 7) // 8 + case.random.randint(0, 2)) + case.random.randrange(8)
+                    rows.append(spans)
+                case.column(lane, rows)
+
     def unaligned_rows(case):
         # Spans of a row start within 8 bytes of one bank word, 0 to 3 bank rows
         # apart, so they meet on one bank. Row lengths are never a multiple of 4,
-        # and COLUMN_BASE sits just below 2^32 so that offsets wrap.
+        # and COLUMN_BASE sits just below 2^32 so that offsets wrap. The short
+        # span rows follow.
         for lane in range(LANES):
             case.fill(lane, 0, 32)
         limit = 32 * case.row_bytes
@@ -905,6 +937,7 @@ def top_cases():
                         spans[0] = (spans[0][0], spans[0][1] + 1)
                     rows.append(spans)
                 case.column(lane, rows)
+        short_span_rows(case)
 
     def dispatch_rate(case):
         # Packets of three descriptor beats, round robin, so that each lane
@@ -941,32 +974,6 @@ def top_cases():
                 case.fill(lane_d, 14, 20)
             case.config(lane_a, REGISTER_CONTROL, 0)
 
-    def short_spans(case):
-        # The lane workload's columns of short spans on every lane, each
-        # lane's rows 8 bytes further on, then rows of one to four spans of
-        # 1 to 20 bytes, each span from a word of its own or a byte into
-        # it, so that the walk takes up to four spans a cycle and the
-        # scheduler joins up to three heads in every lane.
-        for lane in range(LANES):
-            case.fill(lane, 0, 32)
-        limit = 32 * case.row_bytes
-        for spans, stride in SHORT_SPAN_ROWS:
-            for lane in range(LANES):
-                case.column(lane, [[(8 * lane + stride * row + offset, length) for offset, length in spans]
-                                   for row in range(20)])
-        for _ in range(4):
-            for lane in range(LANES):
-                rows = []
-                for _ in range(case.random.randint(8, 32)):
-                    address = case.random.randrange(0, limit - 256)
-                    spans = []
-                    for _ in range(case.random.randint(1, 4)):
-                        length = case.random.randint(1, 20)
-                        spans.append((address + case.random.randrange(4), length))
-                        address += 8 * ((length + 10) // 8 + case.random.randint(0, 2))
-                    rows.append(spans)
-                case.column(lane, rows)
-
     return {
         "sustained": sustained,
         "config_after_last": config_after_last,
@@ -974,7 +981,6 @@ def top_cases():
         "unaligned_rows": unaligned_rows,
         "dispatch_rate": dispatch_rate,
         "config_wait": config_wait,
-        "short_spans": short_spans,
     }
 
 
