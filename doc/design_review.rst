@@ -343,8 +343,22 @@ again.
    * - U5
      - medium
      - Change 14 adds about 350 um2 of cells, and the lane starts at
-       58.3% in its kept outline against the target of 53%.
-     - None yet: the outline is held by the lane's die limit and the top.
-       Open.
-     - ``make floorplan-check-lane`` and the model test of the placed
-       lane, which fail.
+       58.4% in its kept outline against the target of 53%.
+     - None: the outline is held by the lane's die limit and the top, and
+       the trial savings (a descriptor queue of seven beats, an egress
+       data queue of four words, synthesis for area) cost rate or saved
+       under 25 um2. The floorplan check lists the item as a miss. Open.
+     - ``make floorplan-check-lane`` (MISS start_utilization, 58.4% in
+       run 26), whose ``--strict`` run fails, and the model tests of the
+       listed misses; runs/lane_short_spans.rst.
+   * - U6
+     - medium
+     - The top's mutants group on T25 left three survivors in the lane
+       logic of change 14, since no top case played rows of several short
+       spans.
+     - The top case unaligned_rows also plays the lane workload's
+       short-span columns on every lane, in both halves of the buffer,
+       and random rows of one to four short spans one word apart.
+     - Top sign-off mutants group on the cases of 0400ece: 29 of 30
+       caught, where T25 had 27. The survivor left, bit 2 of
+       ``follow_distance``, is equivalent (specification, section 13).

@@ -305,35 +305,37 @@ level replaced them, and the lane came out below 24,000 cells, so
 ``BANKS`` stays at 8. The requirements count cells as placed, so the table
 below gives each level's logic cells in its final layout, with the top's
 lanes as macros and not counted in its cells, from ``make placed-cells``
-on lane run 24 and top run T23. Tap, fill and decap cells are counted
+on lane run 26 and top run T25. Tap, fill and decap cells are counted
 apart and are not logic cells. Macro areas are the SRAM Liberty's.
 
 ======================  ==========  ==========  ===========  =============
 Placed cells            Lane        Top         Engine       Share of the
                                                              engine
 ======================  ==========  ==========  ===========  =============
-From synthesis          19,727      23,348      181,164      71.9%
-Repair buffers          2,580       22,294      42,934       17.0%
-Hold buffers            1,738       3,370       17,274       6.9%
-Port buffers            702         1,686       7,302        2.9%
-Clock tree buffers      293         650         2,994        1.2%
-Scan buffers            29          13          245          0.1%
-Logic cells             25,069      51,361      251,913      100%
+From synthesis          22,575      23,570      204,170      74.0%
+Repair buffers          2,572       22,614      43,190       15.7%
+Hold buffers            1,873       3,272       18,256       6.6%
+Port buffers            703         1,691       7,315        2.7%
+Clock tree buffers      270         627         2,787        1.0%
+Scan buffers            24          13          205          0.1%
+Logic cells             28,017      51,787      275,923      100%
 Tap cells               1,700       6,808       20,408
-Fill cells              12,601      41,671      142,479
-Decap cells             12,447      194,492     294,068
+Fill cells              12,346      41,783      140,551
+Decap cells             10,995      194,049     282,009
 ======================  ==========  ==========  ===========  =============
 
-The engine holds 251,913 logic cells as placed, 23.5% above the
+The engine holds 275,923 logic cells as placed, 35.3% above the
 requirements' about 204,000, which were eight lanes of 24,000 and a top
-of 12,000. The lanes are near their estimate: 25,069 placed from 19,894
-at synthesis, the flow adding 5,342 buffers, of which 1,738 repair hold.
-The difference lies at the top. Its synthesis gives about 23,400 cells,
+of 12,000. The lanes are 17% over their estimate: 28,017 placed from
+22,849 at synthesis, the flow adding 5,442 buffers, of which 1,873 repair
+hold. The four-span walk and three-span joins of change 14 added about
+2,950 cells at synthesis. The rest of the difference lies at the top.
+Its synthesis gives about 23,500 cells,
 because it holds two 8-entry FIFOs of 1,088 and 513 bits, which are
 12,808 storage flops, so it is twice the requirements' 12,000 but within
-its planned size of 24,000. Its layout then adds 28,013 buffers, 22,294
+its planned size of 24,000. Its layout then adds 28,217 buffers, 22,614
 of them for slew and timing on the FIFO buses and the lane wires, which
-run up to 500 um across the spine, and 3,370 for hold, part of them on
+run up to 500 um across the spine, and 3,272 for hold, part of them on
 the nets into the lanes' pins. The lane's eight-beat descriptor queue
 adds about 3,900 flops to each lane (change 7), which the lane's own
 estimate took in, and its second read port (change 9) about 970 cells.
@@ -341,16 +343,16 @@ Change 4 removed the per-lane skid registers and the FIFO's output
 register (about 4,000 cells), and the storage is clock-gated by entry, so
 it needs no enable multiplexer.
 
-At synthesis, on the RTL of commit 6776f9e in the flow of runs 24 and
-T23, the counts were these. The lane's area is that of its standard
+At synthesis, on the RTL of commit 0d58b79 in the flow of runs 26 and
+T25, the counts were these (sign-off's size check). The lane's area is that of its standard
 cells with scan flops.
 
 =========  ==================  ==========  ======================  ===========
 Level      Cells               Flops       Standard-cell area      Macros
 =========  ==================  ==========  ======================  ===========
-Lane       19,894              6,909       4,008 um2               8 x 688 um2
-Top        23,483              13,839      not counted apart       8 lanes
-Engine     182,635             69,111                              64
+Lane       22,849              6,988       4,365 um2               8 x 688 um2
+Top        23,510              13,839      not counted apart       8 lanes
+Engine     206,302             69,743                              64
 =========  ==================  ==========  ======================  ===========
 
 The lane's first synthesis, before the descriptor queue grew to eight
@@ -370,11 +372,16 @@ is planned at 108 x 108 um (400 rows), where 53% holds 3,204 um2 of cells.
 The side is derived again from the first synthesis, and the top outline
 follows it. The outline has been kept since (change 11), and the lane of
 the RTL before change 14, with 4,008.2 um2 of cells, started at 53.6%.
-The RTL of change 14 has 4,360.9 um2 (trial synthesis, runs/
-lane_short_spans.rst) and starts at 58.3%, which misses the 53% target
-and the floorplan check's range of 51.5 to 54.5%. The outline stays,
-because the lane's die is held at 13,300 um2 and the top is built
-around it; the trial layout at 58.3% routed clean.
+The RTL of change 14 has 4,365 um2 of cells with scan flops and
+starts at 58.4% in run 26, which misses the 53% target and the
+floorplan check's range of 51.5 to 54.5%. The outline stays, because
+the lane's die is held at 13,300 um2 and the top is built around it.
+Run 26 at 58.4% routed clean and signed off. The floorplan check lists
+the item as a miss, so that it is printed with its figure on every run
+and fails the check once it passes. The trials in runs/
+lane_short_spans.rst found no saving of that size that keeps the rate:
+the descriptor queue needs its eight beats and the egress data queue
+its five words, and synthesis for area saves under 25 um2.
 
 In the lower-row orientation (R0) the macros stand in two tiers of four
 along the south edge, 84 um high. Each tier is two face-to-face pairs (MY on
@@ -1072,70 +1079,70 @@ of release 1.2's form in runs/aligned_eco.rst.
 13 Verification status
 ======================
 
-The RTL of change 14 (commit 1732b8e) was not laid out in the project's
-build and has no sign-off run; its testbench figures are in section 4.3
-and runs/lane_short_spans.rst, and the aligned revision's patch of
-section 12 applies to the RTL before it. The figures below were measured
-by the runs named on the previous RTL. They come from the
-development build of commit 7dd4f97 (base: lane run 24 and top run
-T23; aligned: lane run A25 and top run TA10; runs/README.rst) and the
-project's scripts on them, or from release 1.0's build where the target
-was not measured again (the scan enable tree of the lane). The SRAM has
-a typical timing view only, so every slack through it rests on that
+The base revision's figures below were measured on the RTL of commit
+0d58b79 (change 14) by the runs named: lane run 26 and top run T25 of its
+development build (runs/README.rst) and the project's scripts on them,
+or from release 1.0's build where the target was not measured again (the
+scan enable tree of the lane). The aligned revision has no layout on
+this RTL, so its rows give simulations of the patched RTL only. The SRAM
+has a typical timing view only, so every slack through it rests on that
 view with its 10% derate and is an estimate.
 
 =======================================  ==========================================  =======================
 Figure                                   Run                                         Result
 =======================================  ==========================================  =======================
-Cells of each level and of the engine    ``make placed-cells``, lane run 24, T23     251,913 placed
+Cells of each level and of the engine    ``make placed-cells``, lane run 26, T25     275,923 placed
 Words per 1,000 cycles                   Lane testbench run workload, whose sweep    1,000 and 1,000
                                          holds columns of 40 and 24 aligned
                                          16-byte rows, of 64-byte rows at
-                                         5 + 72k and of 64-, 32-, 16- and 48-byte
+                                         5 + 72k, of 64-, 32-, 16- and 48-byte
                                          rows at 3 + 77k, 5 + 45k, 3 + 29k and
-                                         7 + 61k; top testbench run workload,
+                                         7 + 61k, of one-span rows of 8 down to
+                                         4 bytes and of rows of 20 + 4, 9 + 9,
+                                         4 + 4, four 4-byte and 5 + 1 + 7
+                                         bytes; top testbench run workload,
                                          eight lanes of 64-byte rows at 3 + 77k
 Data words short inside a column         Lane testbench run workload                 none
-First-byte latency                       Lane testbench runs workload, short_rows    7, and 14 at worst
-Lane starting utilization                ``make floorplan-check-lane``               53.6% (54.7% before
-                                                                                     change 12)
+First-byte latency                       Lane testbench runs workload, short_rows    6, and 13 at worst
+Lane starting utilization                ``make floorplan-check-lane``, run 26       58.4%, a listed miss
 Reset drain at one edge                  Top run reset_drain with the probes of      pass (fails on the
                                          ``make bench-top``                          unregistered drain)
-Region densities of the lane             First lane placement, runs/                 65.0%, 65.1%, 65.0%
-Flat insertion delay and skew            ``make clock-tree-check``, top run T23      517.8 ps, 49.8 ps
-Flat setup and hold, func mode           ``make flat-timing``, top run T23           +18.7 ps, +12.5 ps
-Gray pointer bounds, both modes          ``make pointer-bounds``, top run T23        1.0 ns, 4 of 4 paths
-Static IR drop                           Sign-off, lane run 24 and top run T23       0.37%, 1.35%
-Scan shift through every chain           ``make own-signoff``, top run T23           42 of 42 chains
+Mutants caught, lane and top             Sign-off runs 26 and T25 (top: repeated on  30 of 30, 29 of 30
+                                         the cases of 0400ece)
+Flat insertion delay and skew            ``make clock-tree-check``, top run T25      533.1 ps, 70.0 ps
+Flat setup and hold, func mode           ``make flat-timing``, top run T25           +15.4 ps, +10.4 ps
+Gray pointer bounds, both modes          ``make pointer-bounds``, top run T25        1.0 ns, 4 of 4 paths
+Static IR drop                           Sign-off, lane run 26 and top run T25       0.40%, 1.36%
+Scan shift through every chain           ``make own-signoff``, top run T25           42 of 42 chains
 Scan enable tree, latest arrival, SS     The top's repair stage, ``make              1.40 ns, 2.11 ns
                                          scan-enable-tree-lane`` (release 1.0)
-Hand-off SDC read in a fresh session     ``make handoff-sdc-check``                  pass, 8 files
+Routed top netlist against its RTL       ``make equiv-top``, top run T25             equivalent
+Hand-off SDC read in a fresh session     ``make handoff-sdc-check`` (release 1.2)    pass, 8 files
 Loop trace                               ``make loop-trace``                         identical
-Loop setup at SS                         ``make loop-timing``, lane runs 24, A25     +95.3 ps, +114.0 ps
+Loop setup at SS                         ``make loop-timing``, lane run 26           +159.3 ps
 Aligned rev., words per 1,000 cycles     Lane and top runs workload, patched RTL,    1,000 and 1,000
                                          ``ALIGN_ROWS`` set and clear                (both values)
-Aligned rev., first-byte latency         Lane runs workload, short_rows, patched     7, and 14 at worst
+Aligned rev., first-byte latency         Lane runs workload, short_rows, patched     6, and 13 at worst
                                          RTL, ``ALIGN_ROWS`` set and clear           (both values)
 Aligned rev., base cases on patched RTL  ``make bench-lane-aligned-base``,           base cycles, all runs
                                          ``bench-top-aligned-base``                  pass
-Aligned rev., function groups            Sign-off runs A25 and TA10, design to       pass at both levels
-                                         mutants
-Aligned rev., lane cells at synthesis    ``make synth-lane-aligned`` (section 12.4)  +262, 13 registers
-Aligned rev., ECO netlist proofs         ``make equiv-lane-aligned`` (A25),          equivalent, equivalent
-                                         ``equiv-top-aligned`` (TA10)
-Aligned rev., lane setup and hold        Sign-off run A25                            +28.2 ps SS, +3.6 ps FF
-Aligned rev., ECO cells added or moved   Sign-off run A25, goals; top:               215 (limit 250); 0
-                                         ``layout-unchanged``
-Aligned rev., flat setup and hold        ``make flat-timing``, TA10                  +17.2 ps, +12.5 ps
-Aligned rev., own scripts                ``make own-signoff-aligned``                11 of 11
 =======================================  ==========================================  =======================
 
-Sign-off runs for ``sce_lane`` and ``sce_top``: all four, both levels of
-both revisions, pass (lane runs 24 and A25, top runs T23 and TA10), so
-``signoff/pending`` holds no row. The flat figures above read sign-off's
-own extraction. The review of the plan,
-and the test or run that covers each of its findings, is kept in the
-String Construction Engine Design Review.
+The top's survivor is bit 2 of the scheduler's ``follow_distance`` stuck
+at 1 in one lane. It changes ``room_one`` only for a distance of 3, where
+the head's reach is 16 bytes, so ``follow_short`` is low and the branch
+that reads ``room_one`` is not taken: no test can catch it. T25 had two
+more survivors in the lane logic of change 14 (a bank match of the read
+decode and the span queue's read select in the head's row bit 7), which
+the short-span rows of the top case unaligned_rows now catch. The lane's
+and the top's control survivors are those of section 12.5 and the README.
+
+Sign-off runs for the base revision pass at both levels (lane run 26 and
+top run T25). The aligned revision's two runs stand in
+``signoff/pending``, since no ECO was made on this RTL. The flat figures
+above read sign-off's own extraction. The review of the plan, and the
+test or run that covers each of its findings, is kept in the String
+Construction Engine Design Review.
 
 14 Changes from the plan
 ========================

@@ -6,10 +6,10 @@ Layout runs
 ================
 
 The lane partition ``sce_lane`` is built from its RTL to GDS and to the
-views that the top reads by ``make views-lane``. Its latest build, run 19
-from the RTL of fc9e2bd with the descriptor queue's second read port and
-the scheduler's hold, holds 20,191 cells and 7,050 registers at synthesis
-in a core of 114.372 x 114.48 um and passes sign-off.
+views that the top reads by ``make views-lane``. Its latest build, run 26
+from the RTL of 0d58b79 with the four-span walk and the three-span joins,
+holds 22,849 cells and 6,988 registers at synthesis in a core of 114.372
+x 114.48 um, starts at 58.4% utilization and passes sign-off.
 
 The picture ``sce_lane.png`` (``make lane-picture``) shows the placement
 of that layout's final database with the routing and the power grid left
@@ -167,8 +167,8 @@ Record                          Runs           Subject
                                 T20 to T23,    reads from any byte and the new layouts of both
                                 A16 to A25,    revisions
                                 TA9, TA10
-``lane_short_spans.rst``        25, 26, T24    Short rows and rows of several short spans, four
-                                               spans a cycle
+``lane_short_spans.rst``        25, 26, T24,   Short rows and rows of several short spans, four
+                                T25            spans a cycle, the starting utilization
 ==============================  =============  ====================================================
 
 1.3 Files
@@ -188,7 +188,7 @@ and ``own_signoff_aligned.txt`` the project's scripts on them.
 
 The top ``sce_top`` is built with the lane's own views by ``make route-top``
 and ``make gds-top``, and judged at global route first by ``make grt-top``.
-Its final layout, from run T10, holds the eight lanes in a die of 580.6 x
+Its latest layout, from run T25, holds the eight lanes in a die of 580.6 x
 312.7 um, with a 76 um spine and the west region fenced for global
 placement. The picture ``sce_top.png`` shows that layout.
 
@@ -328,8 +328,8 @@ Record                          Runs           Subject
                                 TA7, TA8
 ``lane_row_ends.rst``           A16 to A25,    The ECO on the scheduler that reads from any byte
                                 TA9, TA10
-``lane_short_spans.rst``        25, 26, T24    Short rows and rows of several short spans, four
-                                               spans a cycle
+``lane_short_spans.rst``        25, 26, T24,   Short rows and rows of several short spans, four
+                                T25            spans a cycle, the starting utilization
 ==============================  =============  ====================================================
 
 3 Aligned-row revision

@@ -119,3 +119,44 @@ about 17 ps worse than the flow, so T25's repair keeps 25 ps of setup
 (acf2a00): its flow reads setup +34.7 ps and hold +17.8 ps, and its
 sign-off passed (29 checks; setup +14.5 ps at SS, hold +16.8 ps at FF;
 slowest lane 1,000 words per 1,000 cycles).
+
+5 Starting utilization
+======================
+
+Run 26 starts at 58.4% (4,365 um2 of cells with scan flops in 7,475 um2
+of core less macros), against the target of 53% and the floorplan
+check's range of 51.5 to 54.5%. The lane before change 14 started at
+53.6%. The die cannot grow past its limit of 13,300 um2 (13,216.8 um2
+now), so about 290 um2 would have to come out of the cells. The new walk
+and scheduler account for about 350 um2; the descriptor queue, at about
+1,800 um2 of its 3,920 flops and read multiplexers, is the largest unit.
+
+The trials below were made on scratch copies of 9029bb8 with the lane
+and top testbenches (``make bench-lane``, ``make bench-top``) and the
+synthesis script, and none is in the tree.
+
+==========================================  ====================================  ==========
+Trial                                       Result                                Saving
+==========================================  ====================================  ==========
+Descriptor queue of seven beats             top sustained run 997 words per       about
+                                            1,000 cycles (lane 5); lane runs      220 um2
+                                            pass
+Seven beats and an egress data queue of     lane workload fails: 4,094 words in
+four words                                  its 4,096-cycle window
+Span queue of six entries and an egress     lane workload fails: 4,080 words
+data queue of four words
+Eight beats with the walk's share limited   top sustained run 985, 987 and 993
+to 4, 5 and 6 beats (a shallower address
+store)
+Synthesis with the goal area                9,356.0 against 9,363.6 um2           7.6 um2
+Synthesis without the scheduler's 150 ps    9,340.2 um2                           23.4 um2
+==========================================  ====================================  ==========
+
+The descriptor queue needs its eight beats for the top's rate, because
+the dispatch bus stalls every lane while one lane's queue is full, and
+the entries that the walk has not passed need their addresses and
+lengths alike. The item stays open: the floorplan check lists it as a
+miss (58.4%), which CI prints on every run and which fails the check
+once it passes. CI in a fresh clone of eb9f173 then passed 11 of 11
+steps; in a fresh clone of 549f614, before the item was listed, it had
+passed 8 of 11, the three misses being this figure.
