@@ -244,7 +244,10 @@ T24 and T25 are the top on lane run 26 (lane_short_spans.rst). T24's
 sign-off failed setup by 11.2 ps at SS on lane 7's ``out_data`` into the
 egress FIFO, 17 endpoints, where its flow read +5.9 ps; T25's flow keeps
 25 ps of setup margin in repair (acf2a00), and its sign-off passed: setup
-+14.5 ps at SS, hold +16.8 ps at FF. ``sce_top.png`` shows T25.
++14.5 ps at SS, hold +16.8 ps at FF. ``sce_top.png`` shows T25. T25's
+sign-off was repeated on the top cases of 0400ece, whose unaligned_rows
+case plays short-span rows: it passed with the same figures, and its
+mutants group caught 29 of 30 where the first run had caught 27.
 
 T20 to T23 are the top on the lanes of the scheduler that reads from any
 byte (lane_row_ends.rst). T23's routed repair stage adds 1,543 hold
