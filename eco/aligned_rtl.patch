@@ -1,7 +1,7 @@
 diff -ruN a/lane_align.sv b/lane_align.sv
 --- a/lane_align.sv
 +++ b/lane_align.sv
-@@ -0,0 +1,90 @@
+@@ -0,0 +1,194 @@
 +// ---------------------------------------------------------------------
 +// lane_align.sv  Aligned-row logic at its points in the lane
 +// ---------------------------------------------------------------------
@@ -92,6 +92,110 @@ diff -ruN a/lane_align.sv b/lane_align.sv
 +  assign pad = row_end ? 2'(-(phase + ahead + bytes)) : 2'd0;
 +
 +endmodule
++
++// =====================================================================
++// Bytes of the span in hand
++// =====================================================================
++// The padded bytes stand in for the span's bytes wherever the chunk
++// counts them. A spill fills the chunk, and the rest of the pad is left
++// in the low bits.
++module lane_align_fill (
++  input  logic [4:0] bytes,
++  input  logic [1:0] pad,
++  input  logic       valid,
++  output logic [4:0] fill,
++  output logic       spill,
++  output logic [1:0] rest
++);
++
++  logic [5:0] padded;
++
++  assign padded = {1'b0, bytes} + {4'b0, pad};
++  assign spill  = valid && padded > 6'd16;
++  assign fill   = spill ? 5'd16 : padded[4:0];
++  assign rest   = padded[1:0];
++
++endmodule
++
++// A span that spills does not end with its chunk
++module lane_align_end (
++  input  logic ends_in,
++  input  logic spill,
++  output logic ends
++);
++
++  assign ends = ends_in && !spill;
++
++endmodule
++
++module lane_align_bytes_load (
++  input  logic [4:0] bytes_next,
++  input  logic       pad_step,
++  input  logic [1:0] rest,
++  output logic [4:0] bytes
++);
++
++  assign bytes = pad_step ? {3'b000, rest} : bytes_next;
++
++endmodule
++
++// =====================================================================
++// Pads of the head spans
++// =====================================================================
++// Each sum is the bytes ahead of a head and its own, without the pads of
++// the heads before it. A head that ends its row adds the pad that takes
++// the phase and its padded sum to a multiple of 4, and is refused where
++// its sum fits 16 bytes and the padded sum does not.
++module lane_align_head_pads #(
++  parameter int HEADS = 3
++) (
++  input  logic [HEADS-1:0][5:0] sum_in,
++  input  logic [1:0]            phase,
++  input  logic [HEADS-1:0]      single,
++  input  logic [HEADS-1:0]      row_end,
++  output logic [HEADS-1:0][5:0] sum,
++  output logic [HEADS-1:0]      refuse
++);
++
++  always_comb begin
++    logic [5:0] pads;
++    pads = '0;
++    for (int head = 0; head < HEADS; head++) begin
++      logic [5:0] unpadded;
++      logic [1:0] pad;
++      unpadded     = sum_in[head] + pads;
++      pad          = single[head] && row_end[head] ? 2'(-(phase + unpadded[1:0])) : 2'd0;
++      sum[head]    = unpadded + {4'b0, pad};
++      refuse[head] = single[head] && unpadded <= 6'd16 && sum[head] > 6'd16;
++      pads         = pads + {4'b0, pad};
++    end
++  end
++
++endmodule
++
++// The first head may also join a pad piece, whose banks it need not
++// follow
++module lane_align_join (
++  input  logic joined_in,
++  input  logic join_in,
++  input  logic pad_only,
++  input  logic refuse,
++  output logic joined
++);
++
++  assign joined = (joined_in || (pad_only && join_in)) && !refuse;
++
++endmodule
++
++module lane_align_refuse (
++  input  logic joined_in,
++  input  logic refuse,
++  output logic joined
++);
++
++  assign joined = joined_in && !refuse;
++
++endmodule
 diff -ruN a/lane_arg_decoder.sv b/lane_arg_decoder.sv
 --- a/lane_arg_decoder.sv
 +++ b/lane_arg_decoder.sv
@@ -160,15 +264,16 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
  
    assign span_reach = {2'b0, span_low} + span_bytes;
    assign span_words = span_reach > 5'd16 ? 2'd3 : (span_reach > 5'd8 ? 2'd2 : 2'd1);
-@@ -93,6 +96,7 @@
+@@ -93,6 +96,8 @@
    logic [JOINS:0][3:0]   before_end;
    logic [JOINS-1:0]      room;
    logic [JOINS-1:0]      fits;
 +  logic [JOINS-1:0]      refuse;
++  logic [JOINS-1:0]      joined_base;
    logic [JOINS-1:0]      joined;
    logic [JOINS-1:0]      whole;
    logic [JOINS-1:0]      part;
-@@ -103,14 +107,37 @@
+@@ -103,13 +108,46 @@
    logic                  join_base;
    logic [2:0]            base_bank;
  
@@ -177,12 +282,15 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
 +  // last piece of a span that ends its row takes the row's pad as bytes
 +  // of the chunk, which read nothing. Where the pad passes 16 bytes, the
 +  // chunk is filled and the rest follows as a piece of its own, which
-+  // reads nothing either.
++  // reads nothing either. The span's reach keeps its real bytes.
 +  logic [1:0]       phase;
 +  logic [1:0]       span_pad;
-+  logic [5:0]       span_padded;
++  logic [4:0]       span_fill;
++  logic [1:0]       span_rest;
 +  logic             spill;
-+  logic [JOINS-1:0][1:0] head_pad;
++  logic [JOINS-1:0][5:0] head_sum;
++  logic [JOINS-1:0][5:0] head_padded;
++  logic                  join_first;
 +
 +  lane_align_pad u_span_pad (
 +    .phase   (phase),
@@ -192,63 +300,111 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
 +    .pad     (span_pad)
 +  );
 +
-+  assign span_padded = {1'b0, span_bytes} + {4'b0, span_pad};
-+  assign spill       = span_valid && span_padded > 6'd16;
++  lane_align_fill u_span_fill (
++    .bytes (span_bytes),
++    .pad   (span_pad),
++    .valid (span_valid),
++    .fill  (span_fill),
++    .spill (spill),
++    .rest  (span_rest)
++  );
 +
    // With no span in hand the chunk starts at the first head, as a piece
-   // of no bytes in its bank.
--  assign join_base = credit_one && (!span_valid || span_last);
-+  assign join_base = credit_one && (!span_valid || (span_last && !spill));
+-  // of no bytes in its bank.
++  // of no bytes in its bank. A span that spills has 16 bytes before the
++  // first head, so no head joins it.
+   assign join_base = credit_one && (!span_valid || span_last);
    assign base_bank = span_valid ? span_bank : head_bank[0];
  
    always_comb begin
 -    before_bytes[0] = span_valid ? {1'b0, span_bytes} : 6'd0;
--    before_end[0]   = span_valid ? {2'b0, span_words} : 4'd0;
-+    before_bytes[0] = span_valid ? (spill ? 6'd16 : span_padded) : 6'd0;
-+    before_end[0]   = span_valid && !pad_only ? {2'b0, span_words} : 4'd0;
++    before_bytes[0] = span_valid ? {1'b0, span_fill} : 6'd0;
+     before_end[0]   = span_valid ? {2'b0, span_words} : 4'd0;
      for (int head = 0; head < JOINS; head++) begin
        logic [3:0] left_banks;
-       candidate[head]  = head_valid[head] && !head_marker[head] && !head_outside[head];
-@@ -130,16 +157,23 @@
+@@ -130,21 +168,55 @@
        end
        reach_short[head] = reach[head] < space[head];
        take[head]        = reach_short[head] ? reach[head] : space[head];
-+      head_pad[head]    = head_single[head] && head_row_end[head]
-+                        ? 2'(-(phase + before_bytes[head][1:0] + head_bytes[head][1:0])) : 2'd0;
++      head_sum[head]    = (head == 0 ? before_bytes[0] : head_sum[head - 1]) + {1'b0, head_bytes[head]};
++      before_bytes[head + 1] = head_padded[head];
        fits[head]        = head_single[head]
 -                       && before_bytes[head] + {1'b0, head_bytes[head]} <= 6'd16
-+                       && before_bytes[head] + {1'b0, head_bytes[head]} + {4'b0, head_pad[head]} <= 6'd16
++                       && before_bytes[head + 1] <= 6'd16
                         && {1'b0, distance[head]} + {2'b0, head_words[head]} <= 4'(BANKS);
 -      before_bytes[head + 1] = before_bytes[head] + {1'b0, head_bytes[head]};
-+      // A head whose bytes fit and whose pad does not is not joined: it
-+      // goes on as the next span, which takes the pad.
-+      refuse[head]      = head_single[head]
-+                       && before_bytes[head] + {1'b0, head_bytes[head]} <= 6'd16
-+                       && before_bytes[head] + {1'b0, head_bytes[head]} + {4'b0, head_pad[head]} > 6'd16;
-+      before_bytes[head + 1] = before_bytes[head] + {1'b0, head_bytes[head]} + {4'b0, head_pad[head]};
        before_end[head + 1]   = {1'b0, distance[head]} + {2'b0, head_words[head]};
      end
      for (int head = 0; head < JOINS; head++) begin
        logic chain;
-       chain        = head == 0 ? join_base : whole[head - 1];
+-      chain        = head == 0 ? join_base : whole[head - 1];
 -      joined[head] = chain && candidate[head] && room[head] && before_bytes[head] < 6'd16;
-+      joined[head] = chain && candidate[head] && room[head] && before_bytes[head] < 6'd16 && !refuse[head];
-       whole[head]  = joined[head] && fits[head];
-       part[head]   = joined[head] && !fits[head];
+-      whole[head]  = joined[head] && fits[head];
+-      part[head]   = joined[head] && !fits[head];
++      chain             = head == 0 ? join_base : whole[head - 1];
++      joined_base[head] = chain && candidate[head] && room[head] && before_bytes[head] < 6'd16;
++      whole[head]       = joined[head] && fits[head];
++      part[head]        = joined[head] && !fits[head];
      end
-@@ -220,9 +254,10 @@
+   end
+ 
++  // Each head that ends its row takes its pad when joined whole. A head
++  // whose bytes fit and whose pad does not is not joined: it goes on as
++  // the next span, which takes the pad. A pad piece reads nothing, so
++  // the first head may lie in any bank behind it.
++  assign join_first = join_base && candidate[0] && before_bytes[0] < 6'd16;
++
++  lane_align_head_pads #(
++    .HEADS   (JOINS)
++  ) u_head_pads (
++    .sum_in  (head_sum),
++    .phase   (phase),
++    .single  (head_single[JOINS-1:0]),
++    .row_end (head_row_end[JOINS-1:0]),
++    .sum     (head_padded),
++    .refuse  (refuse)
++  );
++
++  lane_align_join u_join_first (
++    .joined_in (joined_base[0]),
++    .join_in   (join_first),
++    .pad_only  (pad_only),
++    .refuse    (refuse[0]),
++    .joined    (joined[0])
++  );
++
++  for (genvar head = 1; head < JOINS; head++) begin : g_join
++    lane_align_refuse u_refuse (
++      .joined_in (joined_base[head]),
++      .refuse    (refuse[head]),
++      .joined    (joined[head])
++    );
++  end
++
+   // The head that follows the chunk: the first head not joined whole. It
+   // either gives the chunk its first bytes or loads as the next span.
+   logic [JOINS:0] follow;
+@@ -220,9 +292,18 @@
    logic           load_next;
    logic           load_part;
    logic           step;
 +  logic           pad_step;
    logic           clear;
++  logic           ends_base;
++
++  assign ends_base = issue_data && (!span_valid || span_last);
++
++  lane_align_end u_end (
++    .ends_in (ends_base),
++    .spill   (spill),
++    .ends    (ends)
++  );
  
 -  assign ends = issue_data && (!span_valid || span_last);
-+  assign ends = issue_data && (!span_valid || (span_last && !spill));
    assign skip = !span_valid && head_valid[0] && head_outside[0];
  
    always_comb begin
-@@ -243,6 +278,7 @@
+@@ -243,6 +324,7 @@
    assign load_part = issue_data && any_part;
    assign load_next = next_span && ((ends && !any_part) || issue_marker);
    assign step      = issue_data && span_valid && !span_last;
@@ -256,7 +412,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
    assign clear     = ends && !load_next && !load_part;
  
    // Entries taken: those joined whole, the marker or the span outside
-@@ -280,6 +316,7 @@
+@@ -280,6 +362,7 @@
    logic [4:0]  follow_reach;
    logic        follow_short;
    logic [2:0]  follow_distance;
@@ -264,7 +420,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
  
    always_comb begin
      follow_bank     = '0;
-@@ -291,6 +328,7 @@
+@@ -291,6 +374,7 @@
      follow_reach    = '0;
      follow_short    = '0;
      follow_distance = '0;
@@ -272,7 +428,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
      for (int item = 0; item <= JOINS; item++) begin
        if (next_select[item]) begin
          follow_bank   = follow_bank | head_bank[item];
-@@ -298,6 +336,7 @@
+@@ -298,6 +382,7 @@
          follow_low    = follow_low | head_low[item];
          follow_length = follow_length | head_length[item];
          follow_single = follow_single | head_single[item];
@@ -280,7 +436,7 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
          if (item < JOINS) begin
            follow_space    = follow_space | space[item];
            follow_reach    = follow_reach | reach[item];
-@@ -341,12 +380,16 @@
+@@ -341,22 +426,73 @@
  
    always_ff @(posedge clk) begin
      if (load_next) begin
@@ -295,22 +451,45 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
 +      span_low     <= follow_low;
 +      span_left    <= follow_length;
 +      span_last    <= follow_single;
-+      span_bytes   <= follow_single ? follow_length[4:0] : 5'd16;
 +      span_row_end <= follow_row_end;
 +    end else if (pad_step) begin
-+      span_bytes   <= 5'(span_padded - 6'd16);
 +      span_row_end <= 1'b0;
      end else if (load_part || step) begin
        span_bank  <= next_bank;
        span_row   <= next_row;
-@@ -354,9 +397,34 @@
+       span_low   <= next_low;
        span_left  <= next_left;
        span_last  <= next_left <= 15'd16;
-       span_bytes <= next_left <= 15'd16 ? next_left[4:0] : 5'd16;
+-      span_bytes <= next_left <= 15'd16 ? next_left[4:0] : 5'd16;
 +      if (load_part) begin
 +        span_row_end <= follow_row_end;
 +      end
 +    end
++  end
++
++  // A piece that spills leaves the rest of its pad as the span's bytes.
++  // The other loads never coincide with it.
++  logic [4:0] span_bytes_next;
++  logic [4:0] span_bytes_load;
++
++  always_comb begin
++    span_bytes_next = span_bytes;
++    if (load_next) begin
++      span_bytes_next = follow_single ? follow_length[4:0] : 5'd16;
++    end else if (load_part || step) begin
++      span_bytes_next = next_left <= 15'd16 ? next_left[4:0] : 5'd16;
+     end
+   end
+ 
++  lane_align_bytes_load u_bytes_load (
++    .bytes_next (span_bytes_next),
++    .pad_step   (pad_step),
++    .rest       (span_rest),
++    .bytes      (span_bytes_load)
++  );
++
++  always_ff @(posedge clk) begin
++    span_bytes <= span_bytes_load;
 +  end
 +
 +  // Phase and pad piece
@@ -331,14 +510,14 @@ diff -ruN a/lane_bank_scheduler.sv b/lane_bank_scheduler.sv
 +      end else if (load_next || load_part || step) begin
 +        pad_only <= 1'b0;
 +      end
-     end
-   end
- 
++    end
++  end
++
 +
    // Output position and credits
    // Both outcomes of the reserve are formed from the returned credit,
    // and the reserve, late in the cycle, only chooses.
-@@ -399,7 +467,7 @@
+@@ -399,7 +535,7 @@
        piece_use   <= '0;
      end else begin
        chunk_valid  <= issue || hold;
