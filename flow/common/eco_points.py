@@ -78,8 +78,10 @@ class Target:
     """A net that a point takes: a net of the changed netlist to build,
     maybe inverted, a routed net, or a new cell of the script."""
 
-    def __init__(self, kind, value, inverted=False, pins=None):
+    def __init__(self, kind, value, inverted=False, pins=None, group=None):
         self.kind, self.value, self.inverted, self.pins = kind, value, inverted, pins or {}
+        # Outputs of one cell share a group, and so one instance
+        self.group = group
 
 
 class Round:
@@ -215,6 +217,12 @@ class Round:
 
     def cell(self, master, output="Y", **pins):
         return Target("cell", (master, output), pins=pins)
+
+    def cell_outputs(self, master, outputs, **pins):
+        """The outputs of one new cell, such as a full adder's carry and
+        sum, as targets that share the cell."""
+        group = object()
+        return tuple(Target("cell", (master, output), pins=pins, group=group) for output in outputs)
 
     # -- Points -------------------------------------------------------
     def move(self, source, target, keep=()):
@@ -427,7 +435,8 @@ class Session:
         raise Unsupported(f"no routed net has the function of {net} or of its complement")
 
     def build(self, eco, target, built):
-        key = (target.kind, repr(target.value), target.inverted, repr(sorted(target.pins.items(), key=str)))
+        key = (target.kind, repr(target.value), target.inverted, repr(sorted(target.pins.items(), key=str)),
+               id(target.group))
         if key in built:
             return built[key]
         if target.kind == "routed":
@@ -438,14 +447,18 @@ class Session:
                 result = self.inverse(eco, target.value, result)
         elif target.kind == "cell":
             master, output = target.value
-            eco.cells += 1
-            instance = f"{eco.prefix}_{eco.cells}"
+            instance = built.get(("instance", id(target.group))) if target.group is not None else None
+            if instance is None:
+                eco.cells += 1
+                instance = f"{eco.prefix}_{eco.cells}"
+                eco.lines.append(f"eco_cell {instance} {master}")
+                for pin, pin_target in sorted(target.pins.items()):
+                    eco.lines.append(f"eco_connect {instance} {pin} {{{self.build(eco, pin_target, built)}}}")
+                if target.group is not None:
+                    built[("instance", id(target.group))] = instance
             result = f"{instance}_{output}"
-            eco.lines.append(f"eco_cell {instance} {master}")
             eco.lines.append(f"eco_net {result}")
             eco.lines.append(f"eco_connect {instance} {output} {result}")
-            for pin, pin_target in sorted(target.pins.items()):
-                eco.lines.append(f"eco_connect {instance} {pin} {{{self.build(eco, pin_target, built)}}}")
         else:
             raise Unsupported(f"unknown target kind {target.kind}")
         built[key] = result
