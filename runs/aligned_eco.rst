@@ -472,3 +472,71 @@ ended ``SIGNOFF PASS sce_lane-aligned: 29 passed`` (lock not applicable),
 with every figure equal to the aligned lane's rows in runs/signoff.csv
 (setup +24.8 ps, hold +11.9 ps, 181 ECO cells). Its record check, which
 the release build ran as the recorder, passed against those rows.
+
+7 Change 14
+===========
+
+The points of A8 read the scheduler that joined one head span. On lane
+run 26, whose scheduler joins up to three heads (commits 1732b8e and
+0d58b79), none of the nets they name is left (``select_end``,
+``span_reach``, the six entries' ``stored[31]``), and the base keeps no
+net of the join test through synthesis. Trial A9 brings the points to
+this scheduler.
+
+The RTL patch is put in point form for the new scheduler, with the same
+behaviour. The span's padded bytes and its spill (``lane_align_fill``),
+the end of a span that spills (``lane_align_end``), the heads' padded
+sums and refusals (``lane_align_head_pads``), the joins
+(``lane_align_join``, ``lane_align_refuse``) and the pad piece's load
+(``lane_align_bytes_load``) are kept modules at the nets they replace.
+The lane bench gives the same cycle counts as the patch before it (run
+aligned 10,328 cycles, workload 14,095), and the base lane runs and the
+top bench's aligned runs pass. The modules' own netlists are sized for
+the scheduler's timing and are large (48 cells for the span's fill, 198
+for the head pads), so the points script gives the scheduler's pads cell
+by cell, and ``flow/common/eco_points.py`` now takes a cell with two
+outputs, such as a full adder.
+
+The table gives the rounds as far as they were built.
+
+=====  ==========================================  =====  =====
+Round  Part                                        Cells  Flops
+=====  ==========================================  =====  =====
+1      ``ALIGN_ROWS``, rounding, row ends into     79     9
+       the eight entries
+2      Low bits of the offsets, span pad and       37     4
+       fill, span end
+3      Pads of the three heads, first head's join  122    0
+4      Later heads' joins                          failed
+5      Pad piece load, phase, pad-only flag,       not built
+       row end of the span
+=====  ==========================================  =====  =====
+
+.. code-block:: text
+
+   eco_points: round 1: 79 new cells, 9 new flops, 9 pins rewired
+   eco_points: round 2: 37 new cells, 4 new flops, 26 pins rewired
+   eco_points: round 3: 122 new cells, 0 new flops, 116 pins rewired
+   eco_points: no routed net has the function of _08101_ or of its complement
+
+Round 3 moves the loads of the routed byte sums of the chain (the bytes
+ahead of each head and its own) to the padded sums, and the cells that
+form the later sums keep the earlier ones without the pads. Every padded
+sum and the first head's refusal then equal the patched lane's. Round 4
+finds no routed net of the second head's join, because the routed lane
+tests whether the first head leaves room for the second
+(``before_bytes[1] < 16``) straight from the span's bytes and the head's
+length, in carry-lookahead form, and not from the sum's nets. That test
+keeps the count without the pad. z3 shows the difference with a sum of
+15 bytes at phase 0, whose pad of 1 makes 16: the patched lane does not
+join the second head, and the edited netlist does. The random patterns
+had not found it. The same holds wherever synthesis compares a sum of
+the chain without forming it.
+
+After three of the five rounds the edits hold 238 cells and 13 flops
+(39 of round 3's 122 cells are inverters). The last two rounds are
+estimated at about 30 cells, and each compare that bypasses the sums needs a point of its own,
+so the edits pass the limit of 250 before the stage's repair. The ECO
+was therefore not laid out, proved or signed off on run 26. The chain's
+sums and compares would have to be kept as nets of the base, as change
+13 kept the join test's nets, which is a change of the base RTL.
