@@ -638,9 +638,16 @@ each of the four picks carries its row-end flag, the join chain pads
 every head that ends its row from the phase and the bytes ahead of it,
 a head whose bytes fit and whose pad does not is not joined, and a pad
 that passes 16 bytes fills the chunk and leaves a piece that reads
-nothing. Its simulations pass (``make ci-aligned``). The ECO points of
-section 12.6 read the earlier scheduler and were not brought over, so
-the revision has no ECO, layout or sign-off on the RTL of change 14.
+nothing. The patch keeps that logic in small modules at the nets it
+replaces (64d1a29), and its simulations pass (``make ci-aligned``). The
+points of section 12.6 were brought to the new scheduler for three of
+their five rounds (238 cells and 13 flops, runs/aligned_eco.rst, A9).
+The fourth cannot be built on run 26, because synthesis tests the
+second head's room without forming the byte sum that the pad enters,
+and the edits would pass the limit of 250 cells. A base that keeps the
+join chain's sums as nets, as change 13 kept the earlier join test's,
+is a change of the base RTL, so the revision has no ECO, layout or
+sign-off on the RTL of change 14.
 
 The base revision ships without the aligned-row option, which awaits the
 customer's approval. It is planned as an ECO on the routed base databases of
